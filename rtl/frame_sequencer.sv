@@ -1,0 +1,262 @@
+module frame_sequencer (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        fab_reset,
+  input  logic        ring_reset,
+
+  input  logic        lane_enable,
+  input  logic [1:0]  lane_waiting,
+  input  logic [1:0]  lane_tag0,
+  input  logic [1:0]  lane_tag1,
+  output logic [1:0]  lane_close,
+  output logic [1:0]  lane_sync,
+  output logic [1:0]  lane_accumulate,
+
+  input  logic [1:0]  photon_valid,
+  input  logic [1:0]  photon_ready,
+  input  logic [1:0]  capture_valid,
+  input  logic [1:0]  lane_busy,
+  input  logic        router_busy,
+  input  logic        request_pending,
+  input  logic        banks_busy,
+  input  logic        clear_busy,
+  input  logic        drain_busy,
+  input  logic        result_busy,
+
+  output logic        clear_start,
+  output logic        drain_start,
+  output logic        drain_discard,
+  output logic        frame_mismatch,
+
+  output logic [15:0] frames_completed,
+  output logic [7:0]  frames_lost,
+  output logic [7:0]  tag_mismatches,
+
+  output logic        enable_input,
+  output logic        enable_banks,
+  output logic        enable_drain,
+  output logic        enable_classifier
+);
+
+  typedef enum logic [3:0] {
+    FRAME_CLEAR_START,
+    FRAME_CLEAR_SETTLE,
+    FRAME_CLEAR,
+    FRAME_CLOSED,
+    FRAME_SYNC,
+    FRAME_ACCUMULATE,
+    FRAME_FLUSH,
+    FRAME_ABORT,
+    FRAME_DRAIN_START,
+    FRAME_DRAIN_SETTLE,
+    FRAME_DRAIN,
+    FRAME_POST
+  } frame_state_t;
+
+  frame_state_t frame_state;
+  frame_state_t frame_state_next;
+
+  logic tags_equal;
+  logic lane1_behind;
+  logic lane1_behind_register;
+  logic frame_lost;
+  logic frame_completed;
+  logic pipeline_empty;
+  logic draining_next;
+  logic clearing_next;
+
+  assign tags_equal = (lane_tag0 == lane_tag1);
+  assign lane1_behind = (lane_tag0 == lane_tag1 + 2'd1);
+
+  // updates still on their way to the bank SRAMs
+  assign pipeline_empty = ~|capture_valid & ~|lane_busy & ~router_busy & ~banks_busy;
+
+  // frame state
+  always_comb begin
+    frame_state_next = frame_state;
+    lane_sync = 2'b00;
+    lane_accumulate = 2'b00;
+    frame_completed = 1'b0;
+    case (frame_state)
+      FRAME_CLEAR_START: begin
+        frame_state_next = FRAME_CLEAR_SETTLE;
+      end
+      FRAME_CLEAR_SETTLE: begin
+        frame_state_next = FRAME_CLEAR;
+      end
+      FRAME_CLEAR: begin
+        if (!clear_busy) begin
+          frame_state_next = FRAME_CLOSED;
+        end
+      end
+      FRAME_CLOSED: begin
+        if (lane_enable) begin
+          frame_state_next = FRAME_SYNC;
+          lane_sync = 2'b11;
+        end
+      end
+      FRAME_SYNC: begin
+        if (!lane_enable) begin
+          frame_state_next = FRAME_ABORT;
+        end else if (lane_waiting == 2'b11) begin
+          if (tags_equal) begin
+            frame_state_next = FRAME_ACCUMULATE;
+            lane_accumulate = 2'b11;
+          end else if (lane1_behind) begin
+            lane_sync = 2'b10;
+          end else begin
+            lane_sync = 2'b01;
+          end
+        end
+      end
+      FRAME_ACCUMULATE: begin
+        if (!lane_enable) begin
+          frame_state_next = FRAME_ABORT;
+        end else if (lane_waiting == 2'b11) begin
+          frame_state_next = FRAME_FLUSH;
+          frame_completed = 1'b1;
+        end
+      end
+      FRAME_FLUSH: begin
+        if (!lane_enable) begin
+          frame_state_next = FRAME_ABORT;
+        end else if (pipeline_empty && !fab_reset) begin
+          frame_state_next = FRAME_DRAIN_START;
+        end
+      end
+      FRAME_ABORT: begin
+        if (pipeline_empty) begin
+          frame_state_next = FRAME_CLEAR_START;
+        end
+      end
+      FRAME_DRAIN_START: begin
+        frame_state_next = FRAME_DRAIN_SETTLE;
+      end
+      FRAME_DRAIN_SETTLE: begin
+        frame_state_next = FRAME_DRAIN;
+      end
+      FRAME_DRAIN: begin
+        if (!drain_busy) begin
+          frame_state_next = FRAME_POST;
+        end
+      end
+      FRAME_POST: begin
+        if (!result_busy) begin
+          if (!lane_enable) begin
+            frame_state_next = FRAME_CLEAR_START;
+          end else if (!frame_mismatch) begin
+            frame_state_next = FRAME_ACCUMULATE;
+            lane_accumulate = 2'b11;
+          end else begin
+            frame_state_next = FRAME_SYNC;
+            lane_sync = lane1_behind_register ? 2'b10 : 2'b01;
+          end
+        end
+      end
+      default: begin
+        frame_state_next = FRAME_CLEAR_START;
+      end
+    endcase
+  end
+
+  // the banks start their own sweep when reset ends, so no clear_start is issued here
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_state <= FRAME_CLEAR;
+    end else begin
+      frame_state <= frame_state_next;
+    end
+  end
+
+  // lanes close at once when lane_enable falls
+  assign lane_close = {2{~lane_enable}};
+
+  assign clear_start = (frame_state == FRAME_CLEAR_START);
+  assign drain_start = (frame_state == FRAME_DRAIN_START);
+
+  // frame tags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_mismatch <= 1'b0;
+      lane1_behind_register <= 1'b0;
+    end else if (frame_completed) begin
+      frame_mismatch <= ~tags_equal;
+      lane1_behind_register <= lane1_behind;
+    end
+  end
+
+  // A fab reset anywhere in the drain loses the frame, so the sweep goes on without pushing
+  // until its end even after the reset has gone.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_lost <= 1'b0;
+    end else if (fab_reset) begin
+      frame_lost <= 1'b1;
+    end else if (frame_state == FRAME_DRAIN_START) begin
+      frame_lost <= 1'b0;
+    end
+  end
+
+  assign drain_discard = frame_lost | fab_reset;
+
+  // status counters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frames_completed <= 16'd0;
+      frames_lost <= 8'd0;
+      tag_mismatches <= 8'd0;
+    end else begin
+      if (frame_state == FRAME_POST && !result_busy && !drain_discard) begin
+        frames_completed <= frames_completed + 16'd1;
+      end
+      if (frame_state == FRAME_POST && !result_busy && drain_discard) begin
+        frames_lost <= frames_lost + 8'd1;
+      end
+      if (frame_completed && !tags_equal) begin
+        tag_mismatches <= tag_mismatches + 8'd1;
+      end
+    end
+  end
+
+  // gate enables
+  assign draining_next = (frame_state_next == FRAME_DRAIN_START)
+                       | (frame_state_next == FRAME_DRAIN_SETTLE)
+                       | (frame_state_next == FRAME_DRAIN)
+                       | (frame_state_next == FRAME_POST);
+  assign clearing_next = (frame_state_next == FRAME_CLEAR_START)
+                       | (frame_state_next == FRAME_CLEAR_SETTLE)
+                       | (frame_state_next == FRAME_CLEAR);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_input <= 1'b1;
+      enable_banks <= 1'b1;
+      enable_drain <= 1'b1;
+      enable_classifier <= 1'b1;
+    end else begin
+      enable_input <= |(photon_valid & photon_ready)
+                    | |capture_valid
+                    | |lane_busy
+                    | router_busy
+                    | request_pending
+                    | ring_reset;
+      enable_banks <= |capture_valid
+                    | |lane_busy
+                    | router_busy
+                    | banks_busy
+                    | clear_busy
+                    | clearing_next
+                    | draining_next
+                    | drain_busy;
+      enable_drain <= draining_next
+                    | drain_busy
+                    | result_busy
+                    | fab_reset;
+      enable_classifier <= draining_next
+                         | drain_busy
+                         | result_busy
+                         | fab_reset;
+    end
+  end
+
+endmodule
