@@ -22,10 +22,12 @@ module frame_sequencer (
   input  logic        clear_busy,
   input  logic        drain_busy,
   input  logic        result_busy,
+  input  logic        fifo_occupied,
+  input  logic        frame_done,
+  input  logic        frame_lost,
 
   output logic        clear_start,
   output logic        drain_start,
-  output logic        drain_discard,
   output logic        frame_mismatch,
 
   output logic [15:0] frames_completed,
@@ -49,8 +51,7 @@ module frame_sequencer (
     FRAME_ABORT,
     FRAME_DRAIN_START,
     FRAME_DRAIN_SETTLE,
-    FRAME_DRAIN,
-    FRAME_POST
+    FRAME_DRAIN
   } frame_state_t;
 
   frame_state_t frame_state;
@@ -59,17 +60,27 @@ module frame_sequencer (
   logic tags_equal;
   logic lane1_behind;
   logic lane1_behind_register;
-  logic frame_lost;
   logic frame_completed;
   logic pipeline_empty;
-  logic draining_next;
+  logic clearing;
   logic clearing_next;
+  logic draining_next;
+  logic early_sync;
+  logic early_sync_next;
 
   assign tags_equal = (lane_tag0 == lane_tag1);
   assign lane1_behind = (lane_tag0 == lane_tag1 + 2'd1);
 
   // updates still on their way to the bank SRAMs
   assign pipeline_empty = ~|capture_valid & ~|lane_busy & ~router_busy & ~banks_busy;
+
+  assign clearing = (frame_state == FRAME_CLEAR_START)
+                  | (frame_state == FRAME_CLEAR_SETTLE)
+                  | (frame_state == FRAME_CLEAR);
+
+  // Lanes enabled during a clear go to SYNC at once and only wait for the clear before they
+  // may enter ACCUMULATE.
+  assign early_sync_next = clearing & lane_enable & ~early_sync;
 
   // frame state
   always_comb begin
@@ -86,7 +97,7 @@ module frame_sequencer (
       end
       FRAME_CLEAR: begin
         if (!clear_busy) begin
-          frame_state_next = FRAME_CLOSED;
+          frame_state_next = early_sync ? FRAME_SYNC : FRAME_CLOSED;
         end
       end
       FRAME_CLOSED: begin
@@ -120,12 +131,12 @@ module frame_sequencer (
       FRAME_FLUSH: begin
         if (!lane_enable) begin
           frame_state_next = FRAME_ABORT;
-        end else if (pipeline_empty && !fab_reset) begin
+        end else if (pipeline_empty && !drain_busy && !result_busy) begin
           frame_state_next = FRAME_DRAIN_START;
         end
       end
       FRAME_ABORT: begin
-        if (pipeline_empty) begin
+        if (pipeline_empty && !drain_busy) begin
           frame_state_next = FRAME_CLEAR_START;
         end
       end
@@ -137,13 +148,8 @@ module frame_sequencer (
       end
       FRAME_DRAIN: begin
         if (!drain_busy) begin
-          frame_state_next = FRAME_POST;
-        end
-      end
-      FRAME_POST: begin
-        if (!result_busy) begin
           if (!lane_enable) begin
-            frame_state_next = FRAME_CLEAR_START;
+            frame_state_next = FRAME_ABORT;
           end else if (!frame_mismatch) begin
             frame_state_next = FRAME_ACCUMULATE;
             lane_accumulate = 2'b11;
@@ -154,9 +160,12 @@ module frame_sequencer (
         end
       end
       default: begin
-        frame_state_next = FRAME_CLEAR_START;
+        frame_state_next = FRAME_ABORT;
       end
     endcase
+    if (early_sync_next) begin
+      lane_sync = 2'b11;
+    end
   end
 
   // the banks start their own sweep when reset ends, so no clear_start is issued here
@@ -165,6 +174,16 @@ module frame_sequencer (
       frame_state <= FRAME_CLEAR;
     end else begin
       frame_state <= frame_state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      early_sync <= 1'b0;
+    end else if (!lane_enable || !clearing) begin
+      early_sync <= 1'b0;
+    end else if (early_sync_next) begin
+      early_sync <= 1'b1;
     end
   end
 
@@ -185,20 +204,6 @@ module frame_sequencer (
     end
   end
 
-  // A fab reset anywhere in the drain loses the frame, so the sweep goes on without pushing
-  // until its end even after the reset has gone.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_lost <= 1'b0;
-    end else if (fab_reset) begin
-      frame_lost <= 1'b1;
-    end else if (frame_state == FRAME_DRAIN_START) begin
-      frame_lost <= 1'b0;
-    end
-  end
-
-  assign drain_discard = frame_lost | fab_reset;
-
   // status counters
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,10 +211,10 @@ module frame_sequencer (
       frames_lost <= 8'd0;
       tag_mismatches <= 8'd0;
     end else begin
-      if (frame_state == FRAME_POST && !result_busy && !drain_discard) begin
+      if (frame_done && !frame_lost) begin
         frames_completed <= frames_completed + 16'd1;
       end
-      if (frame_state == FRAME_POST && !result_busy && drain_discard) begin
+      if (frame_done && frame_lost) begin
         frames_lost <= frames_lost + 8'd1;
       end
       if (frame_completed && !tags_equal) begin
@@ -219,13 +224,12 @@ module frame_sequencer (
   end
 
   // gate enables
-  assign draining_next = (frame_state_next == FRAME_DRAIN_START)
-                       | (frame_state_next == FRAME_DRAIN_SETTLE)
-                       | (frame_state_next == FRAME_DRAIN)
-                       | (frame_state_next == FRAME_POST);
   assign clearing_next = (frame_state_next == FRAME_CLEAR_START)
                        | (frame_state_next == FRAME_CLEAR_SETTLE)
                        | (frame_state_next == FRAME_CLEAR);
+  assign draining_next = (frame_state_next == FRAME_DRAIN_START)
+                       | (frame_state_next == FRAME_DRAIN_SETTLE)
+                       | (frame_state_next == FRAME_DRAIN);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,6 +259,7 @@ module frame_sequencer (
       enable_classifier <= draining_next
                          | drain_busy
                          | result_busy
+                         | fifo_occupied
                          | fab_reset;
     end
   end
