@@ -1,0 +1,681 @@
+========================
+pacc_slice specification
+========================
+
+pacc_slice is one of the 16 slices of the SPAD FLIM camera processor and owns a 32x32 tile of the
+128x128 array. Photons arrive on two lanes from the readout aggregator. Each photon's microtime is
+turned into a cosine and a sine by its lane's lookup table, and the pair is added into the
+photon's pixel in one of eight SRAM banks. At the end of a frame the slice drains every pixel,
+divides its sums by its count, corrects the phasor for the instrument response (IRF), labels the
+pixel with a phasor-plot region and sends the result on a 64-bit AXI4-Stream. An 8-bit register
+ring loads the tables and the settings.
+
+The kit is ASAP7. Setup is timed at SS (0.63 V, 100 C) and hold also at FF. The block is
+implemented flat as one level, pacc_slice, with 10 SRAM macros and about 50,000 instances. The
+ports, the lane and ring protocols, the register map and the reset behaviour seen at the ports are
+given in the pacc_slice interface manual. This manual gives the rest.
+
+Units
+=====
+
+One module per file. Every SRAM, clock gate and synchronizer stands behind a wrapper
+(table_ram, bank_ram, clock_gate, sync_bit, reset_sync).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - count
+     - function
+   * - photon_input
+     - 2
+     - capture and ready registers on the ungated clock, lane state, two-entry skid FIFO, table
+       lookup
+   * - table_ram
+     - 2
+     - fakeram7_256x32 microtime table
+   * - bank_router
+     - 1
+     - merges a same-pixel pair, holds one lane on a same-bank pair, sends each bank at most one
+       update a cycle
+   * - bank_engine
+     - 8
+     - read-modify-write of one pixel word a cycle with forwarding, clear sweep, drain read and
+       clear
+   * - bank_ram
+     - 8
+     - fakeregfile_128x64, rclk and wclk both on the banks' gated clk_core
+   * - frame_sequencer
+     - 1
+     - lane commands, frame state (accumulate, flush, drain, clear), STATUS counters, gate
+       enables
+   * - frame_drain
+     - 1
+     - sweeps pixels 0 to 1023 one a cycle, collects the read data, issues the clears, holds the
+       credit for the result FIFO
+   * - phasor_divider
+     - 1
+     - g and s from the sums and the count, pipelined at one pixel a cycle
+   * - phasor_rotator
+     - 1
+     - IRF correction by the constants a and b
+   * - region_classifier
+     - 1
+     - REGIONS circles and the dim threshold give the label
+   * - result_fifo
+     - 1
+     - asynchronous FIFO from clk_core to clk_fab, 16 words of 64 bits, Gray pointers
+   * - axis_output
+     - 1
+     - AXI4-Stream master on clk_fab, lost beat after a core reset
+   * - ring_node
+     - 1
+     - byte ring on clk_ring with a fixed latency, enumeration, writes, reads, the accept bit,
+       the staged settings
+   * - config_bridge
+     - 1
+     - request and acknowledge handshakes between clk_ring and clk_core for table words,
+       CONTROL, STATUS and the commit
+   * - config_registers
+     - 1
+     - active settings in clk_core, loaded as one set at a drain start, and CONTROL
+
+REGIONS sets the region count from 4 to 12 and is planned at 8. It is fixed at the first
+synthesis to the value that brings the synthesized instance count nearest to 50,000. The count is
+taken on the synthesized netlist (every standard cell, before scan, hold buffers, the clock tree
+and taps), and the routed count is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - units
+     - instances (estimate)
+   * - photon_input x2 and bank_router
+     - 3,000
+   * - bank_engine x8
+     - 20,000
+   * - frame_drain, phasor_divider, phasor_rotator
+     - 12,000
+   * - region_classifier, 8 regions
+     - 8,000
+   * - result_fifo, axis_output, ring_node, configuration
+     - 5,000
+   * - total at REGIONS = 8
+     - 48,000
+
+Photon pipeline
+===============
+
+A photon moves through the slice on clk_core edges, counted from the edge that takes it at the
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - stage
+     - notes
+   * - 0
+     - capture register
+     - ungated, loads the beat and sets the input gate enable at the same edge
+   * - 1
+     - table read
+     - input gate, one lookup a lane a cycle
+   * - 2
+     - table data register
+     - cosine and sine of the photon
+   * - 3
+     - router decision register
+     - same-pixel merge, same-bank hold
+   * - 4
+     - bank input register
+     - the long fan-out to the banks on both sides
+   * - 5
+     - bank SRAM read
+     - banks gate
+   * - 6
+     - read-data register
+     -
+   * - 7
+     - accumulate result register
+     - select, 24-bit add, count saturation
+   * - 8
+     - SRAM write
+     -
+
+The skid FIFO in each photon_input holds up to two beats that arrived while the lane was held by
+a same-bank pair or a table access. Port to bank write therefore takes 8 cycles plus the lane's
+backlog, at most 10 cycles without contention, and an assertion in the RTL checks every photon
+against that bound. The throughput figure counts the photons taken at both ports per 1,000
+clk_core cycles over a fixed window of conflict-free traffic within one frame with no ring
+writes, a merged pair counting two, with ready high throughout. It must be at least 2000.
+
+Router
+------
+
+The router looks at the two table data registers. Two photons for one pixel merge into one
+update of count 2, with the cosine and sine summed into 13-bit signed values and both lane flags
+set. Two photons for different pixels of one bank cannot both go, so one lane is held for a
+cycle. Lane 0 goes first at the first such conflict after a core reset, and after that the lane
+held last time goes first. A table access stalls its lane's lookup for one cycle in the same way.
+
+Forwarding
+----------
+
+An update U that reads the SRAM one, two or three cycles after an older update V to the same word
+cannot find V in the array, because the array holds V only from the edge after V's write. U
+therefore takes V's result from one of three registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - distance of U behind V
+     - source at U's accumulate
+   * - 1 cycle
+     - accumulate result register
+   * - 2 cycles
+     - first write-behind register, loaded at V's write edge
+   * - 3 cycles
+     - second write-behind register, loaded one cycle later
+   * - 4 cycles or more
+     - SRAM read data
+
+When more than one source matches, the newest wins. The selects come from address compares made
+one cycle ahead, so the one-cycle loop is the result register, a 4-way select, the 24-bit add
+with count saturation, and the register again. The design never relies on a read and a write of
+one word at one edge, and the bank model returns X in that case.
+
+Bank word
+=========
+
+Each bank holds 128 words of 64 bits, one for each pixel whose pixel[2:0] is the bank number,
+at address pixel[9:3]. The write mask is tied high, since every write is a whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - use
+   * - [11:0]
+     - count
+     - photons accumulated, unsigned, held to 4095
+   * - [35:12]
+     - cosine sum
+     - signed 24-bit sum of the table cosines
+   * - [59:36]
+     - sine sum
+     - signed 24-bit sum of the table sines
+   * - [60]
+     - saturated
+     - an update was dropped, copied to result bit 28
+   * - [61]
+     - lane 0
+     - lane 0 contributed a photon, copied to result bit 29
+   * - [62]
+     - lane 1
+     - lane 1 contributed a photon, copied to result bit 30
+   * - [63]
+     - unused
+     - written as zero
+
+An update carries a count of 1 or 2, a cosine and a sine (13-bit signed for a merged pair) and
+its lane flags. If the stored count plus the update count exceeds 4095, the update is dropped
+whole and only the saturated flag is set. Otherwise count, sums and lane flags are updated. Count
+and sums therefore always agree, and since every table value lies in -2048 to 2047, a sum is at
+most 4095 x 2048 in magnitude and never overflows 24 bits.
+
+A merged pair that meets a stored count of 4094 is dropped with both photons, although the same
+two photons one at a time would leave 4095. The final count at saturation is thus 4094 or 4095,
+and the reference model, which applies photons one at a time, can differ from the RTL there. A
+testbench that checks a saturated pixel bit for bit gives all of its photons one microtime, so
+that g and s do not depend on the count.
+
+The banks are cleared by a sweep of 128 cycles after a core reset ends, and after a lane disable
+once the updates in flight are written. The drain clears each word it reads.
+
+Microtime tables
+----------------
+
+Each lane has one fakeram7_256x32 behind table_ram, addressed by the microtime. A word holds the
+cosine in [11:0] and the sine in [23:12], both signed Q1.11 (-2048 to 2047), and [31:24] is
+written as zero. The tables are not reset, and scan shift changes their contents, so the lanes
+stay closed after a core reset until software has loaded the tables and set lane_enable.
+
+Frame flow
+==========
+
+The lane states, markers and frame tags are given in the pacc_slice interface manual, section
+Lane states. A frame is complete when both lanes wait at their markers after ACCUMULATE. The
+sequencer then lets every update in flight reach its SRAM write (flush). The drain of the frame
+starts once the flush is done and no pixel of the previous frame remains between the drain and
+the result FIFO, so that settings copied at the drain start can never reach a pixel of the
+previous frame. At the drain start the active settings are loaded from the staged copy if a
+commit is pending, and the frame_mismatch flag of the frame is fixed.
+
+The drain sweeps pixels 0 to 1023, one a cycle. Consecutive pixels lie in consecutive banks, so
+each bank is read every eighth cycle and has its word written to zero one cycle after the read,
+through its write port. The drain issues a pixel only when the result FIFO has room for it and for
+every pixel ahead of it in the divider, rotator and classifier, so backpressure on axis_tready
+never drops a pixel and the pipeline after the drain never stalls. Without backpressure a frame
+drains in about 1,100 cycles. The drain produces 1.125 pixels a nanosecond, and the stream carries
+two pixels every 1.25 ns, or 1.6 pixels a nanosecond, so the FIFO does not fill while axis_tready
+stays high. When the sweep has issued pixel 1023, both lanes reopen.
+
+While the core sees the result stream reset, the drain runs in discard mode: it sweeps and clears
+every pixel and pushes none.
+
+Drain arithmetic
+================
+
+Every pixel is processed by the following integer operations, which the RTL and the reference
+model compute bit for bit. Here N is the count, C and S are the cosine and sine sums, and
+clamp() limits a value to -2048..2047.
+
+Divider
+-------
+
+If N = 0, then g = s = 0. Otherwise g = clamp(C / N) and s = clamp(S / N), where the quotient is
+truncated toward zero. For example C = -5, N = 2 gives g = -2. Because count and sums agree, the
+quotient always lies in range and the clamp never acts on a word written by the banks.
+
+Rotator
+-------
+
+The IRF constants a and b are signed 16-bit Q3.12 values, a = cos(-phase)/modulation and
+b = sin(-phase)/modulation. With exact integer products,
+
+    g' = clamp((a*g - b*s + 2048) >>> 12)
+
+    s' = clamp((b*g + a*s + 2048) >>> 12)
+
+where >>> is an arithmetic shift, so the result is rounded half up. For example, with a = 0x1000
+and b = 0 the rotator passes (g, s) unchanged, and with a = 0x0800, g = -3 gives
+(-6144 + 2048) >>> 12 = -1.
+
+Classifier
+----------
+
+Region r (0 to REGIONS-1) has a signed 12-bit centre (gc, sc), an unsigned 25-bit squared radius
+R and an enable bit. For an enabled region,
+
+    d2 = (g' - gc)^2 + (s' - sc)^2
+
+is computed exactly as an unsigned value. Each difference lies in -4095..4095, so d2 is at most
+33,538,050 and fits 25 bits. The region matches if d2 <= R, so a point exactly on the circle
+matches. The label is chosen in this order:
+
+1. 4'hE (dim) if N = 0 or N < DIM_THRESHOLD,
+2. the lowest index of an enabled region that matches,
+3. 4'hF (none).
+
+4'hD is used only in the lost beat. g' and s' are sent for every pixel, dim ones included.
+
+Result word
+-----------
+
+The fields of the result word and the beat packing are given in the pacc_slice interface manual,
+section Result stream. Bits 28 to 30 copy the bank word flags, and bit 31 is set in every pixel of
+a frame whose two closing tags differed.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - clock
+     - period
+     - setup uncertainty
+     - loads
+   * - clk_core
+     - 888.8 ps
+     - 26.7 ps
+     - lanes, tables, router, banks, drain, classifier, FIFO write half, core half of the bridge
+   * - clk_fab
+     - 1250 ps
+     - 37.5 ps
+     - FIFO read half, axis_output
+   * - clk_ring
+     - 10 ns
+     - 300 ps
+     - ring_node, staged settings, ring half of the bridge
+
+The three clocks are asynchronous to each other. Hold uncertainty is 8 ps on each. In mode shift
+all three run at 10 ns with scan_en held at 1.
+
+Clock gating
+------------
+
+clk_core reaches its sinks through four regional gates and one ungated tap. Each gate is a
+clock_gate around an ICG cell whose test enable is scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - region
+     - contents
+   * - input
+     - tables, skid FIFOs, table data registers, router, core half of the bridge, CONTROL
+   * - banks
+     - bank engines and bank RAMs
+   * - drain
+     - frame_drain, divider, rotator, active IRF constants
+   * - classifier
+     - region_classifier, FIFO write half, active regions and dim threshold
+   * - ungated
+     - capture and ready registers, gate enable registers, reset and request synchronizers,
+       sequencer state, about 130 flops
+
+The ungated flops are under 10% of the clk_core flops, so at least 90% sit behind the gates.
+
+Each enable is a register on the ungated clock. It is the OR of the valids of all work that needs
+the region's next edge (its own stages, the skid FIFOs and the stages feeding it), the region's
+pending ring requests, the drain or clear state, and the core reset, so every gate is open while
+the core is in reset and no timer has to be sized. The input enable loads from the port valids at
+the same edge as the capture registers, so the table read one edge later is clocked. The banks'
+enable rises the cycle after a valid reaches a capture register. A ring request is applied only
+on an open edge of its gate and acknowledged after it. Each enable is launched at full insertion
+delay and must reach its gate, which is clocked at the trunk tap, within one cycle, so every
+enable register is placed next to its gate.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the west edge. A trunk of large buffers on M6 with a non-default
+rule runs east through the west bank block's mid-height gap to the centre column. Four taps each
+drive exactly one gate, placed at the tap, and a fifth drives the ungated sinks. No gate is cloned
+below its tap. The tree under each gate is built on that gate's net alone, with the SRAM clock
+pins on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part of the path, SS
+     - budget
+   * - trunk, pin to tap
+     - 130 ps
+   * - gate
+     - 40 ps
+   * - regional tree
+     - 150 ps
+   * - margin
+     - 30 ps
+   * - insertion delay at most
+     - 350 ps
+
+Skew within each domain is at most 80 ps with gated and ungated sinks together, so every clk_core
+sink must arrive between 270 and 350 ps at SS, and within a window of the same width at FF. Once
+the regional trees are built, each branch's mean latency is measured at each corner and the
+shorter taps, the ungated one first, are padded. The port registers lie within 5% of the period
+(44 ps) of the mean arrival. clk_fab and clk_ring are small ungated trees, clk_fab near the south
+edge and clk_ring near the west edge with the ring output register at the east edge, each with its
+own skew limit of 80 ps.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - crossing
+     - scheme
+   * - ring to core, table words and CONTROL
+     - request toggle through a two-flop synchronizer, data held until the acknowledge toggle
+       returns
+   * - ring to core, staged settings
+     - held stable while a commit is pending, copied at a drain start, qualified by the
+       synchronized pending bit and by the core's view of the ring reset
+   * - core to ring, read data, commit done and acknowledge
+     - toggle through a two-flop synchronizer, data held
+   * - core to fab, result words
+     - Gray pointers through two-flop synchronizers, words qualified by them
+   * - each reset pin
+     - a two-flop reset synchronizer in each domain that uses it
+
+Every synchronizer input comes straight from a register of the launching domain, and data held
+across a handshake stays stable from before its toggle is launched until the acknowledge returns.
+
+Resets
+======
+
+Every flop has a synchronous reset from its domain's reset synchronizer, because the kit's scan
+flops have no asynchronous reset. Each domain samples the pins that concern it with its own
+reset_sync, a chain of two flops that asserts its output 1 to 2 periods after the pin falls and
+releases it 1 to 2 periods after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 26 26
+
+   * - pin
+     - clk_core sees it
+     - clk_fab sees it
+     - clk_ring sees it
+   * - rst_core_n
+     - yes, clears the core
+     - yes, drops the FIFO, lost beat
+     - yes, refuses core access, clears the ring half of the bridge
+   * - rst_fab_n
+     - yes, closes lanes, discard drain, FIFO write half
+     - yes, clears the FIFO read half and axis_output
+     - no
+   * - rst_ring_n
+     - yes, clears the core half of the bridge, blocks the settings copy
+     - no
+     - yes, clears the node and the staged settings
+
+A reset of one domain clears that domain and both halves of every crossing it touches, since
+each crossing also sees the other side's reset through its own synchronizer. The drain's FIFO
+credit and the valids after the drain reset with the FIFO's write half, which reports no room
+while either side is in reset. The effect of each reset at the ports is given in the pacc_slice
+interface manual, section Resets.
+
+Reset length
+------------
+
+A reset must be long enough for every domain that sees it to enter reset, to clear its
+registers (through a gate where there is one), and to clear its half of every handshake before
+the other half leaves reset. The worst case in each domain is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - step
+     - clk_core
+     - clk_fab
+     - clk_ring
+   * - reset_sync asserts (2 periods)
+     - 1.78 ns
+     - 2.50 ns
+     - 20 ns
+   * - gate enable register loads the reset (1 period)
+     - 0.89 ns
+     - none
+     - none
+   * - one edge clears the registers (1 period)
+     - 0.89 ns
+     - 1.25 ns
+     - 10 ns
+   * - domain cleared after the pin falls
+     - 3.56 ns
+     - 3.75 ns
+     - 30 ns
+
+clk_ring is the slowest clock and sets the length. The bridge handshakes are the case that binds.
+After a core reset alone, the core leaves reset at least one clk_core period after the pin rises,
+and its request synchronizer then samples the ring half's request toggle. That toggle must
+already be cleared, or the core would apply a request that the reset was meant to drop. The ring
+half is cleared at most 30 ns after the pin falls, so the pin must stay low for at least 30 ns.
+The same holds for a ring reset alone, where the core half is cleared within 3.6 ns and the ring
+half again within 30 ns, and for the acknowledge toggles in the other direction, which the fast
+side clears first. The result FIFO needs its write and read pointers cleared at one time, which
+takes under 4 ns of overlap.
+
+The minimum pulse is set at 60 ns, six clk_ring periods and twice the derived 30 ns, with all
+three clocks running. The margin covers a metastable first sample in clk_ring and leaves room for
+one more register stage in the ring half of the bridge. The testbench drives exactly 60 ns in its minimum-length
+runs.
+
+Scan
+====
+
+The design is full scan. Chains are stitched after global placement, each within one clock
+domain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - ports
+   * - 8
+     - clk_core
+     - scan_in[7:0], scan_out[7:0]
+   * - 1
+     - clk_fab
+     - scan_in[8], scan_out[8]
+   * - 1
+     - clk_ring
+     - scan_in[9], scan_out[9]
+
+The kit's scan flop has only a QN output, so a chain inverts at every flop, and the shift test
+counts the inversions along each chain. scan_en drives the test enable of every clock gate, so
+every gate is transparent in shift. Shift runs all three clocks at 10 ns with scan_en held at 1
+by case analysis. Capture is not a timed mode. scan_out is tied low in the RTL until the chains
+are stitched.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 wide to 1 high at 53% utilization, where utilization is standard
+cells and taps plus macros over the core area, measured on the routed design without fill and
+decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro
+     - size
+     - area
+   * - fakeram7_256x32, 2 tables
+     - 8.36 x 42.0 um
+     - 702 um2
+   * - fakeregfile_128x64, 8 banks
+     - 8.36 x 33.6 um
+     - 2,247 um2
+   * - macros together
+     -
+     - 2,949 um2
+
+The first estimate takes 7,000 um2 of cells and 2,950 um2 of macros, 9,950 um2 together. At 53%
+the core area is 9,950 / 0.53 = 18,774 um2, and at 1.5:1 the core is about 168 x 112 um. Scan,
+hold buffers and the clock tree add 8 to 24% to the synthesized area, so the outline is not taken
+from synthesis. It is frozen at RTL freeze from a routed trial of the frozen RTL, as core area =
+(routed cells + taps + macros) / 0.53 at 1.5:1, and the utilization target then holds on the
+routed design.
+
+The data flow runs from the north centre out to the banks on both sides and back to the south
+centre.
+
+Centre column. 168 - 2 x 52 = 64 um wide. The two tables stand flush with the north edge, pins
+facing each other, with the photon pins between them. The capture registers, skid FIFOs, table
+data registers and router lie below them. The middle holds the frame sequencer, the drain,
+divider and rotator, and the trunk taps and gates. The south holds the classifier, the result
+FIFO and axis_output, with the axis pins on the south edge below them.
+
+Bank blocks. The west and east blocks each hold four banks as two pairs, one pair above the
+other. In each pair one macro stands flush with the side edge and the other faces it across a
+channel of 35 um, so a block is 8.36 + 35 + 8.36 = 51.7 um, or about 52 um wide. All macro pins
+lie on M4 at the macro's left edge, so the outer macro is mirrored to turn its pins to the
+channel. The channel holds the pair's two bank engines next to their pins, with room for the hold
+buffers that the macro inputs need (about five on each of the 80 timed inputs of a bank). Two
+engines at an estimated 730 um2 with their hold buffers fill about two thirds of the 35 x 33.6 um
+channel (estimate). A gap of at least 14 um between the two pairs at mid-height carries the trunk
+and the side pins: the clocks and the ring input on the west, the ring output on the east. The
+pairs and the gap take 2 x 33.6 + 14 = 81.2 um of the 112 um height.
+
+Bands. The 31 um left above and below the bank blocks hold the ring node, the bridge and the reset
+synchronizers on the west, and spill room for the bank engines' front stages.
+
+Routing layers. Signals use M1 to M7, and M8 and M9 carry only power. The chip's column buses run
+over all 16 slices on every third M7 track, so those tracks are blocked and no shape of the slice,
+signal or power, lies on them. M7 is vertical with a 64 nm pitch, which leaves two free tracks
+between reserved ones, and the trunk crosses the macros with a third of M7 gone.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 supply pins, and an
+M8 and M9 mesh with the supply pins on M9. M6 and M8 are both horizontal, so every M8 strap lies
+over an M6 strap at a common pitch. The two are joined by single-column V6, M7 and V7 stacks on
+free M7 tracks, since a wider M7 pad would reach a reserved track.
+
+Static IR drop at the typical corner (0.70 V) is at most 3% on each rail, which is 21 mV. The
+analysis uses 3 mW for each bank macro and 2 mW for each table macro, 28 mW of macro power in all,
+together with the standard-cell power of the workload run.
+
+Budgets
+=======
+
+Timing at SS uses the period and uncertainty of section Clocks, a 5% derate on cells and nets and
+10% on the macros. The macros have one typical Liberty view, so figures that rest on it are
+estimates. Their clock to output is 218 ps (240 ps derated), and their setup and hold are 50 ps
+(55 ps derated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - ports
+     - clock
+     - external delay
+     - left inside, after setup uncertainty
+   * - photon inputs
+     - clk_core
+     - 400 ps
+     - 462 ps to the capture registers
+   * - photon ready
+     - clk_core
+     - 400 ps
+     - 462 ps from the ready registers
+   * - axis_tready input
+     - clk_fab
+     - 500 ps
+     - 712 ps
+   * - axis outputs
+     - clk_fab
+     - 500 ps
+     - 712 ps
+   * - ring inputs and outputs
+     - clk_ring
+     - 5 ns
+     - 4.7 ns
+   * - every port, mode shift
+     - all, 10 ns
+     - 4 ns
+     - 5.7 ns
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output carries 10 fF. Budgets count from the
+mean clock arrival at the registers. SLVT cells are at most 35% of all cells.
+
+Layout adds about 3,500 hold buffers on the 708 timed macro inputs (80 on each bank and 34 on each
+table, since the table write data [31:24] is constant), about 2,000 hold buffers for shift, the
+clock tree and the taps.
+
+Idle standard-cell power, with clocks running, no photons and all four gates closed, is at most
+15% of the standard-cell power of the sustained workload at two photons a cycle. The idle part is
+about 130 ungated clk_core flops, the trunk, the four gates, the clk_fab domain at 800 MHz, the
+clk_ring domain at 100 MHz with the staged settings, and leakage, about 8% by estimate.
