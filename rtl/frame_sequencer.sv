@@ -30,9 +30,9 @@ module frame_sequencer (
   output logic        drain_start,
   output logic        frame_mismatch,
 
-  output logic [15:0] frames_completed,
-  output logic [7:0]  frames_lost,
-  output logic [7:0]  tag_mismatches,
+  output logic        status_completed,
+  output logic        status_lost,
+  output logic        status_mismatch,
 
   output logic        enable_input,
   output logic        enable_banks,
@@ -60,7 +60,7 @@ module frame_sequencer (
   logic tags_equal;
   logic lane1_behind;
   logic lane1_behind_register;
-  logic frame_completed;
+  logic markers_in;
   logic pipeline_empty;
   logic clearing;
   logic clearing_next;
@@ -87,7 +87,7 @@ module frame_sequencer (
     frame_state_next = frame_state;
     lane_sync = 2'b00;
     lane_accumulate = 2'b00;
-    frame_completed = 1'b0;
+    markers_in = 1'b0;
     case (frame_state)
       FRAME_CLEAR_START: begin
         frame_state_next = FRAME_CLEAR_SETTLE;
@@ -125,7 +125,7 @@ module frame_sequencer (
           frame_state_next = FRAME_ABORT;
         end else if (lane_waiting == 2'b11) begin
           frame_state_next = FRAME_FLUSH;
-          frame_completed = 1'b1;
+          markers_in = 1'b1;
         end
       end
       FRAME_FLUSH: begin
@@ -198,28 +198,22 @@ module frame_sequencer (
     if (reset) begin
       frame_mismatch <= 1'b0;
       lane1_behind_register <= 1'b0;
-    end else if (frame_completed) begin
+    end else if (markers_in) begin
       frame_mismatch <= ~tags_equal;
       lane1_behind_register <= lane1_behind;
     end
   end
 
-  // status counters
+  // status counter increments
   always_ff @(posedge clk) begin
     if (reset) begin
-      frames_completed <= 16'd0;
-      frames_lost <= 8'd0;
-      tag_mismatches <= 8'd0;
+      status_completed <= 1'b0;
+      status_lost <= 1'b0;
+      status_mismatch <= 1'b0;
     end else begin
-      if (frame_done && !frame_lost) begin
-        frames_completed <= frames_completed + 16'd1;
-      end
-      if (frame_done && frame_lost) begin
-        frames_lost <= frames_lost + 8'd1;
-      end
-      if (frame_completed && !tags_equal) begin
-        tag_mismatches <= tag_mismatches + 8'd1;
-      end
+      status_completed <= frame_done & ~frame_lost;
+      status_lost <= frame_done & frame_lost;
+      status_mismatch <= markers_in & ~tags_equal;
     end
   end
 

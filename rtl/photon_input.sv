@@ -30,7 +30,7 @@ module photon_input (
   input  logic        table_write,
   input  logic [7:0]  table_address,
   input  logic [23:0] table_write_data,
-  output logic        table_grant,
+  output logic        table_done,
   output logic [23:0] table_read_data
 );
 
@@ -71,6 +71,8 @@ module photon_input (
   logic        reread;
   logic        read_new;
 
+  logic        table_grant;
+  logic        table_granted;
   logic        table_enable;
   logic        table_write_enable;
   logic [7:0]  table_port_address;
@@ -151,7 +153,7 @@ module photon_input (
   // A held table data register with a read behind it re-reads the same bin, because the
   // macro output is valid for one cycle only.
   assign reread = update_hold & update_valid & read_valid;
-  assign table_grant = table_request & ~reread;
+  assign table_grant = table_request & ~table_granted & ~reread;
   assign read_new = head_valid & ~reread & ~table_grant;
   assign lookup_stall = head_valid & table_grant;
 
@@ -222,6 +224,18 @@ module photon_input (
   );
 
   assign table_read_data = table_port_read_data;
+
+  // The request stays up until the bridge sees done, one edge after the access, so the
+  // granted flag keeps it from taking the port twice.
+  always_ff @(posedge clk_input) begin
+    if (reset) begin
+      table_granted <= 1'b0;
+    end else begin
+      table_granted <= table_grant;
+    end
+  end
+
+  assign table_done = table_granted;
 
   // table data register
   always_ff @(posedge clk_input) begin
