@@ -1,0 +1,169 @@
+====================
+Design review record
+====================
+
+The plan was reviewed before design work by working concrete cases through it: ordinary
+operation, limits, errors and mode changes, and the budgets. Every finding below held, and the
+plan was changed as shown. R18 to R21 came from a second reading of the changed plan, on paper
+only. The last column names the testbench run (by its +test plusarg) or the layout run that
+covers each finding. The testbench checks every run against the reference model and asserts the
+port-to-bank latency bound in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A photon captured at edge 0 after idle needs its table read at edge 1, but an enable
+       registered from the capture register opens the input gate at edge 2 only, so the table
+       data register keeps the previous burst's lookup.
+     - serious
+     - The input gate enable loads from the port valids at the same edge as the capture
+       registers.
+     - conflicts (single photons after idle gaps of 1 to 4 and 20 cycles, each lane)
+   * - R2
+     - A table load with no photons, or an IRF or region write with the drain and classifier
+       gates closed, is reported as taken but never written.
+     - serious
+     - Every gate enable includes its region's pending ring requests, the bridge applies a
+       request only on an open edge and acknowledges after it, and the staged settings live in
+       clk_ring.
+     - ring (table load and read-back with no photon traffic), then a frame against the model
+   * - R3
+     - With markers 40 cycles apart, the early lane takes up to 40 photons of the next frame,
+       which are drained with the current one.
+     - serious
+     - Each lane closes at its own marker and reopens after the drain.
+     - markers (skew of 0, 1, 3 and 40 cycles, traffic waiting on the early lane)
+   * - R4
+     - Updates A and C to one pixel two cycles apart with B between: C reads the SRAM before A's
+       write while the result register holds B, so A is lost. At three cycles the read meets the
+       write at one edge and returns X.
+     - serious
+     - Two write-behind registers after the result register, the newest of the three sources
+       winning.
+     - conflicts (same-pixel updates 1, 2, 3 and 4 cycles apart on every bank)
+   * - R5
+     - One same-bank stall on a lane that stays busy leaves a beat in the skid FIFO for as long
+       as the traffic lasts, so the latency grows past 8 cycles.
+     - minor
+     - Two-entry skid FIFO, and the bound stated as 8 cycles plus the backlog, at most 10.
+     - latency assertion in every run, loaded by workload and conflicts
+   * - R6
+     - With enables reset to 0 no gate passes an edge during the core reset, so gated flops keep
+       a random state (a clear sweep starting at 77 leaves words 0 to 76 uncleared).
+     - serious
+     - Every gate enable includes the core reset, and the minimum reset length covers the
+       enable register, the gate and one gated edge.
+     - reset_all (minimum length from a random start state), the four-state reset simulation
+   * - R7
+     - photon ready and axis_tvalid are registers that still show 1 in the first cycle of their
+       reset, and a ring write to a slice in reset is lost without notice.
+     - serious
+     - ready and tvalid are ANDed with the inverted reset, and every ring packet carries an
+       accept bit that a slice sets only when it has taken the packet.
+     - reset_core, reset_fab, reset_ring (each alone in mid-traffic, an access in the first
+       cycle after)
+   * - R8
+     - A result stream reset in mid-drain either cuts a packet short with tlast or leaves the
+       drain waiting for credit with the lanes closed. A core reset leaves the open packet
+       without tlast.
+     - serious
+     - The drain credit and the valids after the drain reset with the FIFO write half, a cut
+       frame's sweep finishes without pushing and is counted, and a core reset ends the open
+       packet with a lost beat.
+     - reset_core and reset_fab in mid-drain at beats 0, 1, 140 and 511, reset_crossing
+   * - R9
+     - An IRF phase change written as a then b, with a drain start between the writes, rotates a
+       frame by (0, 0). Region centre and radius tear the same way.
+     - serious
+     - Staged settings in clk_ring, a commit bit, one whole copy at a drain start, and staged
+       writes refused while the commit is pending.
+     - ring (settings with the commit straddling a drain start, both frames against the model)
+   * - R10
+     - A merged pair at count 4094 puts 4,096 photons in the sums and gives g = -2048.5, sums
+       wrap at the 4,097th photon, and a pixel with count 0 reaches the divider.
+     - minor
+     - An update that would pass 4095 is dropped whole and sets the saturated flag, count 0
+       gives g = s = 0 and the dim label, and the divider clamps.
+     - saturation (5,000 photons on one pixel with merged pairs across 4094, empty pixels)
+   * - R11
+     - The tables are not reset and scan shift writes them, so photons that arrive before the
+       reload use random values.
+     - minor
+     - A lane enable bit, cleared by the core reset and set once the tables are loaded.
+     - reset_core (photons offered after the reset are refused until lane_enable is set)
+   * - R12
+     - Eight banks in one row leave 103 um of a 170 um core for four channels of 32 um, so the
+       row needs 194 um, and the die centre falls on a macro.
+     - serious
+     - Two bank blocks at the side edges, each as two facing pairs across a 35 um channel with a
+       14 um gap at mid-height, and a centre column for input, drain and classifier.
+     - first placement's density and congestion maps and the layout picture
+   * - R13
+     - A far bank flop arrives at 320 ps and an ungated enable register near its gate at about
+       190 ps, a skew of 130 ps.
+     - serious
+     - Every clk_core sink between 270 and 350 ps at SS, branch means measured at each corner
+       and short taps padded, SRAM clock pins on the register trees.
+     - trunk report at both corners, per region and per gate
+   * - R14
+     - About 440 settings bits on the ungated tree take idle power to 16 to 18% of full load.
+     - serious
+     - Staged settings in clk_ring, the active set behind the drain and classifier gates, about
+       130 ungated flops.
+     - idle and workload power of the final netlist at the typical corner
+   * - R15
+     - An outline frozen on the synthesized area routes at 56 to 63% once hold buffers, scan and
+       the tree are added.
+     - serious
+     - Instance count taken on the synthesized netlist, and the outline frozen from a routed
+       trial of the frozen RTL at 53%.
+     - routed trial area report, outline derived in the specification
+   * - R16
+     - Counted to the last write, or across a drain or a same-bank pair, the throughput is always
+       below 2000.
+     - minor
+     - Photons taken at both ports per 1,000 cycles over a fixed window of conflict-free traffic
+       within one frame, a merged pair counting two, with ready high throughout.
+     - workload (FIGURE line)
+   * - R17
+     - With M6 and M8 both horizontal the mesh reaches M6 only through M7 between reserved
+       tracks, where a pad is at most 0.08 um wide.
+     - minor
+     - M8 straps over M6 straps at a common pitch, joined by single-column V6, M7 and V7 stacks
+       on free tracks. The M7 check covers power shapes.
+     - M7 reserved-track check on the routed DEF, seen to fail once on a shape on a reserved
+       track
+   * - R18
+     - After a core reset alone the two lanes can stay one frame apart for good, because a
+       marker carries no frame identity.
+     - serious
+     - A 2-bit frame tag in the marker's pixel field. After lane enable each lane discards up to
+       its marker and both align on equal tags, and a mismatched frame is flagged and counted.
+     - markers (tag mismatch), reset_core
+   * - R19
+     - One accept bit cannot report a broadcast that only some slices took, so settings are torn
+       across slices.
+     - serious
+     - For a broadcast the master sends accept = 1 and every slice that does not take the packet
+       clears it. A repeated commit that is already pending counts as taken.
+     - ring (broadcast refused by a pending commit)
+   * - R20
+     - The ring has no packet boundary, so a reset in mid-packet misaligns every later node.
+     - serious
+     - valid stays high through a packet and falls for at least one cycle between packets.
+       Nodes drop a cut packet, and after a reset ignore bytes until valid has been low.
+     - reset_ring (reset in mid-packet on the ring, then a packet in the first cycle after)
+   * - R21
+     - The next drain can start, and copy new settings, while pixel 1023 of the previous frame is
+       still in the divider, rotator or classifier.
+     - serious
+     - A drain starts, and copies the settings, only when no pixel of the previous frame remains
+       between the drain and the result FIFO.
+     - ring (commit straddling a drain start, both frames against the model)
