@@ -2,24 +2,23 @@ module region_classifier #(
   parameter int REGIONS = 8,
   parameter int FLAG_WIDTH = 4
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
+  input   logic                      clk,
+  input   logic                      reset,
 
-  input  logic                  in_valid,
-  input  logic [11:0]           in_count,
-  input  logic [11:0]           in_g,
-  input  logic [11:0]           in_s,
-  input  logic [FLAG_WIDTH-1:0] in_flags,
+  input   logic                      in_valid,
+  input   logic [11:0]               in_count,
+  input   logic [11:0]               in_g,
+  input   logic [11:0]               in_s,
+  input   logic [FLAG_WIDTH-1:0]     in_flags,
 
-  input  logic [12*REGIONS-1:0] region_centre_g,
-  input  logic [12*REGIONS-1:0] region_centre_s,
-  input  logic [25*REGIONS-1:0] region_radius,
-  input  logic [REGIONS-1:0]    region_enable,
-  input  logic [11:0]           dim_threshold,
+  input   logic [REGIONS-1:0][23:0]  region_centre,
+  input   logic [REGIONS-1:0][24:0]  region_radius,
+  input   logic [REGIONS-1:0]        region_enable,
+  input   logic [11:0]               dim_threshold,
 
-  output logic                  out_valid,
-  output logic [31:0]           out_pixel,
-  output logic                  busy
+  output  logic                      out_valid,
+  output  logic [31:0]               out_pixel,
+  output  logic                      busy
 );
 
   localparam logic [3:0] LABEL_DIM = 4'hE;
@@ -67,9 +66,9 @@ module region_classifier #(
     logic [11:0] centre_s;
     logic [24:0] radius;
 
-    assign centre_g = region_centre_g[12*region +: 12];
-    assign centre_s = region_centre_s[12*region +: 12];
-    assign radius = region_radius[25*region +: 25];
+    assign centre_g = region_centre[region][11:0];
+    assign centre_s = region_centre[region][23:12];
+    assign radius = region_radius[region];
 
     // distance along each axis
     logic [12:0] forward_g;
