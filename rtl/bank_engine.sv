@@ -121,8 +121,10 @@ module bank_engine (
   end
 
   // sram read, edge 5
-  assign read_enable = input_valid | drain_input_valid;
+  // A read of the word written at the same edge is suppressed. Its data would be undefined, and
+  // the update takes the word from the second write-behind copy anyway.
   assign read_address = drain_input_valid ? drain_input_address : input_address;
+  assign read_enable = (input_valid || drain_input_valid) && !(write_enable && write_address == read_address);
 
   bank_ram u_ram (
     .clk(clk),
