@@ -332,10 +332,10 @@ Packets
 Each slice is one node of a daisy chain. A packet is exactly 6 bytes on 6 consecutive cycles
 with ring_in_valid = 1, and ring_in_valid is 0 for at least one cycle between packets. A run of
 valid bytes longer or shorter than 6 is not a packet and has no effect in any node, though it is
-forwarded. The end of a packet is the clk_ring edge at which ring_in_valid is first sampled 0
-after its sixth byte. Every action that a packet causes in the node (a register write, the start
-of a fetch, the release of a held value, the slice number of an enumeration) takes place at that
-edge.
+forwarded. The end of a packet is the clk_ring edge that follows the first edge at which
+ring_in_valid is sampled 0 after the sixth byte. Every action that a packet causes in the node (a
+register write, the start of a fetch, the release of a held value, the slice number of an
+enumeration) takes place at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +383,9 @@ returns the number of slices in byte 2 (16 for the full ring).
 Forwarding
 ----------
 
-Every byte is forwarded with a fixed latency of 3 clk_ring cycles: the byte and valid sampled at
-edge n appear on ring_out_data and ring_out_valid after edge n+3. A node changes only the accept
+Every byte is forwarded with a fixed latency of 3 clk_ring cycles. A byte that the previous node
+launches at edge n is sampled at edge n+1 and launched on ring_out_data and ring_out_valid at
+edge n+3, so a ring of k slices delays every byte by 3k cycles. A node changes only the accept
 bit of the header and, for reads and enumeration, the data bytes. ring_out_valid is 0 whenever
 the node forwards no byte.
 
@@ -440,9 +441,10 @@ request at a time. The bridge is busy from the end of the packet that started a 
 the core has applied it and acknowledged it in clk_ring, or, for a read, until the completing
 read. A second core-side access meanwhile is not taken. A table write or read uses the bin in
 TABLE_ADDR at the end of its packet, and an accepted TABLE_DATA access then increments the bin
-(mod 256). For a read, the increment comes with the completing read. The master must not write
-TABLE_ADDR between the two reads of one TABLE_DATA read, because the bin that is fetched is then
-not defined.
+(mod 256). For a read, the increment comes with the completing read, which returns the held
+value only while TABLE_ADDR still holds the lane and bin that were fetched. The master therefore
+does not write TABLE_ADDR between the two reads of a TABLE_DATA read, since the read would then
+not complete until TABLE_ADDR is restored.
 
 Registers
 =========
@@ -543,11 +545,12 @@ IRF_A, IRF_B, DIM_THRESHOLD and the region registers are written into the staged
 return the staged values. The drain uses the active copy. Writing COMMIT[0] = 1 sets the pending
 bit. At the next drain start the core copies the whole staged set into the active set and clears
 the pending bit through a handshake back to clk_ring, which takes a few clk_ring cycles. While
-the bit is set, COMMIT reads 1 and staged writes are not taken, so a set is never torn and a
-frame is always processed with one whole set.
+the bit is set, COMMIT reads 1 and staged writes are not taken. In the few cycles in which the
+handshake completes after the bit has cleared, staged writes and COMMIT writes are refused too.
+A set is therefore never torn, and a frame is always processed with one whole set.
 
-A drain start that comes less than 20 ns after the end of the commit packet may or may not take
-the commit, and a later drain start always takes it. The frame whose drain takes the commit and
+A drain start before the end of the commit packet does not take the commit. One that comes less
+than 20 ns after the end may or may not take it, and a later drain start always takes it. The frame whose drain takes the commit and
 every later frame use the new set, and every earlier frame the old set. A staged write cannot
 meet a drain start that copies, because it is refused while the copy is pending.
 
