@@ -159,7 +159,8 @@ The slice samples the lane only at a transfer, so valid may rise and fall at any
 beat offered while ready is 0 is not taken.
 
 photonI_ready is 1 in every cycle in which the lane is in ACCUMULATE or SYNC, its skid buffer
-has room, and neither the core nor the result stream is in reset as seen by clk_core. With the
+holds at most one beat that has not been looked up, and neither the core nor the result stream is
+in reset as seen by clk_core. With the
 lanes in ACCUMULATE, no two photons of one cycle in different pixels of the same bank, and no
 table access from the ring, both lanes keep ready at 1 and take a beat every cycle, which is
 2,000 photons per 1,000 cycles.
@@ -237,7 +238,7 @@ on its own, in any order, except at saturation.
    * - both lanes, same bank, different pixels, same cycle
      - both photons are accumulated; one lane waits a cycle inside the slice. Lane 0 goes first
        at the first conflict after reset and after that the lane that waited last time goes
-       first. The wait can lower ready for a cycle once the lane's skid buffer is full
+       first. The wait can lower that lane's ready for a cycle while its traffic continues
    * - same pixel again 1, 2, 3 or 4 cycles later on one bank, from either lane
      - each update adds to the result of the one before; nothing is lost at any distance
    * - more than 4095 photons on one pixel

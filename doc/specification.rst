@@ -511,6 +511,10 @@ the other half leaves reset. The worst case in each domain is:
      - 3.56 ns
      - 3.75 ns
      - 30 ns
+   * - result FIFO half holds its pointer, then clears (4 + 1 periods after the synchronizer)
+     - 6.22 ns
+     - 8.75 ns
+     - none
 
 clk_ring is the slowest clock and sets the length. The bridge handshakes are the case that binds.
 After a core reset alone, the core leaves reset at least one clk_core period after the pin rises,
@@ -519,8 +523,9 @@ already be cleared, or the core would apply a request that the reset was meant t
 half is cleared at most 30 ns after the pin falls, so the pin must stay low for at least 30 ns.
 The same holds for a ring reset alone, where the core half is cleared within 3.6 ns and the ring
 half again within 30 ns, and for the acknowledge toggles in the other direction, which the fast
-side clears first. The result FIFO needs its write and read pointers cleared at one time, which
-takes under 4 ns of overlap.
+side clears first. Each half of the result FIFO holds its own pointer for four of its cycles
+after it enters reset and only then clears it, so that the other half is already in reset when
+the pointer jump reaches its synchronizer. That takes at most 8.75 ns, in clk_fab.
 
 The minimum pulse is set at 60 ns, six clk_ring periods and twice the derived 30 ns, with all
 three clocks running. The margin covers a metastable first sample in clk_ring and leaves room for
