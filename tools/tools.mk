@@ -1,0 +1,107 @@
+THREADS ?= 4
+TOP := pacc_slice
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])' 2>/dev/null)
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+
+# kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS := RVT LVT SLVT
+VT_TAGS := R L SL
+MACROS := fakeram7_256x32 fakeregfile_128x64
+SS_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# The first Liberty file sets the time unit, so the macros, which count in ns, come last.
+SYNTH_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# tool commands
+SYNTH_EXE := gatesyn
+EQUIV_EXE := eqcheck
+SIM_EXE := poppy
+PNR_EXE := $(shell command -v laypnr)
+PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_SDC := constraints/$(TOP).func.sdc
+SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json
+
+synth_env = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) \
+  SYNTH_FILES="$(RTL_FILES)" SYNTH_READ_OPTIONS="$(2)" \
+  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" THREADS=$(THREADS)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_DEPENDS)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_STAGES)
+	$(call synth_env,$(SYNTH_DIR),) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+
+# region study: standard cells of the synthesized netlist for each REGIONS value
+SIZE_DIR := $(SYNTH_DIR)/size
+REGIONS_RANGE := 4 5 6 7 8 9 10 11 12
+
+$(SIZE_DIR)/regions_%/$(TOP).v: $(SYNTH_DEPENDS)
+	mkdir -p $(@D)
+	$(call synth_env,$(@D),-parameter REGIONS=$*) $(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || (tail -20 $(@D)/synth.log; exit 1)
+
+$(SIZE_DIR)/regions.tsv: $(foreach count,$(REGIONS_RANGE),$(SIZE_DIR)/regions_$(count)/$(TOP).v)
+	printf "regions\tcells\tmacros\tstandard_cells\tslvt_cells\n" > $@
+	for count in $(REGIONS_RANGE); do \
+	  awk -v regions=$$count '$$3 == "cells" { total = $$1 } $$3 ~ /^fake/ { macros += $$1 } $$3 ~ /_SL$$/ { slvt += $$1 } \
+	    END { printf "%d\t%d\t%d\t%d\t%d\n", regions, total, macros, total - macros, slvt }' \
+	    $(SIZE_DIR)/regions_$$count/cells.rpt >> $@; \
+	done
+	cat $@
+
+.PHONY: size
+size: $(SIZE_DIR)/regions.tsv
+
+# equivalence of the synthesized netlist with the RTL
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the real
+# folder under build with its inputs one level down.
+EQUIV_DIR = $(realpath build)/equiv/$(1)
+EQUIV_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+equiv_job = sed -e 's|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|; s|,]|]|' \
+  -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(1)/job.yaml
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	rm -rf build/equiv/synth
+	mkdir -p build/equiv/synth/in
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings build/equiv/synth/in/findings.txt \
+	  -o build/equiv/synth/in/ref.v $(RTL_FILES) > build/equiv/synth/ref.log 2>&1 \
+	  || (tail -20 build/equiv/synth/ref.log; exit 1)
+	cp $(SYNTH_NETLIST) build/equiv/synth/in/net.v
+	cp -r $(SYNTH_STAGES) build/equiv/synth/in/stages
+	$(call equiv_job,build/equiv/synth)
+	cd $(call EQUIV_DIR,synth) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -5 eqcheck.out; echo "equivalence exit $$status"; exit $$status
+
+# testbench on the simulator
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: sim
+sim:
+	mkdir -p build/sim
+	$(SIM_RUN) --top $(BENCH_TOP) --seed $(SEED) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=0.8888 \
+	  > build/sim/$(TEST).log 2>&1; status=$$?; tail -20 build/sim/$(TEST).log; exit $$status
