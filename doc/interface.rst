@@ -160,10 +160,9 @@ beat offered while ready is 0 is not taken.
 
 photonI_ready is 1 in every cycle in which the lane is in ACCUMULATE or SYNC, its skid buffer
 holds at most one beat that has not been looked up, and neither the core nor the result stream is
-in reset as seen by clk_core. With the
-lanes in ACCUMULATE, no two photons of one cycle in different pixels of the same bank, and no
-table access from the ring, both lanes keep ready at 1 and take a beat every cycle, which is
-2,000 photons per 1,000 cycles.
+in reset as seen by clk_core. With the lanes in ACCUMULATE, no two photons of one cycle in
+different pixels of the same bank, and no table access from the ring, both lanes keep ready at 1
+and take a beat every cycle, which is 2,000 photons per 1,000 cycles.
 
 Lane states
 -----------
@@ -190,7 +189,7 @@ Each lane is in one of four states. The two lanes move together where the table 
        and goes to WAITING
    * - WAITING
      - 0
-     - the lane holds its recorded tag until the sequencer moves it on
+     - the lane holds its recorded tag until the rules below move it on
 
 Alignment after lane enable. Writing lane_enable = 1 puts both lanes in SYNC. When both lanes
 are WAITING after SYNC, the tags are compared. If they are equal, both lanes go to ACCUMULATE and
@@ -250,12 +249,14 @@ Saturation
 A pixel's count is held to 4095. An update whose count (1, or 2 for a merged pair) would take
 the stored count past 4095 is dropped whole and only sets the pixel's saturated flag, so count
 and sums always agree. A merged pair that meets a stored count of 4094 is therefore dropped with
-both photons, leaving 4094, whereas the same two photons arriving apart give 4095. Which photons
+both photons, leaving 4094, whereas the same two photons arriving apart give 4095. A dropped
+update sets no lane flag. Which photons
 of a pixel are dropped depends on the order in which its updates reach the bank, and that order
 is free between the two lanes. A testbench that checks results bit for bit in saturation uses
 one microtime for every photon of a saturated pixel, which makes g and s independent of the
-final count. Its result then differs between 4094 and 4095 only in the dim label when
-DIM_THRESHOLD is 4095.
+final count, and sends photons from both lanes before the count nears 4094, so that the lane
+flags are independent of it too. The result then differs between 4094 and 4095 only in the dim
+label when DIM_THRESHOLD is 4095.
 
 Table write against a lookup
 ----------------------------
@@ -426,26 +427,25 @@ A read is addressed. If the node is enumerated and its slice number matches:
 * A core-side register (CONTROL, STATUS, TABLE_DATA) answers in two steps. A read that finds
   the bridge free and the core out of reset starts a fetch at the end of the packet and returns
   accept = 0 with bytes 2 to 5 unchanged. Once the value is held in the node, a read of the same
-  address returns it with accept = 1 and frees the bridge. Until then, reads of that address
-  return accept = 0 and start nothing new.
+  address returns it with accept = 1 and releases it. While the fetch is in progress, reads of
+  that address return accept = 0 and start nothing.
 
-A read of an unassigned address is forwarded unchanged. A read of a different core-side address
-while a value is held or being fetched returns accept = 0 and starts nothing. The held value is
-released only by the completing read or by a core or ring reset, so a master finishes every
-core-side read it starts. Unwritten bits read as 0.
+A read of an unassigned address is forwarded unchanged. Unwritten bits read as 0.
 
 Bridge
 ------
 
-CONTROL and TABLE_DATA writes, and every core-side read, pass through a bridge that holds one
+CONTROL and TABLE_DATA writes, and every core-side read, pass through a bridge that carries one
 request at a time. The bridge is busy from the end of the packet that started a request until
-the core has applied it and acknowledged it in clk_ring, or, for a read, until the completing
-read. A second core-side access meanwhile is not taken. A table write or read uses the bin in
-TABLE_ADDR at the end of its packet, and an accepted TABLE_DATA access then increments the bin
-(mod 256). For a read, the increment comes with the completing read, which returns the held
-value only while TABLE_ADDR still holds the lane and bin that were fetched. The master therefore
-does not write TABLE_ADDR between the two reads of a TABLE_DATA read, since the read would then
-not complete until TABLE_ADDR is restored.
+the core has applied it and its acknowledge has returned to clk_ring, and a core-side access
+meanwhile is not taken. A read then leaves its value held in the node. A held value does not
+keep the bridge busy: a core-side write, or a read that does not complete the held one, is
+handled as usual and discards the held value. A core or ring reset discards it too.
+
+A table write or read uses the lane and bin in TABLE_ADDR at the end of its packet, and an
+accepted TABLE_DATA access then increments the bin (mod 256). For a read, the increment comes
+with the completing read. A TABLE_DATA read completes only while TABLE_ADDR still holds the lane
+and bin that were fetched. Otherwise it starts a new fetch from the current TABLE_ADDR.
 
 Registers
 =========
