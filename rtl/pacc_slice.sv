@@ -498,7 +498,6 @@ module pacc_slice #(
   logic        fifo_write_last;
   logic [4:0]  fifo_room;
   logic        fifo_in_reset;
-  logic        sweep_done;
 
   frame_drain u_drain (
     .clk(clk_drain),
@@ -521,7 +520,6 @@ module pacc_slice #(
     .fifo_write_last(fifo_write_last),
     .fifo_room(fifo_room),
     .fifo_in_reset(fifo_in_reset),
-    .sweep_done(sweep_done),
     .frame_done(frame_done),
     .frame_lost(frame_lost),
     .drain_busy(drain_busy),
