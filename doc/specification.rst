@@ -262,13 +262,38 @@ The drain sweeps pixels 0 to 1023, one a cycle. Consecutive pixels lie in consec
 each bank is read every eighth cycle and has its word written to zero one cycle after the read,
 through its write port. The drain issues a pixel only when the result FIFO has room for it and for
 every pixel ahead of it in the divider, rotator and classifier, so backpressure on axis_tready
-never drops a pixel and the pipeline after the drain never stalls. Without backpressure a frame
-drains in about 1,100 cycles. The drain produces 1.125 pixels a nanosecond, and the stream carries
-two pixels every 1.25 ns, or 1.6 pixels a nanosecond, so the FIFO does not fill while axis_tready
-stays high. When the sweep has issued pixel 1023, both lanes reopen.
+never drops a pixel and the pipeline after the drain never stalls. When the sweep has issued
+pixel 1023, both lanes reopen.
 
-While the core sees the result stream reset, the drain runs in discard mode: it sweeps and clears
-every pixel and pushes none.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - drain step
+     - edge, pixel issued at e
+   * - bank samples the read request
+     - e+1
+   * - read word in the drain's collect register
+     - e+4
+   * - divider output (14 stages)
+     - e+18
+   * - rotator output (4 stages)
+     - e+22
+   * - classifier output (5 stages)
+     - e+27
+   * - FIFO write of the word that holds the pixel
+     - e+28
+
+The stream carries two pixels every 1.25 ns, 1.6 pixels a nanosecond, against 1.125 for the drain,
+so the stream never holds the drain back while axis_tready stays high. The FIFO's 32 pixel slots
+must instead cover the round trip from issue to the write and back through the read pointer's
+synchronizer, about 35 cycles, so the drain issues about 32 pixels every 35 cycles and a frame
+drains in about 1,120 cycles.
+
+While the core sees the result stream reset at the drain start or at any time until the frame's
+last pixel has been written, the drain runs in discard mode: it sweeps and clears every pixel at
+one a cycle, ignores the credit and writes nothing more to the FIFO. A frame whose every word was
+written before the reset was seen is not lost in the core, and is cut in the FIFO instead.
 
 Drain arithmetic
 ================
