@@ -67,6 +67,7 @@ module frame_sequencer (
   logic draining_next;
   logic early_sync;
   logic early_sync_next;
+  logic frame_done_seen;
 
   assign tags_equal = (lane_tag0 == lane_tag1);
   assign lane1_behind = (lane_tag0 == lane_tag1 + 2'd1);
@@ -205,14 +206,18 @@ module frame_sequencer (
   end
 
   // status counter increments
+  // frame_done comes from the drain's gated clock, so only its rising edge counts in case the
+  // drain gate closes while it is still high.
   always_ff @(posedge clk) begin
     if (reset) begin
+      frame_done_seen <= 1'b0;
       status_completed <= 1'b0;
       status_lost <= 1'b0;
       status_mismatch <= 1'b0;
     end else begin
-      status_completed <= frame_done & ~frame_lost;
-      status_lost <= frame_done & frame_lost;
+      frame_done_seen <= frame_done;
+      status_completed <= frame_done & ~frame_done_seen & ~frame_lost;
+      status_lost <= frame_done & ~frame_done_seen & frame_lost;
       status_mismatch <= markers_in & ~tags_equal;
     end
   end
