@@ -2,8 +2,8 @@
 Design review record
 ====================
 
-The plan was reviewed before design work by working concrete cases through it: ordinary
-operation, limits, errors and mode changes, and the budgets. Every finding below held, and the
+The plan was reviewed before design work by working concrete cases through it in ordinary
+operation, at limits, errors and mode changes, and against the budgets. Every finding below held, and the
 plan was changed as shown. R18 to R21 came from a second reading of the changed plan, on paper
 only. The last column names the testbench run (by its +test plusarg) or the layout run that
 covers each finding. The testbench checks every run against the reference model and asserts the

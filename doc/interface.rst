@@ -181,11 +181,11 @@ Each lane is in one of four states. The two lanes move together where the table 
      - after a core reset, and while CONTROL.lane_enable is 0
    * - SYNC
      - 1
-     - beats are taken and photons are discarded; at its marker the lane records the tag and
+     - beats are taken and photons are discarded. At its marker the lane records the tag and
        goes to WAITING
    * - ACCUMULATE
      - 1
-     - photons are accumulated into the current frame; at its marker the lane records the tag
+     - photons are accumulated into the current frame. At its marker the lane records the tag
        and goes to WAITING
    * - WAITING
      - 0
@@ -211,7 +211,7 @@ the lanes align again as after lane enable.
 
 Lane disable. Writing lane_enable = 0 closes both lanes at once. A drain already started
 finishes and its packet is sent whole. Every other photon of the partial frame, including a
-frame whose markers are both in but whose drain has not started, is discarded: once the updates
+frame whose markers are both in but whose drain has not started, is discarded. Once the updates
 in flight are written the banks are cleared (128 cycles) as after a core reset, and no packet
 is sent for that frame. Writing lane_enable = 1 again puts both lanes in SYNC. A write of the
 value the bit already holds changes nothing.
@@ -232,14 +232,14 @@ on its own, in any order, except at saturation.
    * - case
      - outcome
    * - both lanes, same pixel, same cycle
-     - merged into one update of count 2 with the summed cosine and sine and both lane flags;
-       both lanes keep ready
+     - merged into one update of count 2 with the summed cosine and sine and both lane flags.
+       Both lanes keep ready
    * - both lanes, same bank, different pixels, same cycle
-     - both photons are accumulated; one lane waits a cycle inside the slice. Lane 0 goes first
+     - both photons are accumulated, and one lane waits a cycle inside the slice. Lane 0 goes first
        at the first conflict after reset and after that the lane that waited last time goes
        first. The wait can lower that lane's ready for a cycle while its traffic continues
    * - same pixel again 1, 2, 3 or 4 cycles later on one bank, from either lane
-     - each update adds to the result of the one before; nothing is lost at any distance
+     - each update adds to the result of the one before, at every distance
    * - more than 4095 photons on one pixel
      - see Saturation
 
@@ -312,18 +312,18 @@ Every frame leaves as one packet of 512 beats. Beat k (k = 0 to 511) carries pix
 axis_tdata[31:0] and pixel 2k+1 in axis_tdata[63:32]. axis_tlast is 1 on beat 511 only. Frames
 leave in the order in which they complete, and each packet starts at pixel 0.
 
-The stream follows the AXI4-Stream rules: once axis_tvalid is 1, it and the beat stay unchanged
+The stream follows the AXI4-Stream rules. Once axis_tvalid is 1, it and the beat stay unchanged
 until a transfer, and axis_tvalid never waits for axis_tready. axis_tready may be held low for
-any time. No pixel is then lost: the result FIFO fills, the drain pauses, and once both markers
+any time. No pixel is then lost. The result FIFO fills, the drain pauses, and once both markers
 of the next frame are in, the lanes keep ready at 0 until that frame's drain has swept. Beats
 resume unchanged when axis_tready returns.
 
 Lost beat
 ---------
 
-When a core reset cuts a packet, the packet is ended with one lost beat: both pixel words
-0x0D000000 (g = s = 0, label 4'hD, flags 0), axis_tlast = 1, so axis_tdata is
-0x0D000000_0D000000. See Core reset for when it is sent.
+When a core reset cuts a packet, the packet is ended with one lost beat. Both of its pixel words
+are 0x0D000000 (g = s = 0, label 4'hD, flags 0), so axis_tdata is 0x0D000000_0D000000, and
+axis_tlast is 1. See Core reset for when it is sent.
 
 Register ring
 =============
@@ -367,14 +367,14 @@ enumeration) takes place at that edge.
      - node action
    * - enumerate
      - 0
-     - takes byte 2 [3:0] as its slice number, becomes enumerated, forwards byte 2 + 1 (mod 256);
-       broadcast, accept and slice number pass unchanged
+     - takes byte 2 [3:0] as its slice number, becomes enumerated, forwards byte 2 + 1 (mod 256).
+       Broadcast, accept and slice number pass unchanged
    * - write
      - 1
      - addressed (broadcast 0) or broadcast (broadcast 1), see Writes
    * - read
      - 2
-     - addressed only, see Reads; a broadcast read is forwarded unchanged
+     - addressed only, see Reads. A broadcast read is forwarded unchanged
    * - no operation
      - 3
      - forwarded unchanged
@@ -422,7 +422,7 @@ Reads
 
 A read is addressed. If the node is enumerated and its slice number matches:
 
-* A ring-side register (ID, COMMIT, TABLE_ADDR, staged settings) answers at once: the node
+* A ring-side register (ID, COMMIT, TABLE_ADDR, staged settings) answers at once. The node
   replaces bytes 2 to 5 with the value and sets accept. This holds during a core reset too.
 * A core-side register (CONTROL, STATUS, TABLE_DATA) answers in two steps. A read that finds
   the bridge free and the core out of reset starts a fetch at the end of the packet and returns
@@ -439,7 +439,7 @@ CONTROL and TABLE_DATA writes, and every core-side read, pass through a bridge t
 request at a time. The bridge is busy from the end of the packet that started a request until
 the core has applied it and its acknowledge has returned to clk_ring, and a core-side access
 meanwhile is not taken. A read then leaves its value held in the node. A held value does not
-keep the bridge busy: a core-side write, or a read that does not complete the held one, is
+keep the bridge busy, so a core-side write, or a read that does not complete the held one, is
 handled as usual and discards the held value. A core or ring reset discards it too.
 
 A table write or read uses the lane and bin in TABLE_ADDR at the end of its packet, and an
@@ -486,7 +486,7 @@ clk_core.
      - COMMIT
      - ring
      - RW
-     - [0] pending; writing 1 commits the staged set, writing 0 does nothing
+     - [0] pending. Writing 1 commits the staged set, and writing 0 does nothing
      - 0
    * - 0x04
      - TABLE_ADDR
@@ -498,7 +498,7 @@ clk_core.
      - TABLE_DATA
      - core
      - RW
-     - [11:0] cosine, [23:12] sine, both signed Q1.11; [31:24] read as 0
+     - [11:0] cosine, [23:12] sine, both signed Q1.11, [31:24] read as 0
      - none
    * - 0x08
      - IRF_A
@@ -581,22 +581,22 @@ reset as seen by the port's own clock.
 Core reset
 ----------
 
-rst_core_n alone clears every core register: both lanes go to CLOSED, lane_enable to 0, the
+rst_core_n alone clears every core register. Both lanes go to CLOSED, lane_enable to 0, the
 STATUS counters to 0 and the active settings to their reset values (a = 0x1000, b = 0,
 DIM_THRESHOLD 0, every region disabled). The partial frame and any drain in progress are lost
 and are not counted. After the reset the banks are cleared in 128 clk_core cycles, and the lanes
 stay closed until lane_enable is written.
 
-The result stream sees the core reset: the FIFO contents are dropped. A beat already offered on
+The result stream sees the core reset and drops the FIFO contents. A beat already offered on
 the port stays until it is taken. After that, if a packet is open (at least one of its beats
 taken and its tlast not yet taken), the lost beat is offered as the last beat of that packet.
 The next packet starts at pixel 0 of a later frame.
 
-The ring sees the core reset: the node takes no write, starts no fetch and releases a held value.
-Enumeration and reads of ring-side registers still work. Staged settings, a pending commit,
-TABLE_ADDR and the slice number are kept. Because clk_ring sees the reset up to 20 ns after
-clk_core, a TABLE_DATA or CONTROL write whose header passes in that window is accepted and may
-still be lost. A table write taken before the reset is either written or lost, and software
+When the ring sees the core reset, the node takes no write, starts no fetch and drops a held
+value. Enumeration and reads of ring-side registers still work. Staged settings, a pending
+commit, TABLE_ADDR and the slice number are kept. Because clk_ring sees the reset up to 20 ns
+after clk_core, a TABLE_DATA or CONTROL write whose header passes in that window is accepted and
+may still be lost. A table write taken before the reset is either written or lost, and software
 reloads the tables after a core reset if a load was under way.
 
 Result stream reset
@@ -604,8 +604,8 @@ Result stream reset
 
 rst_fab_n alone clears the FIFO and the output register. axis_tvalid is 0 from the first cycle of
 the reset, and the open packet is abandoned without tlast (the receiver is reset with the same
-pin). The core sees the reset: both lanes show ready = 0 while it lasts, and a drain that is in
-progress, or that starts while it lasts, sweeps and clears every pixel without pushing, so its
+pin). When the core sees the reset, both lanes show ready = 0 while it lasts, and a drain that is
+in progress, or that starts while it lasts, sweeps and clears every pixel without pushing, so its
 frame is lost and STATUS.frames_lost increments. A frame whose last pixel was pushed before the
 core saw the reset loses the part still in the FIFO and is not counted as lost. The next packet
 starts at pixel 0 of a later frame. Photons accepted before the reset and after it belong to the
@@ -614,11 +614,11 @@ same frame, and the frame is drained normally if its drain starts after the rese
 Ring reset
 ----------
 
-rst_ring_n alone clears the node: ring_out_valid is 0 while the reset lasts, the slice number
-is forgotten (the node answers no address until enumerated again), TABLE_ADDR and the staged
-settings return to reset values and a pending commit is cleared. The core sees the reset: the
-core half of the bridge is cleared and a request not yet applied is dropped, even if its packet
-was accepted. Photon lanes and active settings are unaffected.
+rst_ring_n alone clears the node. ring_out_valid is 0 while the reset lasts, the slice number is
+forgotten (the node answers no address until enumerated again), TABLE_ADDR and the staged
+settings return to reset values and a pending commit is cleared. When the core sees the reset,
+the core half of the bridge is cleared and a request not yet applied is dropped, even if its
+packet was accepted. Photon lanes and active settings are unaffected.
 
 After the reset the node takes no packet until it has sampled ring_in_valid = 0 out of reset,
 so a packet under way when the reset ended has no effect. Its remaining bytes may or may not be
@@ -646,7 +646,7 @@ Ports at the edges of a reset
      - the lost beat if one is still due, otherwise nothing until a later frame
    * - rst_core_n
      - ring
-     - forwarding goes on; once clk_ring sees the reset, writes and core-side reads are refused
+     - forwarding goes on, and once clk_ring sees the reset, writes and core-side reads are refused
      - once clk_ring sees the end, packets are taken as usual
    * - rst_fab_n
      - photonI_ready
@@ -655,7 +655,7 @@ Ports at the edges of a reset
    * - rst_fab_n
      - axis_tvalid
      - 0, axis_tready ignored
-     - 0; the first beat follows from the FIFO
+     - 0, and the first beat follows from the FIFO
    * - rst_fab_n
      - ring
      - unaffected

@@ -240,7 +240,7 @@ The banks are cleared by a sweep of 128 cycles after a core reset ends, and afte
 once the updates in flight are written. The drain clears each word it reads.
 
 Microtime tables
-----------------
+================
 
 Each lane has one fakeram7_256x32 behind table_ram, addressed by the microtime. A word holds the
 cosine in [11:0] and the sine in [23:12], both signed Q1.11 (-2048 to 2047), and [31:24] is
@@ -291,7 +291,7 @@ synchronizer, about 35 cycles, so the drain issues about 32 pixels every 35 cycl
 drains in about 1,120 cycles.
 
 While the core sees the result stream reset at the drain start or at any time until the frame's
-last pixel has been written, the drain runs in discard mode: it sweeps and clears every pixel at
+last pixel has been written, the drain runs in discard mode. It sweeps and clears every pixel at
 one a cycle, ignores the credit and writes nothing more to the FIFO. A frame whose every word was
 written before the reset was seen is not lost in the core, and is cut in the FIFO instead.
 
@@ -634,7 +634,8 @@ channel. The channel holds the pair's two bank engines next to their pins, with 
 buffers that the macro inputs need (about five on each of the 80 timed inputs of a bank). Two
 engines at an estimated 730 um2 with their hold buffers fill about two thirds of the 35 x 33.6 um
 channel (estimate). A gap of at least 14 um between the two pairs at mid-height carries the trunk
-and the side pins: the clocks and the ring input on the west, the ring output on the east. The
+and the side pins, which are the clocks and the ring input on the west and the ring output on
+the east. The
 pairs and the gap take 2 x 33.6 + 14 = 81.2 um of the 112 um height.
 
 Bands. The 31 um left above and below the bank blocks hold the ring node, the bridge and the reset
