@@ -6,8 +6,8 @@ The plan was reviewed before design work by working concrete cases through it in
 operation, at limits, errors and mode changes, and against the budgets. Every finding below held, and the
 plan was changed as shown. R18 to R21 came from a second reading of the changed plan, on paper
 only. The last column names the testbench run (by its +test plusarg) or the layout run that
-covers each finding. The testbench checks every run against the reference model and asserts the
-port-to-bank latency bound in every run.
+covers each finding. Every testbench run checks the result stream against the reference model,
+and the latency monitor in the RTL asserts the port-to-bank bound throughout.
 
 .. list-table::
    :header-rows: 1

@@ -138,8 +138,8 @@ with REGIONS from 4 to 12.
      - scan chain outputs, tied low in the RTL
 
 A transfer on a valid and ready pair takes place at a rising edge of its clock where both are 1.
-Outputs are driven from registers. No output depends combinationally on an input of the same
-interface.
+Outputs are driven from registers, with photonI_ready and axis_tvalid ANDed with their domain's
+reset. No output depends combinationally on an input.
 
 Photon lanes
 ============
@@ -167,7 +167,7 @@ and take a beat every cycle, which is 2,000 photons per 1,000 cycles.
 Lane states
 -----------
 
-Each lane is in one of four states. The two lanes move together where the table says so.
+Each lane is in one of four states, and the rules after the table move the two lanes together.
 
 .. list-table::
    :header-rows: 1
