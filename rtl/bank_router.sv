@@ -26,6 +26,8 @@ module bank_router (
   logic        conflict;
   logic        priority_lane;
 
+  logic [12:0] merged_cosine;
+  logic [12:0] merged_sine;
   logic [12:0] slot0_cosine;
   logic [12:0] slot0_sine;
   logic [1:0]  slot0_lanes;
@@ -56,9 +58,13 @@ module bank_router (
     end
   end
 
-  // slot 0 carries lane 0 and a merged pair, slot 1 carries lane 1 alone
-  assign slot0_cosine = {lane_cosine[11], lane_cosine[11:0]} + ({13{same_pixel}} & {lane_cosine[23], lane_cosine[23:12]});
-  assign slot0_sine = {lane_sine[11], lane_sine[11:0]} + ({13{same_pixel}} & {lane_sine[23], lane_sine[23:12]});
+  // merged pair
+  assign merged_cosine = {lane_cosine[11], lane_cosine[11:0]} + {lane_cosine[23], lane_cosine[23:12]};
+  assign merged_sine = {lane_sine[11], lane_sine[11:0]} + {lane_sine[23], lane_sine[23:12]};
+
+  // slot 0 carries lane 0 or a merged pair, slot 1 carries lane 1 alone
+  assign slot0_cosine = same_pixel ? merged_cosine : {lane_cosine[11], lane_cosine[11:0]};
+  assign slot0_sine = same_pixel ? merged_sine : {lane_sine[11], lane_sine[11:0]};
   assign slot0_lanes = {same_pixel, 1'b1};
   assign slot1_cosine = {lane_cosine[23], lane_cosine[23:12]};
   assign slot1_sine = {lane_sine[23], lane_sine[23:12]};
