@@ -289,7 +289,7 @@ module bank_engine (
       update_during_clear: assert (!(update_valid && clear_busy));
       drain_during_clear: assert (!(drain_valid && clear_busy));
       drain_during_update: assert (!(drain_valid && (update_valid || input_valid || access_valid || accumulate_valid)));
-      clear_during_work: assert (!(clear_start && (update_valid || drain_valid || input_valid || drain_input_valid || access_valid || access_drain || accumulate_valid || result_valid)));
+      clear_during_work: assert (!(clear_start && (update_valid || drain_valid || (busy && !clear_busy))));
       drain_read_written_word: assert (!(drain_input_valid && write_enable && write_address == drain_input_address));
     end
   end
