@@ -580,8 +580,8 @@ domain, so no lockup latch is needed.
      - clk_ring
      - scan_in[9], scan_out[9]
 
-The kit's scan flop has only a QN output, so a chain inverts at every flop, and the shift test
-counts the inversions along each chain. scan_en drives the test enable of every clock gate, so
+The kit's scan flop has only a QN output, so a chain inverts its data at every flop, and a shift
+pattern comes out of a chain inverted when the chain has an odd number of flops. scan_en drives the test enable of every clock gate, so
 every gate is transparent in shift. Shift runs all three clocks at 10 ns with scan_en held at 1
 by case analysis. Capture is not a timed mode. scan_out is tied low in the RTL until the chains
 are stitched.
