@@ -406,8 +406,10 @@ A write to COMMIT while a commit is pending counts as taken. A write to ID or ST
 unassigned address, is never taken.
 
 For an addressed write the master sends accept = 0, and the node whose slice number matches sets
-accept if it takes the write. For a broadcast write the master sends accept = 1, and every node
-that does not take it clears accept, including a node that is not enumerated. A broadcast write
+accept if it takes the write (slice 3 writing 0x0800 to IRF_A is sent as 0x43, 0x08, 0x00, 0x08,
+0x00, 0x00 and comes back with header 0x53). For a broadcast write the master sends accept = 1, and every node
+that does not take it clears accept, including a node that is not enumerated (the same write
+to every slice is sent with header 0x70). A broadcast write
 that returns with accept = 1 was taken by every slice. One that returns with accept = 0 may have
 been taken by some slices.
 
