@@ -64,11 +64,12 @@ $(SIZE_DIR)/regions_%/$(TOP).v: $(SYNTH_DEPENDS)
 	  || (tail -20 $(@D)/synth.log; exit 1)
 
 $(SIZE_DIR)/regions.tsv: $(foreach count,$(REGIONS_RANGE),$(SIZE_DIR)/regions_$(count)/$(TOP).v)
-	printf "regions\tcells\tmacros\tstandard_cells\tslvt_cells\n" > $@
+	printf "regions\tstandard_cells\tregisters\tcell_area_um2\tslvt_cells\n" > $@
 	for count in $(REGIONS_RANGE); do \
-	  awk -v regions=$$count '$$3 == "cells" { total = $$1 } $$3 ~ /^fake/ { macros += $$1 } $$3 ~ /_SL$$/ { slvt += $$1 } \
-	    END { printf "%d\t%d\t%d\t%d\t%d\n", regions, total, macros, total - macros, slvt }' \
-	    $(SIZE_DIR)/regions_$$count/cells.rpt >> $@; \
+	  awk -v regions=$$count '$$1 == "registers" { registers = $$2 } \
+	    $$3 == "cells" { cells = $$1; area = $$2 } $$3 ~ /^fake/ { cells -= $$1; area -= $$2 } $$3 ~ /_SL$$/ { slvt += $$1 } \
+	    END { printf "%d\t%d\t%d\t%.0f\t%d\n", regions, cells, registers, area, slvt }' \
+	    $(SIZE_DIR)/regions_$$count/results.rpt $(SIZE_DIR)/regions_$$count/cells.rpt >> $@; \
 	done
 	cat $@
 
