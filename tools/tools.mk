@@ -53,6 +53,14 @@ $(SYNTH_NETLIST): $(SYNTH_DEPENDS)
 	$(call synth_env,$(SYNTH_DIR),) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+	$(call check_gates,$@)
+
+# The four regional gates must come out as written, one ICG each.
+CLOCK_GATES := u_gate_input u_gate_banks u_gate_drain u_gate_classifier
+check_gates = for gate in $(CLOCK_GATES); do \
+	  test "$$(grep -c -F "$$gate.u_icg " $(1))" = 1 || { echo "$(1): $$gate.u_icg missing or repeated"; rm -f $(1); exit 1; }; \
+	done; \
+	test "$$(grep -c "^ *ICG" $(1))" = 4 || { echo "$(1): other than four clock gates"; rm -f $(1); exit 1; }
 
 # region study: standard cells of the synthesized netlist for each REGIONS value
 SIZE_DIR := $(SYNTH_DIR)/size
