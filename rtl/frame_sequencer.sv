@@ -79,7 +79,7 @@ module frame_sequencer (
                   | (frame_state == FRAME_CLEAR_SETTLE)
                   | (frame_state == FRAME_CLEAR);
 
-  // Lanes enabled during a clear go to SYNC at once and only wait for the clear before they
+  // lanes enabled during a clear go to SYNC at once and only wait for the clear before they
   // may enter ACCUMULATE.
   assign early_sync_next = clearing & lane_enable & ~early_sync;
 
@@ -205,7 +205,6 @@ module frame_sequencer (
     end
   end
 
-  // status counter increments
   // frame_done comes from the drain's gated clock, so only its rising edge counts in case the
   // drain gate closes while it is still high.
   always_ff @(posedge clk) begin

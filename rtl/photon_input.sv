@@ -114,8 +114,7 @@ module photon_input (
 
   assign lane_waiting = (lane_state == LANE_SYNC_WAIT) | (lane_state == LANE_DONE);
 
-  // ready register
-  // Ready is granted only while the skid FIFO could take two more stalls, so a beat accepted
+  // ready is granted only while the skid FIFO could take two more stalls, so a beat accepted
   // now always finds room even if the next two edges are both stalled.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,7 +149,7 @@ module photon_input (
   assign head_microtime = (skid_count != 2'd0) ? skid_microtime[skid_read_pointer] : capture_microtime;
 
   // table port use at the coming edge
-  // A held table data register with a read behind it re-reads the same bin, because the
+  // a held table data register with a read behind it re-reads the same bin, because the
   // macro output is valid for one cycle only.
   assign reread = update_hold & update_valid & read_valid;
   assign table_grant = table_request & ~table_granted & ~reread;
@@ -225,7 +224,7 @@ module photon_input (
 
   assign table_read_data = table_port_read_data;
 
-  // The request stays up until the bridge sees done, one edge after the access, so the
+  // the request stays up until the bridge sees done, one edge after the access, so the
   // granted flag keeps it from taking the port twice.
   always_ff @(posedge clk_input) begin
     if (reset) begin
