@@ -15,6 +15,9 @@ foreach lib $env(SYNTH_LIBS) {
 # DFFHQx4 has no scan twin, and the scan, latch and falling-edge cells are left to layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
+# Each constant output gets its own tie cell, so that stitching can take a scan output over alone.
+set_tie_cells -per_port
+
 # design
 read_rtl -top $top {*}$env(SYNTH_READ_OPTIONS) $env(SYNTH_FILES)
 
