@@ -1,5 +1,5 @@
 module pacc_slice #(
-  parameter int REGIONS = 8
+  parameter int REGIONS = 12
 ) (
   input  logic        clk_core,
   input  logic        clk_fab,
