@@ -651,7 +651,11 @@ module pacc_slice #(
   logic                     control_write_valid;
   logic                     control_write_data;
   logic [31:0]              status;
+  // settings_pending is left unloaded, because the drain and classifier gates are already
+  // open at every drain start that can load the settings
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                     settings_pending;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                     load_settings;
 
   ring_node #(
