@@ -67,52 +67,63 @@ module phasor_rotator #(
   assign s_low = {1'b0, in_s[5:0]};
 
   logic signed [21:0] a_g_high;
-  logic signed [21:0] a_g_low;
+  logic signed [22:0] a_g_low;
   logic signed [21:0] b_s_high;
   logic signed [21:0] b_s_low;
   logic signed [21:0] b_g_high;
-  logic signed [21:0] b_g_low;
+  logic signed [22:0] b_g_low;
   logic signed [21:0] a_s_high;
   logic signed [21:0] a_s_low;
 
+  // the rounding constant rides on one low product of each sum
   always_ff @(posedge clk) begin
     a_g_high <= 22'(a_signed * g_high);
-    a_g_low <= 22'(a_signed * g_low);
+    a_g_low <= 23'(a_signed * g_low) + 23'sd2048;
     b_s_high <= 22'(b_signed * s_high);
     b_s_low <= 22'(b_signed * s_low);
     b_g_high <= 22'(b_signed * g_high);
-    b_g_low <= 22'(b_signed * g_low);
+    b_g_low <= 23'(b_signed * g_low) + 23'sd2048;
     a_s_high <= 22'(a_signed * s_high);
     a_s_low <= 22'(a_signed * s_low);
   end
 
-  // full products
-  logic signed [27:0] a_g;
-  logic signed [27:0] b_s;
-  logic signed [27:0] b_g;
-  logic signed [27:0] a_s;
+  // sums of the upper and of the lower partial products
+  // The upper sums are weighted by 64, so bits 5:0 of the lower sums never carry into them
+  // and are dropped here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] g_low_wide;
+  logic signed [23:0] s_low_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [22:0] g_high_sum;
+  logic signed [17:0] g_low_sum;
+  logic signed [22:0] s_high_sum;
+  logic signed [17:0] s_low_sum;
+
+  assign g_low_wide = 24'(a_g_low) - 24'(b_s_low);
+  assign s_low_wide = 24'(b_g_low) + 24'(a_s_low);
 
   always_ff @(posedge clk) begin
-    a_g <= {a_g_high, 6'd0} + 28'(a_g_low);
-    b_s <= {b_s_high, 6'd0} + 28'(b_s_low);
-    b_g <= {b_g_high, 6'd0} + 28'(b_g_low);
-    a_s <= {a_s_high, 6'd0} + 28'(a_s_low);
+    g_high_sum <= 23'(a_g_high) - 23'(b_s_high);
+    g_low_sum <= g_low_wide[23:6];
+    s_high_sum <= 23'(b_g_high) + 23'(a_s_high);
+    s_low_sum <= s_low_wide[23:6];
   end
 
-  // rounded sums, kept from bit 12 up
+  // bits 28:12 of the rounded sums
+  // bits 11:6 of the totals only carry into bit 12
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [28:0] g_sum;
-  logic signed [28:0] s_sum;
+  logic signed [22:0] g_total;
+  logic signed [22:0] s_total;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [16:0] g_rounded;
   logic signed [16:0] s_rounded;
 
-  assign g_sum = 29'(a_g) - 29'(b_s) + 29'sd2048;
-  assign s_sum = 29'(b_g) + 29'(a_s) + 29'sd2048;
+  assign g_total = g_high_sum + 23'(g_low_sum);
+  assign s_total = s_high_sum + 23'(s_low_sum);
 
   always_ff @(posedge clk) begin
-    g_rounded <= g_sum[28:12];
-    s_rounded <= s_sum[28:12];
+    g_rounded <= g_total[22:6];
+    s_rounded <= s_total[22:6];
   end
 
   // clamp to Q1.11
