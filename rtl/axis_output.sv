@@ -32,8 +32,8 @@ module axis_output (
   assign output_free = !beat_valid || transfer;
   assign packet_open_next = transfer ? !axis_tlast : packet_open;
 
-  // A core reset drops the FIFO words behind the beat on the port. An open packet is then
-  // closed by one lost beat before any word of a later frame is taken.
+  // a core reset drops the FIFO words behind the beat on the port, and an open packet is then
+  // closed by one lost beat before any word of a later frame is taken
   assign abort = abort_pending || core_reset_in_fab;
   assign load_lost = output_free && abort && packet_open_next;
   assign load_word = output_free && !abort && fifo_valid;

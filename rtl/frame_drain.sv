@@ -42,8 +42,8 @@ module frame_drain (
   logic [9:0] result_index;
   logic [31:0] low_half;
 
-  // Credit counts pixel slots. A pixel is issued only if the FIFO has room for it and for
-  // every pixel still between the drain and the FIFO, including a held low half.
+  // credit is kept in pixel slots: a pixel is issued only if the FIFO has room for it and for
+  // every pixel still between the drain and the FIFO, a held low half included
   assign in_flight = sweeping || outstanding != 7'd0;
   assign discarding = frame_lost || fifo_in_reset;
   assign issue = sweeping && (discarding || outstanding < {1'b0, fifo_room, 1'b0});

@@ -57,7 +57,7 @@ module phasor_divider #(
 
   // restoring division, one quotient bit a stage
   for (genvar step = 1; step <= STEPS; step++) begin : g_step
-    // a taken trial is below the divisor, so its bit 12 is always zero
+    // when the quotient fits, a taken trial is below the divisor and its bit 12 is zero
     /* verilator lint_off UNUSEDSIGNAL */
     logic [13:0] trial_g;
     logic [13:0] trial_s;

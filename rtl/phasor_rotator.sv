@@ -51,7 +51,7 @@ module phasor_rotator #(
   end
 
   // partial products
-  // g and s are split into a signed upper and an unsigned lower six bits.
+  // g and s are split into a signed upper and an unsigned lower six bits
   logic signed [15:0] a_signed;
   logic signed [15:0] b_signed;
   logic signed [5:0]  g_high;
@@ -88,8 +88,8 @@ module phasor_rotator #(
   end
 
   // sums of the upper and of the lower partial products
-  // The upper sums are weighted by 64, so bits 5:0 of the lower sums never carry into them
-  // and are dropped here.
+  // the upper sums are weighted by 64, so bits 5:0 of the lower sums never carry into them
+  // and are dropped here
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] g_low_wide;
   logic signed [23:0] s_low_wide;

@@ -61,8 +61,8 @@ module result_fifo (
     end
   end
 
-  // A pointer is cleared only after four cycles in reset. The other half sees the same reset
-  // pin through its own synchronizer and is already in reset when the multi-bit jump arrives.
+  // a pointer is cleared only after four cycles in reset, so the other half, which sees the
+  // same reset pin through its own synchronizer, is in reset before the multi-bit jump arrives
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_reset_age <= {write_reset_age[2:0], 1'b1};
