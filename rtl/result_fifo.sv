@@ -52,7 +52,7 @@ module result_fifo (
   // write half
   assign write_reset = core_reset | fab_reset_in_core;
   assign write_in_reset = write_reset;
-  assign write_enable = write & !write_reset & (write_room != 5'd0);
+  assign write_enable = write & !write_reset;
   assign write_pointer_next = write_pointer + 5'd1;
 
   always_ff @(posedge write_clk) begin
