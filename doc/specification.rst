@@ -84,7 +84,10 @@ One module per file. Every SRAM, clock gate and synchronizer stands behind a wra
 REGIONS sets the region count from 4 to 12 and is planned at 8. It is fixed at the first
 synthesis to the value that brings the synthesized instance count nearest to 50,000. The count is
 taken on the synthesized netlist (every standard cell, before scan, hold buffers, the clock tree
-and taps), and the routed count is reported beside it.
+and taps), and the routed count is reported beside it. The first synthesis of every value is recorded in the
+run record Region count against the size target. No value comes near 50,000, and REGIONS = 12
+comes nearest with 37,037 standard cells, because the units synthesize smaller than the estimates
+in the table below.
 
 .. list-table::
    :header-rows: 1
