@@ -20,7 +20,9 @@ source /opt/signoff/sdc.tcl
 
 # reset pins
 # Each reset pin is asynchronous and reaches only the first flop of a reset synchronizer in every
-# domain that uses it. The wire is bounded to one clk_core period and has no hold check.
+# domain that uses it. The pin has no clock, the wire is bounded to one clk_core period, and it
+# has no hold check.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 
