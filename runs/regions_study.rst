@@ -8,10 +8,10 @@ other setting fixed. The counts are in ``size.rst``.
 Result
 ------
 
-No value in the allowed range comes near 50,000. REGIONS = 12 comes nearest with 37,037 standard
-cells, 26% short of the target. Each region adds between 860 and 1,170 cells, and the step from
-11 to 12 adds 2,000 while the SLVT cells rise from 1,462 to 2,142. The target would need about 25
-regions, beyond the allowed range and beyond the 4-bit label, whose codes D to F are reserved.
+No value in the allowed range comes near 50,000. REGIONS = 12 comes nearest with 35,860 standard
+cells, 28% short of the target, and the design's default is set to 12. Each region adds between
+760 and 1,290 cells, 1,030 on average, so the target would need about 26 regions, beyond the allowed range and
+beyond the 4-bit label, whose codes D to F are reserved.
 Neither the function nor the logic was padded to close the gap.
 
 The shortfall comes from the plan's unit estimates, which the synthesized units undercut. The
@@ -20,12 +20,12 @@ units were synthesized alone at 888.8 ps to compare:
 ====================================================  ========  ===========
 Units                                                 Plan      Synthesized
 ====================================================  ========  ===========
-photon_input (two) and bank_router                    3,000     1,886
+photon_input (two) and bank_router                    3,000     1,853
 bank_engine (eight)                                   20,000    9,536
-frame_drain, phasor_divider, phasor_rotator           12,000    5,891
+frame_drain, phasor_divider, phasor_rotator           12,000    5,768
 region_classifier, 8 regions                          8,000     6,278
-result FIFO, output, ring, bridge, settings, control  5,000     8,399
-Total at REGIONS = 8                                  48,000    31,990
+result FIFO, output, ring, bridge, settings, control  5,000     8,387
+Total at REGIONS = 8                                  48,000    31,822
 ====================================================  ========  ===========
 
 Unchecked
@@ -33,5 +33,5 @@ Unchecked
 
 The counts come from synthesis alone. The routed count, with scan, hold buffers, the clock tree
 and taps, is reported by the layout runs. Timing was only estimated by synthesis, which put
-clk_core between 4 and 47 ps short at every value (at most 5% of the period). No layout was run
-for a value other than the one chosen.
+clk_core between 1 and 54 ps short at every value (at most 6% of the period). No layout was run for a value other than
+the one chosen.

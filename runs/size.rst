@@ -9,15 +9,15 @@ at 888.8 ps, and is repeated by ``make size``.
 =======  ==============  =========  ======================  ==========
 REGIONS  Standard cells  Registers  Cell area (um\ :sup:`2`)  SLVT cells
 =======  ==============  =========  ======================  ==========
-4        27,979          7,972      4,299                   1,026
-5        28,837          8,217      4,446                   1,247
-6        29,843          8,462      4,600                   1,115
-7        30,951          8,707      4,764                   1,254
-8        32,121          8,952      4,930                   1,230
-9        33,005          9,197      5,071                   1,178
-10       34,064          9,442      5,226                   1,207
-11       35,041          9,687      5,383                   1,462
-12       37,037          9,932      5,611                   2,142
+4        27,617          7,944      4,275                   963
+5        28,777          8,189      4,441                   991
+6        30,060          8,434      4,614                   1,069
+7        30,822          8,679      4,746                   1,050
+8        31,809          8,924      4,901                   1,080
+9        32,897          9,169      5,063                   1,304
+10       34,170          9,414      5,234                   1,679
+11       34,973          9,659      5,371                   1,197
+12       35,860          9,904      5,589                   1,668
 =======  ==============  =========  ======================  ==========
 
 The record of this study is in ``regions_study.rst``.
