@@ -10,9 +10,9 @@ Result
 
 No value in the allowed range comes near 50,000. REGIONS = 12 comes nearest with 35,860 standard
 cells, 28% short of the target, and the design's default is set to 12. Each region adds between
-760 and 1,290 cells, 1,030 on average, so the target would need about 26 regions, beyond the allowed range and
-beyond the 4-bit label, whose codes D to F are reserved.
-Neither the function nor the logic was padded to close the gap.
+760 and 1,290 cells, 1,030 on average, so the target would need about 26 regions, beyond the
+allowed range and beyond the 4-bit label, whose codes D to F are reserved. Neither the function
+nor the logic was padded to close the gap.
 
 The shortfall comes from the plan's unit estimates, which the synthesized units undercut. The
 units were synthesized alone at 888.8 ps to compare:
