@@ -1,0 +1,86 @@
+CHECKS_DIR := build/checks
+CHECK_STAGE ?= $(if $(wildcard build/flow/6_final.v),6_final,3_place)
+CHECK_NETLIST ?= build/flow/$(CHECK_STAGE).v
+CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),build/flow/6_final.spef,none)
+SCAN_CHAINS ?= build/flow/scan_chains.tsv
+
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
+RTL_MODELS := sim/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS)
+
+.PHONY: checks check-scan check-reset-x check-slvt check-power
+checks: check-scan check-reset-x check-slvt check-power
+
+$(CELL_MODELS): scripts/kit_cell_models.sh
+	mkdir -p $(@D)
+	scripts/kit_cell_models.sh $@
+
+need_file = test -f $(1) || { echo "missing $(1)"; exit 1; }
+
+# scan shift through every chain
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan
+	$(call need_file,$(CHECK_NETLIST))
+	$(call need_file,$(SCAN_CHAINS))
+	scan_flops=$$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_' $(CHECK_NETLIST)); \
+	plain_flops=$$(grep -cE '^\s*(DFF|DHL|DLL)\w*_ASAP7_75t_' $(CHECK_NETLIST)); \
+	$(call check_sim_gates,scan_shift_tb) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) \
+	  tests/scan/scan_shift_tb.sv +chains=$(SCAN_CHAINS) +scan_flops=$$scan_flops +plain_flops=$$plain_flops \
+	  > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	status=$$?; tail -14 $(CHECKS_DIR)/scan/shift.log; \
+	test $$status = 0 && grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
+
+# reset from an unknown start, on the RTL and on the netlists
+RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
+
+check-reset-x: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/reset_x
+	$(call check_sim,reset_x_tb) $(RTL_FILES) $(RTL_MODELS) tests/reset_x/reset_x_tb.sv \
+	  > $(CHECKS_DIR)/reset_x/rtl.log 2>&1; \
+	status=$$?; echo "rtl: $$(tail -2 $(CHECKS_DIR)/reset_x/rtl.log | tr '\n' ' ')"; \
+	test $$status = 0 && grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/rtl.log
+	for netlist in $(RESET_X_NETLISTS); do \
+	  test -f $$netlist || { echo "missing $$netlist"; exit 1; }; \
+	  log=$(CHECKS_DIR)/reset_x/$$(basename $$netlist .v).log; \
+	  $(call check_sim_gates,reset_x_tb) $(CELL_MODELS) $(MACRO_MODELS) $$netlist tests/reset_x/reset_x_tb.sv \
+	    > $$log 2>&1; \
+	  status=$$?; echo "$$netlist: $$(tail -2 $$log | tr '\n' ' ')"; \
+	  test $$status = 0 && grep -q '^RESET X PASS' $$log || exit 1; \
+	done
+
+# SLVT share of the standard cells
+check-slvt:
+	scripts/slvt_share.tcl $(CHECK_DEF) -limit 35
+
+# idle against full-load standard-cell power, typical corner
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_BENCH := $(filter-out sim/%,$(BENCH_FILES))
+TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+# The first run gives the window from its FIGURE lines, and a second run of the same netlist
+# dumps that window alone.
+$(POWER_DIR)/%.vcd: $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_BENCH) tests/power/power_activity.sv
+	mkdir -p $(POWER_DIR)
+	$(call check_sim_gates,$(BENCH_TOP)) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
+	  +test=$* +seed=1 > $(POWER_DIR)/$*.log 2>&1; \
+	status=$$?; tail -3 $(POWER_DIR)/$*.log; test $$status = 0
+	window=$$(scripts/bench_window.sh $(POWER_DIR)/$*.log $*) && \
+	$(call check_sim_gates,power_activity) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
+	  tests/power/power_activity.sv +test=$* +seed=1 +dump_file=$@ $$window > $(POWER_DIR)/$*.dump.log 2>&1 \
+	  || { rm -f $@; tail -3 $(POWER_DIR)/$*.dump.log; exit 1; }
+
+check-power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
+	$(call need_file,$(CHECK_DEF))
+	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" POWER_LIBS="$(TT_LIBS) $(MACRO_LIBS)" \
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=constraints/$(TOP).func.sdc \
+	POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SCOPE=power_activity/bench/dut \
+	POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_LOAD_VCD=$(POWER_DIR)/workload.vcd POWER_LIMIT=15 \
+	$(call check_power_run) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; \
+	status=$$?; grep -v '^\[\|^read ' $(POWER_DIR)/power.log | tail -12; \
+	test $$status = 0 && grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
