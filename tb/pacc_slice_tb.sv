@@ -1,0 +1,2624 @@
+`timescale 1ns/100fs
+
+module pacc_slice_tb;
+  import pacc_model_pkg::*;
+
+  localparam int RING_LATENCY = 3;
+  localparam int DRAIN_SWEEP = 1024;
+  localparam int HISTORY = 64;
+  localparam int ERROR_LIMIT = 40;
+  localparam int TABLE_BINS = 16;
+  localparam real MIN_RESET_NS = 60.0;
+  localparam real FAB_START_NS = 0.3;
+  localparam real FAB_HALF_NS = 0.625;
+  localparam real RING_START_NS = 1.7;
+  localparam real RING_HALF_NS = 5.0;
+  localparam real WATCHDOG_NS = 1_500_000.0;
+  localparam longint NEVER = 64'sd1 << 60;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_COMMIT = 8'h03;
+  localparam logic [7:0] ADDRESS_TABLE_ADDR = 8'h04;
+  localparam logic [7:0] ADDRESS_TABLE_DATA = 8'h05;
+
+  localparam logic [1:0] COMMAND_ENUMERATE = 2'd0;
+  localparam logic [1:0] COMMAND_WRITE = 2'd1;
+  localparam logic [1:0] COMMAND_READ = 2'd2;
+  localparam logic [1:0] COMMAND_NOP = 2'd3;
+
+  typedef enum int {
+    LANE_CLOSED,
+    LANE_SYNC,
+    LANE_ACCUMULATE,
+    LANE_WAIT_SYNC,
+    LANE_WAIT_FRAME
+  } lane_state_t;
+
+  typedef enum int {
+    TREADY_ALWAYS,
+    TREADY_RANDOM,
+    TREADY_HOLD,
+    TREADY_BURST
+  } tready_mode_t;
+
+  typedef struct {
+    bit         idle;
+    int         cycles;
+    bit         eof;
+    logic [9:0] pixel;
+    logic [7:0] microtime;
+    int         mark;
+  } lane_item_t;
+
+  typedef struct {
+    int         length;
+    logic [7:0] bytes [8];
+    longint     first_edge;
+  } ring_packet_t;
+
+  typedef enum int {
+    RING_PACKET,
+    RING_WRITE,
+    RING_READ,
+    RING_ENUMERATE,
+    RING_RAW
+  } ring_operation_t;
+
+  // ports
+
+  logic        clk_core;
+  logic        clk_fab;
+  logic        clk_ring;
+  logic        rst_core_n;
+  logic        rst_fab_n;
+  logic        rst_ring_n;
+  logic        photon_valid [2];
+  logic [9:0]  photon_pixel [2];
+  logic [7:0]  photon_microtime [2];
+  logic        photon_eof [2];
+  wire         photon0_ready;
+  wire         photon1_ready;
+  wire         axis_tvalid;
+  wire  [63:0] axis_tdata;
+  wire         axis_tlast;
+  logic        axis_tready;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  wire         ring_out_valid;
+  wire  [7:0]  ring_out_data;
+  wire  [9:0]  scan_out;
+
+  pacc_slice dut (
+    .clk_core          (clk_core),
+    .clk_fab           (clk_fab),
+    .clk_ring          (clk_ring),
+    .rst_core_n        (rst_core_n),
+    .rst_fab_n         (rst_fab_n),
+    .rst_ring_n        (rst_ring_n),
+    .photon0_valid     (photon_valid[0]),
+    .photon0_pixel     (photon_pixel[0]),
+    .photon0_microtime (photon_microtime[0]),
+    .photon0_eof       (photon_eof[0]),
+    .photon0_ready     (photon0_ready),
+    .photon1_valid     (photon_valid[1]),
+    .photon1_pixel     (photon_pixel[1]),
+    .photon1_microtime (photon_microtime[1]),
+    .photon1_eof       (photon_eof[1]),
+    .photon1_ready     (photon1_ready),
+    .axis_tvalid       (axis_tvalid),
+    .axis_tdata        (axis_tdata),
+    .axis_tlast        (axis_tlast),
+    .axis_tready       (axis_tready),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (1'b0),
+    .scan_in           (10'd0),
+    .scan_out          (scan_out)
+  );
+
+  // bench state
+
+  pacc_model model;
+  string test_name;
+  int seed;
+  int errors;
+  bit checks_armed;
+  bit inputs_random;
+  int regions;
+  int table_bins;
+  real core_half_ns = 0.4444;
+
+  longint core_cycle;
+  longint fab_cycle;
+  longint ring_cycle;
+
+  // reset as each domain sees it after its latest cycle_edge (two-flop synchronizers)
+  logic [1:0] core_sync_core;
+  logic [1:0] fab_sync_core;
+  logic [1:0] fab_sync_fab;
+  logic [1:0] core_sync_fab;
+  logic [1:0] ring_sync_ring;
+  logic [1:0] core_sync_ring;
+  bit core_reset_core;
+  bit fab_reset_core;
+  bit fab_reset_core_before;
+  bit fab_reset_fab;
+  bit fab_reset_fab_before;
+  bit core_reset_fab;
+  bit ring_reset_ring;
+  bit core_reset_ring;
+
+  // lanes
+  lane_item_t lane_queue [2][$];
+  lane_item_t lane_item [2];
+  bit lane_offering [2];
+  int lane_idle_left [2];
+  lane_state_t lane_state [2];
+  logic [1:0] lane_tag [2];
+  longint lane_last_transfer [2];
+  bit lane_enable;
+  bit enable_pending;
+  bit disable_pending;
+  longint lanes_held_until;
+  longint ready_check_from;
+  bit expect_ready_after_fab;
+  bit expect_ready_high;
+  int next_tag;
+  longint frames_ended;
+  longint last_frame_end_edge;
+  real last_frame_end_ns;
+  longint photons_taken;
+
+  // throughput window
+  bit window_open;
+  longint window_start_edge;
+  longint window_end_edge;
+  longint window_photons;
+  real window_start_ns;
+  real window_end_ns;
+
+  // status counters the slice should report
+  int status_completed;
+  int status_lost;
+  int status_mismatches;
+
+  // result stream
+  logic [63:0] expected_beats [$];
+  logic [63:0] frame_beats [$];
+  int beat_index;
+  bit head_offered;
+  bit core_cut;
+  bit cut_ended;
+  int cut_late_beats;
+  bit cut_seen;
+  longint frames_received;
+  longint beats_received;
+  int beat_errors;
+  tready_mode_t tready_mode;
+  int tready_percent;
+  int burst_on;
+  int burst_off;
+  int burst_count;
+  int stall_at_beat;
+  bit stalled_at_target;
+  bit prev_tvalid;
+  bit prev_tready;
+  bit prev_tlast;
+  logic [63:0] prev_tdata;
+
+  // ring
+  bit ring_hist_valid [HISTORY];
+  logic [7:0] ring_hist_data [HISTORY];
+  bit ring_hist_live [HISTORY];
+  bit ring_hist_reset [HISTORY];
+  bit ring_hist_core_reset [HISTORY];
+  bit ring_live;
+  logic [7:0] ring_rx_bytes [8];
+  int ring_rx_length;
+  longint ring_rx_first;
+  ring_packet_t ring_returned [$];
+  bit node_enumerated;
+  logic [3:0] my_slice;
+  bit table_lane;
+  logic [7:0] table_bin;
+  bit commit_pending;
+  bit commit_armed;
+  real commit_end_ns;
+  bit hook_armed;
+  ring_operation_t ring_operation;
+  logic [1:0] ring_command;
+  bit ring_broadcast;
+  logic [7:0] ring_address;
+  logic [31:0] ring_data;
+  bit ring_immediate;
+  bit ring_check;
+  logic [7:0] ring_bytes [8];
+  int ring_length;
+  bit ring_returned_whole;
+  bit ring_accepted;
+  logic [31:0] ring_value;
+  int ring_requests;
+  int ring_served;
+  real hook_delay_ns;
+  bit hook_core;
+  bit hook_fab;
+  bit hook_ring;
+  longint packets_sent;
+
+  function automatic void init_state();
+    errors = 0;
+    checks_armed = 1'b0;
+    inputs_random = 1'b0;
+    regions = 8;
+    table_bins = TABLE_BINS;
+    core_cycle = 0;
+    fab_cycle = 0;
+    ring_cycle = 0;
+    core_sync_core = 2'b00;
+    fab_sync_core = 2'b00;
+    fab_sync_fab = 2'b00;
+    core_sync_fab = 2'b00;
+    ring_sync_ring = 2'b00;
+    core_sync_ring = 2'b00;
+    core_reset_core = 1'b1;
+    fab_reset_core = 1'b1;
+    fab_reset_core_before = 1'b1;
+    fab_reset_fab = 1'b1;
+    fab_reset_fab_before = 1'b1;
+    core_reset_fab = 1'b1;
+    ring_reset_ring = 1'b1;
+    core_reset_ring = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane].delete();
+      lane_offering[lane] = 1'b0;
+      lane_idle_left[lane] = 0;
+      lane_state[lane] = LANE_CLOSED;
+      lane_tag[lane] = 2'd0;
+      lane_last_transfer[lane] = 0;
+      photon_valid[lane] = 1'b0;
+      photon_pixel[lane] = 10'd0;
+      photon_microtime[lane] = 8'd0;
+      photon_eof[lane] = 1'b0;
+    end
+    lane_enable = 1'b0;
+    enable_pending = 1'b0;
+    disable_pending = 1'b0;
+    lanes_held_until = 0;
+    ready_check_from = NEVER;
+    expect_ready_after_fab = 1'b0;
+    expect_ready_high = 1'b0;
+    next_tag = 0;
+    frames_ended = 0;
+    last_frame_end_edge = -100000;
+    last_frame_end_ns = -100000.0;
+    photons_taken = 0;
+    window_open = 1'b0;
+    window_start_edge = 0;
+    window_end_edge = 0;
+    window_photons = 0;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
+    status_completed = 0;
+    status_lost = 0;
+    status_mismatches = 0;
+    expected_beats.delete();
+    frame_beats.delete();
+    beat_index = 0;
+    head_offered = 1'b0;
+    core_cut = 1'b0;
+    cut_ended = 1'b0;
+    cut_late_beats = 0;
+    cut_seen = 1'b0;
+    frames_received = 0;
+    beats_received = 0;
+    beat_errors = 0;
+    tready_mode = TREADY_ALWAYS;
+    tready_percent = 100;
+    burst_on = 1;
+    burst_off = 0;
+    burst_count = 0;
+    stall_at_beat = -1;
+    stalled_at_target = 1'b0;
+    prev_tvalid = 1'b0;
+    prev_tready = 1'b0;
+    prev_tlast = 1'b0;
+    prev_tdata = '0;
+    axis_tready = 1'b0;
+    for (int index = 0; index < HISTORY; index++) begin
+      ring_hist_valid[index] = 1'b0;
+      ring_hist_data[index] = 8'd0;
+      ring_hist_live[index] = 1'b0;
+      ring_hist_reset[index] = 1'b1;
+      ring_hist_core_reset[index] = 1'b1;
+    end
+    ring_live = 1'b0;
+    ring_rx_length = 0;
+    ring_rx_first = 0;
+    ring_returned.delete();
+    node_enumerated = 1'b0;
+    my_slice = 4'd0;
+    table_lane = 1'b0;
+    table_bin = 8'd0;
+    commit_pending = 1'b0;
+    commit_armed = 1'b0;
+    commit_end_ns = -100000.0;
+    hook_armed = 1'b0;
+    hook_delay_ns = 0.0;
+    hook_core = 1'b0;
+    hook_fab = 1'b0;
+    hook_ring = 1'b0;
+    packets_sent = 0;
+    ring_requests = 0;
+    ring_served = 0;
+    ring_operation = RING_PACKET;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'd0;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("%0.3f ns ERROR %s", $realtime, message);
+    end
+    if (errors == ERROR_LIMIT) begin
+      $display("%0.3f ns too many errors, run stopped", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic logic lane_ready(int lane);
+    return lane == 0 ? photon0_ready : photon1_ready;
+  endfunction
+
+  function automatic longint max_edge(longint left, longint right);
+    return left > right ? left : right;
+  endfunction
+
+  // clocks
+
+  initial begin
+    real period_ns;
+    period_ns = 0.8888;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_half_ns = period_ns / 2.0;
+    end
+    clk_core = 1'b0;
+    forever #(core_half_ns) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #(FAB_START_NS);
+    forever #(FAB_HALF_NS) clk_fab = ~clk_fab;
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #(RING_START_NS);
+    forever #(RING_HALF_NS) clk_ring = ~clk_ring;
+  end
+
+  // Reset pins move only where no clock has a rising cycle_edge within 0.5 ps, so the
+  // bench's view of each synchronizer matches the slice's own.
+  function automatic bit near_posedge(real offset, real half);
+    real phase;
+    real period;
+    real remainder;
+    phase = $realtime - offset - half;
+    period = 2.0 * half;
+    if (phase < -0.01) begin
+      return 1'b0;
+    end
+    remainder = phase - period * $floor(phase / period);
+    return remainder < 0.005 || period - remainder < 0.005;
+  endfunction
+
+  task automatic settle();
+    while (near_posedge(0.0, core_half_ns) || near_posedge(FAB_START_NS, FAB_HALF_NS)
+           || near_posedge(RING_START_NS, RING_HALF_NS)) begin
+      #0.01;
+    end
+  endtask
+
+  task automatic set_resets(bit core, bit fab, bit ring, bit level);
+    settle();
+    if (core) begin
+      rst_core_n = level;
+    end
+    if (fab) begin
+      rst_fab_n = level;
+    end
+    if (ring) begin
+      rst_ring_n = level;
+    end
+  endtask
+
+  task automatic pulse_resets(bit core, bit fab, bit ring, real length_ns);
+    set_resets(core, fab, ring, 1'b0);
+    #(length_ns);
+    set_resets(core, fab, ring, 1'b1);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count) @(negedge clk_fab);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  // domain views of the resets
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_sync_core = {core_sync_core[0], rst_core_n};
+    fab_sync_core = {fab_sync_core[0], rst_fab_n};
+    core_reset_core = !core_sync_core[1];
+    fab_reset_core_before = fab_reset_core;
+    fab_reset_core = !fab_sync_core[1];
+  end
+
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    fab_sync_fab = {fab_sync_fab[0], rst_fab_n};
+    core_sync_fab = {core_sync_fab[0], rst_core_n};
+    fab_reset_fab_before = fab_reset_fab;
+    fab_reset_fab = !fab_sync_fab[1];
+    core_reset_fab = !core_sync_fab[1];
+  end
+
+  always @(posedge clk_ring) begin
+    int slot;
+    bit was_reset;
+    ring_cycle++;
+    slot = int'(ring_cycle % HISTORY);
+    was_reset = ring_reset_ring;
+    ring_hist_valid[slot] = ring_in_valid === 1'b1;
+    ring_hist_data[slot] = ring_in_data;
+    ring_hist_live[slot] = !was_reset && ring_live;
+    if (was_reset) begin
+      ring_live = 1'b0;
+    end else if (ring_in_valid !== 1'b1) begin
+      ring_live = 1'b1;
+    end
+    ring_sync_ring = {ring_sync_ring[0], rst_ring_n};
+    core_sync_ring = {core_sync_ring[0], rst_core_n};
+    ring_reset_ring = !ring_sync_ring[1];
+    core_reset_ring = !core_sync_ring[1];
+    ring_hist_reset[slot] = ring_reset_ring;
+    ring_hist_core_reset[slot] = core_reset_ring;
+  end
+
+  // reset events
+
+  always @(negedge rst_core_n) begin
+    if (checks_armed) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_state[lane] = LANE_CLOSED;
+      end
+      lane_enable = 1'b0;
+      enable_pending = 1'b0;
+      disable_pending = 1'b0;
+      lanes_held_until = 0;
+      ready_check_from = NEVER;
+      status_completed = 0;
+      status_lost = 0;
+      status_mismatches = 0;
+      if (model != null) begin
+        model.reset_core();
+      end
+      core_cut = 1'b1;
+      cut_ended = 1'b0;
+      cut_late_beats = 0;
+      cut_seen = 1'b0;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (checks_armed) begin
+      ready_check_from = max_edge(ready_check_from == NEVER ? 0 : ready_check_from,
+                                  core_cycle + 200);
+    end
+  end
+
+  always @(negedge rst_fab_n) begin
+    if (checks_armed) begin
+      ready_check_from = NEVER;
+    end
+  end
+
+  always @(posedge rst_fab_n) begin
+    if (checks_armed) begin
+      ready_check_from = max_edge(ready_check_from == NEVER ? 0 : ready_check_from,
+                                  core_cycle + 1400);
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    if (checks_armed) begin
+      node_enumerated = 1'b0;
+      table_lane = 1'b0;
+      table_bin = 8'd0;
+      commit_pending = 1'b0;
+      commit_armed = 1'b0;
+      if (model != null) begin
+        model.reset_ring();
+      end
+    end
+  end
+
+  // photon lanes, driven and sampled at the falling cycle_edge of clk_core
+
+  always @(negedge clk_core) begin
+    lane_checks();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_drive(lane);
+    end
+  end
+
+  function automatic void lane_checks();
+    logic ready;
+    if (!checks_armed) begin
+      return;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      ready = lane_ready(lane);
+      if ($isunknown(ready)) begin
+        fail($sformatf("photon%0d_ready is unknown", lane));
+        continue;
+      end
+      if (core_reset_core && ready) begin
+        fail($sformatf("photon%0d_ready high while the core is in reset", lane));
+      end
+      if (fab_reset_core && ready) begin
+        fail($sformatf("photon%0d_ready high while the core sees the result stream reset", lane));
+      end
+      if (lane_state[lane] == LANE_CLOSED && !enable_pending && ready
+          && !(rst_core_n === 1'b0 && !core_reset_core)) begin
+        fail($sformatf("photon%0d_ready high while the lane is closed", lane));
+      end
+      if (window_open && !ready) begin
+        fail($sformatf("photon%0d_ready low inside the throughput window", lane));
+      end
+      if (expect_ready_high && !ready) begin
+        fail($sformatf("photon%0d_ready low where nothing should hold the lane", lane));
+      end
+      if (expect_ready_after_fab && fab_reset_core_before && !fab_reset_core && !ready
+          && (lane_state[lane] == LANE_ACCUMULATE || lane_state[lane] == LANE_SYNC)) begin
+        fail($sformatf("photon%0d_ready low in the first cycle after the result stream reset", lane));
+      end
+      if ((lane_state[lane] == LANE_ACCUMULATE || lane_state[lane] == LANE_SYNC) && !ready
+          && !enable_pending && !disable_pending && core_cycle >= ready_check_from
+          && core_cycle >= lanes_held_until + 64 && core_cycle - lane_last_transfer[lane] >= 16
+          && expected_beats.size() == 0 && beat_index == 0 && !core_reset_core && !fab_reset_core
+          && rst_core_n === 1'b1 && rst_fab_n === 1'b1) begin
+        fail($sformatf("photon%0d_ready low in state %s with nothing ahead of the lane", lane,
+                       lane_state[lane].name()));
+      end
+    end
+  endfunction
+
+  function automatic void lane_drive(int lane);
+    lane_item_t item;
+    if (inputs_random) begin
+      lane_offering[lane] = 1'b0;
+      lane_idle_left[lane] = 0;
+      photon_valid[lane] = 1'($urandom);
+      photon_eof[lane] = 1'($urandom);
+      photon_pixel[lane] = 10'($urandom);
+      photon_microtime[lane] = 8'($urandom);
+      return;
+    end
+    if (!lane_offering[lane]) begin
+      if (lane_idle_left[lane] > 0) begin
+        lane_idle_left[lane]--;
+      end else if (lane_queue[lane].size() > 0) begin
+        item = lane_queue[lane].pop_front();
+        if (item.idle) begin
+          lane_idle_left[lane] = item.cycles - 1;
+        end else begin
+          lane_item[lane] = item;
+          lane_offering[lane] = 1'b1;
+        end
+      end
+    end
+    photon_valid[lane] = lane_offering[lane];
+    if (lane_offering[lane]) begin
+      photon_eof[lane] = lane_item[lane].eof;
+      photon_pixel[lane] = lane_item[lane].eof ? {8'($urandom), lane_item[lane].pixel[1:0]}
+                                               : lane_item[lane].pixel;
+      photon_microtime[lane] = lane_item[lane].eof ? 8'($urandom) : lane_item[lane].microtime;
+    end else begin
+      photon_eof[lane] = 1'($urandom);
+      photon_pixel[lane] = 10'($urandom);
+      photon_microtime[lane] = 8'($urandom);
+    end
+    if (lane_offering[lane] && lane_ready(lane) === 1'b1) begin
+      lane_transfer(lane, lane_item[lane], core_cycle + 1);
+      lane_offering[lane] = 1'b0;
+    end
+  endfunction
+
+  // lane tracker: which accepted photons belong to which frame
+
+  function automatic void lane_transfer(int lane, lane_item_t item, longint cycle_edge);
+    if (!checks_armed || rst_core_n !== 1'b1 || core_reset_core) begin
+      return;
+    end
+    lane_last_transfer[lane] = cycle_edge;
+    if (!item.eof) begin
+      photons_taken++;
+      if (window_open) begin
+        window_photons++;
+      end
+    end
+    if (lane == 0 && item.mark == 1) begin
+      window_open = 1'b1;
+      window_photons = 1;
+      window_start_edge = cycle_edge;
+      window_start_ns = $realtime + core_half_ns;
+    end
+    if (lane == 0 && item.mark == 2 && window_open) begin
+      window_open = 1'b0;
+      window_photons--;
+      window_end_edge = cycle_edge;
+      window_end_ns = $realtime + core_half_ns;
+    end
+    if (cycle_edge < lanes_held_until) begin
+      fail($sformatf("lane %0d took a beat %0d cycles after the frame ended, before the drain swept",
+                     lane, cycle_edge - last_frame_end_edge));
+    end
+    if (lane_state[lane] == LANE_CLOSED) begin
+      if (!enable_pending) begin
+        fail($sformatf("lane %0d took a beat while closed", lane));
+        return;
+      end
+      lane_state[lane] = LANE_SYNC;
+    end
+    if (lane_state[lane] == LANE_WAIT_SYNC || lane_state[lane] == LANE_WAIT_FRAME) begin
+      fail($sformatf("lane %0d took a beat while waiting at its marker", lane));
+      return;
+    end
+    if (lane_state[lane] == LANE_SYNC) begin
+      if (item.eof) begin
+        lane_tag[lane] = item.pixel[1:0];
+        lane_state[lane] = LANE_WAIT_SYNC;
+        lanes_align(cycle_edge);
+      end
+      return;
+    end
+    if (item.eof) begin
+      lane_tag[lane] = item.pixel[1:0];
+      lane_state[lane] = LANE_WAIT_FRAME;
+      frame_end(cycle_edge);
+    end else if (model != null) begin
+      model.add_photon(lane, int'(item.pixel), int'(item.microtime));
+    end
+  endfunction
+
+  function automatic int lane_behind();
+    return lane_tag[0] == 2'(lane_tag[1] + 2'd1) ? 1 : 0;
+  endfunction
+
+  function automatic void lanes_align(longint cycle_edge);
+    int behind;
+    if (lane_state[0] != LANE_WAIT_SYNC || lane_state[1] != LANE_WAIT_SYNC) begin
+      return;
+    end
+    if (lane_tag[0] == lane_tag[1]) begin
+      lane_state[0] = LANE_ACCUMULATE;
+      lane_state[1] = LANE_ACCUMULATE;
+      ready_check_from = max_edge(ready_check_from == NEVER ? 0 : ready_check_from, cycle_edge + 200);
+    end else begin
+      behind = lane_behind();
+      lane_state[behind] = LANE_SYNC;
+    end
+  endfunction
+
+  function automatic void frame_end(longint cycle_edge);
+    bit mismatch;
+    int behind;
+    if (lane_state[0] != LANE_WAIT_FRAME || lane_state[1] != LANE_WAIT_FRAME) begin
+      return;
+    end
+    mismatch = lane_tag[0] != lane_tag[1];
+    if (commit_armed) begin
+      if ($realtime - commit_end_ns < 40.0) begin
+        fail("bench: a frame ended too soon after a commit to tell which drain takes it");
+      end
+      model.commit();
+      commit_armed = 1'b0;
+    end
+    frame_beats.delete();
+    model.finish_frame(mismatch, frame_beats);
+    foreach (frame_beats[index]) begin
+      expected_beats.push_back(frame_beats[index]);
+    end
+    status_completed++;
+    if (mismatch) begin
+      status_mismatches++;
+    end
+    frames_ended++;
+    last_frame_end_edge = cycle_edge;
+    last_frame_end_ns = $realtime;
+    lanes_held_until = cycle_edge + DRAIN_SWEEP;
+    if (mismatch) begin
+      behind = lane_behind();
+      lane_state[behind] = LANE_SYNC;
+      lane_state[1 - behind] = LANE_WAIT_SYNC;
+    end else begin
+      lane_state[0] = LANE_ACCUMULATE;
+      lane_state[1] = LANE_ACCUMULATE;
+    end
+  endfunction
+
+  // result stream sink, driven and sampled at the falling cycle_edge of clk_fab
+
+  always @(negedge clk_fab) begin
+    bit ready;
+    ready = choose_tready();
+    if (!checks_armed) begin
+      axis_tready = inputs_random ? 1'($urandom) : 1'b0;
+      prev_tvalid = 1'b0;
+    end else begin
+      axis_checks();
+      if (core_cut && core_reset_fab) begin
+        cut_seen = 1'b1;
+      end
+      axis_tready = ready;
+      if (axis_tvalid === 1'b1 && !core_cut && expected_beats.size() > 0 && beat_index == 0) begin
+        head_offered = 1'b1;
+      end
+      if (axis_tvalid === 1'b1 && ready) begin
+        sink_beat(axis_tdata, axis_tlast);
+      end
+      prev_tvalid = axis_tvalid === 1'b1;
+      prev_tready = ready;
+      prev_tdata = axis_tdata;
+      prev_tlast = axis_tlast;
+    end
+  end
+
+  function automatic bit choose_tready();
+    if (inputs_random) begin
+      return 1'($urandom);
+    end
+    if (stall_at_beat >= 0) begin
+      if (stalled_at_target) begin
+        return 1'b0;
+      end
+      if (axis_tvalid === 1'b1 && beat_index == stall_at_beat && !core_cut
+          && expected_beats.size() > 0) begin
+        stalled_at_target = 1'b1;
+        return 1'b0;
+      end
+    end
+    case (tready_mode)
+      TREADY_ALWAYS: return 1'b1;
+      TREADY_RANDOM: return $urandom_range(99) < tready_percent;
+      TREADY_HOLD: return 1'b0;
+      default: begin
+        burst_count++;
+        if (burst_count >= burst_on + burst_off) begin
+          burst_count = 0;
+        end
+        return burst_count < burst_on;
+      end
+    endcase
+  endfunction
+
+  function automatic void axis_checks();
+    if ($isunknown(axis_tvalid)) begin
+      fail("axis_tvalid is unknown");
+      return;
+    end
+    if (fab_reset_fab && !fab_reset_fab_before) begin
+      sink_fab_reset();
+    end
+    if (fab_reset_fab && axis_tvalid) begin
+      fail("axis_tvalid high while the result stream is in reset");
+    end
+    if (axis_tvalid && $isunknown({axis_tdata, axis_tlast})) begin
+      fail("axis_tdata or axis_tlast unknown on a valid beat");
+    end
+    if (prev_tvalid && !prev_tready && !fab_reset_fab) begin
+      if (!axis_tvalid) begin
+        fail("axis_tvalid fell before its beat was taken");
+      end else if (axis_tdata !== prev_tdata || axis_tlast !== prev_tlast) begin
+        fail($sformatf("beat changed while waiting for tready: %h -> %h", prev_tdata, axis_tdata));
+      end
+    end
+  endfunction
+
+  function automatic void drop_head();
+    int left;
+    left = BEATS - beat_index;
+    for (int index = 0; index < left && expected_beats.size() > 0; index++) begin
+      void'(expected_beats.pop_front());
+    end
+    beat_index = 0;
+    head_offered = 1'b0;
+  endfunction
+
+  function automatic void sink_fab_reset();
+    if (core_cut) begin
+      expected_beats.delete();
+      beat_index = 0;
+      head_offered = 1'b0;
+      cut_ended = 1'b1;
+      return;
+    end
+    if (expected_beats.size() == 0) begin
+      return;
+    end
+    if (expected_beats.size() + beat_index > BEATS) begin
+      fail("bench: result stream reset with a second frame waiting");
+    end
+    if (beat_index == 0 && !head_offered) begin
+      fail("bench: result stream reset next to a drain start");
+    end
+    if (beat_index >= BEATS - 1) begin
+      // every pixel was pushed, so the frame counts as completed, not lost
+    end else if (beat_index <= 400) begin
+      status_completed--;
+      status_lost++;
+    end else begin
+      fail("bench: result stream reset too near the end of a drain");
+    end
+    drop_head();
+  endfunction
+
+  function automatic void sink_beat(logic [63:0] data, logic last);
+    logic [63:0] expected;
+    beats_received++;
+    if (core_cut) begin
+      if (data === model.lost_beat() && last === 1'b1) begin
+        if (beat_index == 0 || cut_ended) begin
+          fail("lost beat with no open packet");
+        end
+        drop_head();
+        cut_ended = 1'b1;
+        return;
+      end
+      if (cut_ended) begin
+        fail($sformatf("beat %h after the packet was cut by the core reset", data));
+        return;
+      end
+      if (cut_seen) begin
+        cut_late_beats++;
+        if (cut_late_beats > 1) begin
+          fail("result FIFO contents sent after the result stream saw the core reset");
+        end
+      end
+    end
+    if (expected_beats.size() == 0) begin
+      fail($sformatf("unexpected beat %h (tlast %0b)", data, last));
+      return;
+    end
+    expected = expected_beats.pop_front();
+    if (data !== expected) begin
+      beat_errors++;
+      if (beat_errors <= 8) begin
+        for (int word = 0; word < 2; word++) begin
+          if (data[32 * word +: 32] !== expected[32 * word +: 32]) begin
+            fail($sformatf("frame %0d pixel %0d: got %h, model %h", frames_received,
+                           2 * beat_index + word, data[32 * word +: 32], expected[32 * word +: 32]));
+          end
+        end
+      end else begin
+        errors++;
+      end
+    end
+    if (last !== (beat_index == BEATS - 1)) begin
+      fail($sformatf("tlast %0b on beat %0d", last, beat_index));
+    end
+    beat_index++;
+    if (beat_index == BEATS) begin
+      beat_index = 0;
+      head_offered = 1'b0;
+      frames_received++;
+    end
+  endfunction
+
+  // the packet cut by a core reset must be closed by now; frames from before the reset are gone
+  function automatic void sink_finish_cut();
+    if (!core_cut) begin
+      return;
+    end
+    if (beat_index != 0) begin
+      fail($sformatf("packet left open at beat %0d after a core reset", beat_index));
+    end
+    expected_beats.delete();
+    beat_index = 0;
+    head_offered = 1'b0;
+    core_cut = 1'b0;
+    cut_ended = 1'b0;
+  endfunction
+
+  // register ring: forwarding check and receiver, at the falling cycle_edge of clk_ring
+
+  always @(negedge clk_ring) begin
+    if (inputs_random) begin
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 8'($urandom);
+    end
+    ring_checks();
+    ring_receive();
+  end
+
+  function automatic void ring_checks();
+    longint input_edge;
+    int slot;
+    bit expected_valid;
+    if (!checks_armed || ring_cycle < 8) begin
+      return;
+    end
+    if ($isunknown(ring_out_valid)) begin
+      fail("ring_out_valid is unknown");
+      return;
+    end
+    input_edge = ring_cycle - RING_LATENCY;
+    slot = int'(input_edge % HISTORY);
+    expected_valid = ring_hist_valid[slot];
+    for (longint cycle_edge = input_edge - 1; cycle_edge <= ring_cycle; cycle_edge++) begin
+      if (ring_hist_reset[int'(cycle_edge % HISTORY)]) begin
+        expected_valid = 1'b0;
+      end
+    end
+    if (ring_reset_ring && ring_out_valid) begin
+      fail("ring_out_valid high while the ring is in reset");
+    end else if (!expected_valid && ring_out_valid) begin
+      fail("ring_out_valid high with no byte to forward");
+    end else if (expected_valid && ring_hist_live[slot]) begin
+      if (!ring_out_valid) begin
+        fail("ring byte not forwarded");
+      end else if ($isunknown(ring_out_data)) begin
+        fail("ring_out_data unknown on a valid byte");
+      end
+    end
+  endfunction
+
+  function automatic void ring_receive();
+    ring_packet_t packet;
+    if (!checks_armed) begin
+      ring_rx_length = 0;
+      return;
+    end
+    if (ring_out_valid === 1'b1) begin
+      if (ring_rx_length == 0) begin
+        ring_rx_first = ring_cycle;
+      end
+      if (ring_rx_length < 8) begin
+        ring_rx_bytes[ring_rx_length] = ring_out_data;
+      end
+      ring_rx_length++;
+    end else begin
+      if (ring_rx_length > 0) begin
+        packet.length = ring_rx_length;
+        packet.bytes = ring_rx_bytes;
+        packet.first_edge = ring_rx_first;
+        ring_returned.push_back(packet);
+      end
+      ring_rx_length = 0;
+    end
+  endfunction
+
+  // ring master
+
+  task automatic fire_reset_hook(real delay_ns, bit core, bit fab, bit ring);
+    #(delay_ns);
+    pulse_resets(core, fab, ring, MIN_RESET_NS);
+  endtask
+
+  task automatic ring_send(logic [7:0] bytes [8], int length, output longint first_edge,
+                           input bit immediate = 1'b0);
+    if (!immediate) begin
+      @(negedge clk_ring);
+    end
+    while (inputs_random) begin
+      @(negedge clk_ring);
+    end
+    first_edge = ring_cycle + 1;
+    packets_sent++;
+    if (hook_armed) begin
+      hook_armed = 1'b0;
+      fork
+        fire_reset_hook(hook_delay_ns, hook_core, hook_fab, hook_ring);
+      join_none
+    end
+    for (int index = 0; index < length; index++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[index];
+      @(negedge clk_ring);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
+  endtask
+
+  task automatic ring_collect(longint first_edge, int length, output ring_packet_t packet,
+                              output bit found);
+    ring_packet_t candidate;
+    found = 1'b0;
+    while (ring_cycle < first_edge + length + RING_LATENCY + 1) begin
+      @(negedge clk_ring);
+    end
+    while (ring_returned.size() > 0) begin
+      candidate = ring_returned.pop_front();
+      if (candidate.first_edge == first_edge + RING_LATENCY && candidate.length == length) begin
+        packet = candidate;
+        found = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic bit writable(logic [7:0] address);
+    if (address == ADDRESS_CONTROL || address == ADDRESS_COMMIT || address == ADDRESS_TABLE_ADDR
+        || address == ADDRESS_TABLE_DATA || address == ADDRESS_IRF_A || address == ADDRESS_IRF_B
+        || address == ADDRESS_DIM_THRESHOLD) begin
+      return 1'b1;
+    end
+    return address >= ADDRESS_REGION_BASE && int'(address) < int'(ADDRESS_REGION_BASE) + 2 * regions;
+  endfunction
+
+  function automatic bit readable(logic [7:0] address);
+    return address == ADDRESS_ID || address == ADDRESS_STATUS || writable(address);
+  endfunction
+
+  function automatic bit core_side(logic [7:0] address);
+    return address == ADDRESS_CONTROL || address == ADDRESS_STATUS || address == ADDRESS_TABLE_DATA;
+  endfunction
+
+  function automatic bit staged(logic [7:0] address);
+    return writable(address) && address >= ADDRESS_IRF_A && address != ADDRESS_TABLE_DATA;
+  endfunction
+
+  // checks a whole returned packet against what the node may change
+  function automatic void ring_check_return(logic [7:0] sent [8], logic [7:0] back [8]);
+    logic [1:0] command;
+    bit broadcast;
+    bit accept_in;
+    bit accept_out;
+    bit ours;
+    command = sent[0][7:6];
+    broadcast = sent[0][5];
+    accept_in = sent[0][4];
+    accept_out = back[0][4];
+    ours = node_enumerated && sent[0][3:0] == my_slice;
+    if ((back[0] & 8'hEF) != (sent[0] & 8'hEF) || back[1] != sent[1]) begin
+      fail($sformatf("ring header or address changed: %h %h -> %h %h", sent[0], sent[1], back[0],
+                     back[1]));
+    end
+    case (command)
+      COMMAND_ENUMERATE: begin
+        if (accept_out != accept_in || back[2] != 8'(sent[2] + 8'd1)
+            || {back[5], back[4], back[3]} != {sent[5], sent[4], sent[3]}) begin
+          fail($sformatf("enumeration returned %h %h %h %h", back[2], back[3], back[4], back[5]));
+        end
+      end
+      COMMAND_WRITE: begin
+        if ({back[5], back[4], back[3], back[2]} != {sent[5], sent[4], sent[3], sent[2]}) begin
+          fail("write data changed on the ring");
+        end
+        if (broadcast && accept_out && !accept_in) begin
+          fail("broadcast write came back with accept set by the node");
+        end
+        if (!broadcast && accept_out && (!ours || !writable(sent[1]))) begin
+          fail($sformatf("write to slice %0d address %h taken by a node that should refuse it",
+                         sent[0][3:0], sent[1]));
+        end
+        if (broadcast && accept_out && (!node_enumerated || !writable(sent[1]))) begin
+          fail($sformatf("broadcast write to address %h taken by a node that should refuse it",
+                         sent[1]));
+        end
+      end
+      COMMAND_READ: begin
+        if (broadcast || !ours || !readable(sent[1]) || !accept_out) begin
+          if (accept_out != accept_in
+              || {back[5], back[4], back[3], back[2]} != {sent[5], sent[4], sent[3], sent[2]}) begin
+            fail($sformatf("read of address %h should pass unchanged: %h %h %h %h %h", sent[1],
+                           back[0], back[2], back[3], back[4], back[5]));
+          end
+        end
+      end
+      default: begin
+        for (int index = 0; index < 6; index++) begin
+          if (back[index] != sent[index]) begin
+            fail("no-operation packet changed on the ring");
+            break;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic bit core_reset_at_header(longint first_edge);
+    for (longint cycle_edge = first_edge - 1; cycle_edge <= first_edge + RING_LATENCY; cycle_edge++) begin
+      if (!ring_hist_core_reset[int'(cycle_edge % HISTORY)]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // bookkeeping of a write the node took
+  function automatic void register_written(logic [7:0] address, logic [31:0] data);
+    if (address == ADDRESS_COMMIT && data[0]) begin
+      if (!commit_pending) begin
+        if (core_cycle - last_frame_end_edge < 300) begin
+          fail("bench: commit written too close to a drain start");
+        end
+        commit_armed = 1'b1;
+      end
+      commit_pending = 1'b1;
+      commit_end_ns = $realtime;
+    end else if (address == ADDRESS_TABLE_ADDR) begin
+      table_lane = data[8];
+      table_bin = data[7:0];
+    end else if (address == ADDRESS_TABLE_DATA) begin
+      model.write_table(int'(table_lane), int'(table_bin), data);
+      table_bin++;
+    end else if (staged(address)) begin
+      model.write_staged(address, data);
+    end
+  endfunction
+
+  function automatic logic [31:0] expected_read(logic [7:0] address, output bit known);
+    known = 1'b1;
+    if (address == ADDRESS_ID) begin
+      return {23'd0, node_enumerated, 4'(regions), my_slice};
+    end
+    if (address == ADDRESS_CONTROL) begin
+      return {31'd0, lane_enable};
+    end
+    if (address == ADDRESS_TABLE_ADDR) begin
+      return {23'd0, table_lane, table_bin};
+    end
+    if (address == ADDRESS_TABLE_DATA) begin
+      return model.read_table(int'(table_lane), int'(table_bin));
+    end
+    if (staged(address)) begin
+      return model.read_staged(address);
+    end
+    known = 1'b0;
+    return '0;
+  endfunction
+
+  // Every ring access is served by one process, so its code is built once rather than
+  // at each call site.
+
+  task automatic serve_packet(logic [1:0] command, bit broadcast, logic [7:0] address,
+                              logic [31:0] data, bit immediate);
+    logic [7:0] sent [8];
+    ring_packet_t packet;
+    longint first_edge;
+    bit found;
+    sent[0] = {command, broadcast, broadcast && command == COMMAND_WRITE, my_slice};
+    sent[1] = address;
+    sent[2] = data[7:0];
+    sent[3] = data[15:8];
+    sent[4] = data[23:16];
+    sent[5] = data[31:24];
+    sent[6] = 8'd0;
+    sent[7] = 8'd0;
+    ring_send(sent, 6, first_edge, immediate);
+    ring_collect(first_edge, 6, packet, found);
+    ring_returned_whole = found && ring_hist_live[int'(first_edge % HISTORY)];
+    ring_accepted = 1'b0;
+    ring_value = data;
+    if (!ring_returned_whole) begin
+      return;
+    end
+    ring_check_return(sent, packet.bytes);
+    ring_accepted = packet.bytes[0][4];
+    ring_value = {packet.bytes[5], packet.bytes[4], packet.bytes[3], packet.bytes[2]};
+    if (command == COMMAND_WRITE && ring_accepted && core_reset_at_header(first_edge)) begin
+      fail($sformatf("write to %h taken while the ring saw the core in reset", address));
+    end
+    if (command == COMMAND_ENUMERATE) begin
+      node_enumerated = 1'b1;
+      my_slice = data[3:0];
+    end
+    if (command == COMMAND_WRITE && ring_accepted) begin
+      register_written(address, data);
+    end
+  endtask
+
+  task automatic serve_write();
+    for (int attempt = 0; attempt < 300; attempt++) begin
+      serve_packet(COMMAND_WRITE, 1'b0, ring_address, ring_data, 1'b0);
+      if (ring_accepted) begin
+        return;
+      end
+      if (ring_address == ADDRESS_TABLE_DATA) begin
+        // a refused table access may have moved the bin in a node further on, so the
+        // address is written again before the resend
+        for (int retry = 0; retry < 300; retry++) begin
+          serve_packet(COMMAND_WRITE, 1'b0, ADDRESS_TABLE_ADDR, {23'd0, table_lane, table_bin},
+                       1'b0);
+          if (ring_accepted) begin
+            break;
+          end
+        end
+      end
+    end
+    fail($sformatf("write to %h never taken", ring_address));
+  endtask
+
+  task automatic serve_read();
+    bit known;
+    logic [31:0] expected;
+    for (int attempt = 0; attempt < 300; attempt++) begin
+      serve_packet(COMMAND_READ, 1'b0, ring_address, 32'($urandom), 1'b0);
+      if (ring_returned_whole && ring_accepted) begin
+        if (core_side(ring_address) && attempt == 0) begin
+          fail($sformatf("core-side read of %h answered without a fetch", ring_address));
+        end
+        if (ring_check) begin
+          expected = expected_read(ring_address, known);
+          if (known && ring_value !== expected) begin
+            fail($sformatf("read of %h gave %h, expected %h", ring_address, ring_value, expected));
+          end
+        end
+        if (ring_address == ADDRESS_TABLE_DATA) begin
+          table_bin++;
+        end
+        return;
+      end
+      if (ring_returned_whole && !core_side(ring_address) && ring_check) begin
+        fail($sformatf("ring-side read of %h not answered at once", ring_address));
+      end
+    end
+    fail($sformatf("read of %h never answered", ring_address));
+  endtask
+
+  task automatic serve_enumerate();
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      serve_packet(COMMAND_ENUMERATE, 1'b0, 8'h00, ring_data, 1'b0);
+      if (ring_returned_whole) begin
+        return;
+      end
+    end
+    fail("enumeration never came back");
+  endtask
+
+  task automatic serve_raw();
+    ring_packet_t packet;
+    longint first_edge;
+    bit found;
+    ring_send(ring_bytes, ring_length, first_edge, 1'b0);
+    ring_collect(first_edge, ring_length, packet, found);
+    ring_returned_whole = found;
+  endtask
+
+  initial begin
+    forever begin
+      wait (ring_requests == ring_served + 1);
+      case (ring_operation)
+        RING_PACKET: serve_packet(ring_command, ring_broadcast, ring_address, ring_data,
+                                  ring_immediate);
+        RING_WRITE: serve_write();
+        RING_READ: serve_read();
+        RING_ENUMERATE: serve_enumerate();
+        default: serve_raw();
+      endcase
+      ring_served++;
+    end
+  end
+
+  task automatic ring_request(ring_operation_t operation);
+    ring_operation = operation;
+    ring_requests++;
+    wait (ring_served == ring_requests);
+  endtask
+
+  task automatic ring_packet(logic [1:0] command, bit broadcast, logic [7:0] address,
+                             logic [31:0] data, output bit returned, output bit accepted,
+                             output logic [31:0] data_back, input bit immediate = 1'b0);
+    ring_command = command;
+    ring_broadcast = broadcast;
+    ring_address = address;
+    ring_data = data;
+    ring_immediate = immediate;
+    ring_request(RING_PACKET);
+    returned = ring_returned_whole;
+    accepted = ring_accepted;
+    data_back = ring_value;
+  endtask
+
+  task automatic write_once(logic [7:0] address, logic [31:0] data, output bit accepted,
+                            input bit broadcast = 1'b0, input bit immediate = 1'b0);
+    bit returned;
+    logic [31:0] data_back;
+    ring_packet(COMMAND_WRITE, broadcast, address, data, returned, accepted, data_back, immediate);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    ring_address = address;
+    ring_data = data;
+    ring_request(RING_WRITE);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] value,
+                               input bit check = 1'b1);
+    ring_address = address;
+    ring_check = check;
+    ring_request(RING_READ);
+    value = ring_value;
+  endtask
+
+  task automatic enumerate(logic [3:0] number);
+    ring_data = {28'd0, number};
+    ring_request(RING_ENUMERATE);
+  endtask
+
+  task automatic send_raw(logic [7:0] bytes [8], int length);
+    ring_bytes = bytes;
+    ring_length = length;
+    ring_request(RING_RAW);
+  endtask
+
+  task automatic check_status();
+    logic [31:0] value;
+    logic [31:0] expected;
+    read_register(ADDRESS_STATUS, value);
+    expected = {8'(status_mismatches), 8'(status_lost), 16'(status_completed)};
+    if (value !== expected) begin
+      fail($sformatf("STATUS %h, expected %h (completed, lost, mismatches)", value, expected));
+    end
+  endtask
+
+  task automatic check_commit(bit pending);
+    logic [31:0] value;
+    read_register(ADDRESS_COMMIT, value);
+    if (value !== {31'd0, pending}) begin
+      fail($sformatf("COMMIT reads %h, expected pending %0b", value, pending));
+    end
+  endtask
+
+  // settings
+
+  task automatic commit_settings();
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(ADDRESS_COMMIT, value);
+      if (value[0] == 1'b0) begin
+        break;
+      end
+      ring_cycles(10);
+    end
+    commit_pending = 1'b0;
+    write_register(ADDRESS_COMMIT, 32'd1);
+  endtask
+
+  // After a core reset the ring keeps a pending commit, and a commit met by the reset
+  // is taken again, so the bench learns from the node whether one is pending.
+  task automatic learn_commit();
+    logic [31:0] value;
+    read_register(ADDRESS_COMMIT, value);
+    commit_pending = value[0];
+    commit_armed = value[0];
+    commit_end_ns = $realtime;
+  endtask
+
+  function automatic int random_signed(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  task automatic write_settings();
+    real magnitude;
+    real phase;
+    int a;
+    int b;
+    int radius;
+    magnitude = 0.75 + real'($urandom_range(500)) / 1000.0;
+    phase = (real'($urandom_range(1400)) - 700.0) / 1000.0;
+    a = int'(4096.0 * magnitude * $cos(phase));
+    b = int'(4096.0 * magnitude * $sin(phase));
+    write_register(ADDRESS_IRF_A, {16'd0, 16'(a)});
+    write_register(ADDRESS_IRF_B, {16'd0, 16'(b)});
+    write_register(ADDRESS_DIM_THRESHOLD, 32'($urandom_range(3)));
+    for (int region = 0; region < regions; region++) begin
+      radius = random_signed(150, 1100);
+      write_register(8'(ADDRESS_REGION_BASE + 2 * region),
+                     {8'd0, 12'(random_signed(-1300, 1300)), 12'(random_signed(-1300, 1300))});
+      write_register(8'(ADDRESS_REGION_BASE + 2 * region + 1),
+                     {1'($urandom_range(99) < 80), 6'd0, 25'(radius * radius)});
+    end
+  endtask
+
+  // tables
+
+  function automatic logic [31:0] random_table_word();
+    return {8'd0, 12'($urandom), 12'($urandom)};
+  endfunction
+
+  task automatic load_table(bit lane, int first_bin, int count);
+    write_register(ADDRESS_TABLE_ADDR, {23'd0, lane, 8'(first_bin)});
+    for (int bin = 0; bin < count; bin++) begin
+      write_register(ADDRESS_TABLE_DATA, random_table_word());
+    end
+  endtask
+
+  task automatic write_table_word(bit lane, int bin, logic [31:0] word);
+    write_register(ADDRESS_TABLE_ADDR, {23'd0, lane, 8'(bin)});
+    write_register(ADDRESS_TABLE_DATA, word);
+  endtask
+
+  // lane enable
+
+  task automatic set_lane_enable(bit value);
+    if (value) begin
+      enable_pending = !lane_enable;
+    end else begin
+      disable_pending = lane_enable;
+    end
+    write_register(ADDRESS_CONTROL, {31'd0, value});
+    if (value && !lane_enable) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_state[lane] == LANE_CLOSED) begin
+          lane_state[lane] = LANE_SYNC;
+        end
+      end
+      ready_check_from = max_edge(ready_check_from == NEVER ? 0 : ready_check_from,
+                                  core_cycle + 200);
+    end
+    if (!value && lane_enable) begin
+      lane_state[0] = LANE_CLOSED;
+      lane_state[1] = LANE_CLOSED;
+      model.discard_frame();
+    end
+    lane_enable = value;
+    enable_pending = 1'b0;
+    disable_pending = 1'b0;
+  endtask
+
+  // stimulus queues
+
+  function automatic void queue_photon(int lane, int pixel, int microtime, int mark = 0);
+    lane_item_t item;
+    item.idle = 1'b0;
+    item.cycles = 1;
+    item.eof = 1'b0;
+    item.pixel = 10'(pixel);
+    item.microtime = 8'(microtime);
+    item.mark = mark;
+    lane_queue[lane].push_back(item);
+  endfunction
+
+  function automatic void queue_idle(int lane, int cycles);
+    lane_item_t item;
+    if (cycles <= 0) begin
+      return;
+    end
+    item.idle = 1'b1;
+    item.cycles = cycles;
+    item.eof = 1'b0;
+    item.pixel = '0;
+    item.microtime = '0;
+    item.mark = 0;
+    lane_queue[lane].push_back(item);
+  endfunction
+
+  function automatic void queue_marker(int lane, int tag);
+    lane_item_t item;
+    item.idle = 1'b0;
+    item.cycles = 1;
+    item.eof = 1'b1;
+    item.pixel = 10'(tag & 3);
+    item.microtime = '0;
+    item.mark = 0;
+    lane_queue[lane].push_back(item);
+  endfunction
+
+  function automatic int queued_cycles(int lane);
+    int cycles;
+    cycles = 0;
+    for (int index = 0; index < lane_queue[lane].size(); index++) begin
+      cycles += lane_queue[lane][index].idle ? lane_queue[lane][index].cycles : 1;
+    end
+    return cycles;
+  endfunction
+
+  function automatic void pad_lanes();
+    int length0;
+    int length1;
+    length0 = queued_cycles(0);
+    length1 = queued_cycles(1);
+    if (length0 < length1) begin
+      queue_idle(0, length1 - length0);
+    end else begin
+      queue_idle(1, length0 - length1);
+    end
+  endfunction
+
+  function automatic int random_microtime();
+    return int'($urandom_range(table_bins - 1));
+  endfunction
+
+  function automatic int pixel_in_bank(int bank);
+    return (int'($urandom_range(127)) << 3) | bank;
+  endfunction
+
+  function automatic int pixel_not_in_bank(int bank);
+    int pixel;
+    do begin
+      pixel = int'($urandom_range(1023));
+    end while ((pixel & 7) == bank);
+    return pixel;
+  endfunction
+
+  // traffic where neither lane holds the other: every pair is in two banks or one pixel
+  function automatic void queue_conflict_free(int cycles, int density, int merge_percent,
+                                              int mark_start = -1, int mark_end = -1);
+    int pixel0;
+    int pixel1;
+    int mark;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      mark = cycle == mark_start ? 1 : cycle == mark_end ? 2 : 0;
+      if (mark != 0 || $urandom_range(99) < density) begin
+        pixel0 = int'($urandom_range(1023));
+        if ($urandom_range(99) < merge_percent) begin
+          pixel1 = pixel0;
+        end else begin
+          pixel1 = pixel_not_in_bank(pixel0 & 7);
+        end
+        queue_photon(0, pixel0, random_microtime(), mark);
+        queue_photon(1, pixel1, random_microtime());
+      end else begin
+        queue_idle(0, 1);
+        queue_idle(1, 1);
+      end
+    end
+  endfunction
+
+  function automatic void queue_random(int cycles, int density);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if ($urandom_range(99) < density) begin
+          queue_photon(lane, int'($urandom_range(1023)), random_microtime());
+        end else begin
+          queue_idle(lane, 1);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void queue_sync();
+    pad_lanes();
+    queue_marker(0, next_tag);
+    queue_marker(1, next_tag);
+    next_tag++;
+  endfunction
+
+  function automatic void end_frame(int skew = 0, int early_lane = 0);
+    pad_lanes();
+    queue_marker(early_lane, next_tag);
+    queue_idle(1 - early_lane, skew);
+    queue_marker(1 - early_lane, next_tag);
+    next_tag++;
+  endfunction
+
+  function automatic bit lanes_empty();
+    return lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !lane_offering[0]
+           && !lane_offering[1] && lane_idle_left[0] == 0 && lane_idle_left[1] == 0;
+  endfunction
+
+  // only while both lanes are closed, so the beat taken off the port cannot transfer
+  function automatic void drop_lane_queues();
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_queue[lane].delete();
+      lane_idle_left[lane] = 0;
+      lane_offering[lane] = 1'b0;
+    end
+  endfunction
+
+  task automatic wait_lanes(real timeout_ns = 200000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (!lanes_empty()) begin
+      if ($realtime > limit) begin
+        fail($sformatf("lanes still hold beats after %0.0f ns (lane states %s %s)", timeout_ns,
+                       lane_state[0].name(), lane_state[1].name()));
+        drop_lane_queues();
+        return;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_output(real timeout_ns = 200000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (expected_beats.size() > 0 || beat_index != 0) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%0d result beats still missing after %0.0f ns", expected_beats.size(),
+                       timeout_ns));
+        expected_beats.delete();
+        beat_index = 0;
+        return;
+      end
+      @(negedge clk_fab);
+    end
+  endtask
+
+  task automatic run_frame(int skew = 0, int early_lane = 0);
+    end_frame(skew, early_lane);
+    wait_lanes();
+    wait_output();
+  endtask
+
+  task automatic wait_stall(real timeout_ns = 100000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (!stalled_at_target) begin
+      if ($realtime > limit) begin
+        fail($sformatf("stream never reached beat %0d", stall_at_beat));
+        return;
+      end
+      @(negedge clk_fab);
+    end
+  endtask
+
+  task automatic release_stall();
+    stall_at_beat = -1;
+    stalled_at_target = 1'b0;
+  endtask
+
+  // bring-up
+
+  task automatic power_on(real length_ns, bit random_inputs);
+    inputs_random = random_inputs;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #40.0;
+    checks_armed = 1'b1;
+    #(length_ns - 40.0);
+    inputs_random = 1'b0;
+    ring_in_valid = 1'b0;
+    set_resets(1'b1, 1'b1, 1'b1, 1'b1);
+    ring_cycles(3);
+  endtask
+
+  task automatic bring_up(bit random_inputs = 1'b0, real reset_ns = 100.0, bit sync = 1'b1);
+    logic [31:0] value;
+    power_on(reset_ns, random_inputs);
+    enumerate(4'($urandom_range(14)));
+    read_register(ADDRESS_ID, value, 1'b0);
+    regions = int'(value[7:4]);
+    if (regions < 4 || regions > 12 || value[8] !== 1'b1 || value[3:0] !== my_slice) begin
+      fail($sformatf("ID reads %h after enumeration as slice %0d", value, my_slice));
+    end
+    model = new(regions);
+    load_table(1'b0, 0, table_bins);
+    load_table(1'b1, 0, table_bins);
+    write_settings();
+    commit_settings();
+    set_lane_enable(1'b1);
+    if (sync) begin
+      queue_sync();
+    end
+  endtask
+
+  // the lanes after a core reset: tables are kept, settings and enable are not
+  task automatic recover_core(bit sync = 1'b1);
+    ring_cycles(4);
+    sink_finish_cut();
+    drop_lane_queues();
+    learn_commit();
+    set_lane_enable(1'b1);
+    if (sync) begin
+      queue_sync();
+    end
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int window_cycles;
+    bring_up();
+    queue_conflict_free(800, 100, 10);
+    run_frame();
+    window_cycles = 2000;
+    queue_conflict_free(3000, 100, 10, 500, 500 + window_cycles);
+    run_frame();
+    queue_conflict_free(2000, 100, 10);
+    run_frame();
+    queue_conflict_free(1200, 100, 25);
+    run_frame();
+    if (window_end_edge - window_start_edge <= 0) begin
+      fail("throughput window never closed");
+    end else begin
+      $display("FIGURE photon_updates_per_kcycle %0d",
+               window_photons * 1000 / (window_end_edge - window_start_edge));
+      $display("FIGURE workload_start_ns %0d", longint'(window_start_ns));
+      $display("FIGURE workload_end_ns %0d", longint'(window_end_ns));
+    end
+    check_status();
+  endtask
+
+  task automatic run_idle();
+    bring_up();
+    queue_conflict_free(300, 60, 10);
+    run_frame();
+    ring_cycles(20);
+    expect_ready_high = 1'b1;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #4000.0;
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    expect_ready_high = 1'b0;
+    if (beats_received != BEATS) begin
+      fail("result stream not idle");
+    end
+    queue_conflict_free(300, 60, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic run_conflicts();
+    int pixel;
+    int others [3];
+    int other_lane;
+    bring_up();
+
+    // same-bank and same-pixel pairs
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      pixel = int'($urandom_range(1023));
+      case ($urandom_range(3))
+        0, 1: begin
+          queue_photon(0, pixel, random_microtime());
+          queue_photon(1, ((pixel + 8 * int'($urandom_range(126, 1))) & 1023), random_microtime());
+        end
+        2: begin
+          queue_photon(0, pixel, random_microtime());
+          queue_photon(1, pixel, random_microtime());
+        end
+        default: begin
+          queue_photon(0, pixel, random_microtime());
+          queue_photon(1, int'($urandom_range(1023)), random_microtime());
+        end
+      endcase
+    end
+    run_frame();
+
+    // the same pixel again 1 to 4 cycles later on every bank, from one lane and across lanes
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        pixel = pixel_in_bank(bank);
+        for (int index = 0; index < 3; index++) begin
+          do begin
+            others[index] = pixel_in_bank(bank);
+          end while (others[index] == pixel);
+        end
+        other_lane = distance % 2;
+        pad_lanes();
+        queue_photon(1 - other_lane, pixel, random_microtime());
+        for (int index = 0; index < distance - 1; index++) begin
+          queue_photon(1 - other_lane, others[index], random_microtime());
+        end
+        queue_photon(1 - other_lane, pixel, random_microtime());
+        for (int index = 0; index <= distance; index++) begin
+          queue_photon(other_lane, pixel_not_in_bank(bank), random_microtime());
+        end
+        pad_lanes();
+        queue_photon(0, pixel, random_microtime());
+        queue_photon(1, pixel_not_in_bank(bank), random_microtime());
+        for (int index = 0; index < distance - 1; index++) begin
+          queue_photon(0, others[index], random_microtime());
+          queue_photon(1, pixel_not_in_bank(bank), random_microtime());
+        end
+        queue_idle(0, 1);
+        queue_photon(1, pixel, random_microtime());
+        pad_lanes();
+        queue_photon(0, pixel, random_microtime());
+        queue_photon(1, pixel, random_microtime());
+        queue_idle(0, distance - 1);
+        queue_idle(1, distance - 1);
+        queue_photon(0, pixel, random_microtime());
+        queue_photon(1, pixel_not_in_bank(bank), random_microtime());
+        queue_idle(0, 3);
+        queue_idle(1, 3);
+      end
+      for (int index = 0; index < 6; index++) begin
+        queue_photon(bank % 2, pixel, random_microtime());
+      end
+    end
+    run_frame();
+
+    // a single photon after idle gaps, on each lane and on both
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int gap_index = 0; gap_index < 5; gap_index++) begin
+        int gap;
+        gap = gap_index < 4 ? gap_index + 1 : 20;
+        pad_lanes();
+        queue_idle(0, gap);
+        queue_idle(1, gap);
+        if (lane != 1) begin
+          queue_photon(0, int'($urandom_range(1023)), random_microtime());
+        end else begin
+          queue_idle(0, 1);
+        end
+        if (lane != 0) begin
+          queue_photon(1, int'($urandom_range(1023)), random_microtime());
+        end else begin
+          queue_idle(1, 1);
+        end
+      end
+    end
+    run_frame();
+
+    // full rate with conflicts left in
+    queue_random(1500, 100);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic run_saturation();
+    int pixel_merged;
+    int pixel_single;
+    int bin;
+    bring_up();
+    pixel_merged = pixel_in_bank(0);
+    pixel_single = pixel_in_bank(1);
+    bin = table_bins - 1;
+    write_table_word(1'b0, bin, {8'd0, 12'sd2047, -12'sd2048});
+    write_table_word(1'b1, bin, {8'd0, 12'sd2047, -12'sd2048});
+    ring_cycles(4);
+
+    // 1000 photons apart, then 2000 merged pairs across 4094
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      queue_photon(0, pixel_merged, bin);
+      queue_photon(1, pixel_single, random_microtime());
+    end
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      queue_photon(0, pixel_merged, bin);
+      queue_photon(1, pixel_merged, bin);
+    end
+
+    // one lane alone past 4095, where the order of its updates is fixed
+    for (int cycle = 0; cycle < 3100; cycle++) begin
+      queue_photon(1, pixel_single, random_microtime());
+      if (cycle % 4 == 0) begin
+        queue_photon(0, (int'($urandom_range(127)) << 3) | (2 + int'($urandom_range(5))),
+                     random_microtime());
+      end else begin
+        queue_idle(0, 1);
+      end
+    end
+    run_frame();
+
+    // empty frame, then a sparse one
+    run_frame();
+    queue_conflict_free(200, 20, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic run_backpressure();
+    bring_up();
+    tready_mode = TREADY_RANDOM;
+    tready_percent = 50;
+    queue_conflict_free(600, 80, 10);
+    run_frame();
+
+    tready_percent = 8;
+    queue_random(500, 60);
+    run_frame();
+
+    // long stall in mid-packet with the next frame waiting at the lanes
+    tready_mode = TREADY_ALWAYS;
+    stall_at_beat = 100;
+    queue_conflict_free(500, 70, 10);
+    end_frame();
+    queue_conflict_free(400, 90, 10);
+    end_frame(3, 1);
+    wait_stall();
+    fab_cycles(4000);
+    release_stall();
+    wait_lanes();
+    wait_output();
+
+    tready_mode = TREADY_BURST;
+    burst_on = 3;
+    burst_off = 37;
+    queue_random(500, 70);
+    run_frame();
+
+    tready_mode = TREADY_RANDOM;
+    tready_percent = 90;
+    queue_conflict_free(300, 100, 10);
+    end_frame();
+    queue_conflict_free(300, 100, 10);
+    run_frame();
+    tready_mode = TREADY_ALWAYS;
+    check_status();
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] word;
+    bit accepted;
+    bit returned;
+    logic [7:0] bytes [8];
+    logic [7:0] unassigned [8];
+    power_on(100.0, 1'b0);
+    model = new(regions);
+
+    // before enumeration no address is answered
+    write_once(ADDRESS_IRF_A, 32'h0000_0800, accepted);
+    if (accepted) begin
+      fail("write taken before enumeration");
+    end
+    ring_packet(COMMAND_READ, 1'b0, ADDRESS_ID, 32'h5a5a_5a5a, returned, accepted, value);
+    if (!returned || accepted || value !== 32'h5a5a_5a5a) begin
+      fail("ID answered before enumeration");
+    end
+    write_once(ADDRESS_IRF_A, 32'h0000_0800, accepted, 1'b1);
+    if (accepted) begin
+      fail("broadcast write kept accept at a node not enumerated");
+    end
+
+    // enumeration and renumbering
+    enumerate(4'd5);
+    read_register(ADDRESS_ID, value, 1'b0);
+    regions = int'(value[7:4]);
+    model = new(regions);
+    if (value !== {23'd0, 1'b1, 4'(regions), 4'd5} || regions < 4 || regions > 12) begin
+      fail($sformatf("ID reads %h after enumeration as slice 5", value));
+    end
+    enumerate(4'd9);
+    read_register(ADDRESS_ID, value);
+    my_slice = 4'd5;
+    write_once(ADDRESS_IRF_B, 32'h0000_0123, accepted);
+    if (accepted) begin
+      fail("write to the old slice number taken");
+    end
+    my_slice = 4'd9;
+
+    // packets the node passes unchanged
+    ring_packet(COMMAND_NOP, 1'b0, 8'h01, 32'hdead_beef, returned, accepted, value);
+    ring_packet(COMMAND_READ, 1'b1, ADDRESS_ID, 32'h1234_5678, returned, accepted, value);
+    if (accepted) begin
+      fail("broadcast read answered");
+    end
+    unassigned = '{8'h06, 8'h07, 8'h0b, 8'h0f, 8'(ADDRESS_REGION_BASE + 2 * regions),
+                   8'(ADDRESS_REGION_BASE + 2 * regions + 1), 8'h7f, 8'hff};
+    foreach (unassigned[index]) begin
+      write_once(unassigned[index], 32'hffff_ffff, accepted);
+      ring_packet(COMMAND_READ, 1'b0, unassigned[index], 32'h0bad_cafe, returned, accepted,
+                  value);
+    end
+    write_once(ADDRESS_ID, 32'h0000_0001, accepted);
+    write_once(ADDRESS_STATUS, 32'h0000_0001, accepted);
+
+    // staged settings with unwritten bits, then reset values of the rest
+    write_register(ADDRESS_IRF_A, 32'hffff_f123);
+    write_register(ADDRESS_IRF_B, 32'h8765_4321);
+    write_register(ADDRESS_DIM_THRESHOLD, 32'hffff_ffff);
+    write_register(8'(ADDRESS_REGION_BASE), 32'hffff_ffff);
+    write_register(8'(ADDRESS_REGION_BASE + 1), 32'hffff_ffff);
+    read_register(ADDRESS_IRF_A, value);
+    if (value !== 32'h0000_f123) begin
+      fail($sformatf("IRF_A reads %h", value));
+    end
+    read_register(ADDRESS_DIM_THRESHOLD, value);
+    if (value !== 32'h0000_0fff) begin
+      fail($sformatf("DIM_THRESHOLD reads %h", value));
+    end
+    read_register(8'(ADDRESS_REGION_BASE), value);
+    read_register(8'(ADDRESS_REGION_BASE + 1), value);
+    if (value !== 32'h81ff_ffff) begin
+      fail($sformatf("REGION_RADIUS 0 reads %h", value));
+    end
+    for (int address = ADDRESS_IRF_A; address < ADDRESS_REGION_BASE + 2 * regions; address++) begin
+      if (staged(8'(address))) begin
+        read_register(8'(address), value);
+      end
+    end
+
+    // runs of 5 and 7 bytes have no effect
+    bytes = '{8'h49, ADDRESS_IRF_B, 8'h11, 8'h22, 8'h00, 8'h00, 8'h00, 8'h00};
+    bytes[0] = {COMMAND_WRITE, 1'b0, 1'b0, my_slice};
+    send_raw(bytes, 5);
+    send_raw(bytes, 7);
+    read_register(ADDRESS_IRF_B, value);
+
+    // table address wraps at bin 255
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_00fa);
+    for (int index = 0; index < 8; index++) begin
+      write_register(ADDRESS_TABLE_DATA, 32'($urandom));
+    end
+    read_register(ADDRESS_TABLE_ADDR, value);
+    if (value !== 32'h0000_0002) begin
+      fail($sformatf("TABLE_ADDR reads %h after wrapping", value));
+    end
+
+    // full tables with no photon traffic, read back in part
+    table_bins = 256;
+    load_table(1'b0, 0, 256);
+    load_table(1'b1, 0, 256);
+    for (int lane = 0; lane < 2; lane++) begin
+      write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(lane), 8'd248});
+      for (int index = 0; index < 12; index++) begin
+        read_register(ADDRESS_TABLE_DATA, value);
+      end
+      write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(lane), 8'($urandom)});
+      for (int index = 0; index < 20; index++) begin
+        read_register(ADDRESS_TABLE_DATA, value);
+      end
+    end
+
+    // a fetch met by a read of another core-side address, then by a write
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0010);
+    ring_packet(COMMAND_READ, 1'b0, ADDRESS_TABLE_DATA, 32'd0, returned, accepted, value);
+    ring_cycles(6);
+    read_register(ADDRESS_STATUS, value, 1'b0);
+    if (value !== 32'd0) begin
+      fail($sformatf("STATUS reads %h before any frame", value));
+    end
+    read_register(ADDRESS_TABLE_DATA, value);
+    read_register(ADDRESS_CONTROL, value);
+
+    // settings, commit and a frame against the model
+    write_settings();
+    commit_settings();
+    check_commit(1'b1);
+    set_lane_enable(1'b1);
+    read_register(ADDRESS_CONTROL, value);
+    queue_sync();
+    queue_conflict_free(400, 70, 10);
+    run_frame();
+    ring_cycles(20);
+    check_commit(1'b0);
+
+    // a set whose writes straddle a drain start: the first frame keeps the old set
+    write_register(ADDRESS_IRF_A, {16'd0, 16'(random_signed(2500, 5000))});
+    write_register(8'(ADDRESS_REGION_BASE + 2), {8'd0, 12'(random_signed(-900, 900)),
+                                                 12'(random_signed(-900, 900))});
+    queue_conflict_free(300, 70, 10);
+    run_frame();
+    write_register(ADDRESS_IRF_B, {16'd0, 16'(random_signed(-1500, 1500))});
+    write_register(8'(ADDRESS_REGION_BASE + 3), {1'b1, 6'd0, 25'(700 * 700)});
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd2);
+    commit_settings();
+    queue_conflict_free(300, 70, 10);
+    run_frame();
+
+    // staged writes refused while a commit is pending, COMMIT taken again
+    write_register(ADDRESS_IRF_A, 32'h0000_1000);
+    commit_settings();
+    check_commit(1'b1);
+    write_once(ADDRESS_IRF_B, 32'h0000_0200, accepted);
+    if (accepted) begin
+      fail("staged write taken while a commit is pending");
+    end
+    write_once(ADDRESS_DIM_THRESHOLD, 32'h0000_0003, accepted, 1'b1);
+    if (accepted) begin
+      fail("broadcast staged write kept accept while a commit is pending");
+    end
+    read_register(ADDRESS_IRF_B, value);
+    write_once(ADDRESS_COMMIT, 32'd1, accepted);
+    if (!accepted) begin
+      fail("COMMIT refused while a commit is pending");
+    end
+    queue_conflict_free(300, 70, 10);
+    run_frame();
+    ring_cycles(20);
+    check_commit(1'b0);
+    write_once(ADDRESS_IRF_B, 32'h0000_0200, accepted, 1'b1);
+    if (!accepted) begin
+      fail("broadcast staged write refused with no commit pending");
+    end
+    write_register(ADDRESS_COMMIT, 32'd0);
+    check_commit(1'b0);
+
+    // a table word rewritten in mid-frame; photons use its bin only after the write
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        queue_photon(0, int'($urandom_range(1023)), int'($urandom_range(255, 1)));
+        queue_photon(1, int'($urandom_range(1023)), int'($urandom_range(255, 1)));
+      end
+      if (phase == 0) begin
+        core_cycles(100);
+        write_table_word(1'b0, 0, random_table_word());
+        write_table_word(1'b1, 0, random_table_word());
+        wait_lanes();
+        for (int cycle = 0; cycle < 100; cycle++) begin
+          queue_photon(cycle % 2, int'($urandom_range(1023)), 0);
+        end
+      end
+    end
+    run_frame();
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0100);
+    read_register(ADDRESS_TABLE_DATA, value);
+    check_status();
+  endtask
+
+  task automatic run_markers();
+    int early;
+    int skews [4];
+    bring_up(1'b0, 100.0, 1'b0);
+
+    // alignment after enable: lane 1 starts a frame behind
+    for (int cycle = 0; cycle < 30; cycle++) begin
+      queue_photon(0, int'($urandom_range(1023)), random_microtime());
+      queue_photon(1, int'($urandom_range(1023)), random_microtime());
+    end
+    queue_marker(0, 1);
+    queue_marker(1, 0);
+    for (int cycle = 0; cycle < 30; cycle++) begin
+      queue_photon(1, int'($urandom_range(1023)), random_microtime());
+    end
+    queue_marker(1, 1);
+    next_tag = 2;
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
+    // skewed markers with the next frame waiting behind the early one
+    skews = '{0, 1, 3, 40};
+    for (int index = 0; index < 7; index++) begin
+      early = index % 2;
+      queue_conflict_free(150, 90, 10);
+      end_frame(skews[(index + 1) / 2], early);
+      for (int cycle = 0; cycle < 60; cycle++) begin
+        queue_photon(early, int'($urandom_range(1023)), random_microtime());
+      end
+      wait_lanes();
+    end
+    queue_conflict_free(100, 90, 10);
+    run_frame();
+
+    // one lane with no photons in its frame
+    for (int cycle = 0; cycle < 100; cycle++) begin
+      queue_photon(0, int'($urandom_range(1023)), random_microtime());
+    end
+    run_frame();
+
+    // tag mismatch with lane 1 behind, then with lane 0 behind
+    queue_conflict_free(150, 80, 10);
+    pad_lanes();
+    queue_marker(0, next_tag);
+    queue_marker(1, next_tag - 1);
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      queue_photon(1, int'($urandom_range(1023)), random_microtime());
+    end
+    queue_marker(1, next_tag);
+    next_tag++;
+    queue_conflict_free(150, 80, 10);
+    run_frame();
+
+    queue_conflict_free(150, 80, 10);
+    pad_lanes();
+    queue_marker(0, next_tag);
+    queue_marker(1, next_tag + 2);
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      queue_photon(0, int'($urandom_range(1023)), random_microtime());
+    end
+    queue_marker(0, next_tag + 2);
+    next_tag += 3;
+    queue_conflict_free(150, 80, 10);
+    run_frame();
+
+    // lane disable in mid-frame discards the partial frame
+    queue_conflict_free(300, 80, 10);
+    core_cycles(150);
+    set_lane_enable(1'b0);
+    drop_lane_queues();
+    core_cycles(300);
+    set_lane_enable(1'b1);
+    queue_sync();
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  // the stream stalled with beat k offered, so a reset meets a known drain state
+  task automatic frame_stalled_at(int beat);
+    stall_at_beat = beat;
+    queue_conflict_free(300, 60, 10);
+    end_frame();
+    wait_lanes();
+    wait_stall();
+    fab_cycles(30);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit accepted;
+    bit returned;
+    int beats [4];
+    bring_up();
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
+    // mid-traffic, with beats still offered when the reset ends
+    queue_conflict_free(1500, 100, 10);
+    core_cycles(400);
+    pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+    while (core_reset_ring) begin
+      @(negedge clk_ring);
+    end
+    write_once(ADDRESS_DIM_THRESHOLD, 32'd1, accepted, 1'b0, 1'b1);
+    if (!accepted) begin
+      fail("staged write refused in the first ring cycle after the core reset");
+    end
+    core_cycles(200);
+    read_register(ADDRESS_CONTROL, value);
+    check_status();
+    recover_core();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+
+    // a long reset: writes and core-side reads refused, ring-side reads and enumeration work
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0105);
+    set_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    ring_cycles(4);
+    write_once(ADDRESS_IRF_A, 32'h0000_0777, accepted);
+    write_once(ADDRESS_TABLE_DATA, 32'h0012_3456, accepted);
+    write_once(ADDRESS_CONTROL, 32'd1, accepted);
+    ring_packet(COMMAND_READ, 1'b0, ADDRESS_STATUS, 32'h0, returned, accepted, value);
+    if (accepted) begin
+      fail("core-side read answered during a core reset");
+    end
+    read_register(ADDRESS_IRF_A, value);
+    read_register(ADDRESS_TABLE_ADDR, value);
+    enumerate(my_slice);
+    set_resets(1'b1, 1'b0, 1'b0, 1'b1);
+    ring_cycles(4);
+    read_register(ADDRESS_TABLE_DATA, value);
+    recover_core();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+
+    // mid-drain, with the stream stalled at beats 0, 1, 140 and 511
+    beats = '{0, 1, 140, 511};
+    foreach (beats[index]) begin
+      frame_stalled_at(beats[index]);
+      pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+      fab_cycles(10);
+      release_stall();
+      fab_cycles(40);
+      check_status();
+      recover_core();
+      queue_conflict_free(300, 80, 10);
+      run_frame();
+    end
+
+    // a frame completes and a reset comes before its drain can start
+    queue_conflict_free(200, 80, 10);
+    end_frame();
+    wait_lanes();
+    core_cycles(2);
+    pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+    ring_cycles(20);
+    recover_core();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic run_reset_fab();
+    int beats [4];
+    bring_up();
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
+    // mid-traffic: the lanes pause and the frame goes on after the reset
+    queue_conflict_free(1200, 100, 10);
+    core_cycles(400);
+    expect_ready_after_fab = 1'b1;
+    pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
+    core_cycles(10);
+    expect_ready_after_fab = 1'b0;
+    run_frame();
+
+    // mid-drain at beats 0, 1, 140 and 511, and with the stream flowing
+    beats = '{0, 1, 140, 511};
+    foreach (beats[index]) begin
+      frame_stalled_at(beats[index]);
+      pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
+      release_stall();
+      core_cycles(1500);
+      check_status();
+      queue_conflict_free(300, 80, 10);
+      run_frame();
+    end
+    stall_at_beat = 150;
+    queue_conflict_free(300, 60, 10);
+    end_frame();
+    wait_lanes();
+    wait_stall();
+    release_stall();
+    fab_cycles(120);
+    pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
+    core_cycles(1500);
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic run_reset_ring();
+    logic [31:0] value;
+    bit accepted;
+    bit returned;
+    int beats [4];
+    bring_up();
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
+    // mid-traffic and mid-packet: lanes and active settings go on untouched
+    queue_conflict_free(2500, 100, 10);
+    core_cycles(300);
+    expect_ready_high = 1'b1;
+    hook_armed = 1'b1;
+    hook_delay_ns = 25.0;
+    hook_core = 1'b0;
+    hook_fab = 1'b0;
+    hook_ring = 1'b1;
+    ring_packet(COMMAND_WRITE, 1'b0, ADDRESS_IRF_A, 32'h0000_0400, returned, accepted, value);
+    if (returned) begin
+      fail("packet cut by a ring reset came back whole");
+    end
+    ring_cycles(20);
+    pulse_resets(1'b0, 1'b0, 1'b1, MIN_RESET_NS);
+    while (ring_reset_ring) begin
+      @(negedge clk_ring);
+    end
+    // a packet whose first byte meets the first cycle_edge out of reset is ignored
+    enumerate_ignored();
+    ring_cycles(2);
+    write_once(ADDRESS_IRF_B, 32'h0000_0100, accepted);
+    if (accepted) begin
+      fail("write taken after a ring reset before enumeration");
+    end
+    write_once(ADDRESS_IRF_B, 32'h0000_0100, accepted, 1'b1);
+    if (accepted) begin
+      fail("broadcast write kept accept after a ring reset before enumeration");
+    end
+    enumerate(4'($urandom_range(14)));
+    read_register(ADDRESS_ID, value);
+    read_register(ADDRESS_TABLE_ADDR, value);
+    check_commit(1'b0);
+    for (int address = ADDRESS_IRF_A; address < ADDRESS_REGION_BASE + 2 * regions; address++) begin
+      if (staged(8'(address))) begin
+        read_register(8'(address), value);
+      end
+    end
+    wait_lanes();
+    expect_ready_high = 1'b0;
+    run_frame();
+
+    // mid-drain at beats 0, 1, 140 and 511: the stream is not touched
+    beats = '{0, 1, 140, 511};
+    foreach (beats[index]) begin
+      frame_stalled_at(beats[index]);
+      pulse_resets(1'b0, 1'b0, 1'b1, MIN_RESET_NS);
+      release_stall();
+      wait_output();
+      ring_cycles(2);
+      enumerate(4'($urandom_range(14)));
+      queue_conflict_free(300, 80, 10);
+      run_frame();
+    end
+
+    // a pending commit is cleared by the reset, so the next frame keeps the active set
+    write_settings();
+    commit_settings();
+    pulse_resets(1'b0, 1'b0, 1'b1, MIN_RESET_NS);
+    ring_cycles(2);
+    enumerate(4'($urandom_range(14)));
+    check_commit(1'b0);
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+    write_settings();
+    commit_settings();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  task automatic enumerate_ignored();
+    bit returned;
+    bit accepted;
+    logic [31:0] data_back;
+    ring_packet(COMMAND_ENUMERATE, 1'b0, 8'h00, 32'd3, returned, accepted, data_back, 1'b1);
+    if (returned) begin
+      fail("packet starting at the first cycle_edge after the ring reset was taken");
+    end
+    node_enumerated = 1'b0;
+  endtask
+
+  task automatic run_reset_all();
+    bring_up(1'b1, MIN_RESET_NS);
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+
+    // mid-drain with traffic waiting, all three at once with random inputs
+    stall_at_beat = 140;
+    queue_conflict_free(300, 60, 10);
+    end_frame();
+    queue_conflict_free(300, 90, 10);
+    wait_stall();
+    inputs_random = 1'b1;
+    pulse_resets(1'b1, 1'b1, 1'b1, MIN_RESET_NS);
+    inputs_random = 1'b0;
+    ring_in_valid = 1'b0;
+    release_stall();
+    ring_cycles(3);
+    recover_all();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+
+    // mid-traffic
+    queue_conflict_free(1500, 100, 10);
+    core_cycles(500);
+    inputs_random = 1'b1;
+    pulse_resets(1'b1, 1'b1, 1'b1, MIN_RESET_NS);
+    inputs_random = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_cycles(3);
+    recover_all();
+    queue_conflict_free(300, 80, 10);
+    run_frame();
+    check_status();
+  endtask
+
+  // after all three resets: enumerate and program again, tables are kept
+  task automatic recover_all();
+    sink_finish_cut();
+    drop_lane_queues();
+    enumerate(4'($urandom_range(14)));
+    write_settings();
+    commit_settings();
+    set_lane_enable(1'b1);
+    queue_sync();
+  endtask
+
+  task automatic run_reset_crossing();
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    bit accepted;
+    bit returned;
+    int bin;
+    real offsets [15];
+    bring_up();
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
+    // a word crossing the result FIFO: one read frees a slot and the drain refills it
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        stall_at_beat = 20;
+        queue_conflict_free(200, 60, 10);
+        end_frame();
+        wait_lanes();
+        wait_stall();
+        fab_cycles(60);
+        stall_at_beat = 21;
+        stalled_at_target = 1'b0;
+        fab_cycles(offset + 1);
+        pulse_resets(which == 0, which == 1, 1'b0, MIN_RESET_NS);
+        fab_cycles(8);
+        release_stall();
+        fab_cycles(60);
+        if (which == 0) begin
+          recover_core();
+        end else begin
+          core_cycles(1400);
+        end
+      end
+      queue_conflict_free(300, 80, 10);
+      run_frame();
+    end
+
+    // a table write or a fetch crossing the bridge, met by a core or a ring reset
+    offsets = '{0.0, 0.9, 1.8, 2.7, 3.6, 4.5, 5.4, 7.2, 9.0, 12.0, 16.0, 22.0, 28.0, 35.0, 45.0};
+    for (int which = 0; which < 2; which++) begin
+      for (int index = 0; index < 15; index++) begin
+        bin = int'($urandom_range(table_bins - 1));
+        write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(index % 2), 8'(bin)});
+        old_word = model.read_table(index % 2, bin);
+        new_word = random_table_word();
+        hook_armed = 1'b1;
+        hook_delay_ns = 65.0 + offsets[index];
+        hook_core = which == 0;
+        hook_fab = 1'b0;
+        hook_ring = which == 1;
+        ring_packet(index < 10 ? COMMAND_WRITE : COMMAND_READ, 1'b0, ADDRESS_TABLE_DATA, new_word,
+                    returned, accepted, value);
+        ring_cycles(12);
+        if (which == 1) begin
+          enumerate(4'($urandom_range(14)));
+        end
+        write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(index % 2), 8'(bin)});
+        read_register(ADDRESS_TABLE_DATA, value, 1'b0);
+        if (index < 10 && value !== old_word && value !== {8'd0, new_word[23:0]}) begin
+          fail($sformatf("table word %h after a reset met its write (old %h, new %h)", value,
+                         old_word, new_word));
+        end else if (index >= 10 && value !== old_word) begin
+          fail($sformatf("table word %h after a reset met its fetch, expected %h", value, old_word));
+        end
+        model.write_table(index % 2, bin, value);
+        if (which == 0) begin
+          recover_core(1'b0);
+          core_cycles(20);
+        end
+      end
+      queue_sync();
+      queue_conflict_free(400, 80, 10);
+      run_frame();
+      if (which == 1) begin
+        write_settings();
+        commit_settings();
+        queue_conflict_free(200, 80, 10);
+        run_frame();
+      end
+    end
+    check_status();
+  endtask
+
+  // watchdog
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    init_state();
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_ring_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "conflicts": run_conflicts();
+      "saturation": run_saturation();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "markers": run_markers();
+      "reset_core": run_reset_core();
+      "reset_fab": run_reset_fab();
+      "reset_ring": run_reset_ring();
+      "reset_all": run_reset_all();
+      "reset_crossing": run_reset_crossing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_lanes();
+    wait_output();
+    core_cycles(100);
+    if (expected_beats.size() != 0 || beat_index != 0) begin
+      fail("result stream left a packet open");
+    end
+    $display("%0d frames ended, %0d packets received, %0d photons taken, %0d ring packets",
+             frames_ended, frames_received, photons_taken, packets_sent);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
