@@ -132,3 +132,6 @@ sim:
 	mkdir -p build/sim
 	$(SIM_RUN) --top $(BENCH_TOP) --seed $(SEED) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=0.8888 \
 	  > build/sim/$(TEST).log 2>&1; status=$$?; tail -20 build/sim/$(TEST).log; exit $$status
+
+# command lines of the project's own checks
+include tools/checks.mk
