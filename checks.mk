@@ -54,7 +54,7 @@ check-slvt:
 	scripts/slvt_share.tcl $(CHECK_DEF) -limit 35
 
 # idle against full-load standard-cell power, typical corner
-POWER_DIR := $(CHECKS_DIR)/power
+POWER_DIR := $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_NETLIST)))
 POWER_BENCH := $(filter-out sim/%,$(BENCH_FILES))
 TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -70,7 +70,7 @@ $(POWER_DIR)/%.vcd: $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_BENCH) tests/power/p
 	$(call check_sim_gates,$(BENCH_TOP)) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
 	  +test=$* +seed=1 > $(POWER_DIR)/$*.log 2>&1; \
 	status=$$?; tail -3 $(POWER_DIR)/$*.log; test $$status = 0
-	window=$$(scripts/bench_window.sh $(POWER_DIR)/$*.log $*) && \
+	window=$$(scripts/bench_window.sh $(POWER_DIR)/$*.log $*) || exit 1; \
 	$(call check_sim_gates,power_activity) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
 	  tests/power/power_activity.sv +test=$* +seed=1 +dump_file=$@ $$window > $(POWER_DIR)/$*.dump.log 2>&1 \
 	  || { rm -f $@; tail -3 $(POWER_DIR)/$*.dump.log; exit 1; }

@@ -2,7 +2,8 @@
 # usage: kit_cell_models.sh OUTPUT.v
 set -eu
 output=$1
-models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+models=$platform/verilog/stdcell
 
 # The kit ships models of the RVT cells only. The LVT and SLVT cells have the same function,
 # so they are copies under their own names, with the primitives defined once.
@@ -19,6 +20,10 @@ test -f "$1" || { echo "no cell models in $models" >&2; exit 1; }
           -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' "$file"
     done
   done
+
+  # tap, fill and decap cells have no model
+  sed -n 's/^MACRO \(\(TAPCELL\|FILLER\|DECAP\)\w*_ASAP7_75t_\(R\|L\|SL\)\)\s*$/module \1;\nendmodule/p' \
+    "$platform"/lef/asap7sc7p5t_28_*_1x_220121a.lef
 } > "$output.tmp"
 test "$(grep -c '^primitive' "$output.tmp")" -gt 0
 test "$(grep -c 'buf #0.01 (QN\?,' "$output.tmp")" -eq 69
