@@ -1,9 +1,10 @@
 CHECKS_DIR := build/checks
-CHECK_STAGE ?= $(if $(wildcard build/flow/6_final.v),6_final,3_place)
-CHECK_NETLIST ?= build/flow/$(CHECK_STAGE).v
-CHECK_DEF ?= build/flow/$(CHECK_STAGE).def
-CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),build/flow/6_final.spef,none)
-SCAN_CHAINS ?= build/flow/scan_chains.tsv
+FLOW_DIR ?= build/flow
+CHECK_STAGE ?= $(if $(wildcard $(FLOW_DIR)/6_final.v),6_final,3_place)
+CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(FLOW_DIR)/6_final.spef,none)
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv

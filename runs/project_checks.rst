@@ -1,0 +1,133 @@
+Project checks
+==============
+
+Four checks cover what the sign-off command does not measure. Each is a make target of
+``checks.mk`` and runs in ``make checks``.
+
+==================  ====================================================  ======================
+Target              Check                                                 Fails when
+==================  ====================================================  ======================
+``check-scan``      a random pattern shifted through all ten chains at    a bit differs or is
+                    10 ns, all three clocks on one waveform, scan_en = 1  unknown, or a flop is
+                                                                          in no listed chain
+``check-reset-x``   all three resets low for 60 ns after an unknown       a control output is
+                    start, clocks running, then 3 us of idle ports        unknown from the
+                                                                          reset's end on
+``check-slvt``      SLVT cells over all standard cells, without fill,     above 35%
+                    tap and decap cells
+``check-power``     idle against full-load standard-cell power at the     above 15%
+                    typical corner
+==================  ====================================================  ======================
+
+Netlists run in the simulator with the kit's cell models (the LVT and SLVT cells as renamed
+copies of the RVT models) and no timing. Each flop output is given 10 ps, because the clock tree
+is otherwise a chain of zero-delay buffers and a flop deeper in the tree would take its
+neighbour's new value at the same edge. The checks take the final netlist, DEF and SPEF of the
+layout when they exist, and the placed ones before that.
+
+Scan shift
+----------
+
+The chain list written at stitching gives each chain's clock, its flop count and its number of
+inverting stages. The bench shifts the chain's length plus 256 random bits into every chain at
+once and compares scan_out after each edge with the bit that entered ``length - 1`` edges
+earlier, inverted when the stage count is odd. Every functional input, the resets included, is
+held unknown, so only the chains can reach scan_out. The sum of the listed lengths must equal
+the number of scan flops in the netlist, and no plain flop may remain.
+
+Reset from an unknown start
+---------------------------
+
+All registers, memories and reset pins start unknown. After 20 ns the valid inputs go low,
+axis_tready high and scan_en low, and the three reset pins are held low for exactly the
+specification's minimum pulse of 60 ns. From the rising edge of the reset pins on, photon0_ready,
+photon1_ready, axis_tvalid, axis_tlast, ring_out_valid and scan_out are sampled at every falling
+edge of each clock for 3 us. The data inputs and scan_in stay unknown throughout, so a control
+output that depends on data without its valid also fails. The bench runs on the RTL, on the
+synthesized netlist and on the layout's netlist.
+
+Idle and full-load power
+------------------------
+
+The testbench's idle and workload runs are simulated on the layout's netlist. Each run prints
+the edges of its window (``idle_start_ns`` and ``idle_end_ns``, ``workload_start_ns`` and
+``workload_end_ns``), and a second run of the same netlist and seed dumps that window alone from
+a wrapper around the testbench, which itself writes no files. The layout tool reads both
+dumps at the typical corner, with the extracted parasitics of the final layout, or with
+wires estimated from placement before that. The macros' and pads' share is removed from each
+total. A dump that reaches fewer than 95% of the pins fails the check.
+
+Results
+-------
+
+These were taken on a trial layout placed with stitched chains (``3_place``), before the final
+layout existed, with the chain list that the stitching writes beside it.
+
+===========================  ====================  ===========================================
+Check                        Netlist               Result
+===========================  ====================  ===========================================
+scan shift                   placed                pass, 10 chains, 9,904 scan flops, none
+                                                   plain
+reset from unknown           RTL                   pass, 6,079 samples
+reset from unknown           synthesized           pass, 6,079 samples
+reset from unknown           placed                pass, 6,079 samples
+SLVT share                   synthesized           4.65% (1,668 of 35,860), pass
+SLVT share                   placed DEF            6.60% (2,543 of 38,502), pass
+idle against full load       placed                not run, the testbench fails on the RTL
+===========================  ====================  ===========================================
+
+The first trial layout drove each scan output from its chain's last flop through a buffer.
+Chain 1 ended on ``u_router.bank_cosine[34]``, a data register that no reset clears, so
+scan_out[1] showed its unknown start in functional mode::
+
+  ERROR: tests/reset_x/reset_x_tb.sv:89: 80.000 ns (reset end) unknown control output:
+    photon0_ready 0 photon1_ready 0 axis_tvalid 0 axis_tlast 0 ring_out_valid 0 scan_out 11111111x1
+  RESULT checks 6079 unknown 6079
+
+The stitching now drives each scan output through an AND2 with scan_en, so scan_out is 0 in
+functional mode, as the RTL's tie cells held it.
+
+==========================  ======================  ======================
+Scan output driver          unknown samples         reset check
+==========================  ======================  ======================
+BUFx2 from the chain end    6,079 of 6,079          fail
+AND2 with scan_en           0 of 6,079              pass
+==========================  ======================  ======================
+
+The idle and workload runs stop after 40 errors on the RTL (``ring_out_valid high with no byte
+to forward`` from 161 ns), print no window and no ``BENCH PASS``, so the power check stops
+before dumping.
+
+Seen to fail
+------------
+
+=======================  ======================================================  ===============
+Check                    Bad input                                               Outcome
+=======================  ======================================================  ===============
+scan shift               copy of the placed netlist in which the SI pin of       fail, chain 4:
+                         ``u_config.frames_lost[1]`` takes the net of the        123 of 258 bits
+                         flop before it in the chain, so that flop is skipped    wrong
+scan shift               trial stitching of the synthesized netlist with one     fail, chain 1:
+                         flop skipped the same way                               126 of 258 bits
+                                                                                 wrong
+reset from unknown       copy of ``ring_node`` without the reset of              fail,
+                         ring_out_valid (its line deleted)                       ring_out_valid
+                                                                                 unknown, 56
+                                                                                 samples
+reset from unknown       first trial layout (above)                              fail
+SLVT share               synthesized netlist with ``-limit 3``                   fail, 4.65%
+SLVT share               a path that does not exist                              fail
+idle against full load   the same dump read as both windows                      fail, 100%
+idle against full load   dump read under a scope that is not the design's        fail, no pin
+                                                                                 annotated
+idle against full load   a testbench run without ``BENCH PASS``                  fail, no window
+=======================  ======================================================  ===============
+
+Unchecked
+---------
+
+Capture is not simulated, only shift. The reset check applies the three resets together. Each
+reset alone is left to the testbench's reset runs. The power figure has not been taken, and
+when it first is, it will rest on placement-estimated wires until the final layout is
+extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
+the macros out in any case.
