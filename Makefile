@@ -1,0 +1,83 @@
+include tools/tools.mk
+include flow/config.mk
+include checks.mk
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+export PLATFORM_DIR THREADS
+
+.PHONY: all floorplan place picture check-floorplan ci-flow ci FORCE
+all: check-floorplan
+
+# stage stamps
+# Each stage keeps a hash of the content of its inputs beside its outputs. A stamp file is
+# rewritten only when that hash changes, so a fresh checkout with new file dates reuses build/
+# as long as nothing was edited. A stage's hash takes in the stamp of the stage before it.
+define update_stamp
+	mkdir -p $(@D)
+	{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
+PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl $(addprefix flow/$(TOP)/,place.tcl scan.tcl)
+
+$(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) growth $(CELL_GROWTH))
+
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
+	$(call update_stamp,$(PLACE_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
+
+# floorplan, power grid and scan flops
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	mkdir -p $(LOG_DIR)
+	RESULTS=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) CELL_GROWTH=$(CELL_GROWTH) \
+	  $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/2_floorplan.log; rm -f $@; exit 1; }
+	grep -E "^(core sizing|outline|power grid|scan):" $(LOG_DIR)/2_floorplan.log
+
+# placement, scan chains and timing repair, with reports in both modes
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	RESULTS=$(FLOW_DIR) SDC=$(FLOW_SDC) \
+	  $(PNR_RUN) flow/$(TOP)/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/3_place.log; rm -f $@; exit 1; }
+	grep -E "^(clock gate|scan):" $(LOG_DIR)/3_place.log
+	for mode in $(MODES); do \
+	  REPORTS=$(REPORT_DIR) REPORT_PREFIX=place_$$mode DATABASE=$@ SDC=constraints/$(TOP).$$mode.sdc \
+	    $(PNR_RUN) flow/report.tcl > $(LOG_DIR)/3_place_$$mode.log 2>&1 \
+	    || { grep "^constraints:" $(LOG_DIR)/3_place_$$mode.log; tail -5 $(LOG_DIR)/3_place_$$mode.log; rm -f $@; exit 1; }; \
+	  echo "$$mode:"; cat $(REPORT_DIR)/place_$${mode}_summary.rpt; \
+	done
+
+# floorplan and scan check on the placed design
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen STAGE=place FLOW_DIR=flow DEF=$(FLOW_DIR)/3_place.def \
+	  DENSITY_MAP=$(REPORT_DIR)/place_density.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO|check_floorplan)" $(LOG_DIR)/check_floorplan.log | grep -v "^PASS macro_"; \
+	  grep -q "^check_floorplan: 0 failed" $(LOG_DIR)/check_floorplan.log && exit $$status || exit 1
+
+# picture of the placed design
+picture: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def IMAGE=$(abspath $@) WIDTH=900 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# continuous integration
+ci-flow: check-floorplan
+
+ci:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+	$(MAKE) ci-flow
+	$(MAKE) equiv-placed
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early

@@ -1,0 +1,80 @@
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_mid_x [expr {($core_lx + $core_ux) / 2}]
+set core_mid_y [expr {($core_ly + $core_uy) / 2}]
+
+set tables {}
+set banks {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x32 { lappend tables $inst }
+    fakeregfile_128x64 { lappend banks $inst }
+  }
+}
+if {[llength $tables] != 2 || [llength $banks] != 8} {
+  error "expected 2 tables and 8 banks, found [llength $tables] and [llength $banks]"
+}
+
+# Every macro has its pins on M4 at the left edge of its R0 view, so R0 faces west and MY
+# faces east.
+set macro_width 8.36
+set bank_height 33.6
+set table_height 42.0
+
+# bank blocks
+# Each side holds two facing pairs, one above the other, with the trunk and the side pins in the
+# gap between them. The outer macro of each pair is flush with the side edge.
+set channel 35.0
+set gap 14.0
+set bank_block_width [expr {2 * $macro_width + $channel}]
+set lower_y [expr {$core_ly + floor(($core_mid_y - $gap / 2 - $bank_height - $core_ly) / 0.27) * 0.27}]
+set upper_y [expr {$core_ly + ceil(($core_mid_y + $gap / 2 - $core_ly) / 0.27) * 0.27}]
+set pair_places [list \
+  [list $core_lx MY [expr {$core_lx + $macro_width + $channel}] R0] \
+  [list [expr {$core_ux - $bank_block_width}] MY [expr {$core_ux - $macro_width}] R0]]
+set index 0
+foreach side $pair_places {
+  lassign $side outer_x outer_orient inner_x inner_orient
+  foreach y [list $upper_y $lower_y] {
+    place_macro -macro_name [[lindex $banks $index] getName] -location [list $outer_x $y] \
+      -orientation $outer_orient
+    place_macro -macro_name [[lindex $banks [expr {$index + 1}]] getName] -location [list $inner_x $y] \
+      -orientation $inner_orient
+    incr index 2
+  }
+}
+
+# tables
+# Both stand flush with the north edge on either side of the photon pins, with their pins
+# facing each other across the lane logic. Their origin goes down to the M4 pitch, which puts
+# the pins on tracks and the top edge up to 48 nm short of the core edge.
+set table_gap 16.0
+set table_y [expr {floor(($core_uy - $table_height) / 0.048) * 0.048}]
+place_macro -macro_name [[lindex $tables 0] getName] \
+  -location [list [expr {$core_mid_x - $table_gap / 2 - $macro_width}] $table_y] -orientation MY
+place_macro -macro_name [[lindex $tables 1] getName] \
+  -location [list [expr {$core_mid_x + $table_gap / 2}] $table_y] -orientation R0
+
+foreach inst [concat $banks $tables] {
+  $inst setPlacementStatus LOCKED
+}
+
+# keep-outs
+# Rows stop one micron short of the macros in x, which keeps the M4 pin edge clear for access,
+# and two rows short in y.
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+
+# The bank blocks' mid-height gaps hold the clock trunk and the routes to the side pins, so the
+# placer keeps its logic out of them. Buffers may still go there.
+foreach block_x [list $core_lx [expr {$core_ux - $bank_block_width}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($block_x * $dbu)}] \
+    [expr {round(($lower_y + $bank_height + $macro_halo_y) * $dbu)}] \
+    [expr {round(($block_x + $bank_block_width) * $dbu)}] \
+    [expr {round(($upper_y - $macro_halo_y) * $dbu)}]]
+  $blockage setSoft
+}

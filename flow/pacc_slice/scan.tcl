@@ -1,0 +1,187 @@
+# The kit's scan flop has no Q, only QN, like the plain flops of the netlist. In operation it
+# keeps their polarity, and in shift every stage inverts, so a chain's output is its input
+# inverted once for each flop.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  global_connect
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+# clock port that reaches a clock pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# First stages of synchronizers: their data comes straight from a port or from a flop of
+# another clock. Named ones are taken as well, in case synthesis put a buffer in between.
+proc synchronizer_first_stage {inst source} {
+  set name [$inst getName]
+  if {[string match *.first_stage* $name] || [string match *.pin_sampled\[0\]* $name]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      return [expr {[clock_source [[$term getInst] findITerm CLK]] ne $source}]
+    }
+  }
+  return 0
+}
+
+# Chains are cut from one serpentine walk over each clock's flops, in bands of ten rows, so each
+# chain covers a compact strip. clk_core takes scan_in and scan_out 0 to 7, clk_fab 8 and
+# clk_ring 9, and no chain mixes clocks. The chain list goes to a file for the shift test.
+proc stitch_scan_chains {list_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set band [expr {round(2.7 * $dbu)}]
+  set chain_ports {clk_core {0 1 2 3 4 5 6 7} clk_fab {8} clk_ring {9}}
+
+  foreach {clock ports} $chain_ports {
+    set flops($clock) {}
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {![info exists flops($source)]} {
+      error "scan: [$inst getName] is clocked from '$source', which has no chain"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops($source) [list $row $key $inst [synchronizer_first_stage $inst $source]]
+  }
+
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set list [open $list_file w]
+  puts $list "# port\tclock\tflops\tinversions\tflops from scan_in to scan_out"
+  foreach {clock ports} $chain_ports {
+    set walk [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
+    set count [llength $walk]
+    set chains [llength $ports]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $count / $chains}]
+      set last [expr {($chain + 1) * $count / $chains - 1}]
+      set members [lrange $walk $first $last]
+
+      # A chain never ends on a synchronizer's first stage, whose output would then reach a
+      # port: the last such flop swaps places with the nearest ordinary one before it.
+      set end [expr {[llength $members] - 1}]
+      if {[lindex $members $end 3]} {
+        for {set index [expr {$end - 1}]} {$index >= 0 && [lindex $members $index 3]} {incr index -1} {}
+        if {$index < 0} {
+          error "scan: chain on $clock holds only synchronizer first stages"
+        }
+        set swap [lindex $members $index]
+        lset members $index [lindex $members $end]
+        lset members $end $swap
+      }
+
+      set port [lindex $ports $chain]
+      set input [$block findBTerm "scan_in\[$port\]"]
+      set previous [$input getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+        $input connect $previous
+      }
+      set position 0
+      foreach member $members {
+        set flop [lindex $member 2]
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "scan_chain${port}_$position"]
+          $output connect $previous
+        }
+        incr position
+      }
+
+      # The tie cell that held scan_out low gives way to an AND with scan_en, which keeps the
+      # port low in operation, as the RTL has it, and passes the chain in shift.
+      set output_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+      foreach term [$output_net getITerms] {
+        if {[$term isOutputSignal]} {
+          odb::dbInst_destroy [$term getInst]
+        }
+      }
+      set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_enable
+      [$gate findITerm Y] connect $output_net
+      set location [[lindex $members end 2] getLocation]
+      $gate setLocation [lindex $location 0] [lindex $location 1]
+      $gate setPlacementStatus PLACED
+
+      set names [lmap member $members {[lindex $member 2] getName}]
+      puts $list [join [list $port $clock [llength $members] [llength $members] [join $names " "]] "\t"]
+      puts [format "scan: chain %d on %s, %d flops" $port $clock [llength $members]]
+    }
+  }
+  close $list
+  global_connect
+}

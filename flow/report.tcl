@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS)
+set prefix $::env(REPORT_PREFIX)
+
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+
+# constraints that match nothing
+# Every object query of the constraint files is run again on the design. The sign-off helper
+# that the files source is not the project's and is left out.
+set queries 0
+set empty {}
+set files [list $::env(SDC)]
+while {[llength $files]} {
+  set files [lassign $files file]
+  set text [read [set channel [open $file]]]
+  close $channel
+  foreach {match sourced} [regexp -all -inline {source\s+\[file join \[file dirname \[info script\]\] ([^\]]+)\]} $text] {
+    lappend files [file join [file dirname $file] $sourced]
+  }
+  foreach {match kind pattern} [regexp -all -inline {get_(ports|pins|cells|clocks|nets|lib_cells)\s+(\{[^\}]*\}|[^\s\]]+)} $text] {
+    foreach item [string trim $pattern "{}"] {
+      incr queries
+      if {![llength [get_$kind -quiet $item]]} {
+        lappend empty "$file: get_$kind $item"
+      }
+    }
+  }
+}
+puts "constraints: $queries object queries, [llength $empty] empty"
+foreach line $empty {
+  puts "constraints: matches nothing: $line"
+}
+
+# unconstrained endpoints
+# An endpoint that only a set_max_delay from an unclocked port reaches counts as constrained
+# when a path to it is found.
+check_setup -verbose > $reports/${prefix}_check_setup.rpt
+set unconstrained {}
+set listing 0
+foreach line [split [read [set channel [open $reports/${prefix}_check_setup.rpt]]] "\n"] {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    set endpoint [get_pins -quiet $pin]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports -quiet $pin]
+    }
+    if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint]]} {
+      lappend unconstrained $pin
+    }
+  } else {
+    set listing 0
+  }
+}
+close $channel
+puts "constraints: [llength $unconstrained] unconstrained endpoints"
+foreach pin $unconstrained {
+  puts "constraints: unconstrained: $pin"
+}
+
+# timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/${prefix}_hold.rpt
+set summary [open $reports/${prefix}_summary.rpt w]
+puts $summary [format "setup_slack %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_slack %.1f" [sta::worst_slack -min]]
+puts $summary [format "hold_tns %.1f" [sta::total_negative_slack -min]]
+puts $summary "empty_queries [llength $empty]"
+puts $summary "unconstrained_endpoints [llength $unconstrained]"
+close $summary
+report_design_area
+
+if {[llength $empty] || [llength $unconstrained]} {
+  error "constraints: [llength $empty] empty queries, [llength $unconstrained] unconstrained endpoints"
+}
