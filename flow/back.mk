@@ -1,0 +1,66 @@
+FLOW_SDC := constraints/$(TOP).flow.sdc
+BACK_CORNERS := ss ff
+BACK_INPUTS := flow/setup.tcl $(CONSTRAINTS)
+GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+
+back_run = mkdir -p $(LOG_DIR) $(REPORT_DIR); \
+	RESULTS=$(FLOW_DIR) REPORTS=$(REPORT_DIR) SDC=$(FLOW_SDC) CORNERS="$(BACK_CORNERS)" $(2) \
+	  $(PNR_RUN) flow/$(TOP)/$(1) > $(LOG_DIR)/$(3).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
+
+.PHONY: cts grt route eco finish gds trunk-report
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# trunk, gates, trees and repair after them
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl $(BACK_INPUTS)
+	$(call back_run,clock.tcl,$(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),4_cts)
+	grep -E "^clock tree:" $(LOG_DIR)/4_cts.log
+
+# global route, with the repairs and antennas that go before detailed routing
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/$(TOP)/route.tcl $(BACK_INPUTS)
+	$(call back_run,route.tcl,ROUTE_STAGE=global,5_1_grt)
+	grep -E "GRT-9038|GRT-9010|^worst slack|^tns" $(LOG_DIR)/5_1_grt.log | tail -8
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb
+	$(call back_run,route.tcl,ROUTE_STAGE=detailed,5_2_route)
+	grep -E "DRT-0199|^worst slack|^tns" $(LOG_DIR)/5_2_route.log | tail -6
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/$(TOP)/eco.tcl
+	$(call back_run,eco.tcl,,5_3_eco)
+	grep -E "^eco:" $(LOG_DIR)/5_3_eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/$(TOP)/finish.tcl
+	$(call back_run,finish.tcl,,6_final)
+	grep -E "^worst slack|^tns" $(LOG_DIR)/6_final.log
+
+# Macros without a layout stay in the GDS as empty cells of their own name.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd out_file=$@ -rd top=$(TOP) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SYNTH_LEFS)" \
+	  -rd gds_files="$(GDS_FILES)" -rd black_boxes='fakeram7_256x32|fakeregfile_128x64' \
+	  -r scripts/gds_merge.py > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -5 $(LOG_DIR)/6_final_gds.log; rm -f $@; exit 1; }
+	grep "^gds merge:" $(LOG_DIR)/6_final_gds.log
+
+# trunk report at both corners, on the final layout unless a stage is named
+TRUNK_STAGE ?= 6_final
+TRUNK_SPEF = $(if $(wildcard $(FLOW_DIR)/$(TRUNK_STAGE).spef),$(FLOW_DIR)/$(TRUNK_STAGE).spef)
+
+trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
+	status=0; \
+	for corner in ss ff; do \
+	  TRUNK_CORNER=$$corner TRUNK_DEF=$(FLOW_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) \
+	    TRUNK_LEFS="$(SYNTH_LEFS)" TRUNK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/trunk_report.tcl \
+	    > $(LOG_DIR)/trunk_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock trunk report/,$$p' $(LOG_DIR)/trunk_$$corner.log >> $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt; \
+	  grep -q "^Clock trunk report" $(LOG_DIR)/trunk_$$corner.log || { tail -5 $(LOG_DIR)/trunk_$$corner.log; status=1; }; \
+	done; \
+	cat $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt; exit $$status
