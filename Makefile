@@ -22,7 +22,7 @@ define update_stamp
 endef
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
-PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl $(addprefix flow/$(TOP)/,place.tcl scan.tcl)
+PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) growth $(CELL_GROWTH))
@@ -55,6 +55,8 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 	    || { grep "^constraints:" $(LOG_DIR)/3_place_$$mode.log; tail -5 $(LOG_DIR)/3_place_$$mode.log; rm -f $@; exit 1; }; \
 	  echo "$$mode:"; cat $(REPORT_DIR)/place_$${mode}_summary.rpt; \
 	done
+	REPORTS=$(REPORT_DIR) DATABASE=$@ $(PNR_RUN) flow/congestion.tcl > $(LOG_DIR)/3_place_congestion.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/3_place_congestion.log; rm -f $@; exit 1; }
 
 # floorplan and scan check on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -68,7 +70,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_DIR)/3_place.png
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def IMAGE=$(abspath $@) WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def IMAGE=$(abspath $@) WIDTH=720 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
 	test -s $@

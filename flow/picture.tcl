@@ -8,7 +8,8 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64} {
 }
 read_def $::env(DEF)
 
-# supply straps hidden, so the cells and the macros read clearly
+# Supply straps are hidden, so the cells and the macros read clearly. Below about 720 pixels
+# across, standard cells are too small to be drawn.
 save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \

@@ -225,13 +225,24 @@ result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] of $co
 result clock_pin [expr {abs($clock_offset) < 0.5}] [format "clk_core %.3f um from the middle of the west edge" $clock_offset]
 
 # routing layers
-# The flow's own settings are read from its scripts; the design must then carry no signal
-# shape above M7.
-set text [read [set channel [open $flow_dir/pacc_slice/floorplan.tcl]]]
-close $channel
-set layer_setting [regexp -inline {set_routing_layers -signal (\S+) -clock (\S+)} $text]
-result layer_setting [expr {[lindex $layer_setting 1] in {M1-M7 M2-M7} && [lindex $layer_setting 2] in {M1-M7 M2-M7}}] \
-  "flow routes signals on [lindex $layer_setting 1] and clocks on [lindex $layer_setting 2]"
+# Every layer setting in the flow's scripts must keep signals and clocks on M1 to M7, and the
+# design must then carry no signal shape above M7.
+set settings {}
+foreach script [glob $flow_dir/*.tcl $flow_dir/*/*.tcl] {
+  set text [read [set channel [open $script]]]
+  close $channel
+  foreach {match signal clock} [regexp -all -inline {set_routing_layers -signal (\S+) -clock (\S+)} $text] {
+    lappend settings [file tail $script] $signal $clock
+  }
+}
+set wrong {}
+foreach {script signal clock} $settings {
+  if {![regexp {^M[1-7]-M7$} $signal] || ![regexp {^M[1-7]-M7$} $clock]} {
+    lappend wrong "$script: $signal $clock"
+  }
+}
+result layer_setting [expr {[llength $settings] > 0 && [llength $wrong] == 0}] \
+  "[expr {[llength $settings] / 3}] settings in the flow, top layer M7 in all but [llength $wrong] $wrong"
 set high_shapes 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

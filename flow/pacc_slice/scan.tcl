@@ -177,7 +177,7 @@ proc stitch_scan_chains {list_file} {
       $gate setLocation [lindex $location 0] [lindex $location 1]
       $gate setPlacementStatus PLACED
 
-      set names [lmap member $members {[lindex $member 2] getName}]
+      set names [lmap member $members {string map {\\ ""} [[lindex $member 2] getName]}]
       puts $list [join [list $port $clock [llength $members] [llength $members] [join $names " "]] "\t"]
       puts [format "scan: chain %d on %s, %d flops" $port $clock [llength $members]]
     }
