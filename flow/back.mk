@@ -52,7 +52,7 @@ TRUNK_STAGE ?= 6_final
 TRUNK_SPEF = $(if $(wildcard $(FLOW_DIR)/$(TRUNK_STAGE).spef),$(FLOW_DIR)/$(TRUNK_STAGE).spef)
 
 trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
-	mkdir -p $(REPORT_DIR)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 	status=0; \
 	for corner in ss ff; do \

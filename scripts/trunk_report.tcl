@@ -108,7 +108,7 @@ foreach gate $gates {
   set loads 0
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] { incr loads [$iterm isInputSignal] }
   if {$loads != 1} {
-    fail "gate u_gate_$gate shares its tap net with [expr $loads - 1] other pins"
+    fail "gate u_gate_$gate shares its tap net with [expr $loads - 1] other loads"
   }
 }
 dict set branches ungated $free_sinks

@@ -149,7 +149,8 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
 
 # SRAM clock drivers
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a
-# driver of its own beside the nearest leaf buffer, fed from the same net.
+# driver of its own near its pins, fed from the input of the nearest leaf buffer or from the net
+# one level above. Higher nets span the region, and a driver there slows the whole tree.
 set sram_drivers {}
 foreach entry $macro_pins {
   lassign $entry iterm root
@@ -168,13 +169,20 @@ foreach entry $macro_pins {
         set nearest_distance $distance
       }
     }
+    set feeds {}
+    set buffer $nearest
+    while {[llength $feeds] < 2 && [string match BUF* [[$buffer getMaster] getName]]} {
+      set feed [[$buffer findITerm A] getNet]
+      lappend feeds [$feed getName]
+      set buffer [[$feed getFirstOutput] getInst]
+    }
     set macro_box [$macro getBBox]
     set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2.0 : 0.5}]
     set driver [add_cell $name BUFx12f_ASAP7_75t_L [expr {[$pin_box xMin] / double($dbu) + $side}] \
       [expr {[$pin_box yMin] / double($dbu)}]]
-    [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+    [$driver findITerm A] connect [$block findNet [lindex $feeds 0]]
     [$driver findITerm Y] connect [odb::dbNet_create $block $name]
-    dict set sram_drivers $name [list $driver [[[$nearest findITerm Y] getNet] getName]]
+    dict set sram_drivers $name [list $driver [[[$nearest findITerm Y] getNet] getName] $feeds]
   }
   $iterm connect [$block findNet $name]
 }
@@ -186,23 +194,29 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # SRAM driver sizes
-# Each driver takes the size whose arrival comes nearest to that of its sibling leaf.
+# Each driver takes the feed and size whose arrival comes nearest to that of its leaf.
 dict for {name entry} $sram_drivers {
-  lassign $entry driver leaf
-  set leaf_arrival [mean_arrival $leaf]
-  set best ""
+  lassign $entry driver leaf feeds
+  set best {}
   set best_error 1e12
-  foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-    $driver swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set error [expr {abs([mean_arrival $name] - $leaf_arrival)}]
-    if {$error < $best_error} {
-      set best $master
-      set best_error $error
+  foreach feed $feeds {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [$block findNet $feed]
+    foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      $driver swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $name] - [mean_arrival $leaf])}]
+      if {$error < $best_error} {
+        set best [list $feed $master]
+        set best_error $error
+      }
     }
   }
-  $driver swapMaster [$db findMaster $best]
-  puts [format "clock tree: %s %s, %.1f ps from its leaf" $name $best $best_error]
+  lassign $best feed master
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [$block findNet $feed]
+  $driver swapMaster [$db findMaster $master]
+  puts [format "clock tree: %s on %s, %s, %.1f ps from its leaf" $name $feed $master $best_error]
 }
 estimate_parasitics -placement
 
