@@ -54,7 +54,7 @@ module config_bridge (
   assign ring_half_reset = ring_reset || core_reset_in_ring;
   assign core_half_reset = core_reset || ring_reset_in_core;
 
-  // ring half: request held until the acknowledge returns
+  // ring half, request held until acknowledged
   logic        request_toggle;
   logic [1:0]  request_target;
   logic        request_write;
@@ -105,7 +105,7 @@ module config_bridge (
   assign holder_lane = request_lane;
   assign holder_bin = request_bin;
 
-  // ring half of the commit; a core reset keeps a pending commit
+  // ring half of the commit, kept through a core reset
   logic commit_request;
   logic commit_acknowledge;
   logic commit_acknowledge_seen;
@@ -227,7 +227,7 @@ module config_bridge (
     end
   end
 
-  // commit_ready lags settings_pending by one edge, so the drain and classifier gates are already open at the load
+  // commit_ready lags settings_pending by one edge, so gates opened from settings_pending pass the load edge
   assign settings_pending = commit_seen && !commit_acknowledge;
   assign load_settings = drain_start && commit_ready && settings_pending;
 

@@ -292,7 +292,7 @@ module ring_node #(
     end
   end
 
-  // exactly six bytes: the sixth is in the middle stage and nothing follows it
+  // exactly six bytes, the sixth in the middle stage and no byte behind it
   assign packet_end = b_valid && (b_index == 3'd5) && !a_valid;
   assign write_data = {b_data[0], packet_data};
   assign write_enable_bit = b_data[7];
