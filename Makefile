@@ -49,14 +49,17 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 	  $(PNR_RUN) flow/$(TOP)/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/3_place.log; rm -f $@; exit 1; }
 	grep -E "^(clock gate|scan):" $(LOG_DIR)/3_place.log
-	for mode in $(MODES); do \
+	for mode in flow $(MODES); do \
 	  REPORTS=$(REPORT_DIR) REPORT_PREFIX=place_$$mode DATABASE=$@ SDC=constraints/$(TOP).$$mode.sdc \
+	  REQUIRE_CONSTRAINED=$$(test $$mode = flow && echo 1 || echo 0) \
 	    $(PNR_RUN) flow/report.tcl > $(LOG_DIR)/3_place_$$mode.log 2>&1 \
 	    || { grep "^constraints:" $(LOG_DIR)/3_place_$$mode.log; tail -5 $(LOG_DIR)/3_place_$$mode.log; rm -f $@; exit 1; }; \
 	  echo "$$mode:"; cat $(REPORT_DIR)/place_$${mode}_summary.rpt; \
 	done
 	REPORTS=$(REPORT_DIR) DATABASE=$@ $(PNR_RUN) flow/congestion.tcl > $(LOG_DIR)/3_place_congestion.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/3_place_congestion.log; rm -f $@; exit 1; }
+
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/3_place.odb ;
 
 # floorplan and scan check on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb
