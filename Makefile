@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/config.mk
 include checks.mk
+include flow/back.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad

@@ -3,6 +3,9 @@ set reports $::env(REPORTS)
 set prefix $::env(REPORT_PREFIX)
 
 read_db $::env(DATABASE)
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 # constraints that match nothing
@@ -60,7 +63,11 @@ foreach pin $unconstrained {
 }
 
 # timing
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \

@@ -57,9 +57,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# Placement leaves room for the tree and the hold buffers, so it may lie below the target. The
+# routed design must come to 53% within two points.
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$utilization <= 0.53}] [format "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f), at most 53%%" \
-  [expr {100 * $utilization}] [expr {$core_width * $core_height}] $cell_area $macro_area]
+if {$stage in {floorplan place}} {
+  set low 0.0
+} else {
+  set low 0.51
+}
+set high [expr {$stage in {floorplan place} ? 0.53 : 0.55}]
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% of %.0f um2 (cells and taps %.0f, macros %.0f), %.0f to %.0f%% at this stage" \
+  [expr {100 * $utilization}] [expr {$core_width * $core_height}] $cell_area $macro_area [expr {100 * $low}] [expr {100 * $high}]]
 
 # aspect ratio
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
