@@ -3,7 +3,7 @@
 module pacc_slice_tb;
   import pacc_model_pkg::*;
 
-  localparam int RING_LATENCY = 3;
+  localparam int RING_LATENCY = 2;
   localparam int DRAIN_SWEEP = 1024;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 40;
@@ -975,7 +975,8 @@ module pacc_slice_tb;
       end
     end
     if (ring_reset_ring && ring_out_valid) begin
-      fail("ring_out_valid high while the ring is in reset");
+      fail($sformatf("ring_out_valid high in cycle %0d of the ring reset",
+                     ring_hist_reset[int'((ring_cycle - 1) % HISTORY)] ? 2 : 1));
     end else if (!expected_valid && ring_out_valid) begin
       fail("ring_out_valid high with no byte to forward");
     end else if (expected_valid && ring_hist_live[slot]) begin
@@ -1082,7 +1083,8 @@ module pacc_slice_tb;
   endfunction
 
   // checks a whole returned packet against what the node may change
-  function automatic void ring_check_return(logic [7:0] sent [8], logic [7:0] back [8]);
+  function automatic void ring_check_return(logic [7:0] sent [8], logic [7:0] back [8],
+                                           bit enumerated);
     logic [1:0] command;
     bit broadcast;
     bit accept_in;
@@ -1092,7 +1094,7 @@ module pacc_slice_tb;
     broadcast = sent[0][5];
     accept_in = sent[0][4];
     accept_out = back[0][4];
-    ours = node_enumerated && sent[0][3:0] == my_slice;
+    ours = enumerated && sent[0][3:0] == my_slice;
     if ((back[0] & 8'hEF) != (sent[0] & 8'hEF) || back[1] != sent[1]) begin
       fail($sformatf("ring header or address changed: %h %h -> %h %h", sent[0], sent[1], back[0],
                      back[1]));
@@ -1115,7 +1117,7 @@ module pacc_slice_tb;
           fail($sformatf("write to slice %0d address %h taken by a node that should refuse it",
                          sent[0][3:0], sent[1]));
         end
-        if (broadcast && accept_out && (!node_enumerated || !writable(sent[1]))) begin
+        if (broadcast && accept_out && (!enumerated || !writable(sent[1]))) begin
           fail($sformatf("broadcast write to address %h taken by a node that should refuse it",
                          sent[1]));
         end
@@ -1150,7 +1152,8 @@ module pacc_slice_tb;
   endfunction
 
   // bookkeeping of a write the node took
-  function automatic void register_written(logic [7:0] address, logic [31:0] data);
+  function automatic void register_written(logic [7:0] address, logic [31:0] data, bit lane,
+                                           logic [7:0] bin);
     if (address == ADDRESS_COMMIT && data[0]) begin
       if (!commit_pending) begin
         if (core_cycle - last_frame_end_edge < 300) begin
@@ -1164,8 +1167,8 @@ module pacc_slice_tb;
       table_lane = data[8];
       table_bin = data[7:0];
     end else if (address == ADDRESS_TABLE_DATA) begin
-      model.write_table(int'(table_lane), int'(table_bin), data);
-      table_bin++;
+      model.write_table(int'(lane), int'(bin), data);
+      table_bin = bin + 8'd1;
     end else if (staged(address)) begin
       model.write_staged(address, data);
     end
@@ -1201,6 +1204,13 @@ module pacc_slice_tb;
     ring_packet_t packet;
     longint first_edge;
     bit found;
+    bit enumerated;
+    bit lane;
+    logic [7:0] bin;
+    // a reset while the packet passes must not change what it is judged against
+    enumerated = node_enumerated;
+    lane = table_lane;
+    bin = table_bin;
     sent[0] = {command, broadcast, broadcast && command == COMMAND_WRITE, my_slice};
     sent[1] = address;
     sent[2] = data[7:0];
@@ -1217,7 +1227,7 @@ module pacc_slice_tb;
     if (!ring_returned_whole) begin
       return;
     end
-    ring_check_return(sent, packet.bytes);
+    ring_check_return(sent, packet.bytes, enumerated);
     ring_accepted = packet.bytes[0][4];
     ring_value = {packet.bytes[5], packet.bytes[4], packet.bytes[3], packet.bytes[2]};
     if (command == COMMAND_WRITE && ring_accepted && core_reset_at_header(first_edge)) begin
@@ -1228,7 +1238,7 @@ module pacc_slice_tb;
       my_slice = data[3:0];
     end
     if (command == COMMAND_WRITE && ring_accepted) begin
-      register_written(address, data);
+      register_written(address, data, lane, bin);
     end
   endtask
 
