@@ -26,6 +26,12 @@ sdc = ["constraints/pacc_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/pacc_slice.shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
