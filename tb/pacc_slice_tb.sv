@@ -1309,7 +1309,11 @@ module pacc_slice_tb;
     ring_returned_whole = found;
   endtask
 
+  // gatesim fills the bench's variables at random, so the server starts only after they are set
+  event bench_started;
+
   initial begin
+    @(bench_started);
     forever begin
       wait (ring_requests == ring_served + 1);
       case (ring_operation)
@@ -2218,6 +2222,12 @@ module pacc_slice_tb;
     queue_conflict_free(150, 80, 10);
     run_frame();
 
+    // lane_enable written with the value it holds changes nothing
+    queue_conflict_free(200, 80, 10);
+    set_lane_enable(1'b1);
+    queue_conflict_free(200, 80, 10);
+    run_frame();
+
     // lane disable in mid-frame discards the partial frame
     queue_conflict_free(300, 80, 10);
     core_cycles(150);
@@ -2591,6 +2601,8 @@ module pacc_slice_tb;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_ring_n = 1'b0;
+    #0.001;
+    -> bench_started;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
