@@ -73,7 +73,7 @@ reset from unknown           synthesized           pass, 6,079 samples
 reset from unknown           placed                pass, 6,079 samples
 SLVT share                   synthesized           4.65% (1,668 of 35,860), pass
 SLVT share                   placed DEF            6.60% (2,543 of 38,502), pass
-idle against full load       placed                not run, the testbench fails on the RTL
+idle against full load       placed                4.12% (0.417 of 10.133 mW), pass
 ===========================  ====================  ===========================================
 
 The first trial layout drove each scan output from its chain's last flop through a buffer.
@@ -94,9 +94,19 @@ BUFx2 from the chain end    6,079 of 6,079          fail
 AND2 with scan_en           0 of 6,079              pass
 ==========================  ======================  ======================
 
-The idle and workload runs stop after 40 errors on the RTL (``ring_out_valid high with no byte
-to forward`` from 161 ns), print no window and no ``BENCH PASS``, so the power check stops
-before dumping.
+The power figure comes from the placed netlist, which has no clock tree yet, with wires
+estimated from placement. The windows were 8,912 to 12,912 ns of the idle run and 9,609 to
+11,390 ns of the workload run, and both dumps reached every pin::
+
+  window          seq     comb    clock    cells   macros    total    pins
+                   mW       mW       mW       mW       mW       mW  annotated
+  idle          0.364    0.051    0.002    0.417    1.289    1.706  100.0%
+  workload      6.817    2.063    1.253   10.133   55.936   66.069  100.0%
+  FIGURE idle_power_pct 4.12
+
+The trunk, which runs through the idle window, and the regional trees come with the clock stage,
+so the figure will rise on the final layout. Before the testbench passed on the RTL, the runs
+stopped after 40 errors and printed no window, and the check stopped before dumping.
 
 Seen to fail
 ------------
@@ -127,7 +137,6 @@ Unchecked
 ---------
 
 Capture is not simulated, only shift. The reset check applies the three resets together. Each
-reset alone is left to the testbench's reset runs. The power figure has not been taken, and
-when it first is, it will rest on placement-estimated wires until the final layout is
-extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
+reset alone is left to the testbench's reset runs. The power figure rests on placement-estimated wires and
+no clock tree until the final layout is extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
 the macros out in any case.
