@@ -1,4 +1,3 @@
-FLOW_SDC := constraints/$(TOP).flow.sdc
 BACK_CORNERS := ss ff
 BACK_INPUTS := flow/setup.tcl $(CONSTRAINTS)
 GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -8,6 +7,15 @@ back_run = mkdir -p $(LOG_DIR) $(REPORT_DIR); \
 	RESULTS=$(FLOW_DIR) REPORTS=$(REPORT_DIR) SDC=$(FLOW_SDC) CORNERS="$(BACK_CORNERS)" $(2) \
 	  $(PNR_RUN) flow/$(TOP)/$(1) > $(LOG_DIR)/$(3).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
+
+# timing of a stage in each mode and corner, one corner a session
+stage_reports = for mode in $(MODES); do for corner in $(BACK_CORNERS); do \
+	  CORNERS=$$corner REPORTS=$(REPORT_DIR) REPORT_PREFIX=$(1)_$${mode}_$$corner DATABASE=$(FLOW_DIR)/$(1).odb \
+	    SDC=constraints/$(TOP).$$mode.sdc CLOCK_TREE_BUILT=1 $(if $(2),SPEF=$(2)) \
+	    $(PNR_RUN) flow/report.tcl > $(LOG_DIR)/$(1)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner:" $$(cat $(REPORT_DIR)/$(1)_$${mode}_$${corner}_summary.rpt | head -4); \
+	done; done
 
 .PHONY: cts grt route eco finish gds trunk-report
 cts: $(FLOW_DIR)/4_cts.odb
@@ -21,6 +29,7 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl $(BACK_INPUTS)
 	$(call back_run,clock.tcl,$(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),4_cts)
 	grep -E "^clock tree:" $(LOG_DIR)/4_cts.log
+	$(call stage_reports,4_cts)
 
 # global route, with the repairs and antennas that go before detailed routing
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/$(TOP)/route.tcl $(BACK_INPUTS)
@@ -38,6 +47,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/$(TOP)/eco.tcl
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/$(TOP)/finish.tcl
 	$(call back_run,finish.tcl,,6_final)
 	grep -E "^worst slack|^tns" $(LOG_DIR)/6_final.log
+	$(call stage_reports,6_final,$(FLOW_DIR)/6_final.spef)
 
 # Macros without a layout stay in the GDS as empty cells of their own name.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py

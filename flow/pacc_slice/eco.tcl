@@ -61,6 +61,10 @@ if {$setup < 0 || $hold < 0} {
 
   write_db $results/5_3_eco.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/5_3_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_3_eco.spef
+  }
   puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb

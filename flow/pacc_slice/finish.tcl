@@ -8,8 +8,13 @@ read_sdc $::env(SDC)
 
 # fill
 # Filler cells have no metal above the rails, so they go in after routing without touching a
-# wire. The decap cells carry M1 shapes and are left out for that reason.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# wire. The decap cells carry M1 shapes and are left out for that reason. Each gap takes the
+# threshold flavour of its neighbours, so fillers of all three come in.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -20,6 +25,9 @@ write_verilog $results/6_final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/6_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -39,7 +39,7 @@ if {$stage eq "global"} {
   report_worst_slack -min
   report_tns -max
   report_tns -min
-  foreach corner {ss ff} {
+  foreach corner $::env(CORNERS) {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
   }
@@ -65,13 +65,18 @@ if {$stage eq "global"} {
   write_verilog $results/5_2_route.v
 
   # routed timing
+  # Each corner reads the extracted file on its own, which in one session with both corners loaded
+  # is the only way the fast corner gets its parasitics.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $results/5_2_route.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_2_route.spef
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
   report_tns -min
-  foreach corner {ss ff} {
+  foreach corner $::env(CORNERS) {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
   }
