@@ -33,6 +33,9 @@ PNR_EXE := $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
 
+# layout hooks
+TRUNK_HOOK := tools/hooks/trunk.tcl
+
 # synthesis
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
