@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] pacc_slice.func.sdc]
 unset_case_analysis [get_ports scan_en]
 
 # scan enable
-set scan_outside [at_mean_arrival clk_core]
-set_input_delay {*}$scan_outside -max 400 [get_ports scan_en]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+# scan_en is static within each mode and no mode times its switching, so its delay here only
+# sizes its buffer tree to the scan pins of all three clocks.
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+
+# The scan outputs pass the last flop of each chain through an AND with scan_en. That gate puts
+# scan_en on a path to every scan output, which no mode has, since scan_en is held in both.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
