@@ -41,7 +41,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_SDC := constraints/$(TOP).func.sdc
-SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json
+SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/$(TOP).common.sdc design.json
 
 synth_env = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) \
   SYNTH_FILES="$(RTL_FILES)" SYNTH_READ_OPTIONS="$(2)" \
