@@ -269,15 +269,20 @@ module ring_node #(
     end
   end
 
+  logic out_valid;
+
   always_ff @(posedge clk) begin
     if (ring_reset) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= b_valid;
+      out_valid <= b_valid;
       ring_out_data <= out_byte;
     end
   end
+
+  // gate with the reset flop so the port drops in the first cycle of a ring reset, not one later
+  assign ring_out_valid = out_valid && !ring_reset;
 
   // data bytes and end of packet
   logic        packet_end;
