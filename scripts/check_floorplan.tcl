@@ -489,8 +489,18 @@ proc clock_source {iterm} {
   return ""
 }
 
+proc single_input {inst} {
+  set inputs 0
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
 # Loads of a net reached through buffers, inverters and the scan output gates: scan inputs
-# and scan outputs.
+# and scan outputs. Repair may hang a scan input on any copy of its signal, inverted pairs too.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -514,7 +524,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB|AND2)} $master]} {
+      } elseif {[string match AND2* $master] || [single_input $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
