@@ -1,0 +1,33 @@
+Floorplan and constraint checks on bad inputs
+=============================================
+
+The floorplan check (``scripts/check_floorplan.tcl``, run by ``make check-floorplan``) and the
+constraint checks of the timing reports (``flow/report.tcl``) were each run once on an input
+made wrong on purpose, to see them fail. The bad inputs were scratch copies and are not kept.
+
+Floorplan check
+---------------
+
+A copy of the placed DEF of ``place_first`` was edited in two places. u_bank1's macro was turned
+from N to FN, so that its pins face away from its partner, and a VDD strap on M7 was added at
+x = 76.816 um, which is reserved track 400. The check then failed on both, and on nothing else::
+
+    FAIL bank_facing: u_bank0.u_ram.u_macro faces east, partner u_bank1.u_ram.u_macro faces east
+    FAIL bank_facing: u_bank1.u_ram.u_macro faces east, partner u_bank0.u_ram.u_macro faces east
+      VDD special shape at 76.8 10.0
+    FAIL reserved_tracks: 1 of 16948 M7 shapes on a reserved track
+    check_floorplan: 3 failed
+
+It exited with 1. On the unedited DEF it passes all items and exits with 0.
+
+Constraint checks
+-----------------
+
+A constraint file that sources the functional constraints and adds
+``set_false_path -from [get_ports photon2_valid]`` failed on the query that matches nothing::
+
+    constraints: 1 object queries, 1 empty
+    constraints: matches nothing: build/pnr/scratch/bad/bad.sdc: get_ports photon2_valid
+
+A constraint file with clk_core alone, and no clk_fab, clk_ring or port delays, failed on 11,888
+endpoints without a timed path, the first of them ``axis_tdata[0]``. Both runs exited with 1.

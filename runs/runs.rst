@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each layout run that decided something. Its record, named in the first column, gives
+the cause, the fix and the figures before and after. Slacks are at the SS corner in ps, setup in
+mode func, and before the clock tree they are taken with ideal clocks. Overflow is that of the
+global router, and the area is the core's with its utilization (cells, taps and macros).
+
+================  ================  ========  ========  ========  ========  =====  ======================
+Run               Stage reached     WNS       TNS       Hold      Overflow  DRC    Area (um\ :sup:`2`)
+================  ================  ========  ========  ========  ========  =====  ======================
+place_first       placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
+place_seeded      placement         +22.7     0         +2.5      --        --     18,703 (51.0%)
+================  ================  ========  ========  ========  ========  =====  ======================
+
+A dash marks a figure that the run did not reach. Routing has not been run yet, so no DRC count
+stands here.
