@@ -40,7 +40,7 @@ module config_registers #(
     end
   end
 
-  // status counters, completed wraps and the two fault counts saturate
+  // status counters, all wrapping
   logic [15:0] frames_completed;
   logic [7:0]  frames_lost;
   logic [7:0]  tag_mismatches;
@@ -54,10 +54,10 @@ module config_registers #(
       if (frame_completed) begin
         frames_completed <= frames_completed + 16'd1;
       end
-      if (frame_lost && (frames_lost != 8'hFF)) begin
+      if (frame_lost) begin
         frames_lost <= frames_lost + 8'd1;
       end
-      if (tag_mismatch && (tag_mismatches != 8'hFF)) begin
+      if (tag_mismatch) begin
         tag_mismatches <= tag_mismatches + 8'd1;
       end
     end
