@@ -10,7 +10,8 @@ global router, and the area is the core's with its utilization (cells, taps and 
 Run               Stage reached     WNS       TNS       Hold      Overflow  DRC    Area (um\ :sup:`2`)
 ================  ================  ========  ========  ========  ========  =====  ======================
 place_first       placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
-place_seeded      placement         +22.7     0         +2.5      --        --     18,703 (51.0%)
+place_seeded      placement         +22.7     0         +2.5      0         --     18,703 (51.0%)
+place_second      placement         +57.1     0         +19.8     0         --     18,703 (51.3%)
 ================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. Routing has not been run yet, so no DRC count
