@@ -172,6 +172,8 @@ module pacc_slice_tb;
   longint last_frame_end_edge;
   real last_frame_end_ns;
   longint photons_taken;
+  int label_pixels [$];
+  logic [3:0] label_values [$];
 
   // throughput window
   bit window_open;
@@ -296,6 +298,8 @@ module pacc_slice_tb;
     last_frame_end_edge = -100000;
     last_frame_end_ns = -100000.0;
     photons_taken = 0;
+    label_pixels.delete();
+    label_values.delete();
     window_open = 1'b0;
     window_start_edge = 0;
     window_end_edge = 0;
@@ -740,6 +744,17 @@ module pacc_slice_tb;
     end
     frame_beats.delete();
     model.finish_frame(mismatch, frame_beats);
+    // labels worked out by hand from the classifier rules, so the model is checked too
+    foreach (label_pixels[index]) begin
+      if (frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4]
+          !== label_values[index]) begin
+        fail($sformatf("model labels pixel %0d %h, the rules give %h", label_pixels[index],
+                       frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4],
+                       label_values[index]));
+      end
+    end
+    label_pixels.delete();
+    label_values.delete();
     foreach (frame_beats[index]) begin
       expected_beats.push_back(frame_beats[index]);
     end
@@ -1411,6 +1426,7 @@ module pacc_slice_tb;
     end
     commit_pending = 1'b0;
     write_register(ADDRESS_COMMIT, 32'd1);
+    ring_cycles(6);
   endtask
 
   // After a core reset the ring keeps a pending commit, and a commit met by the reset
@@ -1913,6 +1929,48 @@ module pacc_slice_tb;
     // empty frame, then a sparse one
     run_frame();
     queue_conflict_free(200, 20, 10);
+    run_frame();
+
+    // region edges: d2 = R matches and d2 = R + 1 does not, a zero radius matches its centre
+    write_table_word(1'b0, 1, {8'd0, -12'sd700, 12'sd1000});
+    write_table_word(1'b0, 2, {8'd0, 12'sd1800, -12'sd1500});
+    write_register(ADDRESS_IRF_A, 32'h0000_1000);
+    write_register(ADDRESS_IRF_B, 32'h0000_0000);
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd1);
+    for (int region = 0; region < regions; region++) begin
+      write_register(8'(ADDRESS_REGION_BASE + 2 * region), 32'd0);
+      write_register(8'(ADDRESS_REGION_BASE + 2 * region + 1), 32'd0);
+    end
+    write_register(8'(ADDRESS_REGION_BASE + 0), {8'd0, -12'sd696, 12'sd1003});
+    write_register(8'(ADDRESS_REGION_BASE + 1), {1'b1, 6'd0, 25'd24});
+    write_register(8'(ADDRESS_REGION_BASE + 2), {8'd0, -12'sd696, 12'sd1003});
+    write_register(8'(ADDRESS_REGION_BASE + 3), {1'b1, 6'd0, 25'd25});
+    write_register(8'(ADDRESS_REGION_BASE + 4), {8'd0, 12'sd1800, -12'sd1500});
+    write_register(8'(ADDRESS_REGION_BASE + 5), {1'b1, 6'd0, 25'd0});
+    write_register(8'(ADDRESS_REGION_BASE + 6), {8'd0, 12'sd0, 12'sd0});
+    write_register(8'(ADDRESS_REGION_BASE + 7), {1'b1, 6'd0, 25'h1ff_ffff});
+    commit_settings();
+    label_pixels = '{100, 201, 202};
+    label_values = '{4'h1, 4'h2, 4'he};
+    queue_photon(0, 100, 1);
+    queue_photon(0, 201, 2);
+    queue_photon(1, 302, 2);
+    queue_photon(1, 302, 2);
+    run_frame();
+
+    // constants at their limits clamp g' and s' both ways; every pixel dim below 4095
+    write_register(ADDRESS_IRF_A, 32'h0000_7fff);
+    write_register(ADDRESS_IRF_B, 32'h0000_8000);
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd4095);
+    commit_settings();
+    queue_conflict_free(300, 40, 10);
+    run_frame();
+    write_register(ADDRESS_IRF_A, 32'h0000_8000);
+    write_register(ADDRESS_IRF_B, 32'h0000_7fff);
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd0);
+    write_register(8'(ADDRESS_REGION_BASE + 6), {8'd0, -12'sd2048, -12'sd2048});
+    commit_settings();
+    queue_conflict_free(300, 40, 10);
     run_frame();
     check_status();
   endtask
