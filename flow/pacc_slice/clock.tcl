@@ -73,7 +73,7 @@ set port_loads [$port_net getITerms]
 set trunk_nets {}
 set previous $port_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set buffer [add_cell clk_core_trunk_$stage BUFx16f_ASAP7_75t_L [expr {$trunk_start + $stage * $step}] $trunk_y]
+  set buffer [add_cell clk_core_trunk_buffer_$stage BUFx16f_ASAP7_75t_L [expr {$trunk_start + $stage * $step}] $trunk_y]
   [$buffer findITerm A] connect $previous
   set previous [odb::dbNet_create $block clk_core_trunk_$stage]
   [$buffer findITerm Y] connect $previous
@@ -82,12 +82,13 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 
 # taps
 # Each gate has a tap buffer of its own halfway between the trunk end and the gate. The fifth tap
-# takes every sink that is not behind a gate.
+# takes every sink that is not behind a gate. New nets and cells never share a name, which the
+# SPEF name map cannot tell apart.
 set tap_nets {}
 foreach gate $gates {
   set icg [$block findInst u_gate_$gate.u_icg]
   lassign [$icg getLocation] x y
-  set tap [add_cell clk_core_tap_$gate BUFx6f_ASAP7_75t_L [expr {($trunk_end + $x / double($dbu)) / 2}] \
+  set tap [add_cell clk_core_tap_buffer_$gate BUFx6f_ASAP7_75t_L [expr {($trunk_end + $x / double($dbu)) / 2}] \
     [expr {($trunk_y + $y / double($dbu)) / 2}]]
   [$tap findITerm A] connect $previous
   set net [odb::dbNet_create $block clk_core_tap_$gate]
@@ -96,7 +97,7 @@ foreach gate $gates {
   [$icg findITerm CLK] connect $net
   dict set tap_nets $gate clk_core_tap_$gate
 }
-set tap [add_cell clk_core_tap_free BUFx6f_ASAP7_75t_L $trunk_end [expr {$trunk_y - 2.0}]]
+set tap [add_cell clk_core_tap_buffer_free BUFx6f_ASAP7_75t_L $trunk_end [expr {$trunk_y - 2.0}]]
 [$tap findITerm A] connect $previous
 set free_net [odb::dbNet_create $block clk_core_free]
 [$tap findITerm Y] connect $free_net
@@ -110,10 +111,11 @@ foreach iterm $port_loads {
 global_connect
 detailed_placement
 
-# The trunk and the taps keep double width and spacing, so their delay stays steady against
-# neighbours. The layer setting that keeps the trunk on M6 is the router's own and comes from
-# the hook.
-create_ndr -name trunk_rule -spacing {*2} -width {*2}
+# The trunk and the taps keep double spacing, so their delay stays steady against neighbours.
+# Wider wires are not taken, because the kit's vias and width tables leave the router to draw
+# them at the least width anyway. The layer setting that keeps the trunk on M6 is the router's
+# own and comes from the hook.
+create_ndr -name trunk_rule -spacing {*2}
 foreach name [concat $trunk_nets [dict values $tap_nets]] {
   assign_ndr -ndr trunk_rule -net $name
 }
@@ -155,7 +157,8 @@ set sram_drivers {}
 foreach entry $macro_pins {
   lassign $entry iterm root
   set macro [$iterm getInst]
-  set name clk_core_sram_[regsub -all {u_|\.} [regsub {\.u_(ram|table)\.u_macro$} [$macro getName] {}] {}]
+  set unit [regsub -all {u_|\.} [regsub {\.u_(ram|table)\.u_macro$} [$macro getName] {}] {}]
+  set name clk_core_sram_$unit
   set pin_box [$iterm getBBox]
   if {![dict exists $sram_drivers $name]} {
     set nearest ""
@@ -178,7 +181,7 @@ foreach entry $macro_pins {
     }
     set macro_box [$macro getBBox]
     set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2.0 : 0.5}]
-    set driver [add_cell $name BUFx12f_ASAP7_75t_L [expr {[$pin_box xMin] / double($dbu) + $side}] \
+    set driver [add_cell clk_core_sram_driver_$unit BUFx12f_ASAP7_75t_L [expr {[$pin_box xMin] / double($dbu) + $side}] \
       [expr {[$pin_box yMin] / double($dbu)}]]
     [$driver findITerm A] connect [$block findNet [lindex $feeds 0]]
     [$driver findITerm Y] connect [odb::dbNet_create $block $name]
@@ -229,14 +232,14 @@ dict for {name net} $tap_nets {
 }
 set target [tcl::mathfunc::max 310.0 {*}[dict values $means]]
 dict for {name net} $tap_nets {
-  set tap [$block findInst clk_core_tap_$name]
+  set tap [$block findInst clk_core_tap_buffer_$name]
   lassign [$tap getLocation] x y
   set mean [dict get $means $name]
   set pad_delay 15.0
   set pads 0
   while {$target - $mean > $pad_delay / 2 && $pads < 16} {
-    insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${net}_pad$pads \
-      -net_name ${net}_pad$pads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
+    insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${net}_pad_buffer \
+      -net_name ${net}_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
     estimate_parasitics -placement
     set padded [mean_arrival $net]
     set pad_delay [expr {$padded - $mean}]
@@ -246,7 +249,7 @@ dict for {name net} $tap_nets {
   puts [format "clock tree: branch %s %.1f ps, %d pads, %.1f ps" $name [dict get $means $name] $pads $mean]
 }
 detailed_placement
-set_dont_touch [get_cells {clk_core_trunk_* clk_core_tap_* clk_core_sram_* u_gate_*.u_icg}]
+set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_tap_* clk_core_sram_driver_* u_gate_*.u_icg}]
 
 # repair after the tree
 # The SRAM inputs need 50 ps of hold at every corner, which takes about five buffers on each.
