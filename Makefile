@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all floorplan place picture check-floorplan ci-flow ci FORCE
+.PHONY: all floorplan place picture check-floorplan check-final-floorplan ci-flow ci signoff FORCE
 all: check-floorplan
 
 # stage stamps
@@ -62,13 +62,18 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/3_place.odb ;
 
-# floorplan and scan check on the placed design
+# floorplan and scan check, on the placed design and on the final one
+floorplan_check = QT_QPA_PLATFORM=offscreen STAGE=$(1) FLOW_DIR=flow DEF=$(2) \
+	  DENSITY_MAP=$(REPORT_DIR)/$(1)_density.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$(1).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO|check_floorplan)" $(LOG_DIR)/check_floorplan_$(1).log | grep -v "^PASS macro_"; \
+	  grep -q "^check_floorplan: 0 failed" $(LOG_DIR)/check_floorplan_$(1).log && exit $$status || exit 1
+
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen STAGE=place FLOW_DIR=flow DEF=$(FLOW_DIR)/3_place.def \
-	  DENSITY_MAP=$(REPORT_DIR)/place_density.txt \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|INFO|check_floorplan)" $(LOG_DIR)/check_floorplan.log | grep -v "^PASS macro_"; \
-	  grep -q "^check_floorplan: 0 failed" $(LOG_DIR)/check_floorplan.log && exit $$status || exit 1
+	$(call floorplan_check,place,$(FLOW_DIR)/3_place.def)
+
+check-final-floorplan: $(FLOW_DIR)/6_final.odb
+	$(call floorplan_check,final,$(FLOW_DIR)/6_final.def)
 
 # picture of the placed design
 picture: $(FLOW_DIR)/3_place.png
@@ -87,3 +92,11 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
+
+# sign-off of the final layout, then the project's own checks; every step runs, and any that
+# fails fails the target
+signoff: $(FLOW_DIR)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	for target in checks check-final-floorplan trunk-report; do $(MAKE) $$target || status=1; done; \
+	exit $$status
