@@ -173,6 +173,7 @@ module pacc_slice_tb;
   real last_frame_end_ns;
   longint photons_taken;
   int label_pixels [$];
+  bit frame_may_drop;
   logic [3:0] label_values [$];
 
   // throughput window
@@ -300,6 +301,7 @@ module pacc_slice_tb;
     photons_taken = 0;
     label_pixels.delete();
     label_values.delete();
+    frame_may_drop = 1'b0;
     window_open = 1'b0;
     window_start_edge = 0;
     window_end_edge = 0;
@@ -755,6 +757,7 @@ module pacc_slice_tb;
     end
     label_pixels.delete();
     label_values.delete();
+    frame_may_drop = 1'b0;
     foreach (frame_beats[index]) begin
       expected_beats.push_back(frame_beats[index]);
     end
@@ -763,6 +766,7 @@ module pacc_slice_tb;
       status_mismatches++;
     end
     frames_ended++;
+    frame_may_drop = disable_pending;
     last_frame_end_edge = cycle_edge;
     last_frame_end_ns = $realtime;
     lanes_held_until = cycle_edge + DRAIN_SWEEP;
@@ -1509,6 +1513,18 @@ module pacc_slice_tb;
     lane_enable = value;
     enable_pending = 1'b0;
     disable_pending = 1'b0;
+  endtask
+
+  // A frame that ends while lane_enable is being cleared is sent whole if its drain started
+  // first and dropped otherwise, so the bench learns which from the stream.
+  task automatic settle_disabled_frame();
+    #3000.0;
+    if (frame_may_drop && beat_index == 0 && !head_offered && expected_beats.size() == BEATS) begin
+      expected_beats.delete();
+      status_completed--;
+      frames_ended--;
+    end
+    frame_may_drop = 1'b0;
   endtask
 
   // stimulus queues
@@ -2285,6 +2301,56 @@ module pacc_slice_tb;
     set_lane_enable(1'b1);
     queue_conflict_free(200, 80, 10);
     run_frame();
+
+    // lane disable with a drain under way: the packet is still sent whole
+    stall_at_beat = 100;
+    queue_conflict_free(200, 80, 10);
+    end_frame();
+    wait_lanes();
+    wait_stall();
+    set_lane_enable(1'b0);
+    release_stall();
+    wait_output();
+    core_cycles(200);
+
+    // lane disable in SYNC, with one lane waiting after SYNC, and with one lane at its marker
+    set_lane_enable(1'b1);
+    core_cycles(50);
+    set_lane_enable(1'b0);
+    core_cycles(200);
+    set_lane_enable(1'b1);
+    queue_marker(0, next_tag);
+    wait_lanes();
+    set_lane_enable(1'b0);
+    core_cycles(200);
+    set_lane_enable(1'b1);
+    queue_sync();
+    queue_conflict_free(100, 80, 10);
+    pad_lanes();
+    queue_marker(1, next_tag);
+    wait_lanes();
+    set_lane_enable(1'b0);
+    core_cycles(200);
+    set_lane_enable(1'b1);
+    queue_sync();
+
+    // lane disable meeting a frame end on either side of its drain start
+    for (int offset = 0; offset < 16; offset++) begin
+      queue_conflict_free(100, 80, 10);
+      wait_lanes();
+      fork
+        set_lane_enable(1'b0);
+      join_none
+      @(posedge ring_in_valid);
+      @(negedge ring_in_valid);
+      #(6.0 + 0.9 * offset);
+      end_frame();
+      wait (!disable_pending && !lane_enable);
+      drop_lane_queues();
+      settle_disabled_frame();
+      set_lane_enable(1'b1);
+      queue_sync();
+    end
 
     // lane disable in mid-frame discards the partial frame
     queue_conflict_free(300, 80, 10);
