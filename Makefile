@@ -93,8 +93,8 @@ ci:
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
-# sign-off of the final layout, then the project's own checks; every step runs, and any that
-# fails fails the target
+# Sign-off of the final layout is followed by the project's own checks. Every step runs, and
+# any that fails fails the target.
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \

@@ -499,8 +499,8 @@ proc single_input {inst} {
   return [expr {$inputs == 1}]
 }
 
-# Loads of a net reached through buffers, inverters and the scan output gates: scan inputs
-# and scan outputs. Repair may hang a scan input on any copy of its signal, inverted pairs too.
+# Scan inputs and scan outputs that a net reaches through buffers, inverters and the scan
+# output gates. Repair may hang a scan input on any copy of its signal, inverted pairs too.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # core size
-# Until the outline is frozen, the core follows the synthesized cells: they grow by the scan
-# flops, hold buffers and clock tree, and the whole must come to 53% of the core with the macros.
+# Until the outline is frozen, the core follows the synthesized cells. They grow by the scan
+# flops, hold buffers and clock tree, and with the macros they must come to 53% of the core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

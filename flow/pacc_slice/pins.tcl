@@ -19,13 +19,13 @@ place_pin -pin_name clk_core -layer M4 -location [list 0 $core_mid_y] -force_to_
 place_pin -pin_name clk_fab -layer M4 -location [list 0 [expr {$core_mid_y - 1.2}]] -force_to_die_boundary
 place_pin -pin_name clk_ring -layer M4 -location [list 0 [expr {$core_mid_y + 1.2}]] -force_to_die_boundary
 
-# west gap: ring input, resets and scan
+# ring input, resets and scan in the west gap
 set gap_low [expr {$core_mid_y - 6}]
 set gap_high [expr {$core_mid_y + 6}]
 set_io_pin_constraint -region left:$gap_low-$gap_high \
   -pin_names [ports_matching $block {ring_in_* rst_* scan_*}]
 
-# east gap: ring output
+# ring output in the east gap
 set_io_pin_constraint -region right:$gap_low-$gap_high -pin_names [ports_matching $block {ring_out_*}]
 
 # photon lanes between the tables, lane 0 on the west half

@@ -65,8 +65,8 @@ proc clock_source {iterm} {
   return ""
 }
 
-# First stages of synchronizers: their data comes straight from a port or from a flop of
-# another clock. Named ones are taken as well, in case synthesis put a buffer in between.
+# The first stage of a synchronizer takes its data straight from a port or from a flop of
+# another clock. The stages named as such count too, in case synthesis put a buffer in between.
 proc synchronizer_first_stage {inst source} {
   set name [$inst getName]
   if {[string match *.first_stage* $name] || [string match *.pin_sampled\[0\]* $name]} {
@@ -129,7 +129,7 @@ proc stitch_scan_chains {list_file} {
       set members [lrange $walk $first $last]
 
       # A chain never ends on a synchronizer's first stage, whose output would then reach a
-      # port: the last such flop swaps places with the nearest ordinary one before it.
+      # port. Such a last flop swaps places with the nearest ordinary one before it.
       set end [expr {[llength $members] - 1}]
       if {[lindex $members $end 3]} {
         for {set index [expr {$end - 1}]} {$index >= 0 && [lindex $members $index 3]} {incr index -1} {}
