@@ -110,20 +110,22 @@ equiv: $(SYNTH_NETLIST)
 
 # equivalence of the placed netlist with the RTL
 # Stitching drives the scan outputs from the chains, so they leave the reference and a copy of
-# the netlist.
+# the netlist. Each netlist gets its own folder, named after it.
 PLACED_NETLIST ?= build/flow/3_place.v
+PLACED_NAME ?= $(basename $(notdir $(PLACED_NETLIST)))
+PLACED_DIR := build/equiv/$(PLACED_NAME)
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	rm -rf build/equiv/placed
-	mkdir -p build/equiv/placed/in
+	rm -rf $(PLACED_DIR)
+	mkdir -p $(PLACED_DIR)/in
 	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings build/equiv/placed/in/findings.txt -o build/equiv/placed/in/ref.v $(RTL_FILES) \
-	  > build/equiv/placed/ref.log 2>&1 || (tail -20 build/equiv/placed/ref.log; exit 1)
-	python3 scripts/drop_output_port.py scan_out $(PLACED_NETLIST) > build/equiv/placed/in/net.v
-	cp -r $(SYNTH_STAGES) build/equiv/placed/in/stages
-	$(call equiv_job,build/equiv/placed)
-	cd $(call EQUIV_DIR,placed) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
+	  --findings $(PLACED_DIR)/in/findings.txt -o $(PLACED_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(PLACED_DIR)/ref.log 2>&1 || (tail -20 $(PLACED_DIR)/ref.log; exit 1)
+	python3 scripts/drop_output_port.py scan_out $(PLACED_NETLIST) > $(PLACED_DIR)/in/net.v
+	cp -r $(SYNTH_STAGES) $(PLACED_DIR)/in/stages
+	$(call equiv_job,$(PLACED_DIR))
+	cd $(call EQUIV_DIR,$(PLACED_NAME)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -5 eqcheck.out; echo "equivalence exit $$status"; exit $$status
 
 # testbench on the simulator
