@@ -136,7 +136,7 @@ module pacc_slice_tb;
   longint fab_cycle;
   longint ring_cycle;
 
-  // reset as each domain sees it after its latest cycle_edge (two-flop synchronizers)
+  // reset as each domain sees it after its latest edge (two-flop synchronizers)
   logic [1:0] core_sync_core;
   logic [1:0] fab_sync_core;
   logic [1:0] fab_sync_fab;
@@ -409,7 +409,7 @@ module pacc_slice_tb;
     forever #(RING_HALF_NS) clk_ring = ~clk_ring;
   end
 
-  // Reset pins move only where no clock has a rising cycle_edge within 0.5 ps, so the
+  // Reset pins move only where no clock has a rising edge within 0.5 ps, so the
   // bench's view of each synchronizer matches the slice's own.
   function automatic bit near_posedge(real offset, real half);
     real phase;
@@ -562,7 +562,7 @@ module pacc_slice_tb;
     end
   end
 
-  // photon lanes, driven and sampled at the falling cycle_edge of clk_core
+  // photon lanes, driven and sampled at the falling edge of clk_core
 
   always @(negedge clk_core) begin
     lane_checks();
@@ -654,7 +654,7 @@ module pacc_slice_tb;
     end
   endfunction
 
-  // lane tracker: which accepted photons belong to which frame
+  // which accepted photons belong to which frame
 
   function automatic void lane_transfer(int lane, lane_item_t item, longint cycle_edge);
     if (!checks_armed || rst_core_n !== 1'b1 || core_reset_core) begin
@@ -780,7 +780,7 @@ module pacc_slice_tb;
     end
   endfunction
 
-  // result stream sink, driven and sampled at the falling cycle_edge of clk_fab
+  // result stream sink, driven and sampled at the falling edge of clk_fab
 
   always @(negedge clk_fab) begin
     bit ready;
@@ -948,7 +948,7 @@ module pacc_slice_tb;
     end
   endfunction
 
-  // the packet cut by a core reset must be closed by now; frames from before the reset are gone
+  // a packet cut by a core reset is closed by now, and earlier frames are gone
   function automatic void sink_finish_cut();
     if (!core_cut) begin
       return;
@@ -963,7 +963,7 @@ module pacc_slice_tb;
     cut_ended = 1'b0;
   endfunction
 
-  // register ring: forwarding check and receiver, at the falling cycle_edge of clk_ring
+  // ring forwarding check and receiver, at the falling edge of clk_ring
 
   always @(negedge clk_ring) begin
     if (inputs_random) begin
@@ -1328,7 +1328,7 @@ module pacc_slice_tb;
     ring_returned_whole = found;
   endtask
 
-  // gatesim fills the bench's variables at random, so the server starts only after they are set
+  // a gate-level run may start the bench's variables at random, so the server waits for them
   event bench_started;
 
   initial begin
@@ -1602,7 +1602,7 @@ module pacc_slice_tb;
     return pixel;
   endfunction
 
-  // traffic where neither lane holds the other: every pair is in two banks or one pixel
+  // pairs in two banks or in one pixel, so neither lane holds the other
   function automatic void queue_conflict_free(int cycles, int density, int merge_percent,
                                               int mark_start = -1, int mark_end = -1);
     int pixel0;
@@ -1755,7 +1755,7 @@ module pacc_slice_tb;
     end
   endtask
 
-  // the lanes after a core reset: tables are kept, settings and enable are not
+  // recovery after a core reset, which keeps the tables
   task automatic recover_core(bit sync = 1'b1);
     ring_cycles(4);
     sink_finish_cut();
@@ -1947,7 +1947,7 @@ module pacc_slice_tb;
     queue_conflict_free(200, 20, 10);
     run_frame();
 
-    // region edges: d2 = R matches and d2 = R + 1 does not, a zero radius matches its centre
+    // region edges, where d2 = R matches, d2 = R + 1 does not and a zero radius matches its centre
     write_table_word(1'b0, 1, {8'd0, -12'sd700, 12'sd1000});
     write_table_word(1'b0, 2, {8'd0, 12'sd1800, -12'sd1500});
     write_register(ADDRESS_IRF_A, 32'h0000_1000);
@@ -1974,7 +1974,7 @@ module pacc_slice_tb;
     queue_photon(1, 302, 2);
     run_frame();
 
-    // constants at their limits clamp g' and s' both ways; every pixel dim below 4095
+    // constants at their limits clamp g' and s' both ways
     write_register(ADDRESS_IRF_A, 32'h0000_7fff);
     write_register(ADDRESS_IRF_B, 32'h0000_8000);
     write_register(ADDRESS_DIM_THRESHOLD, 32'd4095);
@@ -2168,7 +2168,7 @@ module pacc_slice_tb;
     ring_cycles(20);
     check_commit(1'b0);
 
-    // a set whose writes straddle a drain start: the first frame keeps the old set
+    // a set whose writes straddle a drain start
     write_register(ADDRESS_IRF_A, {16'd0, 16'(random_signed(2500, 5000))});
     write_register(8'(ADDRESS_REGION_BASE + 2), {8'd0, 12'(random_signed(-900, 900)),
                                                  12'(random_signed(-900, 900))});
@@ -2209,7 +2209,7 @@ module pacc_slice_tb;
     write_register(ADDRESS_COMMIT, 32'd0);
     check_commit(1'b0);
 
-    // a table word rewritten in mid-frame; photons use its bin only after the write
+    // a table word rewritten in mid-frame, its bin used only after the write
     for (int phase = 0; phase < 2; phase++) begin
       for (int cycle = 0; cycle < 400; cycle++) begin
         queue_photon(0, int'($urandom_range(1023)), int'($urandom_range(255, 1)));
@@ -2236,7 +2236,7 @@ module pacc_slice_tb;
     int skews [4];
     bring_up(1'b0, 100.0, 1'b0);
 
-    // alignment after enable: lane 1 starts a frame behind
+    // alignment after enable with lane 1 a frame behind
     for (int cycle = 0; cycle < 30; cycle++) begin
       queue_photon(0, int'($urandom_range(1023)), random_microtime());
       queue_photon(1, int'($urandom_range(1023)), random_microtime());
@@ -2302,7 +2302,7 @@ module pacc_slice_tb;
     queue_conflict_free(200, 80, 10);
     run_frame();
 
-    // lane disable with a drain under way: the packet is still sent whole
+    // lane disable with a drain under way
     stall_at_beat = 100;
     queue_conflict_free(200, 80, 10);
     end_frame();
@@ -2402,7 +2402,7 @@ module pacc_slice_tb;
     queue_conflict_free(300, 80, 10);
     run_frame();
 
-    // a long reset: writes and core-side reads refused, ring-side reads and enumeration work
+    // a long reset refuses writes and core-side reads
     write_register(ADDRESS_TABLE_ADDR, 32'h0000_0105);
     set_resets(1'b1, 1'b0, 1'b0, 1'b0);
     ring_cycles(4);
@@ -2456,7 +2456,7 @@ module pacc_slice_tb;
     queue_conflict_free(200, 80, 10);
     run_frame();
 
-    // mid-traffic: the lanes pause and the frame goes on after the reset
+    // mid-traffic, where the lanes pause and the frame goes on
     queue_conflict_free(1200, 100, 10);
     core_cycles(400);
     expect_ready_after_fab = 1'b1;
@@ -2499,7 +2499,7 @@ module pacc_slice_tb;
     queue_conflict_free(200, 80, 10);
     run_frame();
 
-    // mid-traffic and mid-packet: lanes and active settings go on untouched
+    // mid-traffic and mid-packet
     queue_conflict_free(2500, 100, 10);
     core_cycles(300);
     expect_ready_high = 1'b1;
@@ -2517,7 +2517,7 @@ module pacc_slice_tb;
     while (ring_reset_ring) begin
       @(negedge clk_ring);
     end
-    // a packet whose first byte meets the first cycle_edge out of reset is ignored
+    // a packet whose first byte meets the first edge out of reset is ignored
     enumerate_ignored();
     ring_cycles(2);
     write_once(ADDRESS_IRF_B, 32'h0000_0100, accepted);
@@ -2541,7 +2541,7 @@ module pacc_slice_tb;
     expect_ready_high = 1'b0;
     run_frame();
 
-    // mid-drain at beats 0, 1, 140 and 511: the stream is not touched
+    // mid-drain at beats 0, 1, 140 and 511
     beats = '{0, 1, 140, 511};
     foreach (beats[index]) begin
       frame_stalled_at(beats[index]);
@@ -2616,7 +2616,7 @@ module pacc_slice_tb;
     check_status();
   endtask
 
-  // after all three resets: enumerate and program again, tables are kept
+  // recovery after all three resets, which keeps the tables
   task automatic recover_all();
     sink_finish_cut();
     drop_lane_queues();
@@ -2639,7 +2639,7 @@ module pacc_slice_tb;
     queue_conflict_free(200, 80, 10);
     run_frame();
 
-    // a word crossing the result FIFO: one read frees a slot and the drain refills it
+    // a word crossing the result FIFO after one read frees a slot
     for (int which = 0; which < 2; which++) begin
       for (int offset = 0; offset < 12; offset++) begin
         stall_at_beat = 20;
