@@ -12,9 +12,8 @@ Run               Stage reached     WNS       TNS       Hold      Overflow  DRC 
 place_first       placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
 place_seeded      placement         +22.7     0         +2.5      0         --     18,703 (51.0%)
 place_second      placement         +57.1     0         +19.8     0         --     18,703 (51.3%)
-route_bank_acc..  detailed route    --        --        --        0         589    18,703 (51.0%)
+route_bank_pins   detailed route    --        --        --        0         589    18,703 (51.0%)
 trunk_first       GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
 ================  ================  ========  ========  ========  ========  =====  ======================
 
-A dash marks a figure that the run did not reach. The run ``route_bank_acc..`` is recorded in
-``route_bank_access``, where detailed routing stopped before timing was read.
+A dash marks a figure that the run did not reach.

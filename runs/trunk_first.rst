@@ -2,7 +2,7 @@ First routed trial of the clock trunk
 =====================================
 
 The back half ran on the placed design of ``place_first``, with ``u_bank1`` and ``u_bank3``
-moved 8 nm east as described in ``route_bank_access``, through the clock stage, global and
+moved 8 nm east as described in ``route_bank_pins``, through the clock stage, global and
 detailed routing, the routed-timing fix-up, fill and the GDS merge. The layout took about
 four minutes from the placed database to the GDS.
 
