@@ -17,13 +17,14 @@ stage_reports = for mode in $(MODES); do for corner in $(BACK_CORNERS); do \
 	  echo "$$mode $$corner:" $$(cat $(REPORT_DIR)/$(1)_$${mode}_$${corner}_summary.rpt | head -4); \
 	done; done
 
-.PHONY: cts grt route eco finish gds trunk-report
+.PHONY: cts grt route eco finish gds views trunk-report
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
+views: $(FLOW_DIR)/6_final.lef
 
 # trunk, gates, trees and repair after them
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl $(BACK_INPUTS)
@@ -56,6 +57,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 	  -rd gds_files="$(GDS_FILES)" -rd black_boxes='fakeram7_256x32|fakeregfile_128x64' \
 	  -r scripts/gds_merge.py > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -5 $(LOG_DIR)/6_final_gds.log; rm -f $@; exit 1; }
 	grep "^gds merge:" $(LOG_DIR)/6_final_gds.log
+
+# hand-off views: a timing model for each corner, the abstract and the constraints of each mode
+$(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
+	for corner in $(BACK_CORNERS); do \
+	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func.sdc CORNERS=$$corner,6_final_model_$$corner); \
+	done
+	for mode in $(MODES); do \
+	  $(call back_run,finish.tcl,FINISH_STAGE=constraints SDC=constraints/$(TOP).$$mode.sdc CORNERS=ss,6_final_sdc_$$mode); \
+	done
+	ls $(FLOW_DIR)/6_final_*.lib $(FLOW_DIR)/6_final_*.sdc $@
 
 # trunk report at both corners, on the final layout unless a stage is named
 TRUNK_STAGE ?= 6_final
