@@ -58,8 +58,34 @@ place_macro -macro_name [[lindex $tables 0] getName] \
 place_macro -macro_name [[lindex $tables 1] getName] \
   -location [list [expr {$core_mid_x + $table_gap / 2}] $table_y] -orientation R0
 
+# pin edges between M5 tracks
+# An M5 track that crosses a macro's 24 nm pin edge lets the router drop a via into the pin,
+# whose M4 enclosure then runs into the macro's supply rectangles. Each macro is moved by the
+# least whole nanometres that keep every M5 track 6 nm clear of its pin edge, and a flush macro
+# only away from its core edge.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_pitch [lindex [$m5_grid getGridPatternX 0] 2]
+set m5_origin [lindex [$m5_grid getGridPatternX 0] 0]
+set pin_width [expr {round(0.024 * $dbu)}]
+set clearance [expr {round(0.006 * $dbu)}]
 foreach inst [concat $banks $tables] {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set pin_offset [expr {[$inst getOrient] eq "MY" ? [$box getDX] - $pin_width : 0}]
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16 17 -17 18 -18 19 -19 20 -20 21 -21 22 -22 23 -23 24 -24} {
+    set low [expr {$x + $shift + $pin_offset - $clearance}]
+    set high [expr {$x + $shift + $pin_offset + $pin_width + $clearance}]
+    set track [expr {$m5_origin + int(ceil(double($low - $m5_origin) / $m5_pitch)) * $m5_pitch}]
+    set inside [expr {$x + $shift >= [$core xMin] && $x + $shift + [$box getDX] <= [$core xMax]}]
+    if {$track > $high && $inside} {
+      break
+    }
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus LOCKED
+  puts "macro [$inst getName] [$inst getOrient] at [expr {($x + $shift) / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
 # keep-outs

@@ -99,6 +99,11 @@ global_placement -density $density
 
 # scan
 stitch_scan_chains $results/scan_chains.tsv
+
+# port buffers
+# Every port but the clocks meets a buffer of its own, once the chains have taken over the scan
+# ports. The clock ports are left to the trunk.
+buffer_ports -inputs -outputs
 global_placement -density $density -timing_driven -incremental
 
 # repair
