@@ -58,8 +58,8 @@ proc mean_arrival {net} {
 
 # trunk
 # clk_core enters at mid-height on the west edge and runs east through the gap of the west bank
-# block to the middle of the core, where the gates stand. A buffer about every 40 um keeps the
-# edge sharp on the long M6 run.
+# block to the middle of the core, where the gates stand. A buffer at least every 40 um keeps
+# the edge sharp on the long M6 run.
 set core [$block getCoreArea]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
@@ -249,10 +249,9 @@ dict for {name net} $tap_nets {
   puts [format "clock tree: branch %s %.1f ps, %d pads, %.1f ps" $name [dict get $means $name] $pads $mean]
 }
 detailed_placement
-set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_tap_* clk_core_sram_driver_* u_gate_*.u_icg}]
+set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_tap_* clk_core_free_pad_* clk_core_sram_driver_* u_gate_*.u_icg}]
 
 # repair after the tree
-# The SRAM inputs need 50 ps of hold at every corner, which takes about five buffers on each.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
