@@ -20,10 +20,11 @@ Target              Check                                                 Fails 
 ==================  ====================================================  ======================
 
 Netlists run in the simulator with the kit's cell models (the LVT and SLVT cells as renamed
-copies of the RVT models) and no timing. Each flop output is given 10 ps, because the clock tree
-is otherwise a chain of zero-delay buffers and a flop deeper in the tree would take its
-neighbour's new value at the same edge. The checks take the final netlist, DEF and SPEF of the
-layout when they exist, and the placed ones before that.
+copies of the RVT models) and no timing. Each flop output is given 10 ps, so that no result
+depends on the order in which the simulator takes zero-delay clock buffers and flops at one
+edge. Without that delay the scan check gave the same result on the routed trial below. The
+checks take the final netlist, DEF and SPEF of the layout when they exist, and the placed ones
+before that.
 
 Scan shift
 ----------
@@ -60,21 +61,36 @@ total. A dump that reaches fewer than 95% of the pins fails the check.
 Results
 -------
 
-These were taken on a trial layout placed with stitched chains (``3_place``), before the final
-layout existed, with the chain list that the stitching writes beside it.
+The final layout of the committed flow did not exist yet. The checks ran on two trial layouts
+of the current RTL: a placed one with stitched chains (``3_place``), and a routed one built from
+an earlier placement through the clock tree, routing and fill (``6_final``). The routed trial
+has no extracted parasitics, so its power was taken with wires estimated from placement and
+ideal clocks. Both take the chain list that the stitching writes beside the placed design. All
+of ``make checks`` took 1.6 min on the placed netlist and 2.2 min on the routed one.
 
-===========================  ====================  ===========================================
-Check                        Netlist               Result
-===========================  ====================  ===========================================
-scan shift                   placed                pass, 10 chains, 9,904 scan flops, none
-                                                   plain
-reset from unknown           RTL                   pass, 6,079 samples
-reset from unknown           synthesized           pass, 6,079 samples
-reset from unknown           placed                pass, 6,079 samples
-SLVT share                   synthesized           4.65% (1,668 of 35,860), pass
-SLVT share                   placed DEF            6.60% (2,543 of 38,502), pass
-idle against full load       placed                4.12% (0.417 of 10.133 mW), pass
-===========================  ====================  ===========================================
+===========================  ===========================  ===========================
+Check                        placed (3_place)             routed trial (6_final)
+===========================  ===========================  ===========================
+scan shift                   pass, 10 chains, 9,904       pass, 10 chains, 9,904
+                             scan flops, none plain       scan flops, none plain
+reset from unknown           pass, 6,079 samples          pass, 6,079 samples
+SLVT share                   8.17% (3,212 of 39,306)      4.24% (1,747 of 41,186)
+idle against full load       4.09% (0.419 of 10.246 mW)   5.83% (0.674 of 11.557 mW)
+===========================  ===========================  ===========================
+
+The reset check also passed on the RTL and on the synthesized netlist, and the SLVT share of
+the synthesized netlist is 4.65% (1,668 of 35,860).
+
+The power windows were 8,972 to 12,972 ns of the idle run and 9,609 to 11,446 ns of the
+workload run, and both dumps reached every pin. On the routed trial::
+
+  window          seq     comb    clock    cells   macros    total    pins
+                   mW       mW       mW       mW       mW       mW  annotated
+  idle          0.364    0.047    0.263    0.674    1.289    1.963  100.0%
+  workload      6.806    2.313    2.438   11.557   55.936   67.493  100.0%
+  FIGURE idle_power_pct 5.83
+
+The clock tree adds 0.26 mW to the idle window, most of the rise from the placed figure.
 
 The first trial layout drove each scan output from its chain's last flop through a buffer.
 Chain 1 ended on ``u_router.bank_cosine[34]``, a data register that no reset clears, so
@@ -94,19 +110,8 @@ BUFx2 from the chain end    6,079 of 6,079          fail
 AND2 with scan_en           0 of 6,079              pass
 ==========================  ======================  ======================
 
-The power figure comes from the placed netlist, which has no clock tree yet, with wires
-estimated from placement. The windows were 8,912 to 12,912 ns of the idle run and 9,609 to
-11,390 ns of the workload run, and both dumps reached every pin::
-
-  window          seq     comb    clock    cells   macros    total    pins
-                   mW       mW       mW       mW       mW       mW  annotated
-  idle          0.364    0.051    0.002    0.417    1.289    1.706  100.0%
-  workload      6.817    2.063    1.253   10.133   55.936   66.069  100.0%
-  FIGURE idle_power_pct 4.12
-
-The trunk, which runs through the idle window, and the regional trees come with the clock stage,
-so the figure will rise on the final layout. Before the testbench passed on the RTL, the runs
-stopped after 40 errors and printed no window, and the check stopped before dumping.
+Before the testbench passed on the RTL, its idle and workload runs stopped after 40 errors and
+printed no window, and the power check stopped before dumping.
 
 Seen to fail
 ------------
@@ -131,6 +136,8 @@ idle against full load   the same dump read as both windows                     
 idle against full load   dump read under a scope that is not the design's        fail, no pin
                                                                                  annotated
 idle against full load   a testbench run without ``BENCH PASS``                  fail, no window
+idle against full load   a dump of the netlist's nets alone, without the cells   fail, 0.1% of
+                                                                                 the pins
 =======================  ======================================================  ===============
 
 Unchecked
@@ -138,5 +145,5 @@ Unchecked
 
 Capture is not simulated, only shift. The reset check applies the three resets together. Each
 reset alone is left to the testbench's reset runs. The power figure rests on placement-estimated wires and
-no clock tree until the final layout is extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
+ideal clock slews until the final layout is extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
 the macros out in any case.

@@ -13,8 +13,8 @@ test -f "$1" || { echo "no cell models in $models" >&2; exit 1; }
   awk '/^primitive/,/^endprimitive/' "$models"/asap7sc7p5t_INVBUF_RVT_*.v
   for flavour in R L SL; do
     for file in "$@"; do
-      # Flop outputs get 10 ps, so a register behind more clock buffers than the one that
-      # feeds it cannot take its new value in the same time step of a zero-delay run.
+      # Flop outputs get 10 ps, so that no result depends on the order in which the
+      # simulator takes zero-delay clock buffers and flops at one edge.
       sed -e '/^primitive/,/^endprimitive/d' \
           -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
           -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' "$file"
