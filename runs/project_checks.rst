@@ -143,7 +143,8 @@ idle against full load   a dump of the netlist's nets alone, without the cells  
 Unchecked
 ---------
 
-Capture is not simulated, only shift. The reset check applies the three resets together. Each
-reset alone is left to the testbench's reset runs. The power figure rests on placement-estimated wires and
-ideal clock slews until the final layout is extracted. The fakeram models give the macros no activity-dependent power, but the check leaves
-the macros out in any case.
+Capture is not simulated, only shift. The reset check applies the three resets together, and
+each reset alone is left to the testbench's reset runs. The power figure rests on
+placement-estimated wires and ideal clock slews until the final layout is extracted. The
+macros' power (56 mW in the workload window, from the views of the fakeram models) is left out,
+because the target covers standard cells alone.
