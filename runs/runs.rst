@@ -12,6 +12,7 @@ Run               Stage reached     WNS       TNS       Hold      Overflow  DRC 
 place_first       placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
 place_seeded      placement         +22.7     0         +2.5      0         --     18,703 (51.0%)
 place_second      placement         +57.1     0         +19.8     0         --     18,703 (51.3%)
+place_ports       placement         +45.5     0         +22.5     0         --     18,703 (51.3%)
 route_bank_pins   detailed route    --        --        --        0         589    18,703 (51.0%)
 trunk_first       GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
 ================  ================  ========  ========  ========  ========  =====  ======================
