@@ -64,8 +64,8 @@ Results
 The final layout of the committed flow did not exist yet. The checks ran on two trial layouts
 of the current RTL: a placed one with stitched chains (``3_place``), and a routed one built from
 an earlier placement through the clock tree, routing and fill (``6_final``). The routed trial
-has no extracted parasitics, so its power was taken with wires estimated from placement and
-ideal clocks. Both take the chain list that the stitching writes beside the placed design. All
+came without extracted parasitics, so its power in the table was taken with wires estimated
+from placement and ideal clocks. Both take the chain list that the stitching writes beside the placed design. All
 of ``make checks`` took 1.6 min on the placed netlist and 2.2 min on the routed one.
 
 ===========================  ===========================  ===========================
@@ -90,7 +90,9 @@ workload run, and both dumps reached every pin. On the routed trial::
   workload      6.806    2.313    2.438   11.557   55.936   67.493  100.0%
   FIGURE idle_power_pct 5.83
 
-The clock tree adds 0.26 mW to the idle window, most of the rise from the placed figure.
+The clock tree adds 0.26 mW to the idle window, most of the rise from the placed figure. To
+try the check's path for an extracted layout, parasitics of the routed trial were extracted
+with the kit's rules and read with propagated clocks. That gave 0.717 of 11.895 mW, or 6.03%.
 
 The first trial layout drove each scan output from its chain's last flop through a buffer.
 Chain 1 ended on ``u_router.bank_cosine[34]``, a data register that no reset clears, so
