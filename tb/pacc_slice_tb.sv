@@ -174,6 +174,9 @@ module pacc_slice_tb;
   longint photons_taken;
   int label_pixels [$];
   bit frame_may_drop;
+  bit commit_undecided;
+  bit frame_deferred;
+  bit deferred_mismatch;
   logic [3:0] label_values [$];
 
   // throughput window
@@ -302,6 +305,9 @@ module pacc_slice_tb;
     label_pixels.delete();
     label_values.delete();
     frame_may_drop = 1'b0;
+    commit_undecided = 1'b0;
+    frame_deferred = 1'b0;
+    deferred_mismatch = 1'b0;
     window_open = 1'b0;
     window_start_edge = 0;
     window_end_edge = 0;
@@ -737,29 +743,18 @@ module pacc_slice_tb;
       return;
     end
     mismatch = lane_tag[0] != lane_tag[1];
-    if (commit_armed) begin
-      if ($realtime - commit_end_ns < 40.0) begin
-        fail("bench: a frame ended too soon after a commit to tell which drain takes it");
+    if (commit_undecided) begin
+      frame_deferred = 1'b1;
+      deferred_mismatch = mismatch;
+    end else begin
+      if (commit_armed) begin
+        if ($realtime - commit_end_ns < 40.0) begin
+          fail("bench: a frame ended too soon after a commit to tell which drain takes it");
+        end
+        model.commit();
+        commit_armed = 1'b0;
       end
-      model.commit();
-      commit_armed = 1'b0;
-    end
-    frame_beats.delete();
-    model.finish_frame(mismatch, frame_beats);
-    // labels worked out by hand from the classifier rules, so the model is checked too
-    foreach (label_pixels[index]) begin
-      if (frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4]
-          !== label_values[index]) begin
-        fail($sformatf("model labels pixel %0d %h, the rules give %h", label_pixels[index],
-                       frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4],
-                       label_values[index]));
-      end
-    end
-    label_pixels.delete();
-    label_values.delete();
-    frame_may_drop = 1'b0;
-    foreach (frame_beats[index]) begin
-      expected_beats.push_back(frame_beats[index]);
+      expect_frame(mismatch);
     end
     status_completed++;
     if (mismatch) begin
@@ -777,6 +772,25 @@ module pacc_slice_tb;
     end else begin
       lane_state[0] = LANE_ACCUMULATE;
       lane_state[1] = LANE_ACCUMULATE;
+    end
+  endfunction
+
+  function automatic void expect_frame(bit mismatch);
+    frame_beats.delete();
+    model.finish_frame(mismatch, frame_beats);
+    // labels worked out by hand from the classifier rules, so the model is checked too
+    foreach (label_pixels[index]) begin
+      if (frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4]
+          !== label_values[index]) begin
+        fail($sformatf("model labels pixel %0d %h, the rules give %h", label_pixels[index],
+                       frame_beats[label_pixels[index] / 2][32 * (label_pixels[index] % 2) + 24 +: 4],
+                       label_values[index]));
+      end
+    end
+    label_pixels.delete();
+    label_values.delete();
+    foreach (frame_beats[index]) begin
+      expected_beats.push_back(frame_beats[index]);
     end
   endfunction
 
@@ -1175,7 +1189,7 @@ module pacc_slice_tb;
                                            logic [7:0] bin);
     if (address == ADDRESS_COMMIT && data[0]) begin
       if (!commit_pending) begin
-        if (core_cycle - last_frame_end_edge < 300) begin
+        if (core_cycle - last_frame_end_edge < 300 && !commit_undecided) begin
           fail("bench: commit written too close to a drain start");
         end
         commit_armed = 1'b1;
@@ -2032,6 +2046,7 @@ module pacc_slice_tb;
   endtask
 
   task automatic run_ring();
+    real packet_end_ns;
     logic [31:0] value;
     logic [31:0] word;
     bit accepted;
@@ -2228,6 +2243,47 @@ module pacc_slice_tb;
     run_frame();
     write_register(ADDRESS_TABLE_ADDR, 32'h0000_0100);
     read_register(ADDRESS_TABLE_DATA, value);
+
+    // a commit packet ending within 20 ns of a drain start may go to either frame, so the
+    // stream is held until COMMIT tells which drain took it
+    for (int offset = 0; offset < 13; offset++) begin
+      write_register(ADDRESS_IRF_A, {16'd0, 16'(random_signed(2000, 6000))});
+      write_register(ADDRESS_IRF_B, {16'd0, 16'(random_signed(-3000, 3000))});
+      queue_conflict_free(100, 60, 10);
+      wait_lanes();
+      tready_mode = TREADY_HOLD;
+      commit_undecided = 1'b1;
+      commit_pending = 1'b0;
+      fork
+        write_register(ADDRESS_COMMIT, 32'd1);
+      join_none
+      @(posedge ring_in_valid);
+      packet_end_ns = $realtime + 65.0;
+      #(35.0 + 5.0 * offset);
+      end_frame();
+      wait (frame_deferred && ring_served == ring_requests);
+      #200.0;
+      commit_undecided = 1'b0;
+      read_register(ADDRESS_COMMIT, value);
+      if (value[0] && last_frame_end_ns - packet_end_ns >= 20.0) begin
+        fail($sformatf("a drain starting %0.1f ns after the commit packet did not take it",
+                       last_frame_end_ns - packet_end_ns));
+      end
+      if (!value[0]) begin
+        model.commit();
+        commit_armed = 1'b0;
+        commit_pending = 1'b0;
+      end
+      expect_frame(deferred_mismatch);
+      frame_deferred = 1'b0;
+      tready_mode = TREADY_ALWAYS;
+      wait_output();
+      queue_conflict_free(100, 60, 10);
+      run_frame();
+      ring_cycles(20);
+      check_commit(1'b0);
+      commit_pending = 1'b0;
+    end
     check_status();
   endtask
 
