@@ -174,6 +174,8 @@ module pacc_slice_tb;
   longint photons_taken;
   int label_pixels [$];
   bit frame_may_drop;
+  bit avoid_bin_zero;
+  real avoid_from_ns;
   bit commit_undecided;
   bit frame_deferred;
   bit deferred_mismatch;
@@ -305,6 +307,8 @@ module pacc_slice_tb;
     label_pixels.delete();
     label_values.delete();
     frame_may_drop = 1'b0;
+    avoid_bin_zero = 1'b0;
+    avoid_from_ns = 0.0;
     commit_undecided = 1'b0;
     frame_deferred = 1'b0;
     deferred_mismatch = 1'b0;
@@ -638,6 +642,10 @@ module pacc_slice_tb;
         if (item.idle) begin
           lane_idle_left[lane] = item.cycles - 1;
         end else begin
+          // either table word is allowed near a table write, so bin 0 stays out of that window
+          if (avoid_bin_zero && !item.eof && item.microtime == 8'd0 && $realtime >= avoid_from_ns) begin
+            item.microtime = 8'd1;
+          end
           lane_item[lane] = item;
           lane_offering[lane] = 1'b1;
         end
@@ -2224,21 +2232,25 @@ module pacc_slice_tb;
     write_register(ADDRESS_COMMIT, 32'd0);
     check_commit(1'b0);
 
-    // a table word rewritten in mid-frame, its bin used only after the write
-    for (int phase = 0; phase < 2; phase++) begin
-      for (int cycle = 0; cycle < 400; cycle++) begin
-        queue_photon(0, int'($urandom_range(1023)), int'($urandom_range(255, 1)));
-        queue_photon(1, int'($urandom_range(1023)), int'($urandom_range(255, 1)));
+    // table words rewritten under traffic that uses them until 13 ns before the write packet
+    // ends and again once the write is acknowledged
+    for (int cycle = 0; cycle < 900; cycle++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        queue_photon(lane, int'($urandom_range(1023)),
+                     $urandom_range(1) ? 0 : int'($urandom_range(255, 1)));
       end
-      if (phase == 0) begin
-        core_cycles(100);
-        write_table_word(1'b0, 0, random_table_word());
-        write_table_word(1'b1, 0, random_table_word());
-        wait_lanes();
-        for (int cycle = 0; cycle < 100; cycle++) begin
-          queue_photon(cycle % 2, int'($urandom_range(1023)), 0);
-        end
-      end
+    end
+    core_cycles(100);
+    for (int lane = 0; lane < 2; lane++) begin
+      write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(lane), 8'd0});
+      fork
+        write_register(ADDRESS_TABLE_DATA, random_table_word());
+      join_none
+      @(posedge ring_in_valid);
+      avoid_from_ns = $realtime + 65.0 - 13.0;
+      avoid_bin_zero = 1'b1;
+      wait (ring_served == ring_requests);
+      avoid_bin_zero = 1'b0;
     end
     run_frame();
     write_register(ADDRESS_TABLE_ADDR, 32'h0000_0100);
