@@ -11,7 +11,10 @@ MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
 RTL_MODELS := sim/ICGx2_ASAP7_75t_R.sv $(MACRO_MODELS)
 
 .PHONY: checks check-scan check-reset-x check-slvt check-power
-checks: check-scan check-reset-x check-slvt check-power
+checks:
+	status=0; \
+	for target in check-scan check-reset-x check-slvt check-power; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 $(CELL_MODELS): scripts/kit_cell_models.sh
 	mkdir -p $(@D)
