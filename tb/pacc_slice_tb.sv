@@ -13,7 +13,7 @@ module pacc_slice_tb;
   localparam real FAB_HALF_NS = 0.625;
   localparam real RING_START_NS = 1.7;
   localparam real RING_HALF_NS = 5.0;
-  localparam real WATCHDOG_NS = 1_500_000.0;
+  localparam real WATCHDOG_NS = 600_000.0;
   localparam longint NEVER = 64'sd1 << 60;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -385,6 +385,13 @@ module pacc_slice_tb;
       $display("BENCH FAIL");
       $finish;
     end
+  endfunction
+
+  // a wait that times out leaves nothing further to judge, so the run ends there
+  function automatic void fatal(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
   endfunction
 
   function automatic logic lane_ready(int lane);
@@ -1301,7 +1308,7 @@ module pacc_slice_tb;
         end
       end
     end
-    fail($sformatf("write to %h never taken", ring_address));
+    fatal($sformatf("write to %h never taken", ring_address));
   endtask
 
   task automatic serve_read();
@@ -1328,7 +1335,7 @@ module pacc_slice_tb;
         fail($sformatf("ring-side read of %h not answered at once", ring_address));
       end
     end
-    fail($sformatf("read of %h never answered", ring_address));
+    fatal($sformatf("read of %h never answered", ring_address));
   endtask
 
   task automatic serve_enumerate();
@@ -1338,7 +1345,7 @@ module pacc_slice_tb;
         return;
       end
     end
-    fail("enumeration never came back");
+    fatal("enumeration never came back");
   endtask
 
   task automatic serve_raw();
@@ -1689,30 +1696,25 @@ module pacc_slice_tb;
     end
   endfunction
 
-  task automatic wait_lanes(real timeout_ns = 200000.0);
+  task automatic wait_lanes(real timeout_ns = 100000.0);
     real limit;
     limit = $realtime + timeout_ns;
     while (!lanes_empty()) begin
       if ($realtime > limit) begin
-        fail($sformatf("lanes still hold beats after %0.0f ns (lane states %s %s)", timeout_ns,
-                       lane_state[0].name(), lane_state[1].name()));
-        drop_lane_queues();
-        return;
+        fatal($sformatf("lanes still hold beats after %0.0f ns (lane states %s %s)", timeout_ns,
+                        lane_state[0].name(), lane_state[1].name()));
       end
       @(negedge clk_core);
     end
   endtask
 
-  task automatic wait_output(real timeout_ns = 200000.0);
+  task automatic wait_output(real timeout_ns = 100000.0);
     real limit;
     limit = $realtime + timeout_ns;
     while (expected_beats.size() > 0 || beat_index != 0) begin
       if ($realtime > limit) begin
-        fail($sformatf("%0d result beats still missing after %0.0f ns", expected_beats.size(),
-                       timeout_ns));
-        expected_beats.delete();
-        beat_index = 0;
-        return;
+        fatal($sformatf("%0d result beats still missing after %0.0f ns", expected_beats.size(),
+                        timeout_ns));
       end
       @(negedge clk_fab);
     end
@@ -1729,8 +1731,7 @@ module pacc_slice_tb;
     limit = $realtime + timeout_ns;
     while (!stalled_at_target) begin
       if ($realtime > limit) begin
-        fail($sformatf("stream never reached beat %0d", stall_at_beat));
-        return;
+        fatal($sformatf("stream never reached beat %0d", stall_at_beat));
       end
       @(negedge clk_fab);
     end
