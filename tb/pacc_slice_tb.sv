@@ -2180,6 +2180,22 @@ module pacc_slice_tb;
     read_register(ADDRESS_TABLE_DATA, value);
     read_register(ADDRESS_CONTROL, value);
 
+    // a fetch followed by a TABLE_ADDR change fetches again from the new bin
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0014);
+    ring_packet(COMMAND_READ, 1'b0, ADDRESS_TABLE_DATA, 32'd0, returned, accepted, value);
+    ring_cycles(6);
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_011e);
+    read_register(ADDRESS_TABLE_DATA, value);
+
+    // a broadcast table write
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0028);
+    write_once(ADDRESS_TABLE_DATA, random_table_word(), accepted, 1'b1);
+    if (!accepted) begin
+      fail("broadcast table write refused with the bridge free");
+    end
+    write_register(ADDRESS_TABLE_ADDR, 32'h0000_0028);
+    read_register(ADDRESS_TABLE_DATA, value);
+
     // settings, commit and a frame against the model
     write_settings();
     commit_settings();
@@ -2505,6 +2521,22 @@ module pacc_slice_tb;
       queue_conflict_free(300, 80, 10);
       run_frame();
     end
+
+    // lanes enabled as soon as the ring sees the end of a core reset, so they align during
+    // the bank clear with the frame's photons waiting behind the markers
+    queue_conflict_free(400, 80, 10);
+    core_cycles(150);
+    pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+    sink_finish_cut();
+    drop_lane_queues();
+    queue_sync();
+    queue_conflict_free(300, 100, 10);
+    while (core_reset_ring) begin
+      @(negedge clk_ring);
+    end
+    set_lane_enable(1'b1);
+    learn_commit();
+    run_frame();
 
     // a frame completes and a reset comes before its drain can start
     queue_conflict_free(200, 80, 10);
