@@ -197,7 +197,10 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # SRAM driver sizes
-# Each driver takes the feed and size whose arrival comes nearest to that of its leaf.
+# Each driver takes the feed and size whose arrival comes nearest to 10 ps before its leaf. The
+# SRAM inputs need 50 ps of hold and have over 100 ps of setup to spare, so an early SRAM clock
+# saves hold buffers.
+set sram_lead 10.0
 dict for {name entry} $sram_drivers {
   lassign $entry driver leaf feeds
   set best {}
@@ -208,7 +211,7 @@ dict for {name entry} $sram_drivers {
     foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
       $driver swapMaster [$db findMaster $master]
       estimate_parasitics -placement
-      set error [expr {abs([mean_arrival $name] - [mean_arrival $leaf])}]
+      set error [expr {abs([mean_arrival $name] + $sram_lead - [mean_arrival $leaf])}]
       if {$error < $best_error} {
         set best [list $feed $master]
         set best_error $error
@@ -219,7 +222,7 @@ dict for {name entry} $sram_drivers {
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect [$block findNet $feed]
   $driver swapMaster [$db findMaster $master]
-  puts [format "clock tree: %s on %s, %s, %.1f ps from its leaf" $name $feed $master $best_error]
+  puts [format "clock tree: %s on %s, %s, %.1f ps from its aim" $name $feed $master $best_error]
 }
 estimate_parasitics -placement
 
