@@ -220,7 +220,6 @@ module pacc_slice_tb;
 
   // ring
   bit ring_hist_valid [HISTORY];
-  logic [7:0] ring_hist_data [HISTORY];
   bit ring_hist_live [HISTORY];
   bit ring_hist_reset [HISTORY];
   bit ring_hist_core_reset [HISTORY];
@@ -346,7 +345,6 @@ module pacc_slice_tb;
     axis_tready = 1'b0;
     for (int index = 0; index < HISTORY; index++) begin
       ring_hist_valid[index] = 1'b0;
-      ring_hist_data[index] = 8'd0;
       ring_hist_live[index] = 1'b0;
       ring_hist_reset[index] = 1'b1;
       ring_hist_core_reset[index] = 1'b1;
@@ -506,7 +504,6 @@ module pacc_slice_tb;
     slot = int'(ring_cycle % HISTORY);
     was_reset = ring_reset_ring;
     ring_hist_valid[slot] = ring_in_valid === 1'b1;
-    ring_hist_data[slot] = ring_in_data;
     ring_hist_live[slot] = !was_reset && ring_live;
     if (was_reset) begin
       ring_live = 1'b0;
