@@ -2558,8 +2558,10 @@ module pacc_slice_tb;
     queue_conflict_free(1200, 100, 10);
     core_cycles(400);
     expect_ready_after_fab = 1'b1;
-    pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
-    core_cycles(10);
+    fork
+      pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
+    join_none
+    check_status();
     expect_ready_after_fab = 1'b0;
     run_frame();
 
