@@ -293,7 +293,12 @@ module ring_node #(
     if (ring_reset) begin
       packet_data <= '0;
     end else if (b_valid && (b_index >= 3'd2) && (b_index <= 3'd4)) begin
-      packet_data[8 * byte_select +: 8] <= b_data;
+      // one select for each byte, because Verilator misreads the negative shift that a variable part-select write becomes in a netlist
+      case (byte_select)
+        2'd0: packet_data[7:0] <= b_data;
+        2'd1: packet_data[15:8] <= b_data;
+        2'd2: packet_data[23:16] <= b_data;
+      endcase
     end
   end
 
