@@ -8,14 +8,16 @@ outputs are taken off both sides, because stitching drives them from the chains 
 ties them low. The constraints of both modes are then read on the placed layout by the early
 sign-off run.
 
-==============================================  =========================  ==========
-Netlist                                         Result                     Time
-==============================================  =========================  ==========
-synthesized, REGIONS = 12                       equal                      13 s
-placed and stitched (``build/flow/3_place.v``)  equal, 3,332 taps dropped  20 s
-synthesized with one XOR changed to XNOR        different at axis_tdata    7 min 50 s
-placed from a netlist older than the RTL        no answer                  12 min
-==============================================  =========================  ==========
+===============================================  =========================  ==========
+Netlist                                          Result                     Time
+===============================================  =========================  ==========
+synthesized, REGIONS = 12                        equal                      13 s
+placed and stitched (``build/flow/3_place.v``)   equal, 3,332 taps dropped  20 s
+routed and filled (``build/flow/6_final.v``)     equal                      15 s
+synthesized with one XOR changed to XNOR         different at axis_tdata    7 min 50 s
+placed from a netlist older than the RTL         no answer                  12 min
+routed from a placement older than the RTL       different at ring_out      8 min
+===============================================  =========================  ==========
 
 The early sign-off run on ``build/flow/3_place.def`` passed lock, taps, constrained, exceptions
 and sdc in both modes, with 41,092 timed endpoints and 12 exceptions covering 3,208 endpoints.
@@ -25,8 +27,11 @@ Cause and fix
 
 The first placed netlist that was tried had been placed from an earlier synthesis, before the
 last result FIFO change reached the RTL. The check ran for 12 minutes and ended without an
-answer, not with a difference. A stale netlist therefore shows as a missing proof rather than as
-a fault, so the layout must always start from the current synthesis, and only a pass counts.
+answer, not with a difference. A routed trial from a placement older than the ring output change
+ended with a difference at ring_out_valid after 8 minutes. A stale netlist therefore shows as
+either a missing proof or a fault, so the layout must always start from the current synthesis,
+the routed netlist is proved against the RTL that it was synthesized from, and only a pass
+counts.
 
 The first early run on a stitched placement failed sdc in the functional mode, because the scan
 inputs had input delays but no port limit there. Taking the delays off failed constrained
@@ -35,5 +40,6 @@ instead. A functional port budget for the scan ports in the sign-off configurati
 Unchecked
 ---------
 
-The routed and final netlists have not been proved yet. The comparison covers the functional
-mode only, so the shift paths rest on the scan shift simulation.
+The comparison covers the functional mode only, so the shift paths rest on the scan shift
+simulation. The routed netlist was proved against the RTL of its own synthesis, which the ring
+node has changed since.
