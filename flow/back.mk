@@ -71,13 +71,14 @@ $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
 # trunk report at both corners, on the final layout unless a stage is named
 TRUNK_STAGE ?= 6_final
 TRUNK_SPEF = $(if $(wildcard $(FLOW_DIR)/$(TRUNK_STAGE).spef),$(FLOW_DIR)/$(TRUNK_STAGE).spef)
+TRUNK_IDLE = $(CHECKS_DIR)/power/$(TRUNK_STAGE)/power.log
 
 trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 	status=0; \
 	for corner in ss ff; do \
-	  TRUNK_CORNER=$$corner TRUNK_DEF=$(FLOW_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) \
+	  TRUNK_CORNER=$$corner TRUNK_DEF=$(FLOW_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_IDLE=$(TRUNK_IDLE) \
 	    TRUNK_LEFS="$(SYNTH_LEFS)" TRUNK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/trunk_report.tcl \
 	    > $(LOG_DIR)/trunk_$$corner.log 2>&1 || status=1; \

@@ -173,6 +173,21 @@ set share [expr double($gated_flops) / ($gated_flops + $free_flops)]
 puts [format "\nclk_core flops behind the gates: %d of %d (%.1f%%)" $gated_flops [expr $gated_flops + $free_flops] [expr 100 * $share]]
 if {$share < $min_gated_share} { fail "only [format %.1f [expr 100 * $share]]% of clk_core flops are gated" }
 
+# The idle figure is measured by the power check at the typical corner and only quoted here.
+if {$corner eq "ss"} {
+  set idle ""
+  if {[info exists ::env(TRUNK_IDLE)] && [file exists $::env(TRUNK_IDLE)]} {
+    set channel [open $::env(TRUNK_IDLE)]
+    regexp -line {^idle standard-cell power .*$} [read $channel] idle
+    close $channel
+  }
+  if {$idle eq ""} {
+    puts "\nidle power: not measured for this layout"
+  } else {
+    puts "\n$idle ($::env(TRUNK_IDLE))"
+  }
+}
+
 if {[llength $failures]} {
   puts "\nFAIL"
   foreach message $failures { puts "  $message" }
