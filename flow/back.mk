@@ -27,15 +27,15 @@ gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/6_final.lef
 
 # trunk, gates, trees and repair after them
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl $(BACK_INPUTS)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(BACK_INPUTS)
 	$(call back_run,clock.tcl,$(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),4_cts)
 	grep -E "^clock tree:" $(LOG_DIR)/4_cts.log
 	$(call stage_reports,4_cts)
 
 # global route, with the repairs and antennas that go before detailed routing
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/$(TOP)/route.tcl $(BACK_INPUTS)
-	$(call back_run,route.tcl,ROUTE_STAGE=global,5_1_grt)
-	grep -E "GRT-9038|GRT-9010|^worst slack|^tns" $(LOG_DIR)/5_1_grt.log | tail -8
+	$(call back_run,route.tcl,ROUTE_STAGE=global $(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),5_1_grt)
+	grep -E "^clock tree:|GRT-9038|GRT-9010|^worst slack|^tns" $(LOG_DIR)/5_1_grt.log | tail -18
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	$(call back_run,route.tcl,ROUTE_STAGE=detailed,5_2_route)

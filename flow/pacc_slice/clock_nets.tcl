@@ -1,0 +1,38 @@
+proc passes_clock {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|CKINV|INV|HB|ICG)} [$master getName]]}]
+}
+
+# clock pins below a net, through buffers and gates
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[passes_clock $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {net} {
+  set sum 0.0
+  set sinks [branch_sinks [[ord::get_db_block] findNet $net]]
+  foreach sink $sinks {
+    set sum [expr {$sum + [get_property [get_pins $sink] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
