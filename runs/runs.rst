@@ -15,7 +15,7 @@ place_second      placement         +57.1     0         +19.8     0         --  
 place_ports       placement         +45.5     0         +22.5     0         --     18,703 (51.3%)
 route_bank_pins   detailed route    --        --        --        0         589    18,703 (51.0%)
 trunk_first       GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
-sram_clock_lead   GDS               +35.0     0         +17.8     0         0      18,703 (52.5%)
+sram_clock_lead   GDS               +34.8     0         +19.0     0         0      18,703 (52.5%)
 ================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach.
