@@ -61,38 +61,35 @@ total. A dump that reaches fewer than 95% of the pins fails the check.
 Results
 -------
 
-The final layout of the committed flow did not exist yet. The checks ran on two trial layouts
-of the current RTL: a placed one with stitched chains (``3_place``), and a routed one built from
-an earlier placement through the clock tree, routing and fill (``6_final``). The routed trial
-came without extracted parasitics, so its power in the table was taken with wires estimated
-from placement and ideal clocks. Both take the chain list that the stitching writes beside the placed design. All
-of ``make checks`` took 1.6 min on the placed netlist and 2.2 min on the routed one.
+The checks ran on the final layout of the flow (``6_final``, with its extracted parasitics and
+propagated clocks) and, before it existed, on the placed design (``3_place``, no clock tree,
+wires estimated from placement). Both take the chain list that the stitching writes beside the
+placed design. All of ``make checks`` took 2.8 min on the final layout.
 
 ===========================  ===========================  ===========================
-Check                        placed (3_place)             routed trial (6_final)
+Check                        final (6_final)              placed (3_place)
 ===========================  ===========================  ===========================
 scan shift                   pass, 10 chains, 9,904       pass, 10 chains, 9,904
                              scan flops, none plain       scan flops, none plain
 reset from unknown           pass, 6,079 samples          pass, 6,079 samples
-SLVT share                   8.17% (3,212 of 39,306)      4.24% (1,747 of 41,186)
-idle against full load       4.09% (0.419 of 10.246 mW)   5.83% (0.674 of 11.557 mW)
+SLVT share                   5.96% (2,481 of 41,647)      8.17% (3,212 of 39,306)
+idle against full load       6.39% (0.757 of 11.853 mW)   4.09% (0.419 of 10.246 mW)
 ===========================  ===========================  ===========================
 
 The reset check also passed on the RTL and on the synthesized netlist, and the SLVT share of
 the synthesized netlist is 4.65% (1,668 of 35,860).
 
 The power windows were 8,972 to 12,972 ns of the idle run and 9,609 to 11,446 ns of the
-workload run, and both dumps reached every pin. On the routed trial::
+workload run, and both dumps reached every pin. On the final layout::
 
   window          seq     comb    clock    cells   macros    total    pins
                    mW       mW       mW       mW       mW       mW  annotated
-  idle          0.364    0.047    0.263    0.674    1.289    1.963  100.0%
-  workload      6.806    2.313    2.438   11.557   55.936   67.493  100.0%
-  FIGURE idle_power_pct 5.83
+  idle          0.351    0.074    0.333    0.757    1.289    2.046  100.0%
+  workload      6.571    2.328    2.954   11.853   55.916   67.769  100.0%
+  FIGURE idle_power_pct 6.39
 
-The clock tree adds 0.26 mW to the idle window, most of the rise from the placed figure. To
-try the check's path for an extracted layout, parasitics of the routed trial were extracted
-with the kit's rules and read with propagated clocks. That gave 0.717 of 11.895 mW, or 6.03%.
+The clock tree, whose trunk runs through the idle window, adds 0.33 mW there and accounts for
+most of the rise from the placed figure.
 
 The first trial layout drove each scan output from its chain's last flop through a buffer.
 Chain 1 ended on ``u_router.bank_cosine[34]``, a data register that no reset clears, so
@@ -146,7 +143,6 @@ Unchecked
 ---------
 
 Capture is not simulated, only shift. The reset check applies the three resets together, and
-each reset alone is left to the testbench's reset runs. The power figure rests on
-placement-estimated wires and ideal clock slews until the final layout is extracted. The
-macros' power (56 mW in the workload window, from the views of the fakeram models) is left out,
-because the target covers standard cells alone.
+each reset alone is left to the testbench's reset runs. The power figure is taken at the
+typical corner only. The macros' power (56 mW in the workload window, from the views of the
+fakeram models) is left out, because the target covers standard cells alone.
