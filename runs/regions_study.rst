@@ -8,9 +8,9 @@ other setting fixed. The counts are in ``size.rst``.
 Result
 ------
 
-No value in the allowed range comes near 50,000. REGIONS = 12 comes nearest with 35,860 standard
-cells, 28% short of the target, and the design's default is set to 12. Each region adds between
-760 and 1,290 cells, 1,030 on average, so the target would need about 26 regions, beyond the
+No value in the allowed range comes near 50,000. REGIONS = 12 comes nearest with 36,555 standard
+cells, 27% short of the target, and the design's default is set to 12. Each region adds between
+840 and 1,410 cells, 1,130 on average, so the target would need about 24 regions, beyond the
 allowed range and beyond the 4-bit label, whose codes D to F are reserved. Neither the function
 nor the logic was padded to close the gap.
 
@@ -33,5 +33,5 @@ Unchecked
 
 The counts come from synthesis alone. The routed count, with scan, hold buffers, the clock tree
 and taps, is reported by the layout runs. Timing was only estimated by synthesis, which put
-clk_core between 1 and 54 ps short at every value (at most 6% of the period). No layout was run for a value other than
+clk_core between 2 and 33 ps short at every value (at most 4% of the period). No layout was run for a value other than
 the one chosen.
