@@ -31,6 +31,25 @@ paths that set it are all in clk_core:
 No change was made for them. Repair during placement is expected to recover a miss of this size,
 and the layout run will tell.
 
+At REGIONS = 12
+---------------
+
+After the size study the default became REGIONS = 12, and the rotator's sums were split so that
+no stage holds more than a 24-bit add. The same synthesis of the current RTL gives:
+
+================================================  ============
+Figure                                            Value
+================================================  ============
+Standard cells                                    36,555
+Registers                                         9,904
+Standard-cell area                                5,596 um\ :sup:`2`
+SLVT cells                                        1,938 (5.3%)
+clk_core slack, synthesis estimate with wires     -11 ps
+================================================  ============
+
+The rotator no longer sets the estimate. The latest paths now run from the result FIFO's write
+pointer to the drain's credit counter and through the classifier's square partial products.
+
 Equivalence
 -----------
 
