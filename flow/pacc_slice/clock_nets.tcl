@@ -28,11 +28,15 @@ proc branch_sinks {net} {
   return $sinks
 }
 
-proc mean_arrival {net} {
+# mean late arrival, which with both corners loaded is that of SS
+proc pins_mean {pins} {
   set sum 0.0
-  set sinks [branch_sinks [[ord::get_db_block] findNet $net]]
-  foreach sink $sinks {
-    set sum [expr {$sum + [get_property [get_pins $sink] arrival_max_rise]}]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
   }
-  return [expr {$sum / [llength $sinks]}]
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc mean_arrival {net} {
+  return [pins_mean [branch_sinks [[ord::get_db_block] findNet $net]]]
 }

@@ -50,16 +50,7 @@ if {$stage eq "global"} {
     foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
       $driver swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -global_routing
-      set sum 0.0
-      foreach pin $registers {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-      }
-      set aim [expr {$sum / [llength $registers] - 10.0}]
-      set sum 0.0
-      foreach pin $srams {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-      }
-      set error [expr {abs($sum / [llength $srams] - $aim)}]
+      set error [expr {abs([pins_mean $srams] + 10.0 - [pins_mean $registers])}]
       if {$error < $best_error} {
         set best $master
         set best_error $error
