@@ -88,7 +88,7 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 ci-flow: check-floorplan
 
 ci:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_ci
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
