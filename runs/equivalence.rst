@@ -41,5 +41,5 @@ Unchecked
 ---------
 
 The comparison covers the functional mode only, so the shift paths rest on the scan shift
-simulation. The routed netlist was proved against the RTL of its own synthesis, which the ring
-node has changed since.
+simulation. The routed netlist of 16:43 was also proved against the RTL after the last ring node
+change, in 14 s.
