@@ -1,0 +1,384 @@
+==============================
+pacc_slice integration notes
+==============================
+
+pacc_slice is one slice of the SPAD FLIM camera processor, and the chip places 16 of them, each
+serving a 32x32 tile of the 128x128 array. The slice is a flat hard block in ASAP7 with ten SRAM
+macros, three asynchronous clocks, three reset pins, ten scan chains and one node of the 8-bit
+register ring that runs through all 16 slices. The delivered slice has REGIONS = 12. Its ports
+and protocols are given in the pacc_slice interface manual and its internal design in the
+pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
+start the slice.
+
+The slice has been carried from the RTL to a routed and filled GDS, but it is not signed off
+(section Open items). Figures below name the run or report that they come from.
+
+Hand-off views
+==============
+
+Every view is built by make from the checkout into ``build/flow/``. ``make gds views`` runs
+synthesis, floorplan, placement with scan stitching, the clock trunk and trees, routing, the
+routed fix-up and fill, and then writes the views. ``make trunk-report`` adds the clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - view
+     - file under build/flow/
+     - target
+     - content
+   * - layout
+     - ``6_final.gds``
+     - gds
+     - standard cells merged from the kit, the SRAMs as empty cells
+   * - abstract
+     - ``6_final.lef``
+     - views
+     - outline, pins and obstructions, written with the SS model
+   * - timing model
+     - ``6_final_ss.lib``, ``6_final_ff.lib``
+     - views
+     - libraries pacc_slice_ss and pacc_slice_ff, mode func, extracted parasitics
+   * - netlist
+     - ``6_final.v``
+     - finish
+     - flat, scan stitched, with tap and filler cells
+   * - parasitics
+     - ``6_final.spef``
+     - finish
+     - extracted once from the routed layout and read at both corners
+   * - constraints
+     - ``6_final_func.sdc``, ``6_final_shift.sdc``
+     - views
+     - both modes after the tree, with propagated clocks
+   * - placement
+     - ``6_final.def``
+     - finish
+     - routed and filled design
+   * - scan chains
+     - ``scan_chains.tsv``
+     - place
+     - each chain's clock, length, inverting stages and flops in shift order
+   * - clock report
+     - ``reports/trunk_6_final.rpt``
+     - trunk-report
+     - insertion delay and skew per region and per gate at SS and FF, with the idle power figure
+
+The two corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and each model is written in a
+session of its own. The SRAMs have one typical timing view, which stands in at both corners with
+a 10% derate.
+
+The model is written from the functional constraints. Its arcs are meant to start at the slice's
+own pins, so the model stage asks the constraints to leave out the driving cell of the inputs.
+The constraints common to both modes set the driving cell without regard to that request at
+present, so the models written so far still carry it (section Open items). The constraints of
+each mode are written after the tree for the chip's own timing, keep the driving cell and the
+load, and refer every port delay to a register clock pin at the mean arrival of its clock.
+
+The SRAM macros (fakeram7_256x32 and fakeregfile_128x64) have no layout in the kit. The GDS
+merge keeps each as an empty cell of its own name, so the GDS is complete outside the ten macro
+outlines. The chip must merge SRAM layouts into these cells or treat them as black boxes in its
+DRC and LVS. The netlist holds the tap and filler cells, which have no timing view.
+
+Outline and pins
+================
+
+The die is 169.344 x 112.590 um and the core 167.724 x 111.510 um, with margins of 0.81 um at
+the west and east edges and 0.54 um at the north and south. These figures come from the run
+record First placement of the full netlist, section Outline, where the core was sized from the
+synthesized area with 24% growth. The routed utilization of run sram_clock_lead is 52.5%. The
+die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
+reserved M7 tracks, so the tracks keep their phase across abutted slices. The outline is not yet
+frozen (section Open items). The pin positions below were read from the final layout of the
+current placement, and the pin script places them relative to the middle of the core, so they
+follow the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 48
+
+   * - edge
+     - layer
+     - ports
+     - position (um)
+   * - west
+     - M4
+     - clk_core
+     - y = 56.316, the middle of the core
+   * - west
+     - M4
+     - clk_fab, clk_ring
+     - 1.2 below and 1.2 above clk_core
+   * - west
+     - M4
+     - ring_in_valid, ring_in_data, rst_core_n, rst_fab_n, rst_ring_n, scan_en, scan_in,
+       scan_out
+     - y = 50.364 to 62.268, within 6 of the middle
+   * - east
+     - M4
+     - ring_out_valid, ring_out_data
+     - y = 59.196 to 61.500
+   * - north
+     - M5
+     - photon0_*
+     - x = 81.660 to 84.636, between the tables, west of the middle (84.672)
+   * - north
+     - M5
+     - photon1_*
+     - x = 87.804 to 90.876, east of the middle
+   * - south
+     - M5
+     - axis_*
+     - x = 64.764 to 101.916, within 20 of the middle
+   * - top
+     - M9
+     - VDD, VSS
+     - straps over the whole core height (section Power)
+
+Signal pins are 24 x 84 nm shapes at the die edge. The west and east pins lie in the gap between
+the two bank pairs at mid-height, through which the clk_core trunk enters.
+
+ring_out is on the east edge so that it lies across the boundary from the next slice's ring_in
+when slices abut west to east. Both groups lie in the mid-height gap, but the pin placer chose
+their order within it, so the bits do not face each other (ring_out_data[3] is at y = 60.252 um
+and ring_in_data[3] at 61.692 um). Direct abutment therefore does not connect the ring, and the
+chip must route the short hop between neighbours.
+
+Routing layers
+==============
+
+The slice routes signals on M1 to M7 and uses M8 and M9 for power alone. Every third M7 track
+belongs to the chip's column buses, which run over all 16 slices. These tracks lie at
+x = 0.016 + 0.192k um from the slice's west edge, and each is covered by a 32 nm routing
+blockage over the die height, so no shape of the slice, signal or power, lies on them. The
+floorplan check of the final layout found no shape on any of the 882 reserved tracks, a blockage
+over each of them, and no signal shape on M8 or M9. The slice's own M7 shapes are signal routes
+and the single-column power stacks between M6 and M8 on the free tracks.
+
+Power
+=====
+
+The grid is described in the pacc_slice specification, section Power grid. The supply pins are
+1.6 um M9 straps over the height of the core. VSS straps are centred at x = 2.81 + 10.8k um
+(k = 0 to 15) and VDD straps 5.4 um east of them, at x = 8.21 + 10.8k um (k = 0 to 14). The slice
+takes supply on no other layer, and the chip's grid connects to these straps. The VDD pin also
+holds a 40 nm M8 shape along the north edge of the die.
+
+The limit of 3% static IR drop per rail at the typical corner (0.70 V) applies from the slice's
+M9 pins. The chip's own drop down to those pins adds to it, so the two levels must share the
+drop. The analysis uses 3 mW for each bank macro and 2 mW for each table macro.
+
+Clocks
+======
+
+The chip supplies clk_core (888.8 ps), clk_fab (1250 ps) and clk_ring (10 ns) in functional
+operation and all three at 10 ns in shift. They are asynchronous to each other, and the chip
+needs no phase or frequency relation between them, since every crossing inside the slice is
+synchronized (specification, section Crossings). The slice was timed with the setup uncertainty
+of the specification, section Clocks, and 8 ps of hold uncertainty, and the jitter of the
+chip's clocks must fit within these. The clock pins have no port buffer, and each drives the first
+buffer of its own tree.
+
+Insertion delay from the clock pin to every flop and SRAM clock pin, measured on the layout of
+run sram_grt_size, in ps:
+
+==========  ======  ===============  =======  ===============  =======
+Clock       Sinks   SS               SS skew  FF               FF skew
+==========  ======  ===============  =======  ===============  =======
+clk_core    8,981   298.9 to 333.6   34.7     169.8 to 197.0   27.2
+clk_fab     96      107.4 to 110.1   2.6      66.7 to 69.2     2.5
+clk_ring    845     130.9 to 135.7   4.8      77.4 to 80.7     3.3
+==========  ======  ===============  =======  ===============  =======
+
+The clk_core range at SS and both clk_core skews are those of the run record SRAM clocks ahead
+of their leaves. The other figures were read from the trunk report of the same layout. clk_core
+reaches 98.8% of its flops through the four regional gates, which the chip does not control.
+Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
+own tree against the slice's insertion delay, not against the clock pin.
+
+Resets
+======
+
+rst_core_n, rst_fab_n and rst_ring_n are active low and asynchronous at the pin. Each must stay
+low for at least 60 ns with all three clocks running, because every flop is reset synchronously
+through its domain's reset synchronizer (specification, section Reset length). At power-up the
+three are held low together for at least 60 ns. They may be asserted and released in any order
+and may overlap, and each domain then does what its own resets say (interface manual, section
+Resets together). The pins need no timing relation to any clock. Inside the slice the wire from
+each pin to its synchronizers is bounded at 888.8 ps and has no hold check.
+
+Port timing
+===========
+
+The slice was closed with every input driven by BUFx4_ASAP7_75t_R and every output loaded with
+10 fF. External delays are those of the specification, section Budgets, with the scan ports
+taking the budget of their chain's clock. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 16 16 14
+
+   * - ports
+     - clock
+     - func input
+     - func output
+     - shift
+   * - photon*_valid, photon*_pixel, photon*_microtime, photon*_eof, scan_in[7:0]
+     - clk_core
+     - 400 ps
+     -
+     - 4 ns
+   * - photon*_ready, scan_out[7:0]
+     - clk_core
+     -
+     - 400 ps
+     - 4 ns
+   * - axis_tready, scan_in[8]
+     - clk_fab
+     - 500 ps
+     -
+     - 4 ns
+   * - axis_tvalid, axis_tlast, axis_tdata, scan_out[8]
+     - clk_fab
+     -
+     - 500 ps
+     - 4 ns
+   * - ring_in_valid, ring_in_data, scan_in[9]
+     - clk_ring
+     - 5 ns
+     -
+     - 4 ns
+   * - ring_out_valid, ring_out_data, scan_out[9]
+     - clk_ring
+     -
+     - 5 ns
+     - 4 ns
+   * - scan_en
+     -
+     - held at 0
+     -
+     - held at 1
+   * - rst_core_n, rst_fab_n, rst_ring_n
+     -
+     - 888.8 ps to the synchronizers
+     -
+     - as func
+
+The ring hop between neighbours runs from one slice's ring_out to the next slice's ring_in and
+has 5 ns on each side. Since both ends were timed with a minimum delay of 0, the chip must keep
+the hold margin of the hop with its own clk_ring skew between neighbours. In mode func the layout
+of run sram_grt_size met setup at SS with +34.8 ps and hold at FF with +5.5 ps (run record SRAM
+clocks ahead of their leaves).
+
+Scan
+====
+
+The ten chains are stitched after placement, each within one clock domain, so no lockup latch is
+needed and the three clocks need no phase relation in shift. scan_en must be 1 throughout shift,
+with all three clocks at 10 ns. It also opens every clock gate. In functional operation
+scan_en is 0 and each scan_out is held at 0 by an AND of its chain's last flop with scan_en.
+Capture is not a timed mode.
+
+Every scan flop has only an inverting output and the scan-out gate does not invert, so a chain of
+odd length returns its data inverted. The chain list of the current layout gives:
+
+=====  ========  =====  ==================
+Chain  Clock     Flops  Output inverted
+=====  ========  =====  ==================
+0      clk_core  1,120  no
+1      clk_core  1,120  no
+2      clk_core  1,121  yes
+3      clk_core  1,120  no
+4      clk_core  1,120  no
+5      clk_core  1,121  yes
+6      clk_core  1,120  no
+7      clk_core  1,121  yes
+8      clk_fab   96     no
+9      clk_ring  845    yes
+=====  ========  =====  ==================
+
+The chains hold all 9,904 flops. Lengths and order change with each placement, so the test
+program must take ``build/flow/scan_chains.tsv`` together with the netlist that it was written
+for. The scan shift simulation through every chain passed on the final layout (run record Project
+checks). Shift changes the contents of the microtime tables, so the slice is reset and brought up
+again after a test.
+
+Ring master
+===========
+
+A ring of 16 slices delays every byte by 48 clk_ring cycles (interface manual, section
+Forwarding). A packet is 6 bytes with ring_in_valid high, followed by at least one cycle with it
+low (section Packets). The master keeps to these rules:
+
+1. After power-up, and after a ring reset of any slice, it sends an enumeration with byte 2 = 0.
+   The packet returns with 16 in byte 2, and slice n then reads ID = 0x1C0 + n.
+2. It sends an addressed write with accept = 0 and a broadcast write with accept = 1, and resends
+   any write that returns with accept = 0 or does not return whole (section Writes). A broadcast
+   that returns with accept = 1 was taken by every slice.
+3. Before it resends a TABLE_DATA write that returned with accept = 0 or did not return whole,
+   including a broadcast table write that some slices refused, it writes TABLE_ADDR again with
+   the bin of that word, because every slice that took the write has moved its bin on (section
+   Bridge).
+4. It reads CONTROL, STATUS and TABLE_DATA by repeating the same read until it returns with
+   accept = 1, and sends that slice no other core-side access in between (section Reads). For
+   TABLE_DATA it leaves TABLE_ADDR unchanged between these reads.
+5. It writes a complete set of staged settings before COMMIT = 1, and waits until COMMIT reads 0
+   before it writes the next set (section Staged settings and commit).
+6. After a core reset of a slice it reads back, or reloads, the table words written around the
+   reset, writes COMMIT again and then sets lane_enable again (section Core reset). The active
+   settings return to their reset values there, and only a commit that was pending survives.
+7. After a ring reset of a slice it enumerates the ring, then writes TABLE_ADDR, the staged
+   settings and COMMIT again, and repeats any CONTROL or TABLE_DATA write that may not yet have
+   been applied (section Ring reset).
+
+Bring-up
+========
+
+Software starts a slice, or all 16 by broadcast, in this order:
+
+1. Run the three clocks, hold the three resets low together for at least 60 ns and release
+   them.
+2. Enumerate the ring and read each slice's ID.
+3. Load both microtime tables. For each lane, TABLE_ADDR is written with the lane in bit 8 and
+   bin 0, and then 256 TABLE_DATA writes follow, the bin stepping on with each accepted write.
+4. Write IRF_A, IRF_B, DIM_THRESHOLD and the region registers for regions 0 to 11 into the staged
+   set.
+5. Write COMMIT = 1. The set is copied at the first drain start, so the first frame already uses
+   it.
+6. Write CONTROL.lane_enable = 1. Both lanes go to SYNC and discard photons up to their first
+   markers. The first pair of markers with equal tags aligns the lanes, and the frame after it is
+   the first one accumulated (interface manual, section Lane states). The lanes wait for the bank
+   clear after a reset to finish before they accumulate.
+
+Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
+mismatched frames.
+
+Open items
+==========
+
+The following are open or limit the slice as delivered:
+
+- No whole sign-off run has yet given SIGNOFF PASS, so the slice is not signed off.
+- The outline is still sized from the synthesized area with 24% growth and is not yet frozen from
+  a routed trial. The die size and pin positions above move with it.
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,555
+  standard cells against about 50,000 (run record Region count against the size target), and the
+  final layout holds 41,647 standard cells without fill and taps (run record Project checks).
+- A write that the ring has accepted can still be lost. A TABLE_DATA or CONTROL write accepted
+  shortly before a core reset, or in the up to 20 ns before clk_ring sees that reset, may be lost
+  (interface manual, section Core reset). So may an accepted request that the core has not yet
+  applied when a ring reset reaches it (section Ring reset). Rules 6 and 7 of the ring master
+  cover both.
+- Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
+  timing at every macro pin in the layout's reports and in the slice's timing models.
+- Static IR drop has not yet been measured by sign-off.
+- The timing models still carry the driving cell of the inputs (section Hand-off views).
+- The abstract covers M1 to M9 over the whole outline with obstructions, the reserved M7 tracks
+  included, so a chip router that reads it alone sees no free track for the column buses.
+- The ring pins of neighbouring slices do not face each other (section Outline and pins).
+- The timing models cover mode func alone. Shift can be timed from the netlist, the parasitics
+  and the shift constraints.
+- The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
+  clock check.
+- Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
