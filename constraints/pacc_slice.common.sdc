@@ -13,7 +13,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 
 # boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written with ::timing_model set and leaves the driving cell out,
+# because its delay would otherwise be counted into every arc of the model.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
