@@ -19,14 +19,21 @@ place_pin -pin_name clk_core -layer M4 -location [list 0 $core_mid_y] -force_to_
 place_pin -pin_name clk_fab -layer M4 -location [list 0 [expr {$core_mid_y - 1.2}]] -force_to_die_boundary
 place_pin -pin_name clk_ring -layer M4 -location [list 0 [expr {$core_mid_y + 1.2}]] -force_to_die_boundary
 
-# ring input, resets and scan in the west gap
+# ring input and output at mirrored heights
+# Each ring output bit lies at the height of the same ring input bit, so that slices placed edge
+# to edge join their ring by abutment. The offsets are whole M4 tracks above the trunk pin.
+set ring_bits {valid data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7]}
+set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+foreach bit $ring_bits {
+  set y [expr {$core_mid_y + 1.92 + 0.48 * [lsearch -exact $ring_bits $bit]}]
+  place_pin -pin_name ring_in_$bit -layer M4 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name ring_out_$bit -layer M4 -location [list $die_width $y] -force_to_die_boundary
+}
+
+# resets and scan in the west gap
 set gap_low [expr {$core_mid_y - 6}]
 set gap_high [expr {$core_mid_y + 6}]
-set_io_pin_constraint -region left:$gap_low-$gap_high \
-  -pin_names [ports_matching $block {ring_in_* rst_* scan_*}]
-
-# ring output in the east gap
-set_io_pin_constraint -region right:$gap_low-$gap_high -pin_names [ports_matching $block {ring_out_*}]
+set_io_pin_constraint -region left:$gap_low-$gap_high -pin_names [ports_matching $block {rst_* scan_*}]
 
 # photon lanes between the tables, lane 0 on the west half
 set lane_low [expr {$core_mid_x - $table_gap / 2 + 0.5}]
