@@ -2035,6 +2035,17 @@ module pacc_slice_tb;
     wait_lanes();
     wait_output();
 
+    // Stall at beat 494 so that the FIFO fills with pixels up to 1021 and the last pair is
+    // issued alone, after the result pipeline has emptied.
+    stall_at_beat = 494;
+    queue_conflict_free(300, 70, 10);
+    end_frame();
+    wait_stall();
+    fab_cycles(100);
+    release_stall();
+    wait_lanes();
+    wait_output();
+
     tready_mode = TREADY_BURST;
     burst_on = 3;
     burst_off = 37;
