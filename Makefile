@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tc
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) growth $(CELL_GROWTH))
+	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) outline $(CORE_ROWS) $(DIE_WIDTH))
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
 	$(call update_stamp,$(PLACE_INPUTS),$(PNR_EXE) $(PLATFORM_DIR))
@@ -36,10 +36,10 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	mkdir -p $(LOG_DIR)
-	RESULTS=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) CELL_GROWTH=$(CELL_GROWTH) \
+	RESULTS=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) CORE_ROWS=$(CORE_ROWS) DIE_WIDTH=$(DIE_WIDTH) \
 	  $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/2_floorplan.log; rm -f $@; exit 1; }
-	grep -E "^(core sizing|outline|power grid|scan):" $(LOG_DIR)/2_floorplan.log
+	grep -E "^(outline|power grid|scan):" $(LOG_DIR)/2_floorplan.log
 
 # placement, scan chains and timing repair, with reports in both modes
 place: $(FLOW_DIR)/3_place.odb

@@ -10,6 +10,7 @@ FLOW_SDC := constraints/$(TOP).flow.sdc
 MODES := func shift
 
 # floorplan
-# The synthesized cells grow by the scan flops, hold buffers and clock tree before routing,
-# by 8 to 24%, and the core is sized for the upper end until the outline is frozen.
-CELL_GROWTH ?= 1.24
+# The outline is frozen from the routed trial of the frozen RTL: its cells, taps and macros
+# (9,816 um2) over 0.53 at 1.5:1 give 412 rows and a die width of 98 x 1.728 um.
+CORE_ROWS := 412
+DIE_WIDTH := 169.344

@@ -16,6 +16,7 @@ place_ports       placement         +45.5     0         +22.5     0         --  
 route_bank_pins   detailed route    --        --        --        0         589    18,703 (51.0%)
 trunk_first       GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
 sram_clock_lead   GDS               +34.8     0         +19.0     0         0      18,703 (52.5%)
+outline_freeze    GDS               +20.2     0         +21.8     0         0      18,658 (52.5%)
 ================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach.

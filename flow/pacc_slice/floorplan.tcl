@@ -9,36 +9,18 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core size
-# Until the outline is frozen, the core follows the synthesized cells. They grow by the scan
-# flops, hold buffers and clock tree, and with the macros they must come to 53% of the core.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set growth $::env(CELL_GROWTH)
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-puts [format "core sizing: cells %.0f um2, growth %.2f, macros %.0f um2, core %.0f um2" \
-  $cell_area $growth $macro_area $core_area]
-
 # outline
-# The die width is a multiple of 1.728 um, which holds whole sites and whole periods of the
+# The die width must be a multiple of 1.728 um, which holds whole sites and whole periods of the
 # reserved M7 tracks (0.192 um), so the reserved tracks keep their phase from slice to slice.
 set row_height 0.27
 set margin_x 0.81
 set margin_y 0.54
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set rows $::env(CORE_ROWS)
+set die_width $::env(DIE_WIDTH)
+if {abs($die_width / 1.728 - round($die_width / 1.728)) > 1e-6} {
+  error "die width $die_width um is not a multiple of 1.728 um"
+}
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set die_width [expr {round($aspect * $die_height / 1.728) * 1.728}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
