@@ -616,9 +616,33 @@ decap.
 The first estimate takes 7,000 um2 of cells and 2,950 um2 of macros, 9,950 um2 together. At 53%
 the core area is 9,950 / 0.53 = 18,774 um2, and at 1.5:1 the core is about 168 x 112 um. Scan,
 hold buffers and the clock tree add 8 to 24% to the synthesized area, so the outline is not taken
-from synthesis. It is frozen at RTL freeze from a routed trial of the frozen RTL, as core area =
-(routed cells + taps + macros) / 0.53 at 1.5:1, and the utilization target then holds on the
-routed design.
+from synthesis.
+
+The RTL is frozen, and the outline was frozen from a routed trial of it as core area = (routed
+cells + taps + macros) / 0.53 at 1.5:1. The trial held 6,770 um2 of standard cells, 97 um2 of
+taps and 2,949 um2 of macros, so the core must cover 9,816 / 0.53 = 18,521 um2, which is
+111.12 um high at 1.5:1. The height is rounded to whole rows of 0.27 um, and the die width to a whole
+multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the reserved M7
+tracks. The margins are 0.81 um at the west and east edges and 0.54 um at the north and south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - outline
+     - width
+     - height
+     - area
+   * - die
+     - 169.344 um
+     - 112.320 um
+     - 19,021 um2
+   * - core
+     - 167.724 um
+     - 111.240 um, 412 rows
+     - 18,658 um2
+
+On this outline the routed design comes to 52.5% utilization.
 
 The data flow runs from the north centre out to the banks on both sides and back to the south
 centre.
