@@ -2229,6 +2229,23 @@ module pacc_slice_tb;
     queue_conflict_free(300, 70, 10);
     run_frame();
 
+    // an empty frame right behind a full one, with a commit pending between their drains, so
+    // that the second drain starts while the first frame's last pixels are still on their way
+    write_settings();
+    queue_conflict_free(300, 70, 10);
+    for (int pixel = 960; pixel < 1024; pixel++) begin
+      queue_photon(pixel % 2, pixel, random_microtime());
+    end
+    end_frame();
+    wait_lanes();
+    core_cycles(320);
+    commit_settings();
+    end_frame();
+    wait_lanes();
+    wait_output();
+    ring_cycles(20);
+    check_commit(1'b0);
+
     // staged writes refused while a commit is pending, COMMIT taken again
     write_register(ADDRESS_IRF_A, 32'h0000_1000);
     commit_settings();
