@@ -166,4 +166,6 @@ and the latency monitor in the RTL asserts the port-to-bank bound throughout.
      - serious
      - A drain starts, and copies the settings, only when no pixel of the previous frame remains
        between the drain and the result FIFO.
-     - ring (commit straddling a drain start, both frames against the model)
+     - ring (an empty frame right behind a full one with a commit pending between their drains,
+       both frames against the model; seen to fail on a sequencer that starts the second drain
+       before the result path is empty)
