@@ -66,6 +66,7 @@ $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
 	for mode in $(MODES); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=constraints SDC=constraints/$(TOP).$$mode.sdc CORNERS=ss,6_final_sdc_$$mode); \
 	done
+	python3 scripts/lef_open_tracks.py $@
 	ls $(FLOW_DIR)/6_final_*.lib $(FLOW_DIR)/6_final_*.sdc $@
 
 # trunk report at both corners, on the final layout unless a stage is named

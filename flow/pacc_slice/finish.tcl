@@ -55,9 +55,7 @@ if {$stage eq "model"} {
   read_spef $results/6_final.spef
   write_timing_model -library_name pacc_slice_$corner $results/6_final_$corner.lib
   if {$corner eq "ss"} {
-    # obstructions follow the drawn shapes instead of covering each used layer, so the reserved
-    # M7 tracks stay open to the chip's router in the abstract too
-    write_abstract_lef $results/6_final.lef
+    write_abstract_lef -bloat_occupied_layers $results/6_final.lef
   }
 } else {
   read_sdc $::env(SDC)
