@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all floorplan place picture check-floorplan check-final-floorplan ci-flow ci signoff FORCE
+.PHONY: all floorplan place picture final-picture check-floorplan check-final-floorplan ci-flow ci signoff FORCE
 all: check-floorplan
 
 # stage stamps
@@ -75,13 +75,14 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 check-final-floorplan: $(FLOW_DIR)/6_final.odb
 	$(call floorplan_check,final,$(FLOW_DIR)/6_final.def)
 
-# picture of the placed design
+# pictures of the placed and the final design
 picture: $(FLOW_DIR)/3_place.png
+final-picture: $(FLOW_DIR)/6_final.png
 
-$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def IMAGE=$(abspath $@) WIDTH=720 \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
-	  || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$*.def IMAGE=$(abspath $@) WIDTH=720 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/picture_$*.log; exit 1; }
 	test -s $@
 
 # continuous integration
