@@ -35,7 +35,8 @@ routed fix-up and fill, and then writes the views. ``make trunk-report`` adds th
    * - abstract
      - ``6_final.lef``
      - views
-     - outline, pins and obstructions, written with the SS model
+     - outline, pins and obstructions, written with the SS model, with every reserved M7
+       track left open
    * - timing model
      - ``6_final_ss.lib``, ``6_final_ff.lib``
      - views
@@ -71,8 +72,7 @@ a 10% derate.
 
 The model is written from the functional constraints. Its arcs are meant to start at the slice's
 own pins, so the model stage asks the constraints to leave out the driving cell of the inputs.
-The constraints common to both modes set the driving cell without regard to that request at
-present, so the models written so far still carry it (section Open items). The constraints of
+The constraints common to both modes leave the driving cell out when that request is set. The constraints of
 each mode are written after the tree for the chip's own timing, keep the driving cell and the
 load, and refer every port delay to a register clock pin at the mean arrival of its clock.
 
@@ -84,15 +84,13 @@ DRC and LVS. The netlist holds the tap and filler cells, which have no timing vi
 Outline and pins
 ================
 
-The die is 169.344 x 112.590 um and the core 167.724 x 111.510 um, with margins of 0.81 um at
-the west and east edges and 0.54 um at the north and south. These figures come from the run
-record First placement of the full netlist, section Outline, where the core was sized from the
-synthesized area with 24% growth. The routed utilization of run sram_clock_lead is 52.5%. The
-die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
-reserved M7 tracks, so the tracks keep their phase across abutted slices. The outline is not yet
-frozen (section Open items). The pin positions below were read from the final layout of the
-current placement, and the pin script places them relative to the middle of the core, so they
-follow the outline.
+The die is 169.344 x 112.320 um and the core 167.724 x 111.240 um, with margins of 0.81 um at
+the west and east edges and 0.54 um at the north and south. The outline was frozen from the
+routed trial of the frozen RTL (run record Outline freeze), and the routed utilization is 52.5%.
+The die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
+reserved M7 tracks, so the tracks keep their phase across abutted slices. The pin positions
+below were read from the final layout, and the pin script places them relative to the middle of
+the core.
 
 .. list-table::
    :header-rows: 1
@@ -105,32 +103,35 @@ follow the outline.
    * - west
      - M4
      - clk_core
-     - y = 56.316, the middle of the core
+     - y = 56.172, the middle of the core
    * - west
      - M4
      - clk_fab, clk_ring
      - 1.2 below and 1.2 above clk_core
    * - west
      - M4
-     - ring_in_valid, ring_in_data, rst_core_n, rst_fab_n, rst_ring_n, scan_en, scan_in,
-       scan_out
-     - y = 50.364 to 62.268, within 6 of the middle
+     - ring_in_valid, ring_in_data[0] to ring_in_data[7]
+     - y = 58.092, then 58.572 to 61.932 in steps of 0.48
+   * - west
+     - M4
+     - rst_core_n, rst_fab_n, rst_ring_n, scan_en, scan_in, scan_out
+     - y = 50.172 to 62.076, within 6 of the middle
    * - east
      - M4
-     - ring_out_valid, ring_out_data
-     - y = 59.196 to 61.500
+     - ring_out_valid, ring_out_data[0] to ring_out_data[7]
+     - at the heights of the matching ring_in bits
    * - north
      - M5
      - photon0_*
-     - x = 81.660 to 84.636, between the tables, west of the middle (84.672)
+     - x = 81.756 to 84.636, between the tables, west of the middle (84.672)
    * - north
      - M5
      - photon1_*
-     - x = 87.804 to 90.876, east of the middle
+     - x = 87.132 to 90.492, east of the middle
    * - south
      - M5
      - axis_*
-     - x = 64.764 to 101.916, within 20 of the middle
+     - x = 64.764 to 101.532, within 20 of the middle
    * - top
      - M9
      - VDD, VSS
@@ -139,11 +140,8 @@ follow the outline.
 Signal pins are 24 x 84 nm shapes at the die edge. The west and east pins lie in the gap between
 the two bank pairs at mid-height, through which the clk_core trunk enters.
 
-ring_out is on the east edge so that it lies across the boundary from the next slice's ring_in
-when slices abut west to east. Both groups lie in the mid-height gap, but the pin placer chose
-their order within it, so the bits do not face each other (ring_out_data[3] is at y = 60.252 um
-and ring_in_data[3] at 61.692 um). Direct abutment therefore does not connect the ring, and the
-chip must route the short hop between neighbours.
+ring_out is on the east edge, and each of its bits lies at the height of the same bit of
+ring_in on the west edge, so slices placed edge to edge join their ring by abutment.
 
 Routing layers
 ==============
@@ -359,12 +357,12 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- No whole sign-off run has yet given SIGNOFF PASS, so the slice is not signed off.
-- The outline is still sized from the synthesized area with 24% growth and is not yet frozen from
-  a routed trial. The die size and pin positions above move with it.
+- No whole sign-off run has yet given SIGNOFF PASS, so the slice is not signed off. The README
+  gives the state of the last run.
 - The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,555
   standard cells against about 50,000 (run record Region count against the size target), and the
-  final layout holds 41,647 standard cells without fill and taps (run record Project checks).
+  sign-off placement check counts 41,614 placed cells in the final layout, fill, decap and taps
+  left out.
 - A write that the ring has accepted can still be lost. A TABLE_DATA or CONTROL write accepted
   shortly before a core reset, or in the up to 20 ns before clk_ring sees that reset, may be lost
   (interface manual, section Core reset). So may an accepted request that the core has not yet
@@ -372,11 +370,6 @@ The following are open or limit the slice as delivered:
   cover both.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
   timing at every macro pin in the layout's reports and in the slice's timing models.
-- Static IR drop has not yet been measured by sign-off.
-- The timing models still carry the driving cell of the inputs (section Hand-off views).
-- The abstract covers M1 to M9 over the whole outline with obstructions, the reserved M7 tracks
-  included, so a chip router that reads it alone sees no free track for the column buses.
-- The ring pins of neighbouring slices do not face each other (section Outline and pins).
 - The timing models cover mode func alone. Shift can be timed from the netlist, the parasitics
   and the shift constraints.
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
