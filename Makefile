@@ -78,6 +78,7 @@ check-final-floorplan: $(FLOW_DIR)/6_final.odb
 # pictures of the placed and the final design
 picture: $(FLOW_DIR)/3_place.png
 final-picture: $(FLOW_DIR)/6_final.png
+	convert $< -colors 32 PNG8:runs/final.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$*.def IMAGE=$(abspath $@) WIDTH=720 \

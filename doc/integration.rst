@@ -357,8 +357,6 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- No whole sign-off run has yet given SIGNOFF PASS, so the slice is not signed off. The README
-  gives the state of the last run.
 - The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,555
   standard cells against about 50,000 (run record Region count against the size target), and the
   sign-off placement check counts 41,614 placed cells in the final layout, fill, decap and taps

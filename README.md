@@ -10,7 +10,7 @@ An 8-bit register ring loads the tables and settings. There are three asynchrono
 clk_core trunk with four regional clock gates, and full scan in ten chains. The block is implemented
 flat, with 10 SRAM macros.
 
-![placed pacc_slice](runs/place_second.png)
+![routed pacc_slice](runs/final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in
@@ -19,33 +19,54 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The RTL is frozen at commit 4314e5d. The slice has been carried from RTL to a routed, filled GDS,
-and the sign-off command has been run on routed trials group by group. It is **not signed off**: no
-whole `signoff run` has yet given SIGNOFF PASS. What is open stands in signoff/pending (when a run
-has failed items) and in the table below.
+The RTL is frozen at commit 4314e5d, and the outline is frozen from a routed trial of that RTL
+(runs/outline_freeze.rst). `make signoff` built the routed, filled GDS and ran the whole sign-off
+command, the project's own checks, the final floorplan check and the trunk report. The sign-off
+run with `--record` gave **SIGNOFF PASS**, and every project check passed in the same run
+(runs/signoff_first.rst). The run before it failed only `record`, because runs/signoff.csv did not
+yet exist. No item is open, so there is no signoff/pending.
 
-Figures come from commit 4314e5d of the RTL and the runs named in the last column.
+That `make signoff` reused the build folder's synthesis and layout stages, which had been rebuilt
+from the committed scripts shortly before by `make gds views`. A single `make signoff` from an
+empty build folder has not been run. CI rebuilds synthesis and placement from an empty folder on
+every landing.
 
-| target (requirements) | limit | measured | run |
+The figures below come from that sign-off run on the layout built from commit fca18b0, from the
+project's checks and trunk report in the same `make signoff`, and from the run records named in
+the last column.
+
+| target (requirements) | limit | measured | source |
 |---|---|---|---|
-| clk_core period at SS, func setup slack | 888.8 ps, >= 0 | +34.8 ps routed | runs/sram_clock_lead.rst |
-| hold slack, SS and FF | >= 0 | +5.7 ps (sign-off slack check on a routed trial) | runs/trunk_first.rst |
+| clk_core period, setup slack at SS, mode func | 888.8 ps, >= 0 | +26.4 ps | sign-off slack |
+| hold slack, SS, TT and FF | >= 0 | +20.7, +11.2, +4.0 ps | sign-off slack |
+| mode shift, setup at SS and hold at FF | >= 0 | +481.6 ps, +4.0 ps | sign-off slack |
 | throughput, photon updates per 1,000 cycles | >= 2000 | 2000 | bench workload run |
-| port-to-bank write latency | <= 10 cycles | asserted in every bench run, no failure | bench, latency monitor |
-| synthesized instances | about 50,000 | 36,555 standard cells + 10 macros (REGIONS = 12) | runs/size.rst |
-| outline | 1.5:1 at 53% | 169.344 x 112.590 um die, 52.5% routed | runs/sram_clock_lead.rst |
-| SLVT share | <= 35% | 5.96% | runs/project_checks.rst |
-| static IR drop per rail | <= 3% | not yet measured by sign-off | |
-| clk_core insertion at SS | <= 350 ps | 303 to 332 ps | runs/trunk_first.rst |
-| skew per domain | <= 80 ps | 28.6 ps clk_core at SS | runs/trunk_first.rst |
-| clk_core flops behind the four gates | >= 90% | 98.8% | runs/trunk_first.rst |
-| idle standard-cell power | <= 15% of full load | 6.39% | runs/project_checks.rst |
+| port-to-bank write latency | <= 10 cycles | asserted in every bench run, no failure | latency monitor |
+| synthesized instances | about 50,000 | 36,555 standard cells and 10 macros (REGIONS = 12), 41,614 placed after layout | runs/size.rst, sign-off placement |
+| outline | 1.5:1 at 53% | die 169.344 x 112.320 um, 52.5% | runs/outline_freeze.rst, sign-off placement |
+| SLVT share | <= 35% | 4.34% | project checks in make signoff |
+| static IR drop per rail | <= 3% | 1.87% (13.1 mV) | sign-off ir |
+| clk_core insertion at SS, gate included | <= 350 ps | 296.7 to 328.6 ps | trunk report |
+| skew per domain, SS and FF | <= 80 ps | clk_core 31.9 and 22.7, clk_fab 1.2 and 1.6, clk_ring 6.5 and 6.4 ps | trunk report |
+| clk_core flops behind the four gates | >= 90% | 98.8% | trunk report |
+| gate enables, setup and hold at SS and FF | >= 0 | least +489.4 ps setup, +107.1 ps hold | trunk report |
+| idle standard-cell power | <= 15% of full load | 6.14% | power check in make signoff |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | sign-off |
 | RTL line and branch coverage | >= 90% | 99.3% lines, 97.7% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 10 chains | 9,904 scan flops, shift simulation passes | runs/project_checks.rst |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | runs/mutants.rst |
+| scan | full scan | 10 chains, 9,904 scan flops, shift simulation passes | project checks in make signoff |
 
-The instance target is out of reach: no REGIONS value from 4 to 12 comes near 50,000 synthesized
-cells, and 12 comes nearest. The reasons are in runs/regions_study.rst.
+What stays open or limited:
+
+- The instance estimate of the requirements is out of reach. No REGIONS value from 4 to 12 comes
+  near 50,000 synthesized cells, and 12 comes nearest (runs/regions_study.rst).
+- The SRAM macros have one typical Liberty view, so every figure that rests on their timing or
+  power is an estimate.
+- Four mutants survive with no test that reaches them, each listed with its reason in
+  runs/mutants.rst.
+- A core-side ring write accepted up to 20 ns before the ring domain sees a core reset can still be
+  lost, because the accept bit is decided at the header (interface manual, section Core reset).
+- The limitations for chip integration are listed in doc/integration.rst, section Open items.
 
 ## Building and testing
 
