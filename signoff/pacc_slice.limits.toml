@@ -69,3 +69,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_photon_updates_per_kcycle"
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 19021.0
