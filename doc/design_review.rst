@@ -2,12 +2,13 @@
 Design review record
 ====================
 
-The plan was reviewed before design work by working concrete cases through it in ordinary
-operation, at limits, errors and mode changes, and against the budgets. Every finding below held, and the
-plan was changed as shown. R18 to R21 came from a second reading of the changed plan, on paper
-only. The last column names the testbench run (by its +test plusarg) or the layout run that
-covers each finding. Every testbench run checks the result stream against the reference model,
-and the latency monitor in the RTL asserts the port-to-bank bound throughout.
+The plan was reviewed before design work by working concrete cases through it in ordinary operation,
+at limits, errors and mode changes, and against the budgets. Every finding below held, and the plan
+was changed as shown. R18 to R21 came from a second reading of the changed plan, on paper only. R22
+came from a reading of the interface manual of the signed-off design, and is the reason for the one
+change to the RTL after its freeze. The last column names the testbench run (by its +test plusarg)
+or the layout run that covers each finding. Every testbench run checks the result stream against the
+reference model, and the latency monitor in the RTL asserts the port-to-bank bound throughout.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,14 @@ and the latency monitor in the RTL asserts the port-to-bank bound throughout.
      - ring (an empty frame right behind a full one with a commit pending between their drains,
        both frames against the model; seen to fail on a sequencer that starts the second drain
        before the result path is empty)
+   * - R22
+     - A CONTROL write that sets lane_enable, with its header passing in the up to 20 ns before
+       clk_ring sees a core reset, is reported as taken, but the reset clears the request in
+       both halves of the bridge, so the lanes stay closed. Software sees one accepted write
+       with two possible outcomes.
+     - serious
+     - A core reset no longer clears the request handshake. The core half holds a request that
+       it has not applied through the reset and applies it after the reset ends, so every
+       accepted write is applied once. A busy bridge refuses further writes meanwhile.
+     - reset_window (header at each clk_ring cycle across the window, CONTROL and TABLE_DATA,
+       and a write in the first clk_ring cycle after the ring sees the reset end)

@@ -596,10 +596,25 @@ The next packet starts at pixel 0 of a later frame.
 
 When the ring sees the core reset, the node takes no write, starts no fetch and drops a held
 value. Enumeration and reads of ring-side registers still work. Staged settings, a pending
-commit, TABLE_ADDR and the slice number are kept. Because clk_ring sees the reset up to 20 ns
-after clk_core, a TABLE_DATA or CONTROL write whose header passes in that window is accepted and
-may still be lost. A table write taken before the reset is either written or lost, and software
-reloads the tables after a core reset if a load was under way.
+commit, TABLE_ADDR and the slice number are kept.
+
+Every TABLE_DATA or CONTROL write that the node accepts is applied, once. A core reset does not
+clear the request handshake between the node and the core: a request that the core has not
+applied when it sees the reset is held through the reset and applied at the first edges after
+the reset ends, after the reset has cleared the core's registers. Because clk_ring sees the
+reset up to 20 ns after clk_core, a write whose header passes in that window is accepted, and
+this is its one outcome: a CONTROL write that sets lane_enable there leaves lane_enable at 1 when
+the reset ends, and the lanes then start as after any lane_enable write; a TABLE_DATA write there
+is written to its table entry after the reset. A CONTROL write that the core applied before it
+saw the reset is cleared with the other core registers, and a table write so applied stays in
+the table, which no reset clears.
+
+While a request is held, the bridge is busy, and a write to CONTROL or TABLE_DATA that reaches
+the node then is not accepted (its accept bit is left as it came) and must be sent again, as
+with any write that meets a busy bridge. A read of CONTROL, STATUS or TABLE_DATA whose fetch
+started before the ring saw the reset is answered with the value after the reset, or, if the
+value arrives while the ring still sees the reset, the value is dropped and the next read starts
+a new fetch.
 
 Result stream reset
 -------------------

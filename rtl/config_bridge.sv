@@ -48,6 +48,9 @@ module config_bridge (
   localparam logic [1:0] TARGET_TABLE = 2'd0;
   localparam logic [1:0] TARGET_CONTROL = 2'd1;
 
+  // The request handshake is cleared by the ring reset alone. A core reset holds the core half,
+  // so that a request that the ring accepted is applied once the core reset ends. The commit
+  // handshake is cleared by either reset.
   logic ring_half_reset;
   logic core_half_reset;
 
@@ -67,13 +70,13 @@ module config_bridge (
 
   sync_bit u_acknowledge_sync (
     .clk(ring_clk),
-    .reset(ring_half_reset),
+    .reset(ring_reset),
     .data_in(acknowledge_toggle),
     .data_out(acknowledge_seen)
   );
 
   always_ff @(posedge ring_clk) begin
-    if (ring_half_reset) begin
+    if (ring_reset) begin
       request_toggle <= 1'b0;
       request_target <= TARGET_TABLE;
       request_write <= 1'b0;
@@ -94,9 +97,9 @@ module config_bridge (
       holder_valid <= 1'b0;
     end else if (bridge_busy && (acknowledge_seen == request_toggle)) begin
       bridge_busy <= 1'b0;
-      holder_valid <= !request_write;
+      holder_valid <= !request_write && !core_reset_in_ring;
       holder_data <= read_data;
-    end else if (holder_release) begin
+    end else if (holder_release || core_reset_in_ring) begin
       holder_valid <= 1'b0;
     end
   end
@@ -136,7 +139,7 @@ module config_bridge (
 
   sync_bit u_request_sync (
     .clk(core_clk),
-    .reset(core_half_reset),
+    .reset(ring_reset_in_core),
     .data_in(request_toggle),
     .data_out(request_seen)
   );
@@ -158,10 +161,11 @@ module config_bridge (
   logic [23:0] captured_data;
 
   assign request_open = request_seen != acknowledge_toggle;
-  assign request_pending = request_open || core_half_reset;
+  assign request_pending = request_open || ring_reset_in_core;
 
+  // held while the core is in reset, so that an accepted request is applied after it
   always_ff @(posedge input_clk) begin
-    if (core_half_reset) begin
+    if (ring_reset_in_core) begin
       active <= 1'b0;
       active_target <= TARGET_TABLE;
       captured_write <= 1'b0;
@@ -170,44 +174,46 @@ module config_bridge (
       captured_data <= '0;
       acknowledge_toggle <= 1'b0;
       read_data <= '0;
-    end else if (request_open && !active) begin
-      active <= 1'b1;
-      active_target <= request_target;
-      captured_write <= request_write;
-      captured_lane <= request_lane;
-      captured_bin <= request_bin;
-      captured_data <= request_data;
-    end else if (active) begin
-      case (active_target)
-        TARGET_TABLE: begin
-          if (table_request_done) begin
-            active <= 1'b0;
-            acknowledge_toggle <= !acknowledge_toggle;
-            if (!captured_write) begin
-              read_data <= {8'd0, table_read_data};
+    end else if (!core_reset) begin
+      if (request_open && !active) begin
+        active <= 1'b1;
+        active_target <= request_target;
+        captured_write <= request_write;
+        captured_lane <= request_lane;
+        captured_bin <= request_bin;
+        captured_data <= request_data;
+      end else if (active) begin
+        case (active_target)
+          TARGET_TABLE: begin
+            if (table_request_done) begin
+              active <= 1'b0;
+              acknowledge_toggle <= !acknowledge_toggle;
+              if (!captured_write) begin
+                read_data <= {8'd0, table_read_data};
+              end
             end
           end
-        end
-        TARGET_CONTROL: begin
-          active <= 1'b0;
-          acknowledge_toggle <= !acknowledge_toggle;
-          read_data <= {31'd0, lane_enable};
-        end
-        default: begin
-          active <= 1'b0;
-          acknowledge_toggle <= !acknowledge_toggle;
-          read_data <= status;
-        end
-      endcase
+          TARGET_CONTROL: begin
+            active <= 1'b0;
+            acknowledge_toggle <= !acknowledge_toggle;
+            read_data <= {31'd0, lane_enable};
+          end
+          default: begin
+            active <= 1'b0;
+            acknowledge_toggle <= !acknowledge_toggle;
+            read_data <= status;
+          end
+        endcase
+      end
     end
   end
 
-  assign table_request_valid = active && (active_target == TARGET_TABLE);
+  assign table_request_valid = active && !core_reset && (active_target == TARGET_TABLE);
   assign table_request_write = captured_write;
   assign table_request_lane = captured_lane;
   assign table_request_bin = captured_bin;
   assign table_request_data = captured_data;
-  assign control_write_valid = active && (active_target == TARGET_CONTROL) && captured_write;
+  assign control_write_valid = active && !core_reset && (active_target == TARGET_CONTROL) && captured_write;
   assign control_write_data = captured_data[0];
 
   // core half of the commit, on the ungated clock
