@@ -414,6 +414,86 @@ on an open edge of its gate and acknowledged after it. Each enable is launched a
 delay and must reach its gate, which is clocked at the trunk tap, within one cycle, so every
 enable register is placed next to its gate.
 
+Gate enables
+------------
+
+Edges are clk_core rising edges. A gate passes edge n when its enable register, loaded at edge
+n - 1, is 1: the ICG's latch is open in the low phase before n. A photon handshake at edge k is a
+lane's valid and ready both high at edge k, markers included. "The core sees a reset" means the
+output of that reset's synchronizer in clk_core, which rises at the second edge after its pin
+falls and falls at the second edge after its pin rises.
+
+Each enable register loads, at every edge, the OR of the terms in the table. While the core sees
+rst_core_n low, all four load 1 instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - gate
+     - terms of its enable
+   * - input
+     - a photon handshake at this edge on either lane; a capture register holding a photon; a lane
+       busy (skid FIFO not empty, table read in flight or table data register valid); the router
+       holding an update; a ring request open in the core half of the bridge (from the edge its
+       synchronizer sees the request until the edge that applies it); the core seeing rst_ring_n low
+   * - banks
+     - a capture register holding a photon; a lane busy; the router holding an update; a bank
+       engine holding an update in its read-modify-write pipeline; a bank clear in progress; the
+       sequencer entering or staying in a clear or a drain; the drain waiting for bank reads
+   * - drain
+     - the sequencer entering or staying in a drain; the drain sweeping or waiting for bank reads;
+       a pixel between the drain and the result FIFO (divider, rotator and classifier stages
+       included); the core seeing rst_fab_n low
+   * - classifier
+     - the drain terms; the write half of the result FIFO holding a beat; the core seeing
+       rst_fab_n low
+
+In cycles, from the ports:
+
+- Input gate. A photon handshake at edge k opens it for edge k + 1. A photon that the lane
+  accumulates, with no other work, keeps it open through its lookup and update, edges k + 1 to
+  k + 5, and it is closed from k + 6. A marker, or a photon that the lane discards, needs no
+  table read, and the gate closes at an edge from k + 2 to k + 5. A core-side ring
+  request (a write to CONTROL or TABLE_DATA, or a read of CONTROL, STATUS or TABLE_DATA that
+  starts a fetch) opens it from the third edge after the ring half toggles the request, which
+  is 14 to 16 clk_core cycles after ring_in_valid falls at the end of the packet, until the edge
+  after the request is applied: one edge for CONTROL and STATUS, and the edge that the lane's
+  table port is granted for TABLE_DATA. Without photon traffic the gate is closed again within
+  20 clk_core cycles of the packet's end. While the core sees rst_core_n or rst_ring_n low, the
+  gate passes every edge.
+- Banks gate. A photon that the lane accumulates, handshaken at edge k, opens it for edge
+  k + 2, and it stays open while the update is in the lanes, the router and the bank engines.
+  Markers and discarded photons do not open it. It passes every edge of a clear (the
+  128-cycle clear after a core reset) and of a drain, from the edge after the sequencer enters
+  the drain until the drain's last bank read returns.
+- Drain gate. It passes every edge from the edge after the sequencer enters a drain until the
+  last pixel of the frame has entered the result FIFO, and every edge while the core sees
+  rst_fab_n low. The drain starts once both lanes' end-of-frame markers have passed the
+  pipeline and no pixel of the previous frame is left between the drain and the FIFO: 3 to 10
+  clk_core cycles after the later marker's handshake when the previous frame has left.
+- Classifier gate. It passes every edge that the drain gate passes, and also every edge while
+  the write half of the result FIFO holds a beat, so it closes after the frame's last beat has
+  left the FIFO for the output register and the write half has seen it.
+
+The testbench checks these rules in every run, at every clk_core edge, on the enable pin of each
+gate's ICG:
+
+1. Reset: all four gates pass every edge from the fourth edge after rst_core_n falls to the third
+   edge after it rises.
+2. Photons: the input gate passes edge k + 1 after every photon handshake at edge k, and the
+   banks gate passes edge k + 2 after every such handshake of a photon that the lane accumulates.
+3. Drain: for every frame that leaves whole, the drain and classifier gates pass every edge from
+   the handshake of its first beat on the result stream to the handshake of its 480th beat (of
+   512). The FIFO holds 16 beats, so the drain is still sweeping then.
+4. Idle: no gate passes an edge while the slice is idle, that is when no photon handshake was
+   taken in the last 16 edges, every frame expected on the stream has had its last beat taken at
+   least 32 clk_core cycles ago, no ring packet ended in the last 48 clk_core cycles, and no
+   reset pin moved in the last 200 clk_core cycles.
+
+Rules 1 and 4 together fix when every gate closes: a gate held open, or one that opens with no
+work, fails rule 4; a gate that misses its work fails rules 1 to 3 or the data checks.
+
 Clock tree
 ----------
 
@@ -545,13 +625,15 @@ the other half leaves reset. The worst case in each domain is:
      - none
 
 clk_ring is the slowest clock and sets the length. The bridge handshakes are the case that binds.
-After a core reset alone, the core leaves reset at least one clk_core period after the pin rises,
-and its request synchronizer then samples the ring half's request toggle. That toggle must
-already be cleared, or the core would apply a request that the reset was meant to drop. The ring
-half is cleared at most 30 ns after the pin falls, so the pin must stay low for at least 30 ns.
-The same holds for a ring reset alone, where the core half is cleared within 3.6 ns and the ring
-half again within 30 ns, and for the acknowledge toggles in the other direction, which the fast
-side clears first. Each half of the result FIFO holds its own pointer for four of its cycles
+A core reset alone does not clear the request handshake: the core half holds a request that it
+has not applied and applies it after the reset (pacc_slice interface manual, section Core reset),
+so both halves keep their toggles and stay in step. A ring reset alone clears both halves of the
+request handshake: the core half is cleared within 3.6 ns of the pin's fall and the ring half
+within 30 ns, and the core half leaves reset at least one clk_core period after the pin rises and
+then samples the ring half's toggle, which must already be cleared, or the core would apply a
+request that the reset was meant to drop. So the pin must stay low for at least 30 ns. The commit
+handshake is cleared by either reset, and the same bound holds for it and for the acknowledge
+toggles in the other direction, which the fast side clears first. Each half of the result FIFO holds its own pointer for four of its cycles
 after it enters reset and only then clears it, so that the other half is already in reset when
 the pointer jump reaches its synchronizer. That takes at most 8.75 ns, in clk_fab.
 
