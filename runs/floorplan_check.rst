@@ -20,6 +20,19 @@ x = 76.816 um, which is reserved track 400. The check then failed on both, and o
 
 It exited with 1. On the unedited DEF it passes all items and exits with 0.
 
+That test moved a special wire only. The routed wires of signal nets were not seen at all,
+because the loop over a net's wire asked for shapes without first stepping to a path, so the
+items signal_layers and reserved_tracks counted pins and supply shapes alone (16,926 M7 shapes
+on the final layout of the first sign-off). The loop now steps through every path of each wire.
+On the final DEF of the layout with design review R22 in, the check counts 22,160 M7 shapes and
+none on a reserved track. In a copy of that DEF, one routed M7 segment of net ``_00217_`` was
+moved from x = 50.064 um to 50.128 um, which is a reserved track, and the check failed on it
+alone::
+
+      _00217_ wire at 50.112 75.072
+    FAIL reserved_tracks: 1 of 22160 M7 shapes on a reserved track
+    check_floorplan: 1 failed
+
 Constraint checks
 -----------------
 

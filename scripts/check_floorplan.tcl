@@ -261,10 +261,13 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set paths [odb::dbWirePathItr]
     $paths begin $wire
+    set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
-    while {[$paths getNextShape $shape]} {
-      if {[[$shape cget -layer] getRoutingLevel] > 7} {
-        incr high_shapes
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        if {[[$shape cget -layer] getRoutingLevel] > 7} {
+          incr high_shapes
+        }
       }
     }
   }
@@ -335,16 +338,19 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set paths [odb::dbWirePathItr]
     $paths begin $wire
+    set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      set layer [$shape cget -layer]
-      if {[$layer getName] in {M7 V6 V7}} {
-        incr m7_shapes
-        if {[on_reserved_track [$box xMin] [$box xMax]]} {
-          incr on_reserved
-          if {$on_reserved <= 5} {
-            puts "  [$net getName] wire at [microns [$box xMin]] [microns [$box yMin]]"
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        set layer [$shape cget -layer]
+        if {[$layer getName] in {M7 V6 V7}} {
+          incr m7_shapes
+          if {[on_reserved_track [$box xMin] [$box xMax]]} {
+            incr on_reserved
+            if {$on_reserved <= 5} {
+              puts "  [$net getName] wire at [microns [$box xMin]] [microns [$box yMin]]"
+            }
           }
         }
       }
