@@ -86,6 +86,46 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	  || { tail -5 $(LOG_DIR)/picture_$*.log; exit 1; }
 	test -s $@
 
+# hand-off views, each read back by a tool other than its writer
+# KLayout wrote the GDS and also reads it here, because its other reader is the sign-off
+# command's drc and lvs. Timing is held to the last sign-off record within READBACK_TOLERANCE ps.
+READBACK_TOLERANCE ?= 25
+PYTHON_EXE ?= python3
+STA ?= sta
+
+# A session passes when its tool exits with 0 and prints each of its result lines.
+readback_result = code=$$?; grep -E "$(2)" $(1); test "$$(grep -cE "$(2)" $(1))" = $(3) || code=1; \
+	if test $$code = 0; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -3 $(1); fi
+
+.PHONY: readback
+readback: $(FLOW_DIR)/6_final.lef $(VIEW_LIBS) $(VIEW_SDCS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
+	  $(FLOW_DIR)/6_final.gds tests/readback/readback_top.v tests/readback/readback_top.sdc
+	mkdir -p $(LOG_DIR)
+	passed=0; failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(LOG_DIR)/readback_model_$$corner.log; \
+	  READBACK_CORNER=$$corner READBACK_ABSTRACT=$(FLOW_DIR)/6_final.lef READBACK_MODEL=$(FLOW_DIR)/6_final_$$corner.lib \
+	  READBACK_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  READBACK_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$$(echo $$corner | tr a-z A-Z)_nldm_220123.lib \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/readback_model.tcl > $$log 2>&1; \
+	  $(call readback_result,$$log,^readback (lef|model) $$corner:,2); \
+	done; \
+	for mode in $(MODES); do for corner in ss ff; do \
+	  log=$(LOG_DIR)/readback_timing_$${mode}_$$corner.log; \
+	  READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_NETLIST=$(FLOW_DIR)/6_final.v \
+	  READBACK_SPEF=$(FLOW_DIR)/6_final.spef READBACK_SDC=$(FLOW_DIR)/6_final_$$mode.sdc \
+	  READBACK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
+	  READBACK_RECORD=runs/signoff.csv READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/readback_timing.tcl > $$log 2>&1; \
+	  $(call readback_result,$$log,^readback timing $$mode $$corner:,1); \
+	done; done; \
+	log=$(LOG_DIR)/readback_gds.log; \
+	$(PYTHON_EXE) scripts/readback_gds.py $(FLOW_DIR)/6_final.gds \
+	  --macro fakeram7_256x32=2 --macro fakeregfile_128x64=8 > $$log 2>&1; \
+	$(call readback_result,$$log,^readback gds:,1); \
+	echo "readback: $$passed passed, $$failed failed"; \
+	test $$failed = 0
+
 # continuous integration
 ci-flow: check-floorplan
 

@@ -18,57 +18,88 @@ Hand-off views
 
 Every view is built by make from the checkout into ``build/flow/``. ``make gds views`` runs
 synthesis, floorplan, placement with scan stitching, the clock trunk and trees, routing, the
-routed fix-up and fill, and then writes the views. ``make trunk-report`` adds the clock report.
+routed fix-up and fill, and then writes the views. ``make trunk-report`` adds the clock report,
+and ``make readback`` reads each view back with a tool other than the one that wrote it (run
+record Hand-off views read back).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 12 40
+   :widths: 14 26 12 14 34
 
    * - view
      - file under build/flow/
      - target
+     - corner or mode
      - content
    * - layout
      - ``6_final.gds``
      - gds
+     - every corner
      - standard cells merged from the kit, the SRAMs as empty cells
    * - abstract
      - ``6_final.lef``
      - views
-     - outline, pins and obstructions, written with the SS model, with every reserved M7
-       track left open
+     - every corner
+     - outline, pins and obstructions, with every reserved M7 track left open
    * - timing model
-     - ``6_final_ss.lib``, ``6_final_ff.lib``
+     - ``6_final_ss.lib``
      - views
-     - libraries pacc_slice_ss and pacc_slice_ff, mode func, extracted parasitics
+     - SS, func
+     - library pacc_slice_ss
+   * - timing model
+     - ``6_final_tt.lib``
+     - views
+     - TT, func
+     - library pacc_slice_tt
+   * - timing model
+     - ``6_final_ff.lib``
+     - views
+     - FF, func
+     - library pacc_slice_ff
    * - netlist
      - ``6_final.v``
      - finish
+     - every corner
      - flat, scan stitched, with tap and filler cells
    * - parasitics
      - ``6_final.spef``
      - finish
-     - extracted once from the routed layout and read at both corners
+     - SS, TT and FF
+     - extracted once from the routed layout
    * - constraints
-     - ``6_final_func.sdc``, ``6_final_shift.sdc``
+     - ``6_final_func.sdc``
      - views
-     - both modes after the tree, with propagated clocks
+     - func
+     - written after the tree, with propagated clocks
+   * - constraints
+     - ``6_final_shift.sdc``
+     - views
+     - shift
+     - written after the tree, with propagated clocks
    * - placement
      - ``6_final.def``
      - finish
+     - every corner
      - routed and filled design
    * - scan chains
      - ``scan_chains.tsv``
      - place
+     - shift
      - each chain's clock, length, inverting stages and flops in shift order
    * - clock report
      - ``reports/trunk_6_final.rpt``
      - trunk-report
-     - insertion delay and skew per region and per gate at SS and FF, with the idle power figure
+     - SS and FF, func
+     - insertion delay and skew per region and per gate, with the idle power figure
 
-The two corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and each model is written in a
-session of its own. The SRAMs have one typical timing view, which stands in at both corners with
-a 10% derate.
+The three corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each
+model is written in a session of its own. The SRAMs have one typical timing view, which stands
+in at every corner with a 10% derate.
+
+One SPEF serves all three corners. The kit's extraction rules (``rcx_patterns.rules``) hold a
+single model with no corner or temperature term, so the parasitics are the same at every corner
+and the layout is extracted once. The layer resistance and capacitance of the platform's
+``setRC.tcl`` serve only the flow's own estimates and never reach the SPEF.
 
 The model is written from the functional constraints. Its arcs are meant to start at the slice's
 own pins, so the model stage asks the constraints to leave out the driving cell of the inputs.
@@ -323,9 +354,11 @@ low (section Packets). The master keeps to these rules:
    TABLE_DATA it leaves TABLE_ADDR unchanged between these reads.
 5. It writes a complete set of staged settings before COMMIT = 1, and waits until COMMIT reads 0
    before it writes the next set (section Staged settings and commit).
-6. After a core reset of a slice it reads back, or reloads, the table words written around the
-   reset, writes COMMIT again and then sets lane_enable again (section Core reset). The active
-   settings return to their reset values there, and only a commit that was pending survives.
+6. After a core reset of a slice it writes COMMIT again and then sets lane_enable again (section
+   Core reset). The active settings return to their reset values there, and only a commit that
+   was pending survives. Every write that the slice accepted around the reset is applied, but a
+   CONTROL write applied before the core saw the reset is cleared by it. Table words need no
+   reload, since no reset clears the tables.
 7. After a ring reset of a slice it enumerates the ring, then writes TABLE_ADDR, the staged
    settings and COMMIT again, and repeats any CONTROL or TABLE_DATA write that may not yet have
    been applied (section Ring reset).
@@ -361,11 +394,9 @@ The following are open or limit the slice as delivered:
   standard cells against about 50,000 (run record Region count against the size target), and the
   sign-off placement check counts 41,614 placed cells in the final layout, fill, decap and taps
   left out.
-- A write that the ring has accepted can still be lost. A TABLE_DATA or CONTROL write accepted
-  shortly before a core reset, or in the up to 20 ns before clk_ring sees that reset, may be lost
-  (interface manual, section Core reset). So may an accepted request that the core has not yet
-  applied when a ring reset reaches it (section Ring reset). Rules 6 and 7 of the ring master
-  cover both.
+- An accepted request that the core has not yet applied when a ring reset reaches it is dropped
+  (interface manual, section Ring reset), and rule 7 of the ring master covers it. A core reset
+  no longer drops one (design review R22).
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
   timing at every macro pin in the layout's reports and in the slice's timing models.
 - The timing models cover mode func alone. Shift can be timed from the netlist, the parasitics

@@ -59,15 +59,23 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 	grep "^gds merge:" $(LOG_DIR)/6_final_gds.log
 
 # hand-off views: a timing model for each corner, the abstract and the constraints of each mode
+# The extraction rules hold one model, so the one SPEF serves every corner.
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/6_final_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(MODES),$(FLOW_DIR)/6_final_$(mode).sdc)
+
 $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
-	for corner in $(BACK_CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func.sdc CORNERS=$$corner,6_final_model_$$corner); \
 	done
 	for mode in $(MODES); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=constraints SDC=constraints/$(TOP).$$mode.sdc CORNERS=ss,6_final_sdc_$$mode); \
 	done
 	python3 scripts/lef_open_tracks.py $@
-	ls $(FLOW_DIR)/6_final_*.lib $(FLOW_DIR)/6_final_*.sdc $@
+	ls $(VIEW_LIBS) $(VIEW_SDCS) $@
+
+$(VIEW_LIBS) $(VIEW_SDCS): $(FLOW_DIR)/6_final.lef ;
+$(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
 
 # trunk report at both corners, on the final layout unless a stage is named
 TRUNK_STAGE ?= 6_final
@@ -87,3 +95,4 @@ trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	  grep -q "^Clock trunk report" $(LOG_DIR)/trunk_$$corner.log || { tail -5 $(LOG_DIR)/trunk_$$corner.log; status=1; }; \
 	done; \
 	cat $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt; exit $$status
+

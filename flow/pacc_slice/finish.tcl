@@ -1,3 +1,6 @@
+# The TT cell views are named here, ahead of the common setup that reads them, because only the
+# hand-off timing model uses that corner.
+set corner_files(tt) {TT nldm_211120 nldm_220122 nldm_220123}
 source [file join [file dirname [info script]] .. setup.tcl]
 set results $::env(RESULTS)
 set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "fill"}]
