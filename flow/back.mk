@@ -96,3 +96,28 @@ trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	done; \
 	cat $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt; exit $$status
 
+# risk report at both corners, on the final layout
+# The latency figure comes from the bench runs of the last sign-off run, and the reserved M7
+# tracks from the final floorplan check.
+RISK_BENCH_LOGS = $(wildcard build/signoff/$(TOP)/bench/run.test=*.log)
+RISK_FLOORPLAN_LOG = $(LOG_DIR)/check_floorplan_final.log
+RISK_SECTIONS := "Accumulate loop" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
+
+.PHONY: risk-report
+risk-report: $(FLOW_DIR)/6_final.odb scripts/risk_report.tcl
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/risk_6_final.rpt
+	status=0; \
+	for corner in ss ff; do \
+	  RISK_CORNER=$$corner RISK_DEF=$(FLOW_DIR)/6_final.def RISK_SPEF=$(FLOW_DIR)/6_final.spef \
+	    RISK_BENCH_LOGS="$(RISK_BENCH_LOGS)" RISK_FLOORPLAN_LOG=$(RISK_FLOORPLAN_LOG) \
+	    RISK_LEFS="$(SYNTH_LEFS)" RISK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/risk_report.tcl \
+	    > $(LOG_DIR)/risk_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Risk report/,$$p' $(LOG_DIR)/risk_$$corner.log >> $(REPORT_DIR)/risk_6_final.rpt; \
+	  for section in $(RISK_SECTIONS); do \
+	    grep -q "^$$section" $(LOG_DIR)/risk_$$corner.log || { echo "risk report, corner $$corner: no section $$section"; status=1; }; \
+	  done; \
+	  grep -q "^PASS$$" $(LOG_DIR)/risk_$$corner.log || { tail -5 $(LOG_DIR)/risk_$$corner.log; status=1; }; \
+	done; \
+	cat $(REPORT_DIR)/risk_6_final.rpt; exit $$status
