@@ -135,12 +135,14 @@ ci:
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
-# Sign-off of the final layout is followed by the project's own checks. Every step runs, and
-# any that fails fails the target. SIGNOFF_FLAGS can add --record.
+# Sign-off of the final layout is followed by the project's own checks, the reports and the
+# hand-off views read back. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS
+# can add --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
+SIGNOFF_AFTER := checks check-final-floorplan trunk-report risk-report readback
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in checks check-final-floorplan trunk-report; do $(MAKE) $$target || status=1; done; \
+	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
 	exit $$status
