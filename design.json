@@ -64,6 +64,7 @@
       "sim/fakeram7_256x32.sv",
       "sim/fakeregfile_128x64.sv",
       "model/pacc_model_pkg.sv",
+      "tb/gate_watch.sv",
       "tb/pacc_slice_tb.sv"
     ],
     "inc": [],
@@ -77,7 +78,7 @@
       "+test=backpressure +seed=1",
       "+test=ring +seed=1",
       "+test=markers +seed=1",
-      "+test=reset_core +seed=1",
+      "+test=reset_core+reset_window +seed=1",
       "+test=reset_fab +seed=1",
       "+test=reset_ring +seed=1",
       "+test=reset_all +seed=1",

@@ -394,7 +394,9 @@ the node forwards no byte.
 Writes
 ------
 
-A node takes a write only if all of these hold at the packet's header:
+A node takes a write only if all of these hold at the packet's header, that is in the cycle
+before it launches the header (between edges n+2 and n+3 of section Forwarding, when the header
+was sampled at edge n+1):
 
 * the node is enumerated,
 * the core is out of reset as seen by clk_ring,
@@ -601,9 +603,11 @@ commit, TABLE_ADDR and the slice number are kept.
 Every TABLE_DATA or CONTROL write that the node accepts is applied, once. A core reset does not
 clear the request handshake between the node and the core: a request that the core has not
 applied when it sees the reset is held through the reset and applied at the first edges after
-the reset ends, after the reset has cleared the core's registers. Because clk_ring sees the
-reset up to 20 ns after clk_core, a write whose header passes in that window is accepted, and
-this is its one outcome: a CONTROL write that sets lane_enable there leaves lane_enable at 1 when
+the reset ends, after the reset has cleared the core's registers. clk_ring sees the reset from
+the second clk_ring edge that samples rst_core_n low, up to 20 ns after clk_core does, and the
+node judges a write in the cycle before it launches the header (section Writes). A write whose
+header is judged before clk_ring sees the reset is accepted if the bridge is free, even when the
+core is already in reset, and this is its one outcome: a CONTROL write that sets lane_enable there leaves lane_enable at 1 when
 the reset ends, and the lanes then start as after any lane_enable write; a TABLE_DATA write there
 is written to its table entry after the reset. A CONTROL write that the core applied before it
 saw the reset is cleared with the other core registers, and a table write so applied stays in

@@ -464,12 +464,16 @@ In cycles, from the ports:
   gate passes every edge.
 - Banks gate. A photon that the lane accumulates, handshaken at edge k, opens it for edge
   k + 2, and it stays open while the update is in the lanes, the router and the bank engines.
-  Markers and discarded photons do not open it. It passes every edge of a clear (the
-  128-cycle clear after a core reset) and of a drain, from the edge after the sequencer enters
-  the drain until the drain's last bank read returns.
+  Markers and discarded photons do not open it. It passes every edge of a clear and of a
+  drain, from the edge after the sequencer enters the drain until the drain's last bank read
+  returns. A clear takes 128 cycles and follows a core reset, and a CONTROL write that clears
+  lane_enable, where it starts about 48 clk_core cycles after the packet ends, or after the
+  drain then under way.
 - Drain gate. It passes every edge from the edge after the sequencer enters a drain until the
   last pixel of the frame has entered the result FIFO, and every edge while the core sees
-  rst_fab_n low. The drain starts once both lanes' end-of-frame markers have passed the
+  rst_fab_n low. A drain that a result stream reset turns into a sweep without pushing keeps
+  the drain, classifier and banks gates open until it has swept all 1,024 pixels, up to about
+  1,050 clk_core cycles after the pin falls. The drain starts once both lanes' end-of-frame markers have passed the
   pipeline and no pixel of the previous frame is left between the drain and the FIFO: 3 to 10
   clk_core cycles after the later marker's handshake when the previous frame has left.
 - Classifier gate. It passes every edge that the drain gate passes, and also every edge while
@@ -477,7 +481,9 @@ In cycles, from the ports:
   left the FIFO for the output register and the write half has seen it.
 
 The testbench checks these rules in every run, at every clk_core edge, on the enable pin of each
-gate's ICG:
+gate's ICG. The sign-off command's bench check runs the testbench without reaching inside the
+slice, so the rules are checked by a second build of the same testbench in which a checker is
+bound to the ICG cell. The command runs that build for coverage and mutants.
 
 1. Reset: all four gates pass every edge from the fourth edge after rst_core_n falls to the third
    edge after it rises.
@@ -488,8 +494,10 @@ gate's ICG:
    512). The FIFO holds 16 beats, so the drain is still sweeping then.
 4. Idle: no gate passes an edge while the slice is idle, that is when no photon handshake was
    taken in the last 16 edges, every frame expected on the stream has had its last beat taken at
-   least 32 clk_core cycles ago, no ring packet ended in the last 48 clk_core cycles, and no
-   reset pin moved in the last 200 clk_core cycles.
+   least 160 clk_core cycles ago, no ring packet ended in the last 200 clk_core cycles, every
+   reset pin is high and none moved in the last 1,200 clk_core cycles. The windows cover the
+   clear after a lane disable, which may follow the last beat of a drain then under way, and the
+   sweep after a result stream reset.
 
 Rules 1 and 4 together fix when every gate closes: a gate held open, or one that opens with no
 work, fails rule 4; a gate that misses its work fails rules 1 to 3 or the data checks.

@@ -2,6 +2,7 @@
 
 module pacc_slice_tb;
   import pacc_model_pkg::*;
+  import gate_watch_pkg::*;
 
   localparam int RING_LATENCY = 2;
   localparam int DRAIN_SWEEP = 1024;
@@ -15,6 +16,22 @@ module pacc_slice_tb;
   localparam real RING_HALF_NS = 5.0;
   localparam real WATCHDOG_NS = 600_000.0;
   localparam longint NEVER = 64'sd1 << 60;
+
+  localparam int RULES = 4;
+  localparam int RULE_RESET = 0;
+  localparam int RULE_PHOTONS = 1;
+  localparam int RULE_DRAIN = 2;
+  localparam int RULE_IDLE = 3;
+  localparam int GATE_CHECKS_FROM = 4;
+  localparam int DRAIN_RULE_BEATS = 480;
+  localparam int IDLE_HANDSHAKE_EDGES = 16;
+  localparam int IDLE_STREAM_CYCLES = 160;
+  localparam int IDLE_RING_CYCLES = 200;
+  localparam int IDLE_RESET_CYCLES = 1200;
+  localparam int GATE_MESSAGES = 3;
+
+  localparam int WINDOW_FALL_EDGE = 12;
+  localparam real WINDOW_FALL_PHASE_NS = 0.5;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -256,6 +273,70 @@ module pacc_slice_tb;
   bit hook_ring;
   longint packets_sent;
 
+  // gate rules, kept across the tests of one run
+  bit gates_decided;
+  bit gates_watched;
+  longint rule_edges [RULES][GATES];
+  longint rule_misses [RULES][GATES];
+  int rule_messages [RULES][GATES];
+  longint gate_samples_seen [GATES];
+  real core_edge_ns;
+  real core_reset_seen_ns;
+  longint core_pin_fall_edge;
+  longint core_pin_rise_edge;
+  real reset_pin_moved_ns;
+  longint last_handshake_edge;
+  real last_beat_ns;
+  real last_packet_end_ns;
+  int ring_run;
+  longint input_need [8];
+  longint banks_need [8];
+  bit drain_window_open;
+  real drain_window_from_ns;
+  real drain_window_to_ns;
+  longint drain_window_edges [GATES];
+  longint drain_window_misses [GATES];
+  real drain_window_miss_ns [GATES];
+
+  // reset window cases
+  bit window_pulse_done;
+  int window_bins [$];
+
+  function automatic void init_gate_rules();
+    clear_gates();
+    gates_decided = 1'b0;
+    gates_watched = 1'b0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      for (int rule = 0; rule < RULES; rule++) begin
+        rule_edges[rule][gate] = 0;
+        rule_misses[rule][gate] = 0;
+        rule_messages[rule][gate] = 0;
+      end
+      gate_samples_seen[gate] = 0;
+      drain_window_edges[gate] = 0;
+      drain_window_misses[gate] = 0;
+      drain_window_miss_ns[gate] = 0.0;
+    end
+    core_edge_ns = 0.0;
+    core_reset_seen_ns = 0.0;
+    core_pin_fall_edge = 0;
+    core_pin_rise_edge = -1;
+    reset_pin_moved_ns = 0.0;
+    last_handshake_edge = -NEVER;
+    last_beat_ns = -100000.0;
+    last_packet_end_ns = -100000.0;
+    ring_run = 0;
+    for (int index = 0; index < 8; index++) begin
+      input_need[index] = -1;
+      banks_need[index] = -1;
+    end
+    drain_window_open = 1'b0;
+    drain_window_from_ns = 0.0;
+    drain_window_to_ns = -1.0;
+    window_pulse_done = 1'b0;
+    window_bins.delete();
+  endfunction
+
   function automatic void init_state();
     errors = 0;
     checks_armed = 1'b0;
@@ -483,7 +564,11 @@ module pacc_slice_tb;
     core_cycle++;
     core_sync_core = {core_sync_core[0], rst_core_n};
     fab_sync_core = {fab_sync_core[0], rst_fab_n};
+    if (!core_reset_core && !core_sync_core[1]) begin
+      core_reset_seen_ns = $realtime;
+    end
     core_reset_core = !core_sync_core[1];
+    core_edge_ns = $realtime;
     fab_reset_core_before = fab_reset_core;
     fab_reset_core = !fab_sync_core[1];
   end
@@ -576,13 +661,307 @@ module pacc_slice_tb;
     end
   end
 
+  // gate rules, judged at the falling edge after each clk_core edge
+
+  always @(posedge rst_core_n or negedge rst_core_n or posedge rst_fab_n or negedge rst_fab_n
+           or posedge rst_ring_n or negedge rst_ring_n) begin
+    reset_pin_moved_ns = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    core_pin_fall_edge = core_cycle;
+    core_pin_rise_edge = -1;
+    drain_window_open = 1'b0;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_pin_rise_edge = core_cycle;
+  end
+
+  // the end of a packet is the edge after ring_in_valid is first sampled low behind 6 bytes
+  always @(posedge clk_ring) begin
+    if (ring_in_valid === 1'b1) begin
+      ring_run++;
+    end else begin
+      if (ring_run == 6) begin
+        last_packet_end_ns = $realtime + 2.0 * RING_HALF_NS;
+      end
+      ring_run = 0;
+    end
+  end
+
+  function automatic string rule_name(int rule);
+    case (rule)
+      RULE_RESET: return "reset";
+      RULE_PHOTONS: return "photons";
+      RULE_DRAIN: return "drain";
+      default: return "idle";
+    endcase
+  endfunction
+
+  function automatic bit rule_applies(int rule, int gate);
+    if (rule == RULE_PHOTONS) begin
+      return gate == GATE_INPUT || gate == GATE_BANKS;
+    end
+    if (rule == RULE_DRAIN) begin
+      return gate == GATE_DRAIN || gate == GATE_CLASSIFIER;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string gate_pins(int gate);
+    return $sformatf("ENA %b SE %b", gate_enable[gate], gate_test_enable[gate]);
+  endfunction
+
+  function automatic void gate_miss(int rule, int gate, string what, longint edges = 1);
+    rule_misses[rule][gate] += edges;
+    rule_messages[rule][gate]++;
+    if (rule_messages[rule][gate] <= GATE_MESSAGES) begin
+      fail($sformatf("gate %s breaks the %s rule: %s", gate_name(gate), rule_name(rule), what));
+    end
+  endfunction
+
+  function automatic void gates_decide();
+    int reporting;
+    gates_decided = 1'b1;
+    reporting = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_instances[gate] > 0) begin
+        reporting++;
+      end
+      if (gate_instances[gate] > 1) begin
+        fail($sformatf("%0d clock gate instances found for gate %s", gate_instances[gate],
+                       gate_name(gate)));
+      end
+      gate_samples_seen[gate] = gate_samples[gate] - 1;
+    end
+    if (stray_instances > 0) begin
+      fail($sformatf("%0d clock gate instances outside the four gates, such as %s", stray_instances,
+                     stray_path));
+    end
+    if (reporting == 0 && stray_instances == 0) begin
+      $display("gate rules not checked: no clock gate instance reports, since the netlist has none or no checker is bound to it");
+      return;
+    end
+    if (reporting < GATES) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_instances[gate] == 0) begin
+          fail($sformatf("no clock gate instance reports for gate %s", gate_name(gate)));
+        end
+      end
+      return;
+    end
+    gates_watched = 1'b1;
+  endfunction
+
+  function automatic bit core_reset_rule(longint edge_number);
+    return edge_number >= core_pin_fall_edge + 4
+           && (core_pin_rise_edge < 0 || edge_number <= core_pin_rise_edge + 3);
+  endfunction
+
+  function automatic bit slice_idle(longint edge_number);
+    real period;
+    period = 2.0 * core_half_ns;
+    if (edge_number - last_handshake_edge < IDLE_HANDSHAKE_EDGES) begin
+      return 1'b0;
+    end
+    if (expected_beats.size() != 0 || beat_index != 0 || frame_deferred) begin
+      return 1'b0;
+    end
+    if (core_edge_ns - last_beat_ns < IDLE_STREAM_CYCLES * period - 0.001) begin
+      return 1'b0;
+    end
+    if (core_edge_ns - last_packet_end_ns < IDLE_RING_CYCLES * period - 0.001) begin
+      return 1'b0;
+    end
+    if (rst_core_n !== 1'b1 || rst_fab_n !== 1'b1 || rst_ring_n !== 1'b1) begin
+      return 1'b0;
+    end
+    return core_edge_ns - reset_pin_moved_ns >= IDLE_RESET_CYCLES * period - 0.001;
+  endfunction
+
+  function automatic void gate_rules();
+    longint edge_number;
+    bit open [GATES];
+    bit closed [GATES];
+    bit idle;
+    edge_number = core_cycle;
+    if (edge_number < GATE_CHECKS_FROM) begin
+      return;
+    end
+    if (!gates_decided) begin
+      gates_decide();
+    end
+    if (!gates_watched) begin
+      return;
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_samples[gate] != gate_samples_seen[gate] + 1) begin
+        fail($sformatf("gate %s: %0d ICG clock edges for one clk_core edge", gate_name(gate),
+                       gate_samples[gate] - gate_samples_seen[gate]));
+      end
+      gate_samples_seen[gate] = gate_samples[gate];
+      open[gate] = gate_enable[gate] === 1'b1 || gate_test_enable[gate] === 1'b1;
+      closed[gate] = gate_enable[gate] === 1'b0 && gate_test_enable[gate] === 1'b0;
+    end
+
+    // reset
+    if (core_reset_rule(edge_number)) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        rule_edges[RULE_RESET][gate]++;
+        if (!open[gate]) begin
+          gate_miss(RULE_RESET, gate, $sformatf(
+                    "edge %0d at %0.3f ns, %0d edges after rst_core_n fell, does not pass (%s)",
+                    edge_number, core_edge_ns, edge_number - core_pin_fall_edge, gate_pins(gate)));
+        end
+      end
+    end
+
+    // photons
+    if (input_need[int'(edge_number % 8)] == edge_number) begin
+      rule_edges[RULE_PHOTONS][GATE_INPUT]++;
+      if (!open[GATE_INPUT]) begin
+        gate_miss(RULE_PHOTONS, GATE_INPUT, $sformatf(
+                  "edge %0d at %0.3f ns, after a photon handshake at edge %0d, does not pass (%s)",
+                  edge_number, core_edge_ns, edge_number - 1, gate_pins(GATE_INPUT)));
+      end
+    end
+    if (banks_need[int'(edge_number % 8)] == edge_number) begin
+      rule_edges[RULE_PHOTONS][GATE_BANKS]++;
+      if (!open[GATE_BANKS]) begin
+        gate_miss(RULE_PHOTONS, GATE_BANKS, $sformatf(
+                  "edge %0d at %0.3f ns, after an accumulated photon's handshake at edge %0d, does not pass (%s)",
+                  edge_number, core_edge_ns, edge_number - 2, gate_pins(GATE_BANKS)));
+      end
+    end
+
+    // drain, judged once the frame has left whole
+    if (drain_window_open && core_edge_ns >= drain_window_from_ns
+        && (drain_window_to_ns < 0.0 || core_edge_ns <= drain_window_to_ns)) begin
+      for (int gate = GATE_DRAIN; gate <= GATE_CLASSIFIER; gate++) begin
+        drain_window_edges[gate]++;
+        if (!open[gate]) begin
+          if (drain_window_misses[gate] == 0) begin
+            drain_window_miss_ns[gate] = core_edge_ns;
+          end
+          drain_window_misses[gate]++;
+        end
+      end
+    end
+
+    // idle
+    idle = slice_idle(edge_number);
+    if (idle) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        rule_edges[RULE_IDLE][gate]++;
+        if (!closed[gate]) begin
+          gate_miss(RULE_IDLE, gate, $sformatf(
+                    "edge %0d at %0.3f ns passes with the slice idle (%s, last handshake edge %0d, ring packet end %0.1f ns, stream beat %0.1f ns)",
+                    edge_number, core_edge_ns, gate_pins(gate), last_handshake_edge,
+                    last_packet_end_ns, last_beat_ns));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void note_handshakes();
+    longint cycle_edge;
+    cycle_edge = core_cycle + 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (photon_valid[lane] === 1'b1 && lane_ready(lane) === 1'b1) begin
+        last_handshake_edge = cycle_edge;
+        input_need[int'((cycle_edge + 1) % 8)] = cycle_edge + 1;
+      end
+    end
+  endfunction
+
+  function automatic void drain_window_beat(int index);
+    if (index == 0) begin
+      drain_window_open = 1'b1;
+      drain_window_from_ns = $realtime + FAB_HALF_NS;
+      drain_window_to_ns = -1.0;
+      for (int gate = 0; gate < GATES; gate++) begin
+        drain_window_edges[gate] = 0;
+        drain_window_misses[gate] = 0;
+      end
+    end
+    if (index == DRAIN_RULE_BEATS - 1 && drain_window_open) begin
+      drain_window_to_ns = $realtime + FAB_HALF_NS;
+    end
+  endfunction
+
+  function automatic void drain_window_whole();
+    if (!drain_window_open) begin
+      return;
+    end
+    drain_window_open = 1'b0;
+    for (int gate = GATE_DRAIN; gate <= GATE_CLASSIFIER; gate++) begin
+      rule_edges[RULE_DRAIN][gate] += drain_window_edges[gate];
+      if (drain_window_misses[gate] > 0) begin
+        gate_miss(RULE_DRAIN, gate, $sformatf(
+                  "%0d of the %0d edges from beat 0 (%0.3f ns) to beat %0d (%0.3f ns) of frame %0d do not pass, the first at %0.3f ns",
+                  drain_window_misses[gate], drain_window_edges[gate], drain_window_from_ns,
+                  DRAIN_RULE_BEATS - 1, drain_window_to_ns, frames_received,
+                  drain_window_miss_ns[gate]), drain_window_misses[gate]);
+      end
+    end
+  endfunction
+
+  function automatic void gate_report();
+    string line;
+    longint misses;
+    if (!gates_watched) begin
+      return;
+    end
+    misses = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      line = $sformatf("gate %s, clk_core edges checked:", gate_name(gate));
+      for (int rule = 0; rule < RULES; rule++) begin
+        if (rule_applies(rule, gate)) begin
+          line = {line, $sformatf(" %s %0d", rule_name(rule), rule_edges[rule][gate])};
+        end else begin
+          line = {line, $sformatf(" %s -", rule_name(rule))};
+        end
+        if (rule_misses[rule][gate] > 0) begin
+          line = {line, $sformatf(" (%0d broken)", rule_misses[rule][gate])};
+          misses += rule_misses[rule][gate];
+        end
+      end
+      $display("%s", line);
+    end
+    if (misses > 0) begin
+      fail($sformatf("%0d clk_core edges broke the gate rules", misses));
+    end
+  endfunction
+
+  // the idle run must have put every rule to work
+  function automatic void gate_minimums(longint reset_edges, longint photon_edges,
+                                        longint drain_edges, longint idle_edges);
+    longint minimum;
+    if (!gates_watched) begin
+      return;
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      for (int rule = 0; rule < RULES; rule++) begin
+        minimum = rule == RULE_RESET ? reset_edges : rule == RULE_PHOTONS ? photon_edges
+                : rule == RULE_DRAIN ? drain_edges : idle_edges;
+        if (rule_applies(rule, gate) && rule_edges[rule][gate] < minimum) begin
+          fail($sformatf("gate %s: the %s rule checked %0d edges, fewer than %0d", gate_name(gate),
+                         rule_name(rule), rule_edges[rule][gate], minimum));
+        end
+      end
+    end
+  endfunction
+
   // photon lanes, driven and sampled at the falling edge of clk_core
 
   always @(negedge clk_core) begin
+    gate_rules();
     lane_checks();
     for (int lane = 0; lane < 2; lane++) begin
       lane_drive(lane);
     end
+    note_handshakes();
   end
 
   function automatic void lane_checks();
@@ -724,8 +1103,11 @@ module pacc_slice_tb;
       lane_tag[lane] = item.pixel[1:0];
       lane_state[lane] = LANE_WAIT_FRAME;
       frame_end(cycle_edge);
-    end else if (model != null) begin
-      model.add_photon(lane, int'(item.pixel), int'(item.microtime));
+    end else begin
+      banks_need[int'((cycle_edge + 2) % 8)] = cycle_edge + 2;
+      if (model != null) begin
+        model.add_photon(lane, int'(item.pixel), int'(item.microtime));
+      end
     end
   endfunction
 
@@ -895,6 +1277,7 @@ module pacc_slice_tb;
   endfunction
 
   function automatic void sink_fab_reset();
+    drain_window_open = 1'b0;
     if (core_cut) begin
       expected_beats.delete();
       beat_index = 0;
@@ -925,6 +1308,7 @@ module pacc_slice_tb;
   function automatic void sink_beat(logic [63:0] data, logic last);
     logic [63:0] expected;
     beats_received++;
+    last_beat_ns = $realtime + FAB_HALF_NS;
     if (core_cut) begin
       if (data === model.lost_beat() && last === 1'b1) begin
         if (beat_index == 0 || cut_ended) begin
@@ -966,8 +1350,14 @@ module pacc_slice_tb;
     if (last !== (beat_index == BEATS - 1)) begin
       fail($sformatf("tlast %0b on beat %0d", last, beat_index));
     end
+    if (core_cut) begin
+      drain_window_open = 1'b0;
+    end else begin
+      drain_window_beat(beat_index);
+    end
     beat_index++;
     if (beat_index == BEATS) begin
+      drain_window_whole();
       beat_index = 0;
       head_offered = 1'b0;
       frames_received++;
@@ -1828,6 +2218,7 @@ module pacc_slice_tb;
     queue_conflict_free(300, 60, 10);
     run_frame();
     check_status();
+    gate_minimums(100, 300, 1000, 4000);
   endtask
 
   task automatic run_conflicts();
@@ -2814,7 +3205,10 @@ module pacc_slice_tb;
         end
         write_register(ADDRESS_TABLE_ADDR, {23'd0, 1'(index % 2), 8'(bin)});
         read_register(ADDRESS_TABLE_DATA, value, 1'b0);
-        if (index < 10 && value !== old_word && value !== {8'd0, new_word[23:0]}) begin
+        if (index < 10 && which == 0 && value !== (accepted ? {8'd0, new_word[23:0]} : old_word)) begin
+          fail($sformatf("table word %h after a core reset met its write (accept %0b, old %h, new %h)",
+                         value, accepted, old_word, new_word));
+        end else if (index < 10 && value !== old_word && value !== {8'd0, new_word[23:0]}) begin
           fail($sformatf("table word %h after a reset met its write (old %h, new %h)", value,
                          old_word, new_word));
         end else if (index >= 10 && value !== old_word) begin
@@ -2839,6 +3233,288 @@ module pacc_slice_tb;
     check_status();
   endtask
 
+  // ring writes against a core reset
+
+  typedef struct {
+    int          kind;
+    bit          lane;
+    int          bin;
+    logic [31:0] old_word;
+    logic [31:0] word;
+    longint      header_edge;
+    real         header_ns;
+    bit          accepted;
+    int          accept_rule;
+  } window_write_t;
+
+  localparam int WRITE_NONE = -1;
+  localparam int WRITE_CONTROL = 0;
+  localparam int WRITE_TABLE = 1;
+  localparam int EITHER = 2;
+
+  function automatic string window_kind(int kind);
+    return kind == WRITE_CONTROL ? "CONTROL" : "TABLE_DATA";
+  endfunction
+
+  function automatic string either_text(int value);
+    return value == EITHER ? "0 or 1" : $sformatf("%0d", value);
+  endfunction
+
+  // The node judges a write in the cycle before it launches the header, so the ring's view
+  // of the core reset after the edge that follows the header's sampling edge decides.
+  function automatic int accept_rule(longint header_edge, bit bridge_may_be_busy);
+    if (ring_hist_core_reset[int'((header_edge + 1) % HISTORY)]) begin
+      return 0;
+    end
+    return bridge_may_be_busy ? EITHER : 1;
+  endfunction
+
+  // An accepted CONTROL write is applied 14 to 16 clk_core cycles after the clk_ring edge that
+  // samples ring_in_valid low behind the packet, so one that the core saw the reset before is
+  // held, and one applied earlier is cleared.
+  function automatic int enable_after_reset(real header_ns);
+    real period;
+    real valid_low_ns;
+    period = 2.0 * core_half_ns;
+    valid_low_ns = header_ns + 12.0 * RING_HALF_NS;
+    if (core_reset_seen_ns < valid_low_ns + 13.0 * period) begin
+      return 1;
+    end
+    if (core_reset_seen_ns > valid_low_ns + 17.0 * period) begin
+      return 0;
+    end
+    return EITHER;
+  endfunction
+
+  task automatic window_pulse(real delay_ns);
+    #(delay_ns);
+    pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+    window_pulse_done = 1'b1;
+  endtask
+
+  task automatic window_prepare(int kind, int index, ref window_write_t item);
+    item.kind = kind;
+    item.accepted = 1'b0;
+    item.accept_rule = 1;
+    if (kind != WRITE_TABLE) begin
+      return;
+    end
+    item.lane = 1'(index % 2);
+    item.bin = (index / 2) % TABLE_BINS;
+    item.old_word = model.read_table(int'(item.lane), item.bin);
+    do begin
+      item.word = random_table_word();
+    end while (item.word[23:0] == item.old_word[23:0]);
+    write_register(ADDRESS_TABLE_ADDR, {23'd0, item.lane, 8'(item.bin)});
+    window_bins.push_back(2 * item.bin + int'(item.lane));
+  endtask
+
+  task automatic window_send(ref window_write_t item, input bit bridge_may_be_busy);
+    item.header_edge = ring_cycle + 1;
+    item.header_ns = $realtime + RING_HALF_NS;
+    if (item.kind == WRITE_CONTROL) begin
+      write_once(ADDRESS_CONTROL, 32'd1, item.accepted, 1'b0, 1'b1);
+    end else begin
+      write_once(ADDRESS_TABLE_DATA, item.word, item.accepted, 1'b0, 1'b1);
+    end
+    item.accept_rule = accept_rule(item.header_edge, bridge_may_be_busy);
+    if (item.accept_rule != EITHER && item.accepted != item.accept_rule[0]) begin
+      fail($sformatf("%s write with its header at ring edge %0d: accept %0b, the manual gives %0d",
+                     window_kind(item.kind), item.header_edge, item.accepted, item.accept_rule));
+    end
+  endtask
+
+  // resend a refused write, which must then be applied once
+  task automatic window_resend(ref window_write_t item);
+    if (item.kind == WRITE_CONTROL) begin
+      set_lane_enable(1'b1);
+    end else begin
+      write_register(ADDRESS_TABLE_ADDR, {23'd0, item.lane, 8'(item.bin)});
+      write_register(ADDRESS_TABLE_DATA, item.word);
+    end
+  endtask
+
+  task automatic window_table_outcome(window_write_t item, output string text);
+    logic [31:0] value;
+    logic [31:0] expected;
+    read_register(ADDRESS_TABLE_ADDR, value);
+    write_register(ADDRESS_TABLE_ADDR, {23'd0, item.lane, 8'(item.bin)});
+    read_register(ADDRESS_TABLE_DATA, value, 1'b0);
+    expected = item.accepted ? {8'd0, item.word[23:0]} : item.old_word;
+    if (value !== expected) begin
+      fail($sformatf("lane %0d bin %0d reads %h after the reset, expected the %s word %h", item.lane,
+                     item.bin, value, item.accepted ? "new" : "old", expected));
+    end
+    if (value === {8'd0, item.word[23:0]}) begin
+      text = $sformatf("lane %0d bin %0d holds the new word", item.lane, item.bin);
+    end else if (value === item.old_word) begin
+      text = $sformatf("lane %0d bin %0d holds the old word", item.lane, item.bin);
+    end else begin
+      text = $sformatf("lane %0d bin %0d holds %h", item.lane, item.bin, value);
+    end
+  endtask
+
+  // leading: a write whose header passes `offset` clk_ring cycles after the edge at which the
+  // ring begins to see the core reset; trailing: a write in the first clk_ring cycle after the
+  // ring sees the reset end
+  task automatic window_case(int leading_kind, int offset, int trailing_kind, int index);
+    window_write_t leading;
+    window_write_t trailing;
+    real fall_ns;
+    logic [31:0] value;
+    int expected_enable;
+    bit enabled;
+    string text;
+    string outcome;
+
+    // lanes closed by a core reset, since a lane disable would start a bank clear
+    if (lane_enable) begin
+      pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+      ring_cycles(4);
+      sink_finish_cut();
+      drop_lane_queues();
+      learn_commit();
+    end
+    leading.kind = WRITE_NONE;
+    trailing.kind = WRITE_NONE;
+    if (leading_kind != WRITE_NONE) begin
+      window_prepare(leading_kind, index, leading);
+    end
+    if (trailing_kind != WRITE_NONE) begin
+      window_prepare(trailing_kind, index + 1, trailing);
+    end
+    enable_pending = leading_kind == WRITE_CONTROL || trailing_kind == WRITE_CONTROL;
+
+    // the pin falls just after a clk_ring edge, so the ring sees it almost 20 ns later
+    @(negedge clk_ring);
+    fall_ns = $realtime + RING_HALF_NS + 2.0 * RING_HALF_NS * (WINDOW_FALL_EDGE - 1)
+              + WINDOW_FALL_PHASE_NS;
+    window_pulse_done = 1'b0;
+    fork
+      window_pulse(fall_ns - $realtime);
+      begin
+        wait (rst_core_n === 1'b0);
+        #0.01;
+        enable_pending = leading_kind == WRITE_CONTROL || trailing_kind == WRITE_CONTROL;
+      end
+    join_none
+    if (leading_kind != WRITE_NONE) begin
+      ring_cycles(WINDOW_FALL_EDGE + 1 + offset);
+      window_send(leading, 1'b0);
+    end
+    wait (window_pulse_done);
+    while (core_reset_ring) begin
+      @(negedge clk_ring);
+    end
+    if (trailing_kind != WRITE_NONE) begin
+      window_send(trailing, leading.kind != WRITE_NONE && leading.accepted);
+    end
+
+    ring_cycles(4);
+    sink_finish_cut();
+    drop_lane_queues();
+    learn_commit();
+
+    // lane_enable: set by an accepted write unless the core applied it before the reset
+    expected_enable = 0;
+    if (leading.kind == WRITE_CONTROL && leading.accepted) begin
+      expected_enable = enable_after_reset(leading.header_ns);
+    end
+    if (trailing.kind == WRITE_CONTROL && trailing.accepted) begin
+      expected_enable = 1;
+    end
+    read_register(ADDRESS_CONTROL, value, 1'b0);
+    enabled = value[0];
+    if (value !== {31'd0, enabled} || (expected_enable != EITHER && enabled != expected_enable[0])) begin
+      fail($sformatf("CONTROL reads %h after the reset, expected lane_enable %s", value,
+                     either_text(expected_enable)));
+    end
+    outcome = $sformatf("lane_enable %0b (expected %s)", enabled, either_text(expected_enable));
+    if (leading.kind == WRITE_TABLE) begin
+      window_table_outcome(leading, text);
+      outcome = {outcome, ", ", text};
+    end
+    if (trailing.kind == WRITE_TABLE) begin
+      window_table_outcome(trailing, text);
+      outcome = {outcome, ", ", text};
+    end
+
+    if (leading.kind != WRITE_NONE && trailing.kind == WRITE_NONE) begin
+      $display("reset_window %s, header at ring offset %0d (%0.1f ns from the rst_core_n fall): accept %0b (manual %s), %s",
+               window_kind(leading.kind), offset, leading.header_ns - fall_ns, leading.accepted,
+               either_text(leading.accept_rule), outcome);
+    end else if (leading.kind != WRITE_NONE) begin
+      $display("reset_window %s, header at ring offset %0d (%0.1f ns from the rst_core_n fall): accept %0b (manual %s), then %s in the first ring cycle after the reset: accept %0b (manual %s), %s",
+               window_kind(leading.kind), offset, leading.header_ns - fall_ns, leading.accepted,
+               either_text(leading.accept_rule), window_kind(trailing.kind), trailing.accepted,
+               either_text(trailing.accept_rule), outcome);
+    end else begin
+      $display("reset_window %s, header in the first ring cycle after the reset: accept %0b (manual %s), %s",
+               window_kind(trailing.kind), trailing.accepted, either_text(trailing.accept_rule), outcome);
+    end
+
+    // lanes open after lane_enable and a frame against the model, or closed with beats waiting
+    enable_pending = 1'b0;
+    lane_enable = enabled;
+    if (enabled) begin
+      lane_state[0] = LANE_SYNC;
+      lane_state[1] = LANE_SYNC;
+      ready_check_from = max_edge(ready_check_from == NEVER ? 0 : ready_check_from, core_cycle + 200);
+      queue_sync();
+      queue_conflict_free(60, 60, 10);
+      run_frame();
+    end else begin
+      queue_marker(0, next_tag);
+      queue_marker(1, next_tag);
+      core_cycles(64);
+      drop_lane_queues();
+    end
+
+    // a write refused behind the held request is sent again and applied once
+    if (trailing.kind != WRITE_NONE && !trailing.accepted) begin
+      window_resend(trailing);
+      trailing.accepted = 1'b1;
+      if (trailing.kind == WRITE_TABLE) begin
+        window_table_outcome(trailing, text);
+      end else begin
+        read_register(ADDRESS_CONTROL, value);
+      end
+    end
+  endtask
+
+  task automatic run_reset_window();
+    int index;
+    bring_up(1'b0, 100.0, 1'b0);
+
+    // header swept across the pin fall and the 20 ns before the ring sees the reset
+    index = 0;
+    for (int kind = WRITE_CONTROL; kind <= WRITE_TABLE; kind++) begin
+      for (int offset = -10; offset <= 3; offset++) begin
+        window_case(kind, offset, WRITE_NONE, index);
+        index++;
+      end
+    end
+
+    // the first ring cycle after the reset, alone and behind a request held through it
+    window_case(WRITE_NONE, 0, WRITE_CONTROL, index);
+    window_case(WRITE_NONE, 0, WRITE_TABLE, index + 2);
+    window_case(WRITE_CONTROL, -5, WRITE_TABLE, index + 4);
+    window_case(WRITE_TABLE, -5, WRITE_CONTROL, index + 6);
+
+    // every rewritten word used by a frame
+    if (!lane_enable) begin
+      set_lane_enable(1'b1);
+    end
+    queue_sync();
+    foreach (window_bins[position]) begin
+      queue_photon(window_bins[position] % 2, int'($urandom_range(1023)), window_bins[position] / 2);
+      queue_photon(window_bins[position] % 2, int'($urandom_range(1023)), window_bins[position] / 2);
+    end
+    queue_conflict_free(100, 60, 10);
+    run_frame();
+    check_status();
+  endtask
+
   // watchdog
 
   initial begin
@@ -2848,44 +3524,97 @@ module pacc_slice_tb;
     $finish;
   end
 
+  // Each test runs in its own process, so the simulator builds it as its own coroutine
+  // instead of one that holds every test, which the C++ compiler is slow to take.
+  task automatic run_test();
+    case (test_name)
+      "workload": fork run_workload(); join
+      "idle": fork run_idle(); join
+      "conflicts": fork run_conflicts(); join
+      "saturation": fork run_saturation(); join
+      "backpressure": fork run_backpressure(); join
+      "ring": fork run_ring(); join
+      "markers": fork run_markers(); join
+      "reset_core": fork run_reset_core(); join
+      "reset_fab": fork run_reset_fab(); join
+      "reset_ring": fork run_reset_ring(); join
+      "reset_all": fork run_reset_all(); join
+      "reset_crossing": fork run_reset_crossing(); join
+      "reset_window": fork run_reset_window(); join
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // The next test of a run starts from all three resets, with the bench's counters and
+  // gate rule records kept.
+  task automatic restart_bench();
+    int kept_errors;
+    longint kept_core;
+    longint kept_fab;
+    longint kept_ring;
+    set_resets(1'b1, 1'b1, 1'b1, 1'b0);
+    ring_in_valid = 1'b0;
+    ring_cycles(3);
+    kept_errors = errors;
+    kept_core = core_cycle;
+    kept_fab = fab_cycle;
+    kept_ring = ring_cycle;
+    init_state();
+    errors = kept_errors;
+    core_cycle = kept_core;
+    fab_cycle = kept_fab;
+    ring_cycle = kept_ring;
+  endtask
+
+  // several tests run one after the other when +test names them joined by '+'
+  function automatic void split_tests(string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == "+") begin
+        if (index > start) begin
+          names.push_back(list.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string test_list;
+    string names [$];
+    init_gate_rules();
     init_state();
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_ring_n = 1'b0;
     #0.001;
     -> bench_started;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
+    split_tests(test_list, names);
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     void'($urandom(seed));
-    $display("test %s seed %0d", test_name, seed);
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "conflicts": run_conflicts();
-      "saturation": run_saturation();
-      "backpressure": run_backpressure();
-      "ring": run_ring();
-      "markers": run_markers();
-      "reset_core": run_reset_core();
-      "reset_fab": run_reset_fab();
-      "reset_ring": run_reset_ring();
-      "reset_all": run_reset_all();
-      "reset_crossing": run_reset_crossing();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_lanes();
-    wait_output();
-    core_cycles(100);
-    if (expected_beats.size() != 0 || beat_index != 0) begin
-      fail("result stream left a packet open");
+    foreach (names[index]) begin
+      test_name = names[index];
+      if (index > 0) begin
+        restart_bench();
+      end
+      $display("test %s seed %0d", test_name, seed);
+      run_test();
+      wait_lanes();
+      wait_output();
+      core_cycles(100);
+      if (expected_beats.size() != 0 || beat_index != 0) begin
+        fail("result stream left a packet open");
+      end
+      $display("%s: %0d frames ended, %0d packets received, %0d photons taken, %0d ring packets",
+               test_name, frames_ended, frames_received, photons_taken, packets_sent);
     end
-    $display("%0d frames ended, %0d packets received, %0d photons taken, %0d ring packets",
-             frames_ended, frames_received, photons_taken, packets_sent);
+    gate_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
