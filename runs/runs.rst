@@ -18,6 +18,7 @@ trunk_first       GDS               +30.9     0         +18.6     0         0   
 sram_clock_lead   GDS               +34.8     0         +19.0     0         0      18,703 (52.5%)
 outline_freeze    GDS               +20.2     0         +21.8     0         0      18,658 (52.5%)
 signoff_first     sign-off          +26.4     0         +20.7     0         0      18,658 (52.5%)
+signoff_clean     sign-off          +41.0     0         +20.4     0         0      18,658 (52.2%)
 ================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off row gives the slack check's

@@ -6,13 +6,10 @@ The hand-off views now include a timing model at TT beside those at SS and FF, a
 router writes the abstract, the three models, the routed netlist, the SPEF and the constraints of
 both modes. The GDS merge in KLayout writes the GDS.
 
-Every figure below is from the earlier layout in ``build/flow``, the one that the first whole
-sign-off read (its DEF and GDS have the hashes listed in that run's report), and will change
-with the next build. The TT model of this record was written by the model stage of the fill
-script alone, with its results in a separate folder under ``build/``, because the fill stage
-depends on the same script and ``make views`` would have rebuilt the layout first. The other
-views are those that ``make views`` wrote for that layout. ``make readback`` then ran on a
-folder holding links to these files and the TT model, in under two minutes.
+The read-back was developed on the layout of the first sign-off. The figures below are those of
+release 1.0, from the ``make readback`` that ran inside the empty-build ``make signoff`` at commit
+c242676 (run record Sign-off from an empty build), where ``make views`` wrote every view first.
+It took 129 s with the views.
 
 Parasitics by corner
 --------------------
@@ -51,51 +48,57 @@ func are held to the last sign-off record (runs/signoff.csv) within 25 ps.
 The lines that the target printed::
 
     readback lef ss: pacc_slice 169.344 x 112.320 um, 154 signal and 2 supply pins, 882 reserved M7 tracks open between 882 obstructions
-    readback model ss: library pacc_slice_ss, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +307.8 ps, hold -122.4 ps
+    readback model ss: library pacc_slice_ss, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +313.3 ps, hold -88.7 ps
     readback lef tt: pacc_slice 169.344 x 112.320 um, 154 signal and 2 supply pins, 882 reserved M7 tracks open between 882 obstructions
-    readback model tt: library pacc_slice_tt, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +471.1 ps, hold -101.5 ps
+    readback model tt: library pacc_slice_tt, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +471.8 ps, hold -81.7 ps
     readback lef ff: pacc_slice 169.344 x 112.320 um, 154 signal and 2 supply pins, 882 reserved M7 tracks open between 882 obstructions
-    readback model ff: library pacc_slice_ff, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +562.0 ps, hold -87.9 ps
-    readback timing func ss: setup +20.3 ps, hold +21.9 ps against sign-off setup +26.4 ps, 3 clocks, 140 unannotated drivers all without loads, 288497 tap and filler cells unlinked
-    readback timing func ff: setup +259.3 ps, hold +4.4 ps against sign-off hold +4.0 ps, 3 clocks, 140 unannotated drivers all without loads, 288497 tap and filler cells unlinked
-    readback timing shift ss: setup +623.9 ps, hold +21.9 ps, 3 clocks, 140 unannotated drivers all without loads, 288497 tap and filler cells unlinked
-    readback timing shift ff: setup +767.8 ps, hold +4.4 ps, 3 clocks, 140 unannotated drivers all without loads, 288497 tap and filler cells unlinked
-    readback gds: pacc_slice 169.344 x 112.320 um at the origin, 2 fakeram7_256x32, 8 fakeregfile_128x64, 209 cell kinds placed
+    readback model ff: library pacc_slice_ff, 154 pins as in the abstract, linked in readback_top, 12 paths through the slice, setup +562.6 ps, hold -77.3 ps
+    readback timing func ss: setup +35.0 ps, hold +23.3 ps against sign-off setup +26.4 ps, 3 clocks, 122 unannotated drivers all without loads, 290659 tap and filler cells unlinked
+    readback timing func ff: setup +261.4 ps, hold +6.0 ps against sign-off hold +4.0 ps, 3 clocks, 122 unannotated drivers all without loads, 290659 tap and filler cells unlinked
+    readback timing shift ss: setup +674.9 ps, hold +23.3 ps, 3 clocks, 122 unannotated drivers all without loads, 290659 tap and filler cells unlinked
+    readback timing shift ff: setup +787.1 ps, hold +6.0 ps, 3 clocks, 122 unannotated drivers all without loads, 290659 tap and filler cells unlinked
+    readback gds: pacc_slice 169.344 x 112.320 um at the origin, 2 fakeram7_256x32, 8 fakeregfile_128x64, 203 cell kinds placed
     readback: 8 passed, 0 failed
 
-The 140 drivers without parasitics are unused outputs, such as the carry outputs of adders and
+The 122 drivers without parasitics are unused outputs, such as the carry outputs of adders and
 the unread bits of the table macros.
 
 Timing against the flow and sign-off
 ------------------------------------
 
-Worst slack in ps on the earlier layout.
+Worst slack in ps on the release layout. The earlier layout's figures, from the development of
+the read-back, are given for comparison.
 
-=========  ================  ================  ================
-Mode       Read back         Flow report       Sign-off
-corner     setup / hold      setup / hold      setup / hold
-=========  ================  ================  ================
-func SS    +20.3 / +21.9     +20.2 / +21.8     +26.4 / +20.7
-func FF    +259.3 / +4.4     +248.9 / +4.4     +255.2 / +4.0
-shift SS   +623.9 / +21.9    +476.8 / +21.8    +481.6 / +20.7
-shift FF   +767.8 / +4.4     +696.9 / +4.4     +699.1 / +4.0
-=========  ================  ================  ================
+=========  ================  ================  ================  ================
+Mode       Read back         Flow report       Sign-off          Earlier layout,
+corner     setup / hold      setup / hold      setup / hold      read back
+=========  ================  ================  ================  ================
+func SS    +35.0 / +23.3     +27.8 / +23.3     +41.0 / +20.4     +20.3 / +21.9
+func FF    +261.4 / +6.0     +260.8 / +6.0     +261.3 / +4.5     +259.3 / +4.4
+shift SS   +674.9 / +23.3    +457.6 / +23.3    +468.8 / +20.4    +623.9 / +21.9
+shift FF   +787.1 / +6.0     +685.2 / +6.0     +690.3 / +4.5     +767.8 / +4.4
+=========  ================  ================  ================  ================
 
-In func the read-back figures agree with the flow's own report on the same SPEF within 0.1 ps
-at SS. Sign-off extracts its own parasitics, which accounts for its +26.4 ps.
+Hold agrees with the flow's own report on the same SPEF at both corners. On the earlier layout
+func setup at SS agreed with the flow within 0.1 ps, and on the release layout the read-back
+reads 7.2 ps more than the flow. The two runs read the same netlist and SPEF, but the read-back
+takes the constraints that the views stage wrote after the tree and the flow its own
+constraints file. The cause of the 7.2 ps was not traced. Sign-off extracts its own parasitics,
+which accounts for its +41.0 ps. The read-back check holds func setup at SS to the last sign-off
+record within 25 ps, and the record of the first sign-off (+26.4 ps) was still the one in place.
 
-Setup in shift reads about 145 ps better than in the flow and in sign-off. The flow's worst
-shift path runs from ``u_result_fifo.memory[4][64]`` to the D pin of ``u_axis.axis_tlast`` under
-the bound of one clk_core period between clk_core and clk_fab. The scan flop's setup checks on D
-carry the condition that SE is low, and OpenSTA drops them when scan_en is held at 1, while the
-flow's timer and the sign-off timer keep them. This is a difference between the timers, not a
-fault of the constraints file, and the read-back figure is the one that matters in shift.
+Setup in shift reads 100 to 220 ps better than in the flow and in sign-off. The flow's worst
+shift path runs from the result FIFO's memory to a D pin of ``u_axis`` under the bound of one
+clk_core period between clk_core and clk_fab. The scan flop's setup checks on D carry the
+condition that SE is low, and OpenSTA drops them when scan_en is held at 1, while the flow's timer
+and the sign-off timer keep them. This is a difference between the timers, not a fault of the
+constraints file, and the read-back figure is the one that matters in shift.
 
-The model's hold at the slice's inputs reads negative, down to -122.4 ps at photon0_valid at
-SS. The model's hold arcs carry the slice's own clock insertion (260 to 302 ps at SS in its
-clock tree path), and the top's registers are clocked at the pins. The chip clocks its own
-registers at about the mean arrival of the slice's registers instead, as the integration notes
-state, so these figures are printed and not judged.
+The model's hold at the slice's inputs reads negative, down to -88.7 ps at SS. The model's hold
+arcs carry the slice's own clock insertion (about 290 to 317 ps at SS), and the top's registers
+are clocked at the pins. The chip clocks its own registers at about the mean arrival of the
+slice's registers instead, as the integration notes state, so these figures are printed and not
+judged.
 
 Bad inputs
 ----------
