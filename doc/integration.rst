@@ -10,13 +10,16 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-The slice has been carried from the RTL to a routed and filled GDS, but it is not signed off
-(section Open items). Figures below name the run or report that they come from.
+This is release 1.0 of the slice. Its views and figures come from one ``make signoff`` from an
+empty build folder at commit c242676, which gave SIGNOFF PASS (run record Sign-off from an empty
+build). Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
 
-Every view is built by make from the checkout into ``build/flow/``. ``make gds views`` runs
+Every view is built by make from the checkout into ``build/flow/``. The release views were
+built and read back by ``make signoff`` at commit c242676 (run record Sign-off from an empty
+build). ``make gds views`` runs
 synthesis, floorplan, placement with scan stitching, the clock trunk and trees, routing, the
 routed fix-up and fill, and then writes the views. ``make trunk-report`` adds the clock report,
 and ``make readback`` reads each view back with a tool other than the one that wrote it (run
@@ -209,20 +212,42 @@ of the specification, section Clocks, and 8 ps of hold uncertainty, and the jitt
 chip's clocks must fit within these. The clock pins have no port buffer, and each drives the first
 buffer of its own tree.
 
-Insertion delay from the clock pin to every flop and SRAM clock pin, measured on the layout of
-run sram_grt_size, in ps:
+Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
+release run (run record Sign-off from an empty build), in ps:
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    8,981   298.9 to 333.6   34.7     169.8 to 197.0   27.2
-clk_fab     96      107.4 to 110.1   2.6      66.7 to 69.2     2.5
-clk_ring    845     130.9 to 135.7   4.8      77.4 to 80.7     3.3
+clk_core    8,981   289.4 to 316.5   27.1     165.2 to 189.8   24.7
+clk_fab     96      120.8 to 122.4   1.6      68.8 to 70.4     1.6
+clk_ring    845     128.6 to 135.1   6.5      72.0 to 75.9     3.9
 ==========  ======  ===============  =======  ===============  =======
 
-The clk_core range at SS and both clk_core skews are those of the run record SRAM clocks ahead
-of their leaves. The other figures were read from the trunk report of the same layout. clk_core
-reaches 98.8% of its flops through the four regional gates, which the chip does not control.
+The trunk report gives the same figures for each region and for each gate:
+
+===========  =====  ======  ===================  ========  ===================  ========
+Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
+===========  =====  ======  ===================  ========  ===================  ========
+input        558    2       294.8 to 310.1       15.2      169.5 to 180.5       10.9
+banks        3,248  16      289.4 to 316.5       27.1      165.2 to 189.8       24.7
+drain        1,474  0       303.1 to 311.2       8.1       176.4 to 183.6       7.2
+classifier   3,574  0       299.0 to 309.1       10.1      172.4 to 180.2       7.8
+ungated      109    0       309.9 to 311.5       1.5       182.0 to 183.8       1.8
+===========  =====  ======  ===================  ========  ===================  ========
+
+===========  =============  =============  ================  ===============
+Gate         Clock at gate  Gate delay     Enable setup      Enable hold
+             SS / FF        SS / FF        SS / FF           SS / FF
+===========  =============  =============  ================  ===============
+input        154.7 / 93.2   36.5 / 17.2    530.6 / 693.2     231.8 / 117.7
+banks        119.6 / 73.4   27.5 / 13.9    497.8 / 674.5     267.8 / 138.3
+drain        137.7 / 83.6   28.0 / 14.2    507.5 / 681.0     257.4 / 131.1
+classifier   119.6 / 73.3   37.3 / 17.4    485.3 / 669.4     280.3 / 143.6
+===========  =============  =============  ================  ===============
+
+clk_core reaches 98.8% of its flops (8,854 of 8,963) through the four regional gates, which the
+chip does not control. Idle standard-cell power is 6.29% of full load (0.737 of 11.721 mW at the
+typical corner). The report's own excerpt is kept in runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
 own tree against the slice's insertion delay, not against the clock pin.
 
@@ -385,15 +410,40 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
+Release 1.0
+===========
+
+Release 1.0 is the design, scripts and checks of commit c242676, and its empty-build
+``make signoff`` gave SIGNOFF PASS with every project check, the final floorplan check, the trunk
+and risk reports and the read-back of every view passing (run record Sign-off from an empty
+build). Since the first sign-off, at commit fca18b0, these changed:
+
+- The bridge holds a ring write that meets a core reset through the reset and applies it after,
+  so that an accepted write has one outcome (design review R22, interface manual, section Core
+  reset). It is the only change to the RTL after its freeze. Rule 6 of the ring master changed
+  with it.
+- The specification states when each regional gate opens and closes (section Gate enables), and a
+  second build of the testbench checks those rules on each gate's ICG. The testbench also sweeps
+  a ring write across a core reset (run reset_window).
+- The floorplan check now counts routed signal wires in its reserved-track and top-layer items.
+- The views gained a timing model at TT, ``make readback`` reads every view back, and
+  ``make risk-report`` gives the slack of the known risks. ``make signoff`` runs both.
+- The locked limits hold the frozen outline as a goal on the die area, which the release meets.
+
+The figures of the release moved from those of the first sign-off only through the R22 change
+(run record Sign-off from an empty build, section Against the record). What is known to be open
+is listed below, and the requirement lines without a figure or test are listed in the run record
+Requirements against figures.
+
 Open items
 ==========
 
 The following are open or limit the slice as delivered:
 
-- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,555
-  standard cells against about 50,000 (run record Region count against the size target), and the
-  sign-off placement check counts 41,614 placed cells in the final layout, fill, decap and taps
-  left out.
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,165
+  standard cells against about 50,000 (run record Region count against the size target, and the
+  release run), and the sign-off placement check counts 41,206 placed cells in the final layout,
+  fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it. A core reset
   no longer drops one (design review R22).
@@ -404,3 +454,7 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
+- Mutants 14, 24, 101 and 102 survive the sign-off command's draw (run record Mutants). Mutant 19
+  is caught by the gate checker only, which the command does not count at a release.
+- Each target after the sign-off command runs the ECO stage's check again, because the unchanged
+  copy of the routed database keeps an older time stamp. It finds nothing to mend.
