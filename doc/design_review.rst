@@ -179,5 +179,7 @@ reference model, and the latency monitor in the RTL asserts the port-to-bank bou
      - A core reset no longer clears the request handshake. The core half holds a request that
        it has not applied through the reset and applies it after the reset ends, so every
        accepted write is applied once. A busy bridge refuses further writes meanwhile.
-     - reset_window (header at each clk_ring cycle across the window, CONTROL and TABLE_DATA,
-       and a write in the first clk_ring cycle after the ring sees the reset end)
+     - reset_window, in the run +test=reset_core+reset_window (header at each clk_ring cycle
+       across the window, CONTROL and TABLE_DATA, and a write in the first clk_ring cycle after
+       the ring sees the reset end); seen to fail on the RTL before the change, where a write
+       accepted in the window left lane_enable at 0
