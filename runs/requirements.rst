@@ -601,4 +601,4 @@ the bound lowered, which is not part of the project's checks.
 .. |reset samples| replace:: 6,079 samples with no unknown
 .. |exceptions| replace:: 12 exceptions, none without a reason
 .. |clock slew| replace:: a largest clock slew of 28.1 ps at TT
-.. |ci time| replace:: CI_TIME_PLACEHOLDER
+.. |ci time| replace:: 381 s for ``.ci/run`` with an empty HOME on a clean clone of commit 0352c2f
