@@ -5,3 +5,6 @@ check_sim_gates = $(call check_sim,$(1)) -nospecify
 
 # layout tool session for the power check
 check_power_run = $(PNR_RUN)
+
+# a macro for the sources, on the simulator command line
+sim_define = -D $(1)

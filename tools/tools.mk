@@ -35,6 +35,7 @@ SIM_RUN = $(SIM_EXE) sim --threads $(THREADS)
 
 # layout hooks
 TRUNK_HOOK := tools/hooks/trunk.tcl
+ECO_CHECK_HOOK := tools/hooks/eco_check.tcl
 
 # synthesis
 SYNTH_DIR := build/synth
@@ -44,7 +45,7 @@ SYNTH_SDC := constraints/$(TOP).func.sdc
 SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/$(TOP).common.sdc design.json
 
 synth_env = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) \
-  SYNTH_FILES="$(RTL_FILES)" SYNTH_READ_OPTIONS="$(2)" \
+  SYNTH_FILES="$(or $(3),$(RTL_FILES))" SYNTH_READ_OPTIONS="$(2)" \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" THREADS=$(THREADS)
 
 .PHONY: synth
@@ -57,6 +58,12 @@ $(SYNTH_NETLIST): $(SYNTH_DEPENDS)
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
 	$(call check_gates,$@)
+
+# synthesis into a folder of its own from the files given, with the same script and settings
+synthesize = mkdir -p $(1); rm -rf $(1)/stages; \
+	$(call synth_env,$(1),,$(2)) $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }; \
+	grep -h "FLOW-04[0-2]" $(1)/synth.log
 
 # The four regional gates must come out as written, one ICG each.
 CLOCK_GATES := u_gate_input u_gate_banks u_gate_drain u_gate_classifier
