@@ -255,8 +255,9 @@ of a pixel are dropped depends on the order in which its updates reach the bank,
 is free between the two lanes. A testbench that checks results bit for bit in saturation uses
 one microtime for every photon of a saturated pixel, which makes g and s independent of the
 final count, and sends photons from both lanes before the count nears 4094, so that the lane
-flags are independent of it too. The result then differs between 4094 and 4095 only in the dim
-label when DIM_THRESHOLD is 4095.
+flags are independent of it too. In release 1.0 the result then differs between 4094 and 4095
+only in the dim label when DIM_THRESHOLD is 4095. In release 1.1 a saturated pixel is labelled
+4'hC at either count, so its result does not depend on the final count.
 
 Table write against a lookup
 ----------------------------
@@ -287,7 +288,8 @@ Pixel word
      - corrected phasor imaginary part, signed Q1.11
    * - [27:24]
      - label
-     - region index 0 to REGIONS-1, 4'hD lost beat, 4'hE dim, 4'hF no region
+     - region index 0 to REGIONS-1, 4'hC saturated (release 1.1), 4'hD lost beat, 4'hE dim,
+       4'hF no region
    * - [28]
      - saturated
      - at least one update of the pixel was dropped at count 4095
@@ -304,6 +306,29 @@ Pixel word
 A pixel with count 0 gives g = s = 0, label 4'hE and flags 0 apart from frame_mismatch. The
 arithmetic that gives g, s and the label is exact and is given in the pacc_slice specification,
 section Drain arithmetic.
+
+The label is the first of these that applies. Release 1.1 puts the saturated label first and
+changes nothing else in the pixel word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - order
+     - release 1.0
+     - release 1.1
+   * - 1
+     - 4'hE, count 0 or below DIM_THRESHOLD
+     - 4'hC, saturated flag set
+   * - 2
+     - the lowest enabled region whose circle holds (g, s)
+     - 4'hE, count 0 or below DIM_THRESHOLD
+   * - 3
+     - 4'hF
+     - the lowest enabled region whose circle holds (g, s)
+   * - 4
+     -
+     - 4'hF
 
 Beats and packets
 -----------------

@@ -87,7 +87,8 @@ taken on the synthesized netlist (every standard cell, before scan, hold buffers
 and taps), and the routed count is reported beside it. The first synthesis of every value is recorded in the
 run record Region count against the size target. No value comes near 50,000, and REGIONS = 12
 comes nearest with 37,037 standard cells, because the units synthesize smaller than the estimates
-in the table below.
+in the table below. Throughput does not depend on REGIONS, and the workload run must give the
+same throughput and drain figures at REGIONS = 4, 8 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,11 @@ must instead cover the round trip from issue to the write and back through the r
 synchronizer, about 35 cycles, so the drain issues about 32 pixels every 35 cycles and a frame
 drains in about 1,120 cycles.
 
+The workload run prints the drain time as FIGURE drain_cycles. It is the longest, over the run's
+frames, of the clk_core cycles from the edge that takes a frame's later closing marker to the
+first edge at which both lanes show ready again, with axis_tready held high, and so includes the
+flush.
+
 While the core sees the result stream reset at the drain start or at any time until the frame's
 last pixel has been written, the drain runs in discard mode. It sweeps and clears every pixel at
 one a cycle, ignores the credit and writes nothing more to the FIFO. A frame whose every word was
@@ -336,13 +342,35 @@ R and an enable bit. For an enabled region,
 
 is computed exactly as an unsigned value. Each difference lies in -4095..4095, so d2 is at most
 33,538,050 and fits 25 bits. The region matches if d2 <= R, so a point exactly on the circle
-matches. The label is chosen in this order:
+matches. The label is the first of the following that applies. Release 1.1 adds the saturated
+label ahead of the others, through a patch to a copy of the frozen release 1.0 RTL, and release
+1.0 stays buildable as it is.
 
-1. 4'hE (dim) if N = 0 or N < DIM_THRESHOLD,
-2. the lowest index of an enabled region that matches,
-3. 4'hF (none).
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-4'hD is used only in the lost beat. g' and s' are sent for every pixel, dim ones included.
+   * - order
+     - release 1.0
+     - release 1.1
+   * - 1
+     - 4'hE (dim) if N = 0 or N < DIM_THRESHOLD
+     - 4'hC (saturated) if the saturated flag (bank word bit 60) is set
+   * - 2
+     - the lowest index of an enabled region that matches
+     - 4'hE (dim) if N = 0 or N < DIM_THRESHOLD
+   * - 3
+     - 4'hF (none)
+     - the lowest index of an enabled region that matches
+   * - 4
+     -
+     - 4'hF (none)
+
+A saturated pixel has a count of 4094 or 4095, so in release 1.1 its label no longer depends on
+which of the two the order of its updates left. The regions use 4'h0 to 4'hB at most, so 4'hC is
+free at every REGIONS value. g', s' and result bits 28 to 31 are the same in both releases. 4'hD
+is used only in the lost beat. g' and s' are sent for every pixel, dim and saturated ones
+included.
 
 Result word
 -----------

@@ -55,9 +55,11 @@ Function
      - bench, all runs
      - met
    * - 1,024 pixels drain in about 1,100 cycles
-     - the specification derives about 1,120 cycles from the result FIFO's credit loop
-     - specification, section Frame flow
-     - not checked, no run measures the drain length
+     - |drain cycles| clk_core cycles from the later closing marker to both lanes ready again,
+       flush included (FIGURE drain_cycles), against about 1,120 that the specification derives
+       from the result FIFO's credit loop
+     - run workload, bench only (no sign-off record yet)
+     - open, 6% above about 1,100
    * - sums divided by the count and rotated by the IRF phase and modulation
      - bit-exact comparison with the model, IRF constants at their limits
      - runs workload and saturation
@@ -89,9 +91,10 @@ Function
      - run record Region count against the size target
      - met
    * - throughput independent of the region count
-     - the bench runs at one region count only
-     - bench
-     - not checked, no other region count was simulated
+     - photon_updates_per_kcycle 2000 and drain_cycles |drain cycles| at REGIONS = 4, 8 and 12,
+       equal in every run
+     - ``make regions-throughput``, bench only
+     - met
 
 Clocks
 ------
@@ -528,8 +531,8 @@ routing check covers the layers above M7. The signal routes on M7 of the layout 
 were counted once with the path taken first, and none of them lies on a reserved track. The
 fault is still in the floorplan check.
 
-The drain length of a frame, the throughput at other region counts and the idle power at other
-corners were not measured. The largest port-to-bank latency rests on one copy of the bench with
+The idle power at other corners was not measured. The drain length and the throughput at
+REGIONS = 4 and 8 come from the testbench on the RTL, outside run signoff_clean. The largest port-to-bank latency rests on one copy of the bench with
 the bound lowered, which is not part of the project's checks.
 
 .. figures of run signoff_clean (commit fca18b0) and of the risk report on its layout
@@ -538,6 +541,7 @@ the bound lowered, which is not part of the project's checks.
 .. |saturation test| replace:: 5,000 photons on one pixel with merged pairs across 4094
 .. |region count| replace:: REGIONS = 12
 .. |throughput| replace:: 2000 photon updates per 1,000 cycles
+.. |drain cycles| replace:: 1,170
 .. |synthesized cells| replace:: 36,165
 .. |placed cells| replace:: 41,206
 .. |setup func ss| replace:: +41.0 ps

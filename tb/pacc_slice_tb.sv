@@ -15,6 +15,7 @@ module pacc_slice_tb;
   localparam real RING_START_NS = 1.7;
   localparam real RING_HALF_NS = 5.0;
   localparam real WATCHDOG_NS = 600_000.0;
+  localparam int FAB_PHASE_CYCLES = 3125;
   localparam longint NEVER = 64'sd1 << 60;
 
   localparam int RULES = 4;
@@ -205,6 +206,11 @@ module pacc_slice_tb;
   longint window_photons;
   real window_start_ns;
   real window_end_ns;
+
+  // drain figure, from the later closing marker to both lanes ready again
+  longint drain_from_edge;
+  longint drain_cycles_longest;
+  int drains_measured;
 
   // status counters the slice should report
   int status_completed;
@@ -398,6 +404,9 @@ module pacc_slice_tb;
     window_photons = 0;
     window_start_ns = 0.0;
     window_end_ns = 0.0;
+    drain_from_edge = -1;
+    drain_cycles_longest = 0;
+    drains_measured = 0;
     status_completed = 0;
     status_lost = 0;
     status_mismatches = 0;
@@ -962,7 +971,24 @@ module pacc_slice_tb;
       lane_drive(lane);
     end
     note_handshakes();
+    drain_measure();
   end
+
+  // A ready seen here was launched at the last edge, so the first edge that can take a beat
+  // is the next one.
+  function automatic void drain_measure();
+    longint cycles;
+    if (drain_from_edge < 0 || core_cycle < drain_from_edge || lane_ready(0) !== 1'b1
+        || lane_ready(1) !== 1'b1) begin
+      return;
+    end
+    cycles = core_cycle + 1 - drain_from_edge;
+    if (cycles > drain_cycles_longest) begin
+      drain_cycles_longest = cycles;
+    end
+    drains_measured++;
+    drain_from_edge = -1;
+  endfunction
 
   function automatic void lane_checks();
     logic ready;
@@ -1159,6 +1185,7 @@ module pacc_slice_tb;
     last_frame_end_edge = cycle_edge;
     last_frame_end_ns = $realtime;
     lanes_held_until = cycle_edge + DRAIN_SWEEP;
+    drain_from_edge = mismatch ? -1 : cycle_edge;
     if (mismatch) begin
       behind = lane_behind();
       lane_state[behind] = LANE_SYNC;
@@ -2181,7 +2208,16 @@ module pacc_slice_tb;
 
   task automatic run_workload();
     int window_cycles;
-    bring_up();
+    bring_up(1'b0, 100.0, 1'b0);
+
+    // The bring-up grows with REGIONS, so the traffic starts on an edge where clk_fab has a
+    // fixed phase (every 3,125 clk_core cycles), and the figures of different REGIONS values
+    // can be compared exactly.
+    core_cycles(200);
+    while (core_cycle % FAB_PHASE_CYCLES != 0) begin
+      @(negedge clk_core);
+    end
+    queue_sync();
     queue_conflict_free(800, 100, 10);
     run_frame();
     window_cycles = 2000;
@@ -2199,6 +2235,12 @@ module pacc_slice_tb;
       $display("FIGURE workload_start_ns %0d", longint'(window_start_ns));
       $display("FIGURE workload_end_ns %0d", longint'(window_end_ns));
     end
+    if (drains_measured != frames_ended) begin
+      fail($sformatf("lanes reopened after %0d of %0d drains", drains_measured, frames_ended));
+    end else begin
+      $display("FIGURE drain_cycles %0d", drain_cycles_longest);
+    end
+    $display("workload at REGIONS = %0d", regions);
     check_status();
   endtask
 

@@ -43,6 +43,8 @@ last column.
 | hold slack, SS, TT and FF | >= 0 | +20.4, +11.5, +4.5 ps | sign-off slack |
 | mode shift, setup at SS and hold at FF | >= 0 | +468.8 ps, +4.5 ps | sign-off slack |
 | throughput, photon updates per 1,000 cycles | >= 2000 | 2000 | bench workload run |
+| frame drain | about 1,100 cycles | 1,170 clk_core cycles, flush included | bench workload run (drain_cycles) |
+| throughput unchanged by REGIONS | equal figures | equal at REGIONS = 4, 8 and 12 | make regions-throughput |
 | port-to-bank write latency | <= 10 cycles | asserted in every bench run, no failure | latency monitor, risk report |
 | synthesized instances | about 50,000 | 36,165 standard cells and 10 macros (REGIONS = 12), 41,206 placed after layout | runs/size.rst, sign-off size and placement |
 | outline | 1.5:1 at 53%, die at most 19,021 um2 | die 169.344 x 112.320 um (19,020.7 um2), 52.2% | sign-off placement and goals |
@@ -88,6 +90,8 @@ What stays open or limited:
                      # own checks, the trunk and risk reports and the views read back
     make views       # the hand-off views (doc/integration.rst, section Hand-off views)
     make readback    # each view read back by a tool other than its writer
+    make regions-throughput  # the workload's figures at REGIONS = 4, 8 and 12, which must be equal
+    make eco-label-test      # the saturated label patch of release 1.1 against two wrong variants
 
 `build/` holds every result. The tools that run each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst). The project needs the sign-off command `signoff`, which
