@@ -1,5 +1,5 @@
 BACK_CORNERS := ss ff
-BACK_INPUTS := flow/setup.tcl $(CONSTRAINTS)
+BACK_INPUTS = flow/setup.tcl $(CONSTRAINTS)
 GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
@@ -26,32 +26,62 @@ finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/6_final.lef
 
+# stage stamps
+# As for the floorplan and placement, each stage goes by a hash of its inputs' content and of
+# the stamp before it, so that new file dates alone rerun nothing.
+BACK_SETTINGS = $(PNR_EXE) $(PLATFORM_DIR) $(BACK_CORNERS)
+CTS_INPUTS = $(FLOW_DIR)/3_place.stamp flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(TRUNK_HOOK) flow/report.tcl $(BACK_INPUTS)
+GRT_INPUTS = $(FLOW_DIR)/4_cts.stamp flow/$(TOP)/route.tcl $(TRUNK_HOOK) $(BACK_INPUTS)
+ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.stamp flow/$(TOP)/route.tcl $(BACK_INPUTS)
+ECO_INPUTS = $(FLOW_DIR)/5_2_route.stamp flow/$(TOP)/eco.tcl $(BACK_INPUTS)
+FINAL_INPUTS = $(FLOW_DIR)/5_3_eco.stamp flow/$(TOP)/finish.tcl flow/report.tcl $(BACK_INPUTS)
+GDS_INPUTS = $(FLOW_DIR)/6_final.stamp scripts/gds_merge.py
+VIEW_INPUTS = $(FLOW_DIR)/6_final.stamp flow/$(TOP)/finish.tcl scripts/lef_open_tracks.py $(BACK_INPUTS)
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.stamp FORCE
+	$(call update_stamp,$(CTS_INPUTS),$(BACK_SETTINGS))
+$(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_cts.stamp FORCE
+	$(call update_stamp,$(GRT_INPUTS),$(BACK_SETTINGS))
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.stamp FORCE
+	$(call update_stamp,$(ROUTE_INPUTS),$(BACK_SETTINGS))
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.stamp FORCE
+	$(call update_stamp,$(ECO_INPUTS),$(BACK_SETTINGS))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.stamp FORCE
+	$(call update_stamp,$(FINAL_INPUTS),$(BACK_SETTINGS))
+$(FLOW_DIR)/6_final_gds.stamp: $(FLOW_DIR)/6_final.stamp FORCE
+	$(call update_stamp,$(GDS_INPUTS),$(PLATFORM_DIR))
+$(FLOW_DIR)/6_final_views.stamp: $(FLOW_DIR)/6_final.stamp FORCE
+	$(call update_stamp,$(VIEW_INPUTS),$(BACK_SETTINGS) $(VIEW_CORNERS))
+
 # trunk, gates, trees and repair after them
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(BACK_INPUTS)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp $(FLOW_DIR)/3_place.odb
 	$(call back_run,clock.tcl,$(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),4_cts)
 	grep -E "^clock tree:" $(LOG_DIR)/4_cts.log
 	$(call stage_reports,4_cts)
 
 # global route, with the repairs and antennas that go before detailed routing
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/$(TOP)/route.tcl $(BACK_INPUTS)
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp $(FLOW_DIR)/4_cts.odb
 	$(call back_run,route.tcl,ROUTE_STAGE=global $(if $(TRUNK_HOOK),TRUNK_HOOK=$(TRUNK_HOOK)),5_1_grt)
 	grep -E "^clock tree:|GRT-9038|GRT-9010|^worst slack|^tns" $(LOG_DIR)/5_1_grt.log | tail -18
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp $(FLOW_DIR)/5_1_grt.odb
 	$(call back_run,route.tcl,ROUTE_STAGE=detailed,5_2_route)
 	grep -E "DRT-0199|^worst slack|^tns" $(LOG_DIR)/5_2_route.log | tail -6
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/$(TOP)/eco.tcl
+# A stage that finds nothing to mend copies the routed database, which keeps its older date,
+# so the copy is touched to stand as made.
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_2_route.odb
 	$(call back_run,eco.tcl,,5_3_eco)
+	touch $@
 	grep -E "^eco:" $(LOG_DIR)/5_3_eco.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/$(TOP)/finish.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/5_3_eco.odb
 	$(call back_run,finish.tcl,,6_final)
 	grep -E "^worst slack|^tns" $(LOG_DIR)/6_final.log
 	$(call stage_reports,6_final,$(FLOW_DIR)/6_final.spef)
 
 # Macros without a layout stay in the GDS as empty cells of their own name.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.stamp $(FLOW_DIR)/6_final.odb
 	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd out_file=$@ -rd top=$(TOP) \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SYNTH_LEFS)" \
 	  -rd gds_files="$(GDS_FILES)" -rd black_boxes='fakeram7_256x32|fakeregfile_128x64' \
@@ -61,10 +91,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb scripts/gds_merge.py
 # hand-off views: a timing model for each corner, the abstract and the constraints of each mode
 # The extraction rules hold one model, so the one SPEF serves every corner.
 VIEW_CORNERS := ss tt ff
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/6_final_$(corner).lib)
-VIEW_SDCS := $(foreach mode,$(MODES),$(FLOW_DIR)/6_final_$(mode).sdc)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(FINAL)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(MODES),$(FINAL)_$(mode).sdc)
 
-$(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final_views.stamp $(FLOW_DIR)/6_final.odb
 	for corner in $(VIEW_CORNERS); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func.sdc CORNERS=$$corner,6_final_model_$$corner); \
 	done
@@ -74,20 +104,21 @@ $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final.odb
 	python3 scripts/lef_open_tracks.py $@
 	ls $(VIEW_LIBS) $(VIEW_SDCS) $@
 
-$(VIEW_LIBS) $(VIEW_SDCS): $(FLOW_DIR)/6_final.lef ;
+$(VIEW_LIBS) $(VIEW_SDCS): $(FINAL).lef ;
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
 
 # trunk report at both corners, on the final layout unless a stage is named
-TRUNK_STAGE ?= 6_final
-TRUNK_SPEF = $(if $(wildcard $(FLOW_DIR)/$(TRUNK_STAGE).spef),$(FLOW_DIR)/$(TRUNK_STAGE).spef)
+TRUNK_STAGE ?= $(notdir $(FINAL))
+TRUNK_DIR ?= $(patsubst %/,%,$(dir $(FINAL)))
+TRUNK_SPEF = $(if $(wildcard $(TRUNK_DIR)/$(TRUNK_STAGE).spef),$(TRUNK_DIR)/$(TRUNK_STAGE).spef)
 TRUNK_IDLE = $(CHECKS_DIR)/power/$(TRUNK_STAGE)/power.log
 
-trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
+trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 	status=0; \
 	for corner in ss ff; do \
-	  TRUNK_CORNER=$$corner TRUNK_DEF=$(FLOW_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_IDLE=$(TRUNK_IDLE) \
+	  TRUNK_CORNER=$$corner TRUNK_DEF=$(TRUNK_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_IDLE=$(TRUNK_IDLE) \
 	    TRUNK_LEFS="$(SYNTH_LEFS)" TRUNK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/trunk_report.tcl \
 	    > $(LOG_DIR)/trunk_$$corner.log 2>&1 || status=1; \
@@ -99,25 +130,26 @@ trunk-report: $(FLOW_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 # risk report at both corners, on the final layout
 # The latency figure comes from the bench runs of the last sign-off run, and the reserved M7
 # tracks from the final floorplan check.
-RISK_BENCH_LOGS = $(wildcard build/signoff/$(TOP)/bench/run.test=*.log)
+RISK_CONFIG ?= $(TOP)
+RISK_BENCH_LOGS = $(wildcard build/signoff/$(RISK_CONFIG)/bench/run.test=*.log)
 RISK_FLOORPLAN_LOG = $(LOG_DIR)/check_floorplan_final.log
 RISK_SECTIONS := "Accumulate loop" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
 
 .PHONY: risk-report
-risk-report: $(FLOW_DIR)/6_final.odb scripts/risk_report.tcl
+risk-report: $(FINAL).odb scripts/risk_report.tcl
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	rm -f $(REPORT_DIR)/risk_6_final.rpt
+	rm -f $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt
 	status=0; \
 	for corner in ss ff; do \
-	  RISK_CORNER=$$corner RISK_DEF=$(FLOW_DIR)/6_final.def RISK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  RISK_CORNER=$$corner RISK_DEF=$(FINAL).def RISK_SPEF=$(FINAL).spef \
 	    RISK_BENCH_LOGS="$(RISK_BENCH_LOGS)" RISK_FLOORPLAN_LOG=$(RISK_FLOORPLAN_LOG) \
 	    RISK_LEFS="$(SYNTH_LEFS)" RISK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/risk_report.tcl \
 	    > $(LOG_DIR)/risk_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^Risk report/,$$p' $(LOG_DIR)/risk_$$corner.log >> $(REPORT_DIR)/risk_6_final.rpt; \
+	  sed -n '/^Risk report/,$$p' $(LOG_DIR)/risk_$$corner.log >> $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt; \
 	  for section in $(RISK_SECTIONS); do \
 	    grep -q "^$$section" $(LOG_DIR)/risk_$$corner.log || { echo "risk report, corner $$corner: no section $$section"; status=1; }; \
 	  done; \
 	  grep -q "^PASS$$" $(LOG_DIR)/risk_$$corner.log || { tail -5 $(LOG_DIR)/risk_$$corner.log; status=1; }; \
 	done; \
-	cat $(REPORT_DIR)/risk_6_final.rpt; exit $$status
+	cat $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt; exit $$status

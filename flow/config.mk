@@ -4,6 +4,10 @@ FLOW_DIR := build/flow
 REPORT_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
 
+# The final layout that the checks, reports, views and read-back take, as a path without its
+# extension. Release 1.1 points it at the metal-only change.
+FINAL ?= $(FLOW_DIR)/6_final
+
 # Layout times the functional and the shift paths together with scan_en free. Reports and
 # sign-off take each mode on its own.
 FLOW_SDC := constraints/$(TOP).flow.sdc
