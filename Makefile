@@ -1,7 +1,9 @@
 include tools/tools.mk
 include flow/config.mk
 include checks.mk
+include bench.mk
 include flow/back.mk
+include flow/eco.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
@@ -72,8 +74,8 @@ floorplan_check = QT_QPA_PLATFORM=offscreen STAGE=$(1) FLOW_DIR=flow DEF=$(2) \
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(call floorplan_check,place,$(FLOW_DIR)/3_place.def)
 
-check-final-floorplan: $(FLOW_DIR)/6_final.odb
-	$(call floorplan_check,final,$(FLOW_DIR)/6_final.def)
+check-final-floorplan: $(FINAL).odb
+	$(call floorplan_check,final,$(FINAL).def)
 
 # pictures of the placed and the final design
 picture: $(FLOW_DIR)/3_place.png
@@ -90,6 +92,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # KLayout wrote the GDS and also reads it here, because its other reader is the sign-off
 # command's drc and lvs. Timing is held to the last sign-off record within READBACK_TOLERANCE ps.
 READBACK_TOLERANCE ?= 25
+READBACK_NAME ?= $(TOP)
+READBACK_ECO_LOG ?=
 PYTHON_EXE ?= python3
 STA ?= sta
 
@@ -98,13 +102,13 @@ readback_result = code=$$?; grep -E "$(2)" $(1); test "$$(grep -cE "$(2)" $(1))"
 	if test $$code = 0; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -3 $(1); fi
 
 .PHONY: readback
-readback: $(FLOW_DIR)/6_final.lef $(VIEW_LIBS) $(VIEW_SDCS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
-	  $(FLOW_DIR)/6_final.gds tests/readback/readback_top.v tests/readback/readback_top.sdc
+readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
+	  $(FINAL).gds tests/readback/readback_top.v tests/readback/readback_top.sdc
 	mkdir -p $(LOG_DIR)
 	passed=0; failed=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(LOG_DIR)/readback_model_$$corner.log; \
-	  READBACK_CORNER=$$corner READBACK_ABSTRACT=$(FLOW_DIR)/6_final.lef READBACK_MODEL=$(FLOW_DIR)/6_final_$$corner.lib \
+	  READBACK_CORNER=$$corner READBACK_ABSTRACT=$(FINAL).lef READBACK_MODEL=$(FINAL)_$$corner.lib \
 	  READBACK_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	  READBACK_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$$(echo $$corner | tr a-z A-Z)_nldm_220123.lib \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/readback_model.tcl > $$log 2>&1; \
@@ -112,17 +116,22 @@ readback: $(FLOW_DIR)/6_final.lef $(VIEW_LIBS) $(VIEW_SDCS) $(FLOW_DIR)/6_final.
 	done; \
 	for mode in $(MODES); do for corner in ss ff; do \
 	  log=$(LOG_DIR)/readback_timing_$${mode}_$$corner.log; \
-	  READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_NETLIST=$(FLOW_DIR)/6_final.v \
-	  READBACK_SPEF=$(FLOW_DIR)/6_final.spef READBACK_SDC=$(FLOW_DIR)/6_final_$$mode.sdc \
+	  READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_NETLIST=$(FINAL).v \
+	  READBACK_SPEF=$(FINAL).spef READBACK_SDC=$(FINAL)_$$mode.sdc \
 	  READBACK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
-	  READBACK_RECORD=runs/signoff.csv READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+	  READBACK_RECORD=runs/signoff.csv READBACK_NAME=$(READBACK_NAME) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
 	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/readback_timing.tcl > $$log 2>&1; \
 	  $(call readback_result,$$log,^readback timing $$mode $$corner:,1); \
 	done; done; \
 	log=$(LOG_DIR)/readback_gds.log; \
-	$(PYTHON_EXE) scripts/readback_gds.py $(FLOW_DIR)/6_final.gds \
+	$(PYTHON_EXE) scripts/readback_gds.py $(FINAL).gds \
 	  --macro fakeram7_256x32=2 --macro fakeregfile_128x64=8 > $$log 2>&1; \
 	$(call readback_result,$$log,^readback gds:,1); \
+	if test -n "$(READBACK_ECO_LOG)"; then \
+	  log=$(LOG_DIR)/readback_eco.log; \
+	  python3 scripts/readback_eco.py $(FINAL).v $(READBACK_ECO_LOG) > $$log 2>&1; \
+	  $(call readback_result,$$log,^readback eco:,1); \
+	fi; \
 	echo "readback: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
@@ -135,14 +144,20 @@ ci:
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
-# Sign-off of the final layout is followed by the project's own checks, the reports and the
-# hand-off views read back. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS
+# Sign-off of the base and of the metal-only change, each followed by the project's own checks
+# and reports on its layout. The hand-off views of release 1.1 come from the change and are read
+# back after its sign-off. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS
 # can add --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
-SIGNOFF_AFTER := checks check-final-floorplan trunk-report risk-report readback
+BASE_AFTER := checks check-final-floorplan trunk-report risk-report
+ECO_AFTER := checks check-final-floorplan trunk-report risk-report readback
+PROJECT_TESTS := regions-throughput eco-label-test
 
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds $(ECO_FINAL).gds $(ECO_SYNTH_NETLIST) $(ECO_SOURCE)/design.json
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(SIGNOFF_AFTER); do $(MAKE) $$target || status=1; done; \
+	for target in $(BASE_AFTER); do $(MAKE) $$target || status=1; done; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_AFTER); do $(ECO_MAKE) $$target || status=1; done; \
+	for target in $(PROJECT_TESTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status

@@ -5,6 +5,8 @@ CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(FLOW_DIR)/6_final.spef,none)
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
 
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
@@ -40,7 +42,7 @@ RESET_X_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 
 check-reset-x: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/reset_x
-	$(call check_sim,reset_x_tb) $(RTL_FILES) $(RTL_MODELS) tests/reset_x/reset_x_tb.sv \
+	$(call check_sim,reset_x_tb) $(CHECK_RTL_FILES) $(RTL_MODELS) tests/reset_x/reset_x_tb.sv \
 	  > $(CHECKS_DIR)/reset_x/rtl.log 2>&1; \
 	status=$$?; echo "rtl: $$(tail -2 $(CHECKS_DIR)/reset_x/rtl.log | tr '\n' ' ')"; \
 	test $$status = 0 && grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/rtl.log
@@ -59,7 +61,7 @@ check-slvt:
 
 # idle against full-load standard-cell power, typical corner
 POWER_DIR := $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_NETLIST)))
-POWER_BENCH := $(filter-out sim/%,$(BENCH_FILES))
+POWER_BENCH := $(filter-out sim/% %/sim/%,$(CHECK_BENCH_FILES))
 TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \

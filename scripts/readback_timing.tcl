@@ -74,7 +74,7 @@ set record {}
 set channel [open $::env(READBACK_RECORD)]
 foreach line [split [read $channel] "\n"] {
   lassign [split $line ,] name figure value
-  if {$name eq "pacc_slice"} {
+  if {$name eq $::env(READBACK_NAME)} {
     dict set record $figure $value
   }
 }

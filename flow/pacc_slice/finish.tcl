@@ -45,7 +45,9 @@ if {$stage eq "fill"} {
 }
 
 # hand-off views, one corner and one mode a session
-read_db $results/6_final.odb
+# FINAL_NAME names another final layout, such as that of a metal-only change.
+set final [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "6_final"}]
+read_db $results/$final.odb
 set ::clock_tree_built 1
 set corner $::env(CORNERS)
 set mode [lindex [split [file tail $::env(SDC)] .] end-1]
@@ -55,13 +57,13 @@ if {$stage eq "model"} {
   # cell of the inputs, which would otherwise add its delay to every arc.
   set ::timing_model 1
   read_sdc $::env(SDC)
-  read_spef $results/6_final.spef
-  write_timing_model -library_name pacc_slice_$corner $results/6_final_$corner.lib
+  read_spef $results/$final.spef
+  write_timing_model -library_name pacc_slice_$corner $results/${final}_$corner.lib
   if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $results/6_final.lef
+    write_abstract_lef -bloat_occupied_layers $results/$final.lef
   }
 } else {
   read_sdc $::env(SDC)
-  read_spef $results/6_final.spef
-  write_sdc -map_hpins $results/6_final_$mode.sdc
+  read_spef $results/$final.spef
+  write_sdc -map_hpins $results/${final}_$mode.sdc
 }
