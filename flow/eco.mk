@@ -100,3 +100,15 @@ ECO_MAKE = $(MAKE) FINAL=$(ECO_FINAL) LOG_DIR=$(ECO_LOG_DIR) REPORT_DIR=$(ECO_RE
   SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv RESET_X_NETLISTS="$(ECO_SYNTH_NETLIST) $(ECO_FINAL).v" \
   CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))" \
   RISK_CONFIG=$(TOP)_eco READBACK_NAME=$(TOP)_eco READBACK_ECO_LOG=$(ECO_LOG_DIR)/7_eco_edit.log
+
+# picture of the change's layout without wires, with the spare clusters and the cells used marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW_DIR)/7_eco_marked.png
+	convert $< -colors 32 PNG8:runs/eco_spares.png
+
+$(ECO_FLOW_DIR)/7_eco_marked.png: $(ECO_FINAL).odb flow/picture.tcl scripts/mark_spares.py
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def IMAGE=$(abspath $(ECO_FLOW_DIR)/7_eco_cells.png) WIDTH=720 HIDE_WIRES=1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_LOG_DIR)/picture_7_eco.log 2>&1 \
+	  || { tail -5 $(ECO_LOG_DIR)/picture_7_eco.log; exit 1; }
+	python3 scripts/mark_spares.py $(ECO_FINAL).def 720 $(ECO_FLOW_DIR)/7_eco_cells.png $@ \
+	  $$(sed -n 's/^eco: dont_touch cleared on \([^ ]*\) .*/\1/p' $(ECO_LOG_DIR)/7_eco_edit.log)
