@@ -25,7 +25,7 @@ define update_stamp
 endef
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
-PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl scan.tcl)
+PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl spares.tcl scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) outline $(CORE_ROWS) $(DIE_WIDTH))
@@ -51,7 +51,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 	RESULTS=$(FLOW_DIR) SDC=$(FLOW_SDC) \
 	  $(PNR_RUN) flow/$(TOP)/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/3_place.log; rm -f $@; exit 1; }
-	grep -E "^(clock gate|scan):" $(LOG_DIR)/3_place.log
+	grep -E "^(clock gate|scan):|^spares: lattice" $(LOG_DIR)/3_place.log
 	for mode in flow $(MODES); do \
 	  REPORTS=$(REPORT_DIR) REPORT_PREFIX=place_$$mode DATABASE=$@ SDC=constraints/$(TOP).$$mode.sdc \
 	  REQUIRE_CONSTRAINED=$$(test $$mode = flow && echo 1 || echo 0) \

@@ -25,11 +25,12 @@ $(CELL_MODELS): scripts/kit_cell_models.sh
 need_file = test -f $(1) || { echo "missing $(1)"; exit 1; }
 
 # scan shift through every chain
+# Spare flops are not counted, since they stay outside the chains until an ECO uses one.
 check-scan: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/scan
 	$(call need_file,$(CHECK_NETLIST))
 	$(call need_file,$(SCAN_CHAINS))
-	scan_flops=$$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_' $(CHECK_NETLIST)); \
+	scan_flops=$$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7_75t_' $(CHECK_NETLIST) | grep -cvE '^\s*\S+\s+spare_'); \
 	plain_flops=$$(grep -cE '^\s*(DFF|DHL|DLL)\w*_ASAP7_75t_' $(CHECK_NETLIST)); \
 	$(call check_sim_gates,scan_shift_tb) $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) \
 	  tests/scan/scan_shift_tb.sv +chains=$(SCAN_CHAINS) +scan_flops=$$scan_flops +plain_flops=$$plain_flops \

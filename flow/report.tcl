@@ -35,16 +35,22 @@ foreach line $empty {
   puts "constraints: matches nothing: $line"
 }
 
-# unconstrained endpoints
+# unconstrained endpoints and unclocked registers
 # An endpoint that only a set_max_delay from an unclocked port reaches counts as constrained
 # when a path to it is found.
 check_setup -verbose > $reports/${prefix}_check_setup.rpt
 set unconstrained {}
+set spare_endpoints 0
 set listing 0
 foreach line [split [read [set channel [open $reports/${prefix}_check_setup.rpt]]] "\n"] {
-  if {[regexp {unconstrained endpoints} $line]} {
+  if {[regexp {unconstrained endpoints|unclocked register/latch pins} $line]} {
     set listing 1
   } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    # Spare flops are left out, because they have no clock and no load until an ECO uses one.
+    if {[string match spare_* $pin]} {
+      incr spare_endpoints
+      continue
+    }
     set endpoint [get_pins -quiet $pin]
     if {![llength $endpoint]} {
       set endpoint [get_ports -quiet $pin]
@@ -57,7 +63,7 @@ foreach line [split [read [set channel [open $reports/${prefix}_check_setup.rpt]
   }
 }
 close $channel
-puts "constraints: [llength $unconstrained] unconstrained endpoints"
+puts "constraints: [llength $unconstrained] unconstrained endpoints, $spare_endpoints pins of spare cells left out"
 foreach pin $unconstrained {
   puts "constraints: unconstrained: $pin"
 }

@@ -460,6 +460,89 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 close $map_file
 puts [format "INFO density: worst bin %.2f at %s, map in %s" $worst $worst_at $::env(DENSITY_MAP)]
 
+# spare cells
+# Every standard cell with logic must lie within reach of a spare cluster, measured from the
+# cell's centre to the centre of the cluster's cells. Each cluster holds the whole set of
+# functions and stays fixed where it was placed.
+set reach_limit [expr {[info exists ::env(SPARE_REACH_LIMIT)] ? $::env(SPARE_REACH_LIMIT) : 15.0}]
+set spare_set {inv 2 nand2 1 nor2 1 ao21 2 oa21 2 ao22 1 xor2 1 flop 1 tielo 1 tiehi 1}
+set spare_cells 0
+set logic_cells {}
+set functions {}
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+      || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster function]} {
+    incr spare_cells
+    dict incr functions $function
+    dict incr members($cluster) $function
+    if {[info exists extent($cluster)]} {
+      lassign $extent($cluster) x1 y1 x2 y2
+      set extent($cluster) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+      set extent($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose [$inst getName]
+    }
+  } else {
+    lappend logic_cells [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set centres {}
+set incomplete {}
+foreach cluster [lsort [array names extent]] {
+  lassign $extent($cluster) x1 y1 x2 y2
+  lappend centres [list spare_$cluster [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  dict for {function wanted} $spare_set {
+    if {![dict exists $members($cluster) $function] || [dict get $members($cluster) $function] < $wanted} {
+      lappend incomplete spare_$cluster
+      break
+    }
+  }
+}
+if {$stage eq "floorplan" && ![llength $centres]} {
+  puts "INFO spares: none yet at the floorplan"
+} else {
+  set reach 0
+  set farthest ""
+  foreach cell $logic_cells {
+    lassign $cell name x y
+    set nearest 1e12
+    set nearest_cluster ""
+    foreach centre $centres {
+      set distance [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $centre
+      }
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [list $name $x $y $nearest_cluster]
+    }
+  }
+  set counts [lmap function [dict keys $spare_set] {format "%s %d" $function [expr {[dict exists $functions $function] ? [dict get $functions $function] : 0}]}]
+  puts [format "INFO spares: %d clusters, %d cells (%s), %.2f%% of the %d other cells with logic" \
+    [llength $centres] $spare_cells [join $counts ", "] [expr {100.0 * $spare_cells / max(1, [llength $logic_cells])}] [llength $logic_cells]]
+  result spare_clusters [expr {[llength $centres] > 0 && ![llength $incomplete] && ![llength $loose]}] \
+    [string trimright "[llength $centres] clusters, [llength $incomplete] without the whole set, [llength $loose] spare cells not fixed [lrange [concat $incomplete $loose] 0 4]"]
+  if {[llength $centres]} {
+    lassign $farthest name x y cluster
+    result spare_reach [expr {[microns $reach] <= $reach_limit}] \
+      [format "largest %.2f um, from %s at (%.2f, %.2f) to %s at (%.2f, %.2f), limit %.1f um" [microns $reach] \
+      $name [microns $x] [microns $y] [lindex $cluster 0] [microns [lindex $cluster 1]] [microns [lindex $cluster 2]] $reach_limit]
+  } else {
+    result spare_reach 0 "no spare clusters"
+  }
+}
+
 # scan chains
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -542,9 +625,11 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are left out of the cover, since they stay outside the chains until an ECO uses
+# one.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     set source_of([$inst getName]) [clock_source [$inst findITerm CLK]]
   }

@@ -97,6 +97,9 @@ foreach {name x y} $taps {
 set density 0.60
 global_placement -density $density
 
+# spare cells
+source $block_dir/spares.tcl
+
 # scan
 stitch_scan_chains $results/scan_chains.tsv
 

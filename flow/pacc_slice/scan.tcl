@@ -103,6 +103,11 @@ proc stitch_scan_chains {list_file} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
+    # Spare flops stay out of the chains, since their clock and scan pins are tied low until an
+    # ECO puts one to use.
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set source [clock_source [$inst findITerm CLK]]
     if {![info exists flops($source)]} {
       error "scan: [$inst getName] is clocked from '$source', which has no chain"
