@@ -113,40 +113,82 @@ dict for {name target} $routed {
       error "net $name has wire above M4: $element"
     }
   }
-  # A new segment that ends on a tap is drawn to the tap's via, so that the two join at the
-  # via's centre and not only by overlap.
+  # At a tap the router ends on the block pin that stood in for the kept via. Its stubs and
+  # patches inside the pin go, a segment that runs through the via's centre ends there, and every
+  # other point where the new wire reaches the pin gets a short segment to the via's centre, so
+  # that the two wires join at the via and not only by overlap.
   if {$name ne $target} {
-    set joined 0
     foreach tap [dict get $plan $target taps] {
       lassign $tap tap_element tap_box
       lassign $tap_element tap_kind tap_via tap_x tap_y
       lassign $tap_box tap_layer bx1 by1 bx2 by2
-      set index 0
+      set inside {apply {{x y bx1 by1 bx2 by2} {expr {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2}}}}
+      set kept {}
+      set anchors {}
+      set joined 0
       foreach element $elements {
         lassign $element kind layer x1 y1 x2 y2
-        if {$kind eq "seg" && $layer eq $tap_layer} {
-          foreach end {1 2} {
-            set x [set x$end]
-            set y [set y$end]
-            if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
-              if {$y1 == $y2 && $y1 == $tap_y} {
-                set x$end $tap_x
-              } elseif {$x1 == $x2 && $x1 == $tap_x} {
-                set y$end $tap_y
-              } else {
-                continue
-              }
-              lset elements $index [list seg $layer $x1 $y1 $x2 $y2]
-              incr joined
-              break
-            }
+        if {$kind eq "via"} {
+          set via [$tech findVia $layer]
+          if {([[$via getBottomLayer] getName] eq $tap_layer || [[$via getTopLayer] getName] eq $tap_layer)
+              && [{*}$inside $x1 $y1 $bx1 $by1 $bx2 $by2]} {
+            lappend anchors [list $x1 $y1]
           }
+          lappend kept $element
+          continue
         }
-        incr index
+        if {$layer ne $tap_layer} {
+          lappend kept $element
+          continue
+        }
+        if {$kind eq "patch"} {
+          lassign [lindex [element_shapes $element] 0] patch_layer px1 py1 px2 py2
+          if {[{*}$inside $px1 $py1 $bx1 $by1 $bx2 $by2] && [{*}$inside $px2 $py2 $bx1 $by1 $bx2 $by2]} {
+            continue
+          }
+          lappend kept $element
+          continue
+        }
+        set first_in [{*}$inside $x1 $y1 $bx1 $by1 $bx2 $by2]
+        set second_in [{*}$inside $x2 $y2 $bx1 $by1 $bx2 $by2]
+        if {$first_in && $second_in} {
+          continue
+        }
+        if {!$first_in && !$second_in} {
+          lappend kept $element
+          continue
+        }
+        if {$second_in} {
+          lassign [list $x2 $y2 $x1 $y1] x1 y1 x2 y2
+        }
+        set through [expr {($y1 == $tap_y && $y2 == $tap_y && min($x1, $x2) <= $tap_x && $tap_x <= max($x1, $x2))
+                        || ($x1 == $tap_x && $x2 == $tap_x && min($y1, $y2) <= $tap_y && $tap_y <= max($y1, $y2))}]
+        if {$through} {
+          lappend kept [list seg $layer $tap_x $tap_y $x2 $y2]
+          set joined 1
+        } else {
+          lappend kept $element
+          lappend anchors [list $x1 $y1]
+        }
       }
-    }
-    if {$joined < [llength [dict get $plan $target taps]]} {
-      error "net $target: $joined of [llength [dict get $plan $target taps]] taps joined at their via"
+      set elements $kept
+      foreach anchor [lsort -unique $anchors] {
+        lassign $anchor x y
+        if {$x == $tap_x && $y == $tap_y} {
+          set joined 1
+          continue
+        }
+        if {$x != $tap_x} {
+          lappend elements [list seg $tap_layer $x $y $tap_x $y]
+        }
+        if {$y != $tap_y} {
+          lappend elements [list seg $tap_layer $tap_x $y $tap_x $tap_y]
+        }
+        set joined 1
+      }
+      if {!$joined} {
+        error "net $target: the new wire does not reach its tap at $tap_x $tap_y"
+      }
     }
   }
   puts $file [list dict set wires $target $elements]
