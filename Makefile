@@ -153,11 +153,21 @@ BASE_AFTER := checks check-final-floorplan trunk-report risk-report
 ECO_AFTER := checks check-final-floorplan trunk-report risk-report readback
 PROJECT_TESTS := regions-throughput eco-label-test
 
+.PHONY: base-checks eco-checks project-tests
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_FINAL).gds $(ECO_SYNTH_NETLIST) $(ECO_SOURCE)/design.json
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(BASE_AFTER); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) base-checks || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(ECO_AFTER); do $(ECO_MAKE) $$target || status=1; done; \
-	for target in $(PROJECT_TESTS); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) project-tests || status=1; \
 	exit $$status
+
+base-checks:
+	status=0; for target in $(BASE_AFTER); do $(MAKE) $$target || status=1; done; exit $$status
+
+eco-checks:
+	status=0; for target in $(ECO_AFTER); do $(ECO_MAKE) $$target || status=1; done; exit $$status
+
+project-tests:
+	status=0; for target in $(PROJECT_TESTS); do $(MAKE) $$target || status=1; done; exit $$status

@@ -88,12 +88,13 @@ files = ["build/eco/source/sim/ICGx2_ASAP7_75t_R.sv", "build/eco/source/sim/fake
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +seed=1", "+test=idle +seed=1", "+test=conflicts +seed=1", "+test=saturation +seed=1", "+test=backpressure +seed=1", "+test=ring +seed=1", "+test=markers +seed=1", "+test=reset_core+reset_window +seed=1", "+test=reset_fab +seed=1", "+test=reset_ring +seed=1", "+test=reset_all +seed=1", "+test=reset_crossing +seed=1"]
 
-# Only M1 to M4 and their vias may differ from the base's final layout, so the trunk on M6 and
-# the reserved tracks on M7 are proved untouched, as are every cell and its place.
+# The layers listed are held to the base's final layout, so only M1 to M4 and the vias between
+# them may change. That proves the trunk on M6 and the reserved tracks on M7 untouched, as are
+# every cell and its place.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the saturated label is reconnected through spare cells and routed on M1 to M4 alone"
 
 [[goal]]
