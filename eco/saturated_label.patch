@@ -58,9 +58,9 @@
      run_frame();
  
      // empty frame, then a sparse one
-@@ -2441,6 +2444,20 @@
-     commit_settings();
-     queue_conflict_free(300, 40, 10);
+@@ -2462,6 +2465,20 @@
+       queue_photon(0, 400 + corner, 3 + corner);
+     end
      run_frame();
 +
 +    // Merged pairs alone stop the count at 4094, which DIM_THRESHOLD = 4095 makes dim, and

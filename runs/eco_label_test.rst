@@ -32,27 +32,27 @@ model in the label alone (4'hF, region 3 and 4'hE instead of 4'hC)::
 
     13454.050 ns ERROR frame 0 pixel 72: got 7f7ffc31, model 7c7ffc31
     14235.300 ns ERROR frame 0 pixel 849: got 53f7f048, model 5cf7f048
-    saturated at 4094 and dim: frame 6 pixel 547
-    29130.300 ns ERROR frame 6 pixel 547: got 7e800008, model 7c800008
+    saturated at 4094 and dim: frame 7 pixel 547
+    31909.050 ns ERROR frame 7 pixel 547: got 7e7ff800, model 7c7ff800
     BENCH FAIL
 
 With the dim label winning, only the new frame catches it::
 
-    saturated at 4094 and dim: frame 6 pixel 547
-    29130.300 ns ERROR frame 6 pixel 547: got 7e800008, model 7c800008
+    saturated at 4094 and dim: frame 7 pixel 547
+    31909.050 ns ERROR frame 7 pixel 547: got 7e7ff800, model 7c7ff800
     BENCH FAIL
 
 With the patch alone every frame matches the model::
 
-    saturated at 4094 and dim: frame 6 pixel 547
-    saturation: 7 frames ended, 7 packets received, 14561 photons taken, 127 ring packets
+    saturated at 4094 and dim: frame 7 pixel 547
+    saturation: 8 frames ended, 8 packets received, 14565 photons taken, 142 ring packets
     BENCH PASS
 
 The target prints one line for each case and passes in about 3 s::
 
-    bench_on_base_rtl: as expected, failed (frame 6 pixel 547: got 7e800008, model 7c800008)
-    dim_wins: as expected, failed (frame 6 pixel 547: got 7e800008, model 7c800008)
-    patched: as expected, passed (frame 6 pixel 547 labelled as the model)
+    bench_on_base_rtl: as expected, failed (frame 7 pixel 547: got 7e7ff800, model 7c7ff800)
+    dim_wins: as expected, failed (frame 7 pixel 547: got 7e7ff800, model 7c7ff800)
+    patched: as expected, passed (frame 7 pixel 547 labelled as the model)
     eco-label-test: 3 passed, 0 failed
 
 Without the new frame
@@ -69,9 +69,8 @@ dim-wins RTL then passes the saturation run, and the target fails::
 Not run
 -------
 
-The test runs the saturation run alone. All twelve runs of the patched testbench passed once on
-the patched RTL in the simulator, and the saturation and workload runs also with the gate checker
-bound. The sign-off command's bench check (``--only bench``, in Verilator) passed on a patched copy
-of the whole checkout, 17 of 17 items. The patched sources were not synthesized, and no
-gate-level, coverage, mutant or equivalence run was made on them, since those belong to the ECO's
-own sign-off configuration.
+The test runs the saturation run alone, in the project's simulator. All twelve runs of the
+patched testbench, in Verilator, with gate-level simulation, coverage, mutants and equivalence on
+the patched sources, belong to the release 1.1 sign-off configuration (run record Sign-off of
+release 1.1). The record's lines come from the frame numbering after the mutant 27 case was added
+to the saturation run, which put the new frame seventh.

@@ -2441,6 +2441,27 @@ module pacc_slice_tb;
     commit_settings();
     queue_conflict_free(300, 40, 10);
     run_frame();
+
+    // region edges far from the centre, one pixel in each quadrant
+    // Pixels 400 and 401 lie on region 1's circle and 402 and 403 at d2 = R + 1, with every
+    // distance between 411 and 1,077, so large squares must be exact too. Region 3 still covers
+    // the whole plane.
+    write_table_word(1'b0, 3, {8'd0, 12'sd580, 12'sd907});
+    write_table_word(1'b0, 4, {8'd0, -12'sd937, -12'sd610});
+    write_table_word(1'b0, 5, {8'd0, -12'sd291, 12'sd927});
+    write_table_word(1'b0, 6, {8'd0, 12'sd735, -12'sd1125});
+    write_register(ADDRESS_IRF_A, 32'h0000_1000);
+    write_register(ADDRESS_IRF_B, 32'h0000_0000);
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd1);
+    write_register(8'(ADDRESS_REGION_BASE + 2), {8'd0, 12'sd120, -12'sd150});
+    write_register(8'(ADDRESS_REGION_BASE + 3), {1'b1, 6'd0, 25'd1328849});
+    commit_settings();
+    label_pixels = '{400, 401, 402, 403};
+    label_values = '{4'h1, 4'h1, 4'h3, 4'h3};
+    for (int corner = 0; corner < 4; corner++) begin
+      queue_photon(0, 400 + corner, 3 + corner);
+    end
+    run_frame();
     check_status();
   endtask
 
