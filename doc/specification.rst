@@ -786,6 +786,14 @@ pairs and the gap take 2 x 33.6 + 14 = 81.2 um of the 112 um height.
 Bands. The 31 um left above and below the bank blocks hold the ring node, the bridge and the reset
 synchronizers on the west, and spill room for the bank engines' front stages.
 
+Spare cells. From release 1.1 the layout carries clusters of spare cells for changes in metal
+alone. They are placed after the first global placement on a staggered grid over every
+standard-cell area (the channels, the centre column and both bands), so that no standard cell is
+more than about 15 um (Manhattan) from a cluster. A cluster holds two inverters, NAND2, NOR2, two
+AO21, two OA21, AO22, XOR2, a scan flop and a low and a high tie cell, all RVT, since the kit has
+no MUX2. Their inputs are tied low and their outputs open. The spares take about 2% of the placed
+cells and raise the routed utilization by about half a point, at the same outline.
+
 Routing layers. Signals use M1 to M7, and M8 and M9 carry only power. The chip's column buses run
 over all 16 slices on every third M7 track, so those tracks are blocked and no shape of the slice,
 signal or power, lies on them. M7 is vertical with a 64 nm pitch, which leaves two free tracks
