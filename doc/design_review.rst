@@ -183,3 +183,86 @@ reference model, and the latency monitor in the RTL asserts the port-to-bank bou
        across the window, CONTROL and TABLE_DATA, and a write in the first clk_ring cycle after
        the ring sees the reset end); seen to fail on the RTL before the change, where a write
        accepted in the window left lane_enable at 0
+
+Release 1.1
+===========
+
+The plan's section on release 1.1 (spare cells and a metal-only change of the saturated label)
+was read for where it would not work as written, before its scripts were written. E1 to E4 came
+from that reading. F1 to F4 came from a review of release 1.0 as delivered. Each row names the
+run or test that covers it, from the release 1.1 sign-off run unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO clears the label nets' wires and routes them again with M2 to M7 allowed, as the
+       timing fix stage does. The router then moves neighbouring nets and the classifier's tree
+       wiring, which neither fixed wires nor dont_touch prevent, and the label nets themselves
+       run on M5 and M6 in the base. The frozen check on the lower layers fails, or nothing
+       proves the trunk untouched, and a moved net that misses hold can't be mended without a
+       cell.
+     - serious
+     - Only the changed nets are routed, on M2 to M4, in a scratch session where every other net
+       is special with its wire as fixed shapes. A changed net with wire above M4 keeps that wire
+       and loses only the branch on M1 to M4 to the pin it no longer has, and its new branch
+       joins the kept via at the cut. The new wires are spliced into the edited database. The
+       frozen check holds V4 to M9 to the base.
+     - frozen check of the release 1.1 configuration (18 of 18 items), the router's wiring and
+       rule checks in the stage (no fault)
+   * - E2
+     - A dont_touch spare refuses to be disconnected from its tie net or connected to a label
+       net.
+     - serious
+     - The stage clears dont_touch on exactly the five spares that it uses, after a refused
+       probe, and the other spares stay dont_touch.
+     - the stage's log (ODB-0370 on the probe, five spares cleared and named)
+   * - E3
+     - The saturation run's merged pixel stops at count 4094, which is dim only at
+       DIM_THRESHOLD = 4095, and that run uses a threshold of 0 to 3. A patch in which dim wins
+       over saturated passes, and equiv, rtl and gatesim compare with the same patched RTL.
+     - serious
+     - The patched bench adds a frame with DIM_THRESHOLD = 4095 and a pixel saturated at 4094,
+       which must be labelled 4'hC.
+     - make eco-label-test: fails on the release 1.0 RTL and on a patch in which dim wins, passes
+       on the real patch (run record Saturated label test)
+   * - E4
+     - The hand-off views and their read-back come from the base, and the read-back checks only
+       the outline and macros, so views with the release 1.0 label pass.
+     - serious
+     - The views of release 1.1 come from the change's database, the read-back compares timing
+       with the release 1.1 configuration's record, and it checks that each label bit reaches
+       its register through the spare cell that the change used.
+     - make readback on the release 1.1 views (4 of 4 label bits through their spares; seen to
+       fail on the base's netlist)
+   * - F1
+     - The requirements record says that the final floorplan check finds no signal routes, which
+       is no longer so, and its figures name the first sign-off's commit.
+     - minor
+     - The record was rewritten from the release 1.1 run.
+     - run record Requirements against figures
+   * - F2
+     - The frame drain (1,024 pixels in about 1,100 cycles) is stated but not measured.
+     - minor
+     - The workload run prints FIGURE drain_cycles, defined in the specification, section Frame
+       flow.
+     - workload (1,170 cycles, above the estimate, listed as open)
+   * - F3
+     - Throughput unchanged by the region count is not checked.
+     - minor
+     - A test runs the workload at REGIONS = 4, 8 and 12 and requires equal figures.
+     - make regions-throughput, in make signoff (seen to fail on a run at another period)
+   * - F4
+     - Every target after the sign-off command reruns the timing fix stage's check, because its
+       copy of the routed database keeps an older date.
+     - minor
+     - Every layout stage after placement goes by a hash of its inputs' content, and the stage
+       that copies the database touches its copy.
+     - the empty-build make signoff of release 1.1, in which every layout stage ran once and the
+       stage stamps, recomputed by ten later targets, did not change

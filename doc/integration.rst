@@ -10,88 +10,91 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.0 of the slice. Its views and figures come from one ``make signoff`` from an
-empty build folder at commit c242676, which gave SIGNOFF PASS (run record Sign-off from an empty
-build). Figures below name the run or report that they come from.
+This is release 1.1 of the slice. It differs from release 1.0 in one change of function, the
+saturated label, made in metal alone on a layout with spare cells (section Release 1.1). Its
+views and figures come from one ``make signoff`` from an empty build folder at commit fd7f786,
+which gave SIGNOFF PASS for the base and for the change (run record Sign-off of release 1.1).
+Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
 
-Every view is built by make from the checkout into ``build/flow/``. The release views were
-built and read back by ``make signoff`` at commit c242676 (run record Sign-off from an empty
-build). ``make gds views`` runs
-synthesis, floorplan, placement with scan stitching, the clock trunk and trees, routing, the
-routed fix-up and fill, and then writes the views. ``make trunk-report`` adds the clock report,
-and ``make readback`` reads each view back with a tool other than the one that wrote it (run
-record Hand-off views read back).
+The views of release 1.1 are built by make from the checkout into ``build/eco/flow/``, from the
+database of the metal-only change. ``make eco-gds eco-views`` runs synthesis, floorplan,
+placement with the spare cells and scan stitching, the clock trunk and trees, routing, the
+routed fix-up and fill of the base, then the change, and writes the views. ``make signoff`` builds
+them and reads each back with a tool other than the one that wrote it, and checks that the
+netlist drives each label bit through the spare cell that the change used (run record Sign-off
+of release 1.1). The views of release 1.0 are those of ``make gds views`` at commit c242676, under
+``build/flow/`` with the prefix 6_final.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 26 12 14 34
 
    * - view
-     - file under build/flow/
+     - file under build/eco/flow/
      - target
      - corner or mode
      - content
    * - layout
-     - ``6_final.gds``
-     - gds
+     - ``7_eco.gds``
+     - eco-gds
      - every corner
      - standard cells merged from the kit, the SRAMs as empty cells
    * - abstract
-     - ``6_final.lef``
-     - views
+     - ``7_eco.lef``
+     - eco-views
      - every corner
      - outline, pins and obstructions, with every reserved M7 track left open
    * - timing model
-     - ``6_final_ss.lib``
-     - views
+     - ``7_eco_ss.lib``
+     - eco-views
      - SS, func
      - library pacc_slice_ss
    * - timing model
-     - ``6_final_tt.lib``
-     - views
+     - ``7_eco_tt.lib``
+     - eco-views
      - TT, func
      - library pacc_slice_tt
    * - timing model
-     - ``6_final_ff.lib``
-     - views
+     - ``7_eco_ff.lib``
+     - eco-views
      - FF, func
      - library pacc_slice_ff
    * - netlist
-     - ``6_final.v``
-     - finish
+     - ``7_eco.v``
+     - eco
      - every corner
      - flat, scan stitched, with tap and filler cells
    * - parasitics
-     - ``6_final.spef``
-     - finish
+     - ``7_eco.spef``
+     - eco
      - SS, TT and FF
      - extracted once from the routed layout
    * - constraints
-     - ``6_final_func.sdc``
-     - views
+     - ``7_eco_func.sdc``
+     - eco-views
      - func
      - written after the tree, with propagated clocks
    * - constraints
-     - ``6_final_shift.sdc``
-     - views
+     - ``7_eco_shift.sdc``
+     - eco-views
      - shift
      - written after the tree, with propagated clocks
    * - placement
-     - ``6_final.def``
-     - finish
+     - ``7_eco.def``
+     - eco
      - every corner
-     - routed and filled design
+     - routed and filled design, with the change
    * - scan chains
-     - ``scan_chains.tsv``
+     - ``../../flow/scan_chains.tsv`` (the base's)
      - place
      - shift
      - each chain's clock, length, inverting stages and flops in shift order
    * - clock report
-     - ``reports/trunk_6_final.rpt``
-     - trunk-report
+     - ``reports/trunk_7_eco.rpt``
+     - eco-checks
      - SS and FF, func
      - insertion delay and skew per region and per gate, with the idle power figure
 
@@ -120,7 +123,8 @@ Outline and pins
 
 The die is 169.344 x 112.320 um and the core 167.724 x 111.240 um, with margins of 0.81 um at
 the west and east edges and 0.54 um at the north and south. The outline was frozen from the
-routed trial of the frozen RTL (run record Outline freeze), and the routed utilization is 52.5%.
+routed trial of the frozen RTL (run record Outline freeze). With the spare cells of release 1.1
+the sign-off placement check gives 52.7% utilization.
 The die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
 reserved M7 tracks, so the tracks keep their phase across abutted slices. The pin positions
 below were read from the final layout, and the pin script places them relative to the middle of
@@ -213,14 +217,15 @@ chip's clocks must fit within these. The clock pins have no port buffer, and eac
 buffer of its own tree.
 
 Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
-release run (run record Sign-off from an empty build), in ps:
+release 1.1 run on the change's layout (run record Sign-off of release 1.1), in ps. The change
+left the clock tree as it was in the base, and the base's report gives the same figures.
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    8,981   289.4 to 316.5   27.1     165.2 to 189.8   24.7
-clk_fab     96      120.8 to 122.4   1.6      68.8 to 70.4     1.6
-clk_ring    845     128.6 to 135.1   6.5      72.0 to 75.9     3.9
+clk_core    8,981   310.3 to 333.0   22.8     176.5 to 196.6   20.1
+clk_fab     96      115.0 to 118.1   3.0      66.5 to 68.9     2.4
+clk_ring    845     128.5 to 134.3   5.8      70.8 to 76.2     5.4
 ==========  ======  ===============  =======  ===============  =======
 
 The trunk report gives the same figures for each region and for each gate:
@@ -228,26 +233,27 @@ The trunk report gives the same figures for each region and for each gate:
 ===========  =====  ======  ===================  ========  ===================  ========
 Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
 ===========  =====  ======  ===================  ========  ===================  ========
-input        558    2       294.8 to 310.1       15.2      169.5 to 180.5       10.9
-banks        3,248  16      289.4 to 316.5       27.1      165.2 to 189.8       24.7
-drain        1,474  0       303.1 to 311.2       8.1       176.4 to 183.6       7.2
-classifier   3,574  0       299.0 to 309.1       10.1      172.4 to 180.2       7.8
-ungated      109    0       309.9 to 311.5       1.5       182.0 to 183.8       1.8
+input        558    2       310.6 to 326.0       15.4      179.4 to 190.6       11.2
+banks        3,248  16      312.5 to 332.1       19.6      177.5 to 196.6       19.1
+drain        1,474  0       310.3 to 322.0       11.7      176.5 to 184.3       7.7
+classifier   3,574  0       310.6 to 319.4       8.9       178.5 to 186.2       7.7
+ungated      109    0       331.1 to 333.0       2.0       193.9 to 195.8       1.8
 ===========  =====  ======  ===================  ========  ===================  ========
 
 ===========  =============  =============  ================  ===============
 Gate         Clock at gate  Gate delay     Enable setup      Enable hold
              SS / FF        SS / FF        SS / FF           SS / FF
 ===========  =============  =============  ================  ===============
-input        154.7 / 93.2   36.5 / 17.2    530.6 / 693.2     231.8 / 117.7
-banks        119.6 / 73.4   27.5 / 13.9    497.8 / 674.5     267.8 / 138.3
-drain        137.7 / 83.6   28.0 / 14.2    507.5 / 681.0     257.4 / 131.1
-classifier   119.6 / 73.3   37.3 / 17.4    485.3 / 669.4     280.3 / 143.6
+input        172.6 / 103.3  34.7 / 16.6    527.6 / 691.0     230.3 / 117.4
+banks        137.9 / 83.7   28.1 / 14.2    493.7 / 672.2     267.8 / 138.2
+drain        138.0 / 83.7   44.2 / 20.0    489.5 / 670.5     273.3 / 140.3
+classifier   120.2 / 73.7   38.2 / 17.9    464.6 / 657.8     298.6 / 153.6
 ===========  =============  =============  ================  ===============
 
 clk_core reaches 98.8% of its flops (8,854 of 8,963) through the four regional gates, which the
-chip does not control. Idle standard-cell power is 6.29% of full load (0.737 of 11.721 mW at the
-typical corner). The report's own excerpt is kept in runs/trunk_release.rst.
+chip does not control. Idle standard-cell power is 6.38% of full load (0.745 of 11.682 mW at the
+typical corner). The report's own excerpt is kept in runs/trunk_release_1_1.rst, and that of
+release 1.0 in runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
 own tree against the slice's insertion delay, not against the clock pin.
 
@@ -410,6 +416,73 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
+Release 1.1
+===========
+
+Release 1.1 makes one change of function, as a change in metal alone on a layout that carries
+spare cells. Its base is the release 1.0 RTL laid out again at the frozen outline with spare-cell
+clusters, and it signs off under ``signoff/pacc_slice.toml`` as release 1.0 did. The change is a
+stage after the final one, on the base's routed database, and signs off under
+``signoff/pacc_slice_eco.toml``. The hand-off views of release 1.1 come from the change's
+database (section Hand-off views).
+
+Saturated label
+---------------
+
+A pixel whose saturated flag is set is labelled 4'hC, ahead of the dim rule and the regions,
+because its phasor is biased by the dropped photons. g', s' and result bits 28 to 31 are as in
+release 1.0, and 4'hC is free at every REGIONS value. The label order of both releases is given
+in the pacc_slice specification, section Classifier, and in the interface manual, section
+Pixel word. Software that reads the label must take 4'hC as saturated, not as region 12.
+
+The RTL, the reference model and the testbench of release 1.1 are the release 1.0 files with the
+patch ``eco/saturated_label.patch``, which make applies to a copy under ``build/eco/source``. The
+RTL in ``rtl/`` stays as released.
+
+Spare cells
+-----------
+
+The base holds 65 clusters of 13 RVT cells each, 845 cells in all, which are 2.0% of the placed
+cells. Each cluster holds two INVx1, NAND2x1, NOR2x1, two AO21x1, two OA21x2, AO22x1, XOR2x1, one
+SDFHx1 and the tie cells TIELOx1 and TIEHIx1, on four rows in about 1.5 by 1.08 um. The clusters
+lie on a staggered grid over every standard-cell area, so that no standard cell is more than
+14.5 um (Manhattan) from the centre of a cluster (run record Spare cells in the base of release
+1.1, and the picture ``runs/eco_spares.png``).
+
+Instances are named spare_NN_FUNCTION_N (for example spare_27_ao21_1), and each cluster's low tie
+net spare_NN_tie_lo. Every gate input and every pin of the flop but its output hang on that net,
+and the outputs are open. The gates and tie cells are dont_touch. The flop is not, because the
+clock tree builder stops on a dont_touch flop, but its clock pin is tied, so it is neither on the
+clock tree nor in a scan chain. The spares are fixed in place, and the scan shift check, the
+chain cover of the floorplan check and the place-stage constrained report leave them out by name.
+
+A later change in metal uses the spares as the change of release 1.1 does (run record Metal-only
+change of the saturated label):
+
+1. Pick the cluster nearest the logic to change that still holds the functions needed, clear
+   dont_touch on exactly the spares that it uses, take their inputs off the tie net and connect
+   them. Spares left unused stay dont_touch.
+2. Route only the changed nets on M2 to M4, with every other net made special and held as fixed
+   shapes, and splice their wires into the edited database. A changed net with wire above M4
+   keeps that wire and is tapped where it comes down to M4.
+3. Sign off under a configuration of its own whose [frozen] table names the base's routed
+   database, keeps base_layers, ports, pins, pin_order, outline and the clock tree, and holds V4
+   to M9 to the base.
+
+A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
+flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
+clock pin must be balanced against the tree by hand, since the tree is not rebuilt.
+
+The change of release 1.1
+-------------------------
+
+The change uses the five spares of cluster spare_08, south of the classifier's output registers:
+spare_08_inv_0 inverts the saturated flag, spare_08_ao21_0 and spare_08_ao21_1 drive label bits
+3 and 2 (label or saturated) and spare_08_oa21_0 and spare_08_oa21_1 drive bits 1 and 0 (label
+and not saturated). It reroutes 11 nets and adds, removes, resizes or moves no cell. Only M1 to
+M4 and the vias between them changed, so the clk_core trunk on M6 and the reserved M7 tracks are
+as in the base.
+
 Release 1.0
 ===========
 
@@ -442,8 +515,8 @@ The following are open or limit the slice as delivered:
 
 - The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,165
   standard cells against about 50,000 (run record Region count against the size target, and the
-  release run), and the sign-off placement check counts 41,206 placed cells in the final layout,
-  fill, decap and taps left out.
+  release run), and the sign-off placement check counts 42,109 placed cells in the final layout,
+  845 spares among them, with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it. A core reset
   no longer drops one (design review R22).
@@ -454,7 +527,14 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- Mutants 14, 24, 101 and 102 survive the sign-off command's draw (run record Mutants). Mutant 19
-  is caught by the gate checker only, which the command does not count at a release.
-- Each target after the sign-off command runs the ECO stage's check again, because the unchanged
-  copy of the routed database keeps an older time stamp. It finds nothing to mend.
+- Mutants 14, 24, 101 and 102 survive the sign-off command's draw on the base and on the patched
+  sources (run record Mutants). Mutant 19 is caught by the gate checker only, which the command
+  does not count at a release.
+- The frame drain takes 1,170 clk_core cycles in the workload run, flush included, against about
+  1,100 in the requirements (specification, section Frame flow).
+- The spares' largest distance to a standard cell, 14.5 um, equals the planning reach, 0.5 um
+  inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
+  take that prefix.
+- A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
+  free the layers that it uses, and a change that clocks a spare flop changes the clock tree
+  (section Release 1.1).

@@ -23,6 +23,31 @@ The RTL change of R22 moved the draw in the bridge. Mutant 14 is new, and mutant
 that survived the earlier draw on the frozen RTL (28 of 30 and 18 of 20, survivors 19, 24, 101
 and 102).
 
+Release 1.1
+-----------
+
+The first sign-off of the base of release 1.1 drew the same mutants from the unchanged RTL, but
+mutant 27 survived: bit 1 of region 1's s-distance inverted in the product of its two 6-bit
+halves (``region_classifier``). The change is 256 times the high half of the distance, added or
+subtracted by bit 1, so a pixel's label moves only when its d2 lies that close to region 1's
+circle. Before the release 1.1 bench changes one workload pixel did so by chance (frame 1, pixel
+442, d2 = R - 1,511). The workload run now starts its traffic at a fixed clk_fab phase, which
+moved its random draws, and no pixel of any run lay in that band any more.
+
+A frame at the end of the saturation run now moves region 1 to centre (-150, 120) with
+R = 1,328,849 and puts one photon on each of pixels 400 to 403, one per quadrant, at d2 = R and
+R + 1. Rebuilt from the command's mutated design, mutant 27 fails the saturation run:
+
+.. code-block:: text
+
+   28464.050 ns ERROR frame 6 pixel 400: got 2324438b, model 2124438b
+   28466.550 ns ERROR frame 6 pixel 402: got 21edd39f, model 23edd39f
+   BENCH FAIL
+
+The workload run's figures did not move. The sign-off runs of release 1.1 at commit fd7f786 then
+drew survivors 14, 24, 101 and 102 again, 28 of 30 and 18 of 20, on the base and on the patched
+sources of the change alike, with 90.0% of each draw caught by the bench itself.
+
 Survivors
 ---------
 

@@ -4,9 +4,12 @@ Requirements against figures
 Every line of the block's requirements that states a requirement is listed here in its section,
 with the figure or the test that shows it. Testbench runs are named by their +test plusarg.
 
-The figures come from run signoff_clean, the ``make signoff`` of release 1.0 from an empty build
-folder at commit c242676, with its sign-off command, project checks, final floorplan check, trunk
-report and risk report. Each figure is written once, as a substitution at the end of the source
+The figures come from run signoff_release_1_1, the ``make signoff`` of release 1.1 from an empty
+build folder at commit fd7f786. It built the base with its spare cells and the metal-only change
+of the saturated label, and ran the sign-off command under both configurations, the project's
+checks, the final floorplan check and the trunk and risk reports on both layouts, the read-back
+of the views and the two tests of the bench. Figures are those of the change's layout, which
+releases 1.1, unless a row names the base; the base's are the same but for the label. Each figure is written once, as a substitution at the end of the source
 of this record, and the tables refer to it.
 
 Function
@@ -38,7 +41,7 @@ Function
    * - eight bank engines on 128x64 two-clock 1R1W SRAMs with both ports on clk_core
      - eight fakeregfile_128x64 macros, |bank clock pins| SRAM clock pins on the banks region
        of clk_core
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - one pixel a word, 12-bit saturating count, 24-bit sums, 4 flag bits
      - |saturation test|
@@ -58,7 +61,7 @@ Function
      - |drain cycles| clk_core cycles from the later closing marker to both lanes ready again,
        flush included (FIGURE drain_cycles), against about 1,120 that the specification derives
        from the result FIFO's credit loop
-     - run workload, bench only (no sign-off record yet)
+     - run workload, recorded by the sign-off command as bench_drain_cycles, signoff_release_1_1
      - open, 6% above about 1,100
    * - sums divided by the count and rotated by the IRF phase and modulation
      - bit-exact comparison with the model, IRF constants at their limits
@@ -79,11 +82,11 @@ Function
      - met
    * - two photon updates a cycle without bank conflicts
      - |throughput|
-     - run workload and goals check, signoff_clean
+     - run workload and goals check, signoff_release_1_1
      - met
    * - about 50,000 instances and 10 SRAM macros
      - |synthesized cells| synthesized standard cells and 10 macros, |placed cells| placed
-     - size and placement checks, signoff_clean; run record Region count against the size
+     - size and placement checks, signoff_release_1_1; run record Region count against the size
        target
      - open, no region count from 4 to 12 comes near the estimate
    * - region count from 4 to 12, planned at 8
@@ -109,41 +112,41 @@ Clocks
      - status
    * - setup at SS (0.63 V, 100 C) with 5% OCV
      - 5% derate on cells and nets, 10% on the SRAMs, setup in mode func |setup func ss|
-     - slack check, signoff_clean
+     - slack check, signoff_release_1_1
      - met
    * - hold also at FF
      - hold in mode func |hold func ss| at SS, |hold func tt| at TT, |hold func ff| at FF
-     - slack check, signoff_clean
+     - slack check, signoff_release_1_1
      - met
    * - clk_core at 1.125 GHz, photon lanes synchronous to it
      - 888.8 ps, lane ports timed on clk_core, setup as above
-     - constraints of mode func; slack check, signoff_clean
+     - constraints of mode func; slack check, signoff_release_1_1
      - met
    * - clk_fab at 800 MHz, asynchronous, drives the result stream
      - 1,250 ps, every crossing listed and found, |crossing items|
-     - crossings check, signoff_clean; run reset_crossing
+     - crossings check, signoff_release_1_1; run reset_crossing
      - met
    * - clk_ring at 100 MHz, asynchronous to both
      - 10 ns, crossings as above
-     - crossings check, signoff_clean; run ring
+     - crossings check, signoff_release_1_1; run ring
      - met
    * - setup uncertainty 3% of each period, hold uncertainty 8 ps
      - 26.7, 37.5 and 300 ps for setup, 8 ps for hold on each clock
-     - sdc check, signoff_clean
+     - sdc check, signoff_release_1_1
      - met
    * - modes func and shift, shift at 100 MHz
      - all three clocks at 10 ns in shift, setup |setup shift ss| at SS, hold |hold shift ff| at
        FF
-     - slack check, signoff_clean
+     - slack check, signoff_release_1_1
      - met
    * - full scan
      - |scan chains|
-     - scan shift check, signoff_clean
+     - scan shift check, signoff_release_1_1
      - met
    * - every clock gate transparent in shift
      - scan_en drives the test enable of the four ICGs, and the shift simulation passes through
        the gated flops of all four regions
-     - scan shift check, signoff_clean
+     - scan shift check, signoff_release_1_1
      - met
 
 Interfaces
@@ -160,22 +163,22 @@ Interfaces
    * - photon lanes on the north edge, input delay 400 ps, ready output delay 400 ps
      - |pins off side| ports off their side, constraints at 400 ps, port registers of clk_core
        within |port skew core| of the mean arrival
-     - final floorplan check and clocks check, signoff_clean
+     - final floorplan check and clocks check, signoff_release_1_1
      - met
    * - AXI4-Stream on the south edge, output delay 500 ps of clk_fab, tready input delay 500 ps
      - pin sides as above, constraints at 500 ps, port registers of clk_fab within
        |port skew fab|
-     - final floorplan check and clocks check, signoff_clean
+     - final floorplan check and clocks check, signoff_release_1_1
      - met
    * - ring input and all three clock pins on the west edge at mid-height
      - clk_core |clock pin offset| from the middle of the west edge, the other west pins within
        6 um of it
-     - final floorplan check, signoff_clean; integration notes, section Outline and pins
+     - final floorplan check, signoff_release_1_1; integration notes, section Outline and pins
      - met
    * - ring output on the east edge to the next slice, ring delays 5 ns
      - ring_out bits at the heights of the ring_in bits, constraints at 5 ns, port registers of
        clk_ring within |port skew ring|
-     - integration notes, section Outline and pins; clocks check, signoff_clean
+     - integration notes, section Outline and pins; clocks check, signoff_release_1_1
      - met
 
 Floorplan and power
@@ -191,31 +194,31 @@ Floorplan and power
      - status
    * - rectangle at 1.5:1
      - die |die size| (|die ratio|)
-     - final floorplan check, signoff_clean
+     - final floorplan check, signoff_release_1_1
      - met
    * - 53% utilization
      - |utilization| of a core of |core area|, with the outline derived at 53%
-     - placement check, signoff_clean; run record Outline freeze
+     - placement check, signoff_release_1_1; run record Outline freeze
      - met
    * - outline fixed at RTL freeze
      - die area |die area|, under the locked 19,021 um\ :sup:`2`
-     - figures of signoff_clean; locked limits
+     - figures of signoff_release_1_1; locked limits
      - met, although the goal was locked after that run and its goals check did not apply it
    * - signals on M1 to M7, M8 and M9 for power alone
      - no signal net above M7
-     - routing check, signoff_clean
+     - routing check, signoff_release_1_1
      - met
    * - every third M7 track left to the column buses over the whole slice
      - |reserved blockages|, |reserved supply shapes|, |reserved signal shapes|
-     - final floorplan check, signoff_clean; count of signal shapes below
+     - final floorplan check, signoff_release_1_1; count of signal shapes below
      - met on this layout, with the signal routes counted outside the floorplan check
    * - SLVT at most 35% of cells
      - |slvt|
-     - SLVT check, signoff_clean
+     - SLVT check, signoff_release_1_1
      - met
    * - static IR drop at most 3% a rail, with 3 mW a bank macro and 2 mW a table macro
      - VDD |ir vdd|, VSS |ir vss|, macro power from the locked limits
-     - ir check, signoff_clean
+     - ir check, signoff_release_1_1
      - met
 
 Clock targets
@@ -231,28 +234,28 @@ Clock targets
      - status
    * - clk_core insertion at most 350 ps at every flop and SRAM clock pin, gate included
      - |insertion ss| at SS, |insertion ff| at FF
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - skew at most 80 ps in each domain
      - clk_core |skew core|, clk_fab |skew fab|, clk_ring |skew ring|, at SS and FF
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - four regions, each behind one gate at a trunk tap, no gate cloned below its tap
      - exactly four ICGs reached from the trunk, each alone on its own tap net, none driving
        another gate
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - at least 90% of clk_core flops behind the gates
      - |gated share|
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - every gate enable meets setup and hold at both corners
      - least setup |enable setup|, least hold |enable hold|
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - idle standard-cell power at most 15% of full load
      - |idle power| at the typical corner
-     - power check, signoff_clean
+     - power check, signoff_release_1_1
      - met at the typical corner, the other corners not measured
 
 Known risks
@@ -272,11 +275,11 @@ pattern changed to ``u_routers.*``, which matches nothing::
       router to u_bank0: no setup path
 
 It also failed with no bench log given, and with a tool that does not run, where every section
-was reported missing at both corners. On the layout of signoff_clean it passed at both corners::
+was reported missing at both corners. On the change's layout of signoff_release_1_1 it passed at both corners, at SS::
 
-    u_bank7      27.1     53.6  u_bank7.select_behind2$_SDFF_PP0_/QN to u_bank7.result_word[59]$_DFF_P_/D
-    enable register to the gate           489.4    277.3  u_sequencer.enable_banks$_SDFF_PP1_/QN to u_gate_banks.u_icg/ENA
-    farthest bank u_bank2, 55.2 um from the router registers, setup 459.9
+    u_bank6      31.2     50.0  u_bank6.select_stored$_DFF_P_/QN to u_bank6.result_word[59]$_DFF_P_/D
+    enable register to the gate           493.7    267.8  u_sequencer.enable_banks$_DFF_P_/QN to u_gate_banks.u_icg/ENA
+    farthest bank u_bank2, 57.5 um from the router registers, setup 347.2
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +292,7 @@ was reported missing at both corners. On the layout of signoff_clean it passed a
    * - the accumulate with merge (select and 24-bit add) closes in one cycle
      - worst setup of the loop |loop setup|, worst hold |loop hold|, same-pixel updates 1 to 4
        cycles apart on every bank
-     - risk report on the layout of signoff_clean; run conflicts
+     - risk report on the layout of signoff_release_1_1; run conflicts
      - met
    * - the banks' gate opens the cycle after a valid reaches the capture registers
      - single photons after idle gaps of 1 to 4 and 20 cycles on each lane are accumulated and
@@ -301,29 +304,30 @@ was reported missing at both corners. On the layout of signoff_clean it passed a
      - enable register to gate setup |banks enable setup|, hold |banks enable hold|, with
        |banks enable clocks|, terms to the enable register setup |banks terms setup|, hold
        |banks terms hold|
-     - risk report on the layout of signoff_clean
+     - risk report on the layout of signoff_release_1_1
      - met
    * - port-to-bank write latency at most 10 cycles without contention
      - |latency bound|, largest latency in the bench |latency largest|
-     - latency monitor in the bench of signoff_clean; risk report; bench copy with the bound
+     - latency monitor in the bench of signoff_release_1_1; risk report; bench copy with the bound
        lowered
      - met
    * - the trunk crosses the macro blocks with a third of M7 reserved
      - trunk end |trunk end| against the specification's 130 ps from pin to tap, trunk and tap
        wires |trunk wire|, banks to drain setup |return setup|, hold |return hold|, reserved
        tracks as in Floorplan and power
-     - risk report on the layout of signoff_clean
+     - risk report on the layout of signoff_release_1_1
      - met
    * - the router fans both lanes out to banks on both sides
      - worst setup to a bank |router setup|, worst hold |router hold|, farthest bank
        |router farthest|
-     - risk report on the layout of signoff_clean
+     - risk report on the layout of signoff_release_1_1
      - met
 
 The ten macros cover |macro area| of the core by area. The trunk runs on M6 through the west
 block's mid-height gap, and the table above gives the little of its wiring that lies on M7.
 
-The largest latency was found on a copy of the RTL of fca18b0 with the monitor's bound lowered.
+The largest latency was found on a copy of the RTL of commit fca18b0 with the monitor's bound
+lowered, whose bank engines, router and inputs are those of the locked RTL.
 At a bound of 8 cycles the runs conflicts, backpressure and ring failed it, and at 9 every run
 passed. Every photon of the run workload takes exactly 8 cycles.
 
@@ -339,28 +343,30 @@ Hand-off
      - source
      - status
    * - GDS
-     - ``6_final.gds`` from ``make gds``, |drc|, LVS with 7 of 7 items
-     - drc and lvs checks, signoff_clean
+     - ``7_eco.gds`` from ``make eco-gds``, |drc|, LVS with 7 of 7 items
+     - drc and lvs checks, signoff_release_1_1
      - met
    * - netlist
-     - ``6_final.v``, proved equal to the synthesized netlist and to the RTL
-     - equiv and rtl checks, signoff_clean
+     - ``7_eco.v``, proved equal to the patched sources' synthesized netlist and RTL
+     - equiv and rtl checks, signoff_release_1_1
      - met
    * - constraints for both modes
-     - ``6_final_func.sdc`` and ``6_final_shift.sdc`` from ``make views``
+     - ``7_eco_func.sdc`` and ``7_eco_shift.sdc`` from ``make eco-views``, read back
      - integration notes, section Hand-off views
      - met
    * - abstract, timing models and parasitics among the hand-off views
-     - ``6_final.lef``, ``6_final_ss.lib``, ``6_final_ff.lib`` and ``6_final.spef``
+     - ``7_eco.lef``, ``7_eco_ss.lib``, ``7_eco_tt.lib``, ``7_eco_ff.lib`` and ``7_eco.spef``,
+       9 of 9 reads passed, each label bit through its spare cell
      - integration notes, section Hand-off views
      - met
    * - trunk report with insertion delay and skew per region and per gate, with the idle figure
      - ``make trunk-report`` at SS and FF, with the idle figure quoted at SS
-     - trunk report, signoff_clean
+     - trunk report, signoff_release_1_1
      - met
    * - done when the slice signs off at the fixed outline with every target met
-     - SIGNOFF PASS on the fixed outline from an empty build, with the size estimate not reached
-     - signoff_clean
+     - SIGNOFF PASS for the base and for the change on the fixed outline from an empty build,
+       with the size estimate not reached
+     - signoff_release_1_1
      - met, the size estimate excepted (section Function)
    * - test inputs written by the project in tests/cases/, outside files in tests/fixtures/
      - no test input file is kept, since the testbenches make their own stimulus
@@ -388,64 +394,64 @@ Verification and sign-off
      - not checked
    * - a sustained workload run measures throughput and gives the activity for power
      - |throughput|, and its window feeds the power check
-     - run workload and power check, signoff_clean
+     - run workload and power check, signoff_release_1_1
      - met
    * - testbench on the RTL and the netlists
      - |bench runs| on the RTL, |gatesim runs| on the synthesized and final netlists
-     - bench and gatesim checks, signoff_clean
+     - bench and gatesim checks, signoff_release_1_1
      - met
    * - coverage
      - |coverage|
-     - coverage check, signoff_clean
+     - coverage check, signoff_release_1_1
      - met
    * - mutants
      - |mutants|, each survivor listed with its reason
-     - mutants check, signoff_clean; run record Mutants
+     - mutants check, signoff_release_1_1; run record Mutants
      - met
    * - equivalence
      - netlists proved equal with scan_en at 0, |random points| compare points of the RTL check
        on random cycles
-     - equiv and rtl checks, signoff_clean
+     - equiv and rtl checks, signoff_release_1_1
      - met, with those points not proved
    * - clock-domain crossings
      - |crossing items|, mode shift not searched
-     - crossings check, signoff_clean
+     - crossings check, signoff_release_1_1
      - met
    * - setup and hold in every mode at slow and fast corners, extracted parasitics, 5% OCV
      - |slack items|
-     - slack check, signoff_clean
+     - slack check, signoff_release_1_1
      - met
    * - port budgets and skew at port registers
      - clk_core |port skew core|, clk_fab |port skew fab|, clk_ring |port skew ring|
-     - clocks check, signoff_clean
+     - clocks check, signoff_release_1_1
      - met
    * - slew, capacitance and fanout
      - |electrical items|, no fanout limit in the Liberty or the constraints
-     - electrical check, signoff_clean
+     - electrical check, signoff_release_1_1
      - met for slew and capacitance, fanout not checked
    * - placement, routing and antennas
      - placement 4 of 4 and routing 6 of 6 items, the kit has no antenna rules
-     - placement and routing checks, signoff_clean
+     - placement and routing checks, signoff_release_1_1
      - met, antennas not checked
    * - power grid and static IR drop
      - grid 7 of 7 items, IR drop as in Floorplan and power
-     - grid and ir checks, signoff_clean
+     - grid and ir checks, signoff_release_1_1
      - met
    * - DRC with no class of error beyond a stock block's
      - |drc|
-     - drc check, signoff_clean
+     - drc check, signoff_release_1_1
      - met on the windows that the deck ran on
    * - LVS
      - 7 of 7 items, metal and vias traced to the cells' pins since the kit has no LVS deck
-     - lvs check, signoff_clean
+     - lvs check, signoff_release_1_1
      - met
    * - scan shift simulation through every chain
      - |scan chains|
-     - scan shift check, signoff_clean
+     - scan shift check, signoff_release_1_1
      - met
    * - four-state simulation with no control output unknown after reset
      - |reset samples| on the RTL, the synthesized and the final netlist
-     - reset check, signoff_clean
+     - reset check, signoff_release_1_1
      - met
    * - flat timing across a hierarchy
      - the block is one flat level
@@ -453,21 +459,24 @@ Verification and sign-off
      - not checked, there is no hierarchy
    * - a script for each target that the sign-off command does not measure
      - trunk report, SLVT and power checks, floorplan check and risk report
-     - signoff_clean; risk report
+     - signoff_release_1_1; risk report
      - met
    * - locked limits, with the outline added at RTL freeze, no target relaxed
      - lock check 2 of 2 items, die area goal in the locked limits
-     - lock check, signoff_clean
+     - lock check, signoff_release_1_1
      - met
    * - a written reason for every timing exception
      - |exceptions|
-     - exceptions check, signoff_clean
+     - exceptions check, signoff_release_1_1
      - met
    * - an ECO as a script on the frozen database with its own sign-off configuration
-     - no change was asked for as an ECO. The one RTL change after the freeze (design review
-       R22) was made in the RTL and the whole flow was run again
-     - design review R22
-     - not applicable
+     - the saturated label of release 1.1: the base's RTL and scripts unchanged, the change a
+       stage on its routed database with the RTL, model and bench changes as a patch in eco/,
+       its own configuration with the locked limits, a [frozen] table (18 of 18 items, no cell
+       added, removed, resized or moved, 11 nets rerouted) and its own goals
+     - frozen and goals checks of signoff/pacc_slice_eco.toml, signoff_release_1_1; run record
+       Metal-only change of the saturated label
+     - met
    * - CI within about 20 minutes
      - |ci time|
      - ``.ci/run`` on a clean clone
@@ -480,11 +489,11 @@ Verification and sign-off
    * - ``make signoff`` rebuilds every level from a clean checkout and runs the command and the
        scripts
      - one ``make signoff`` on a fresh clone with an empty build folder, exit 0 after 1,896 s
-     - signoff_clean
+     - signoff_release_1_1
      - met
    * - each miss in signoff/pending until signed off
-     - no miss at signoff_clean, so there is no signoff/pending
-     - signoff_clean
+     - no miss at signoff_release_1_1, so there is no signoff/pending
+     - signoff_release_1_1
      - met
    * - a table of runs and a record of each run that decided something
      - table in run record Runs, one record a run
@@ -514,7 +523,7 @@ Verification and sign-off
      - met
    * - clock-path slew measured at every corner and mode where the constraints limit it
      - the constraints set no clock-path slew limit, and sign-off reports |clock slew|
-     - clocks check, signoff_clean
+     - clocks check, signoff_release_1_1
      - not checked, no limit is set
    * - IR-drop limit shared between the levels of a hierarchy
      - the slice is one level, and the chip's own drop must share the 3%
@@ -524,18 +533,14 @@ Verification and sign-off
 Not checked
 -----------
 
-The final floorplan check reads the routed wires of the signal nets without first taking a path
-from the wire, so it finds none of their shapes. Its reserved-track item counts supply shapes
-alone, and its item for signal shapes on M8 and M9 sees only pins and supply shapes. The sign-off
-routing check covers the layers above M7. The signal routes on M7 of the layout of signoff_clean
-were counted once with the path taken first, and none of them lies on a reserved track. The
-fault is still in the floorplan check.
+The final floorplan check walks every routed wire of every net, supply and signal, and on the
+change's layout of signoff_release_1_1 it found none of 21,746 M7 shapes on a reserved track
+and no signal shape on M8 or M9. The sign-off routing check covers the layers above M7 as well.
 
-The idle power at other corners was not measured. The drain length and the throughput at
-REGIONS = 4 and 8 come from the testbench on the RTL, outside run signoff_clean. The largest port-to-bank latency rests on one copy of the bench with
-the bound lowered, which is not part of the project's checks.
+The idle power at other corners was not measured. The largest port-to-bank latency rests on one
+copy of the bench with the bound lowered, which is not part of the project's checks.
 
-.. figures of run signoff_clean (commit fca18b0) and of the risk report on its layout
+.. figures of run signoff_release_1_1 (commit fd7f786) and of the risk report on the change's layout
 
 .. |bank clock pins| replace:: 16
 .. |saturation test| replace:: 5,000 photons on one pixel with merged pairs across 4094
@@ -543,66 +548,66 @@ the bound lowered, which is not part of the project's checks.
 .. |throughput| replace:: 2000 photon updates per 1,000 cycles
 .. |drain cycles| replace:: 1,170
 .. |synthesized cells| replace:: 36,165
-.. |placed cells| replace:: 41,206
-.. |setup func ss| replace:: +41.0 ps
-.. |hold func ss| replace:: +20.4 ps
-.. |hold func tt| replace:: +11.5 ps
-.. |hold func ff| replace:: +4.5 ps
-.. |setup shift ss| replace:: +468.8 ps
-.. |hold shift ff| replace:: +4.5 ps
+.. |placed cells| replace:: 42,109, 845 spare cells among them
+.. |setup func ss| replace:: +29.1 ps
+.. |hold func ss| replace:: +31.4 ps
+.. |hold func tt| replace:: +19.6 ps
+.. |hold func ff| replace:: +10.3 ps
+.. |setup shift ss| replace:: +479.2 ps
+.. |hold shift ff| replace:: +10.3 ps
 .. |crossing items| replace:: 10 of 10 items
-.. |scan chains| replace:: 10 chains of 9,904 scan flops, no plain flop, shift passes
+.. |scan chains| replace:: 10 chains of 9,904 scan flops, no plain flop, 65 spare flops outside the chains, shift passes
 .. |pins off side| replace:: 0 of 154
-.. |port skew core| replace:: 7.9 ps (at most 44.4 ps)
-.. |port skew fab| replace:: 0.7 ps (at most 62.5 ps)
-.. |port skew ring| replace:: 1.0 ps (at most 500 ps)
+.. |port skew core| replace:: 15.2 ps (at most 44.4 ps)
+.. |port skew fab| replace:: 1.4 ps (at most 62.5 ps)
+.. |port skew ring| replace:: 2.4 ps (at most 500 ps)
 .. |clock pin offset| replace:: 0.012 um
 .. |die size| replace:: 169.344 x 112.320 um
 .. |die ratio| replace:: 1.508
 .. |die area| replace:: 19,020.7 um\ :sup:`2`
-.. |utilization| replace:: 52.2%
+.. |utilization| replace:: 52.7%
 .. |core area| replace:: 18,657.6 um\ :sup:`2`
 .. |reserved blockages| replace:: 882 of 882 reserved tracks blocked
-.. |reserved supply shapes| replace:: 0 of 22,160 M7 shapes, supply and signal, on a reserved track
-.. |reserved signal shapes| replace:: 0 of 22,160 M7 shapes, supply and signal, on a reserved track
-.. |slvt| replace:: 4.62% (1,902 of 41,206 cells)
-.. |ir vdd| replace:: 1.875% (13.1 mV)
-.. |ir vss| replace:: 0.757% (5.3 mV)
-.. |insertion ss| replace:: 289.4 to 316.5 ps
-.. |insertion ff| replace:: 165.2 to 189.8 ps
-.. |skew core| replace:: 27.1 and 24.7 ps
-.. |skew fab| replace:: 1.6 and 1.6 ps
-.. |skew ring| replace:: 6.5 and 3.9 ps
+.. |reserved supply shapes| replace:: 0 of 21,746 M7 shapes, supply and signal, on a reserved track
+.. |reserved signal shapes| replace:: 0 of 21,746 M7 shapes, supply and signal, on a reserved track
+.. |slvt| replace:: 4.04% (1,703 of 42,109 cells)
+.. |ir vdd| replace:: 1.829% (12.8 mV)
+.. |ir vss| replace:: 0.739% (5.2 mV)
+.. |insertion ss| replace:: 310.3 to 333.0 ps
+.. |insertion ff| replace:: 176.5 to 196.6 ps
+.. |skew core| replace:: 22.8 and 20.1 ps
+.. |skew fab| replace:: 3.0 and 2.4 ps
+.. |skew ring| replace:: 5.8 and 5.4 ps
 .. |gated share| replace:: 98.8% (8,854 of 8,963)
-.. |enable setup| replace:: +485.3 ps (classifier gate at SS)
-.. |enable hold| replace:: +117.7 ps (input gate at FF)
-.. |idle power| replace:: 6.29% (0.737 of 11.721 mW)
-.. |loop setup| replace:: +35.0 ps (u_bank1 at SS)
-.. |loop hold| replace:: +13.7 ps (u_bank0 at FF)
-.. |banks enable setup| replace:: +497.8 ps at SS and +674.5 ps at FF
-.. |banks enable hold| replace:: +267.8 ps at SS and +138.3 ps at FF
-.. |banks enable clocks| replace:: the register clocked at 311.4 ps and the gate at 119.6 ps at SS, 1.8 um apart
-.. |banks terms setup| replace:: +129.2 ps at SS
-.. |banks terms hold| replace:: +21.0 ps at FF
+.. |enable setup| replace:: +464.6 ps (classifier gate at SS)
+.. |enable hold| replace:: +117.4 ps (input gate at FF)
+.. |idle power| replace:: 6.38% (0.745 of 11.682 mW)
+.. |loop setup| replace:: +31.2 ps (u_bank6 at SS)
+.. |loop hold| replace:: +14.1 ps (u_bank3 at FF)
+.. |banks enable setup| replace:: +493.7 ps at SS and +672.2 ps at FF
+.. |banks enable hold| replace:: +267.8 ps at SS and +138.2 ps at FF
+.. |banks enable clocks| replace:: the register clocked at 331.6 ps and the gate at 137.9 ps at SS, 1.8 um apart
+.. |banks terms setup| replace:: +141.9 ps at SS
+.. |banks terms hold| replace:: +25.8 ps at FF
 .. |latency bound| replace:: bound of 10 cycles asserted at every bank write, held in 12 of 12 runs
 .. |latency largest| replace:: 9 cycles
-.. |trunk end| replace:: 100.6 to 100.7 ps at SS
-.. |trunk wire| replace:: 82.9 um on M6 and none on M7 of 99.1 um
-.. |return setup| replace:: +127.1 ps at SS
-.. |return hold| replace:: +21.7 ps at FF
-.. |router setup| replace:: +372.3 ps (u_bank2 at SS)
-.. |router hold| replace:: +20.1 ps (u_bank3 at FF)
-.. |router farthest| replace:: u_bank2, 57.4 um from the router's registers, setup +372.3 ps
+.. |trunk end| replace:: 100.7 to 100.9 ps at SS
+.. |trunk wire| replace:: 84.1 um on M6 and 2.1 um on M7 of 104.4 um
+.. |return setup| replace:: +160.9 ps at SS
+.. |return hold| replace:: +15.4 ps at FF
+.. |router setup| replace:: +347.2 ps (u_bank2 at SS)
+.. |router hold| replace:: +22.6 ps at FF
+.. |router farthest| replace:: u_bank2, 57.5 um from the router's registers, setup +347.2 ps
 .. |macro area| replace:: 2,949 um\ :sup:`2`, 15.8%
-.. |drc| replace:: DRC on 41 of 204 windows, with 31,203 markers in 13 rules that stock blocks also break left unjudged
+.. |drc| replace:: DRC on 41 of 204 windows, with 31,255 markers in 13 rules that stock blocks also break left unjudged
 .. |bench runs| replace:: 12 of 12 runs
 .. |gatesim runs| replace:: 24 of 24 runs
 .. |coverage| replace:: 99.3% of lines and 97.7% of branches
 .. |mutants| replace:: 28 of 30 caught over all modules and 18 of 20 in control logic
-.. |random points| replace:: 92 of 31,045
+.. |random points| replace:: 294 of 31,045
 .. |slack items| replace:: 36 of 36 items, worst as in Clocks
 .. |electrical items| replace:: 13 of 13 items
 .. |reset samples| replace:: 6,079 samples with no unknown
 .. |exceptions| replace:: 12 exceptions, none without a reason
-.. |clock slew| replace:: a largest clock slew of 28.1 ps at TT
+.. |clock slew| replace:: a largest clock slew of 25.5 ps at TT
 .. |ci time| replace:: 381 s for ``.ci/run`` with an empty HOME on a clean clone of commit 0352c2f

@@ -6,20 +6,26 @@ the cause, the fix and the figures before and after. Slacks are at the SS corner
 mode func, and before the clock tree they are taken with ideal clocks. Overflow is that of the
 global router, and the area is the core's with its utilization (cells, taps and macros).
 
-================  ================  ========  ========  ========  ========  =====  ======================
-Run               Stage reached     WNS       TNS       Hold      Overflow  DRC    Area (um\ :sup:`2`)
-================  ================  ========  ========  ========  ========  =====  ======================
-place_first       placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
-place_seeded      placement         +22.7     0         +2.5      0         --     18,703 (51.0%)
-place_second      placement         +57.1     0         +19.8     0         --     18,703 (51.3%)
-place_ports       placement         +45.5     0         +22.5     0         --     18,703 (51.3%)
-route_bank_pins   detailed route    --        --        --        0         589    18,703 (51.0%)
-trunk_first       GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
-sram_clock_lead   GDS               +34.8     0         +19.0     0         0      18,703 (52.5%)
-outline_freeze    GDS               +20.2     0         +21.8     0         0      18,658 (52.5%)
-signoff_first     sign-off          +26.4     0         +20.7     0         0      18,658 (52.5%)
-signoff_clean     sign-off          +41.0     0         +20.4     0         0      18,658 (52.2%)
-================  ================  ========  ========  ========  ========  =====  ======================
+====================  ================  ========  ========  ========  ========  =====  ======================
+Run                   Stage reached     WNS       TNS       Hold      Overflow  DRC    Area (um\ :sup:`2`)
+====================  ================  ========  ========  ========  ========  =====  ======================
+place_first           placement         +23.7     0         +13.2     0         --     18,703 (51.0%)
+place_seeded          placement         +22.7     0         +2.5      0         --     18,703 (51.0%)
+place_second          placement         +57.1     0         +19.8     0         --     18,703 (51.3%)
+place_ports           placement         +45.5     0         +22.5     0         --     18,703 (51.3%)
+route_bank_pins       detailed route    --        --        --        0         589    18,703 (51.0%)
+trunk_first           GDS               +30.9     0         +18.6     0         0      18,703 (52.4%)
+sram_clock_lead       GDS               +34.8     0         +19.0     0         0      18,703 (52.5%)
+outline_freeze        GDS               +20.2     0         +21.8     0         0      18,658 (52.5%)
+signoff_first         sign-off          +26.4     0         +20.7     0         0      18,658 (52.5%)
+signoff_clean         sign-off          +41.0     0         +20.4     0         0      18,658 (52.2%)
+spares                GDS               +15.3     0         +32.3     0         0      18,658 (53.0%)
+eco_stage             GDS               +15.3     0         +32.3     0         0      18,658 (53.0%)
+signoff_release_1_1   sign-off          +29.1     0         +31.4     0         0      18,658 (52.7%)
+====================  ================  ========  ========  ========  ========  =====  ======================
 
-A dash marks a figure that the run did not reach. The sign-off row gives the slack check's
-figures and the placement check's utilization.
+A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
+figures and the placement check's utilization. The rows from spares on belong to release 1.1:
+spares is the base with its spare cells, eco_stage the metal-only change on it (the stage
+reports' func SS slack of both layouts is the same), and signoff_release_1_1 the empty-build run
+of both.
