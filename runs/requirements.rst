@@ -610,4 +610,4 @@ copy of the bench with the bound lowered, which is not part of the project's che
 .. |reset samples| replace:: 6,079 samples with no unknown
 .. |exceptions| replace:: 12 exceptions, none without a reason
 .. |clock slew| replace:: a largest clock slew of 25.5 ps at TT
-.. |ci time| replace:: 381 s for ``.ci/run`` with an empty HOME on a clean clone of commit 0352c2f
+.. |ci time| replace:: 503 s for ``.ci/run`` with an empty HOME on a clean clone of commit 1dc0616

@@ -30,7 +30,8 @@ and makes that change in metal alone on a layout that carries spare cells:
   signoff/pacc_slice.toml.
 - The change is a stage after the final one, on the base's routed database. It uses five spare
   cells of cluster spare_08, reroutes 11 nets on M1 to M4 with every other net held, and adds,
-  removes, resizes or moves no cell (runs/eco_stage.rst). Its RTL, model and testbench changes
+  removes, resizes or moves no cell (runs/eco_stage.rst; the clusters and the cells used are
+  marked in runs/eco_spares.png). Its RTL, model and testbench changes
   are the patch eco/saturated_label.patch, which make applies to a copy of the sources. It signs
   off under signoff/pacc_slice_eco.toml, whose frozen check holds V4 to M9, the cells, pins,
   outline and clock tree to the base: 18 of 18 items, cells added, removed, resized and moved 0,
@@ -57,8 +58,8 @@ otherwise. The base's figures are the same but where runs/signoff_release_1_1.rs
 | hold slack, SS, TT and FF | >= 0 | +31.4, +19.6, +10.3 ps | sign-off slack |
 | mode shift, setup at SS and hold at FF | >= 0 | +479.2 ps, +10.3 ps | sign-off slack |
 | throughput, photon updates per 1,000 cycles | >= 2000 | 2000 | bench workload run |
-| frame drain | about 1,100 cycles | 1,170 clk_core cycles, flush included (open, 6% above) | bench workload run (drain_cycles) |
-| throughput unchanged by REGIONS | equal figures | equal at REGIONS = 4, 8 and 12 (2000 and 1,170) | make regions-throughput |
+| frame drain | about 1,100 cycles | 1,170 clk_core cycles, flush included (open, 6% above) | workload run of signoff_release_1_1 (FIGURE drain_cycles) |
+| throughput unchanged by REGIONS | equal figures | equal at REGIONS = 4, 8 and 12 (2000 and 1,170) | make regions-throughput in signoff_release_1_1 |
 | port-to-bank write latency | <= 10 cycles | asserted in every bench run, no failure | latency monitor, risk report |
 | synthesized instances | about 50,000 | 36,165 standard cells and 10 macros (REGIONS = 12), 42,109 placed with 845 spares | runs/size.rst, sign-off size and placement |
 | outline | 1.5:1 at 53%, die at most 19,021 um2 | die 169.344 x 112.320 um (19,020.7 um2), 52.7% | sign-off placement and goals |
