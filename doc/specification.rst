@@ -65,7 +65,7 @@ One module per file. Every SRAM, clock gate and synchronizer stands behind a wra
      - REGIONS circles and the dim threshold give the label
    * - result_fifo
      - 1
-     - asynchronous FIFO from clk_core to clk_fab, 16 words of 64 bits, Gray pointers
+     - asynchronous FIFO from clk_core to clk_fab, 20 words of 64 bits, Gray pointers
    * - axis_output
      - 1
      - AXI4-Stream master on clk_fab, lost beat after a core reset
@@ -288,11 +288,51 @@ pixel 1023, both lanes reopen.
    * - FIFO write of the word that holds the pixel
      - e+28
 
-The stream carries two pixels every 1.25 ns, 1.6 pixels a nanosecond, against 1.125 for the drain,
-so the stream never holds the drain back while axis_tready stays high. The FIFO's 32 pixel slots
-must instead cover the round trip from issue to the write and back through the read pointer's
-synchronizer, about 35 cycles, so the drain issues about 32 pixels every 35 cycles and a frame
-drains in about 1,120 cycles.
+The stream carries two pixels every 1.25 ns, 1.6 pixels a nanosecond, against 1.125 for the drain
+(1.33 at a clk_core period of 0.752 ns), so the stream never holds the drain back while
+axis_tready stays high. The credit must instead cover the round trip of a pixel slot, from the
+edge e that issues a pixel to the edge that can issue into its slot again. The slot returns with
+the pixel's word, so the even pixel of a word holds its slot one cycle longer than the odd one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - step of the loop
+     - clk_core cycles
+   * - issue to the FIFO write of the word, write pointer's Gray register loaded
+     - 28
+   * - write pointer through the two-flop synchronizer into clk_fab, and the pop into the
+       output register, which loads the read pointer: the first clk_fab edge after the write
+       and two more, 2.5 to 3.75 ns
+     - 3 to 5
+   * - first synchronizer stage in clk_core, at the first edge after the pop, then the second
+     - 1 + 1
+   * - free-word register stepped by the read pointer's step
+     - 1
+   * - issue into the freed slot
+     - 1
+   * - round trip L at most, 0.8888 or 0.752 ns
+     - 36
+
+At one pixel a cycle the drain holds at most L slots when it issues, so it needs L + 1 slots. The
+count is taken as 20 words, 40 slots, which lets the loop grow by three cycles before the rate
+drops. At 0.752 ns the clk_fab part of the loop comes within 10 ps of five clk_core cycles, and a
+first synchronizer stage that misses the earlier edge adds one, so two cycles of that margin
+remain at 1.33 GHz. In the testbench the drain holds at most 36 slots at both periods. Release 1.1
+had 32 slots and drained a frame in 1,170 cycles. The release 1.2 sweep issues a pixel at every
+edge while axis_tready is high, and a frame drains in 1,036 cycles, the flush included.
+
+A deeper FIFO was chosen over a clk_core buffer in front of the 16-word FIFO. Both add four words
+of 65 bits, but the buffer would also need its own pointers, its output select, its discard on a
+result stream reset and a second term in the credit. The pointers count 40 positions, a lap bit
+and a word index 0 to 19. A pointer's Gray code is the lap bit above the 5-bit Gray code of the
+index on the first lap and of 19 minus the index on the second, so one bit changes at every step,
+the wrap included, and pointer 0 is all zeros, the value that both synchronizers reset to. The
+free words are a register in the write half, stepped down by each write and up by the read
+pointer's steps as its synchronizer shows them, and the drain compares that register with its
+own count of pixels between the drain and the FIFO. The step is the distance along the laps from
+the last read position seen, so reads that fall between two clk_core edges are all counted.
 
 The workload run prints the drain time as FIGURE drain_cycles. It is the longest, over the run's
 frames, of the clk_core cycles from the edge that takes a frame's later closing marker to the
@@ -342,35 +382,28 @@ R and an enable bit. For an enabled region,
 
 is computed exactly as an unsigned value. Each difference lies in -4095..4095, so d2 is at most
 33,538,050 and fits 25 bits. The region matches if d2 <= R, so a point exactly on the circle
-matches. The label is the first of the following that applies. Release 1.1 adds the saturated
-label ahead of the others, through a patch to a copy of the frozen release 1.0 RTL, and release
-1.0 stays buildable as it is.
+matches. The label is the first of the following that applies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 90
 
    * - order
-     - release 1.0
-     - release 1.1
+     - label
    * - 1
-     - 4'hE (dim) if N = 0 or N < DIM_THRESHOLD
      - 4'hC (saturated) if the saturated flag (bank word bit 60) is set
    * - 2
-     - the lowest index of an enabled region that matches
      - 4'hE (dim) if N = 0 or N < DIM_THRESHOLD
    * - 3
-     - 4'hF (none)
      - the lowest index of an enabled region that matches
    * - 4
-     -
      - 4'hF (none)
 
-A saturated pixel has a count of 4094 or 4095, so in release 1.1 its label no longer depends on
-which of the two the order of its updates left. The regions use 4'h0 to 4'hB at most, so 4'hC is
-free at every REGIONS value. g', s' and result bits 28 to 31 are the same in both releases. 4'hD
-is used only in the lost beat. g' and s' are sent for every pixel, dim and saturated ones
-included.
+A saturated pixel has a count of 4094 or 4095, so its label does not depend on which of the two
+the order of its updates left. The regions use 4'h0 to 4'hB at most, so 4'hC is free at every
+REGIONS value. 4'hD is used only in the lost beat. g' and s' are sent for every pixel, dim and
+saturated ones included. Release 1.0 had no saturated label and put the dim rule first. Release
+1.1 made the change in metal on spare cells, and release 1.2 holds it in the RTL.
 
 Result word
 -----------
@@ -519,7 +552,8 @@ bound to the ICG cell. The command runs that build for coverage and mutants.
    banks gate passes edge k + 2 after every such handshake of a photon that the lane accumulates.
 3. Drain: for every frame that leaves whole, the drain and classifier gates pass every edge from
    the handshake of its first beat on the result stream to the handshake of its 480th beat (of
-   512). The FIFO holds 16 beats, so the drain is still sweeping then.
+   512). The FIFO and the output register hold at most 21 beats, so the drain is still sweeping
+   then.
 4. Idle: no gate passes an edge while the slice is idle, that is when no photon handshake was
    taken in the last 16 edges, every frame expected on the stream has had its last beat taken at
    least 160 clk_core cycles ago, no ring packet ended in the last 200 clk_core cycles, every

@@ -11,6 +11,7 @@ package pacc_model_pkg;
   localparam logic [7:0] ADDRESS_DIM_THRESHOLD = 8'h0A;
   localparam logic [7:0] ADDRESS_REGION_BASE = 8'h10;
 
+  localparam logic [3:0] LABEL_SATURATED = 4'hC;
   localparam logic [3:0] LABEL_LOST = 4'hD;
   localparam logic [3:0] LABEL_DIM = 4'hE;
   localparam logic [3:0] LABEL_NONE = 4'hF;
@@ -212,7 +213,9 @@ package pacc_model_pkg;
       rotated_s = clamp((b * g + a * s + 2048) >>> 12);
 
       label = LABEL_NONE;
-      if (count[pixel] == 0 || count[pixel] < int'(active.dim_threshold)) begin
+      if (saturated[pixel]) begin
+        label = LABEL_SATURATED;
+      end else if (count[pixel] == 0 || count[pixel] < int'(active.dim_threshold)) begin
         label = LABEL_DIM;
       end else begin
         for (int region = region_count - 1; region >= 0; region--) begin

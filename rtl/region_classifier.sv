@@ -23,6 +23,7 @@ module region_classifier #(
 
   localparam logic [3:0] LABEL_DIM = 4'hE;
   localparam logic [3:0] LABEL_NONE = 4'hF;
+  localparam logic [3:0] LABEL_SATURATED = 4'hC;
 
   logic                  valid_stage [1:4];
   logic [11:0]           g_stage     [1:4];
@@ -139,6 +140,9 @@ module region_classifier #(
     end
     if (dim_stage[4]) begin
       label = LABEL_DIM;
+    end
+    if (flags_stage[4][0]) begin
+      label = LABEL_SATURATED;
     end
   end
 

@@ -73,3 +73,7 @@ min = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 19021.0
+
+[[goal]]
+figure = "bench_drain_cycles"
+max = 1100

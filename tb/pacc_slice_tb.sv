@@ -2364,6 +2364,7 @@ module pacc_slice_tb;
   task automatic run_saturation();
     int pixel_merged;
     int pixel_single;
+    int pixel_dim;
     int bin;
     bring_up();
     pixel_merged = pixel_in_bank(0);
@@ -2393,6 +2394,8 @@ module pacc_slice_tb;
         queue_idle(0, 1);
       end
     end
+    label_pixels = '{pixel_merged, pixel_single};
+    label_values = '{LABEL_SATURATED, LABEL_SATURATED};
     run_frame();
 
     // empty frame, then a sparse one
@@ -2461,6 +2464,20 @@ module pacc_slice_tb;
     for (int corner = 0; corner < 4; corner++) begin
       queue_photon(0, 400 + corner, 3 + corner);
     end
+    run_frame();
+
+    // Merged pairs alone stop the count at 4094, which DIM_THRESHOLD = 4095 makes dim, and
+    // the saturated label must still win over the dim one.
+    write_register(ADDRESS_DIM_THRESHOLD, 32'd4095);
+    commit_settings();
+    pixel_dim = pixel_in_bank(3);
+    for (int cycle = 0; cycle < 2050; cycle++) begin
+      queue_photon(0, pixel_dim, bin);
+      queue_photon(1, pixel_dim, bin);
+    end
+    label_pixels = '{pixel_dim};
+    label_values = '{LABEL_SATURATED};
+    $display("saturated at 4094 and dim: frame %0d pixel %0d", frames_received, pixel_dim);
     run_frame();
     check_status();
   endtask
