@@ -34,6 +34,23 @@ module pacc_slice_tb;
   localparam int WINDOW_FALL_EDGE = 12;
   localparam real WINDOW_FALL_PHASE_NS = 0.5;
 
+  // result path
+  localparam int RESULT_WORDS = 20;
+  localparam int ISSUE_TO_WRITE = 28;
+  localparam real RATE_SLACK_NS = 0.001;
+
+  // Beat b held at the output leaves the FIFO full with words b+1 to b+RESULT_WORDS, so this
+  // beat keeps the last word (pixels 1022 and 1023) waiting on credit until the release.
+  localparam int LAST_PAIR_BEAT = BEATS - RESULT_WORDS - 2;
+
+  // A held beat stops the drain within RESULT_WORDS pairs, and its last pixel reaches the FIFO
+  // ISSUE_TO_WRITE cycles later, well inside this many clk_fab cycles at either clk_core period.
+  localparam int STALL_SETTLE_CYCLES = 64;
+
+  // From a read of the full FIFO to the beat of the word that refills it takes about 27 clk_fab
+  // cycles, and a reset pin takes two more to be seen.
+  localparam int CROSSING_OFFSETS = 32;
+
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
@@ -69,6 +86,11 @@ module pacc_slice_tb;
     logic [7:0] microtime;
     int         mark;
   } lane_item_t;
+
+  typedef struct {
+    real end_ns;
+    bit  alone;
+  } frame_record_t;
 
   typedef struct {
     int         length;
@@ -240,6 +262,14 @@ module pacc_slice_tb;
   bit prev_tready;
   bit prev_tlast;
   logic [63:0] prev_tdata;
+  bit stall_settled;
+
+  // drain rate, from the beat times of packets streamed with axis_tready high
+  frame_record_t stream_frames [$];
+  real beat_ns [BEATS];
+  real tready_low_ns;
+  int rate_packets;
+  real rate_spread_widest;
 
   // ring
   bit ring_hist_valid [HISTORY];
@@ -432,6 +462,11 @@ module pacc_slice_tb;
     prev_tready = 1'b0;
     prev_tlast = 1'b0;
     prev_tdata = '0;
+    stall_settled = 1'b0;
+    stream_frames.delete();
+    tready_low_ns = $realtime;
+    rate_packets = 0;
+    rate_spread_widest = 0.0;
     axis_tready = 1'b0;
     for (int index = 0; index < HISTORY; index++) begin
       ring_hist_valid[index] = 1'b0;
@@ -1197,6 +1232,10 @@ module pacc_slice_tb;
   endfunction
 
   function automatic void expect_frame(bit mismatch);
+    frame_record_t record;
+    record.end_ns = frame_deferred ? last_frame_end_ns : $realtime;
+    record.alone = expected_beats.size() == 0 && beat_index == 0;
+    stream_frames.push_back(record);
     frame_beats.delete();
     model.finish_frame(mismatch, frame_beats);
     // labels worked out by hand from the classifier rules, so the model is checked too
@@ -1223,12 +1262,18 @@ module pacc_slice_tb;
     if (!checks_armed) begin
       axis_tready = inputs_random ? 1'($urandom) : 1'b0;
       prev_tvalid = 1'b0;
+      if (axis_tready !== 1'b1) begin
+        tready_low_ns = $realtime + FAB_HALF_NS;
+      end
     end else begin
       axis_checks();
       if (core_cut && core_reset_fab) begin
         cut_seen = 1'b1;
       end
       axis_tready = ready;
+      if (!ready) begin
+        tready_low_ns = $realtime + FAB_HALF_NS;
+      end
       if (axis_tvalid === 1'b1 && !core_cut && expected_beats.size() > 0 && beat_index == 0) begin
         head_offered = 1'b1;
       end
@@ -1301,12 +1346,16 @@ module pacc_slice_tb;
     end
     beat_index = 0;
     head_offered = 1'b0;
+    if (stream_frames.size() > 0) begin
+      void'(stream_frames.pop_front());
+    end
   endfunction
 
   function automatic void sink_fab_reset();
     drain_window_open = 1'b0;
     if (core_cut) begin
       expected_beats.delete();
+      stream_frames.delete();
       beat_index = 0;
       head_offered = 1'b0;
       cut_ended = 1'b1;
@@ -1323,6 +1372,12 @@ module pacc_slice_tb;
     end
     if (beat_index >= BEATS - 1) begin
       // every pixel was pushed, so the frame counts as completed, not lost
+    end else if (stall_settled && stalled_at_target) begin
+      // the FIFO holds the RESULT_WORDS words behind the held beat, and no more
+      if (beat_index + RESULT_WORDS < BEATS - 1) begin
+        status_completed--;
+        status_lost++;
+      end
     end else if (beat_index <= 400) begin
       status_completed--;
       status_lost++;
@@ -1336,6 +1391,9 @@ module pacc_slice_tb;
     logic [63:0] expected;
     beats_received++;
     last_beat_ns = $realtime + FAB_HALF_NS;
+    if (beat_index < BEATS) begin
+      beat_ns[beat_index] = $realtime + FAB_HALF_NS;
+    end
     if (core_cut) begin
       if (data === model.lost_beat() && last === 1'b1) begin
         if (beat_index == 0 || cut_ended) begin
@@ -1384,10 +1442,59 @@ module pacc_slice_tb;
     end
     beat_index++;
     if (beat_index == BEATS) begin
+      rate_check();
       drain_window_whole();
       beat_index = 0;
       head_offered = 1'b0;
       frames_received++;
+    end
+  endfunction
+
+  // A sweep at one pixel a cycle writes word k 2k clk_core periods after word 0, and each word
+  // leaves at the first clk_fab edge after its write plus a fixed delay. Beat k less 2k periods
+  // therefore spans less than one clk_fab period over the packet, and every cycle the drain
+  // loses delays the later beats by one clk_core period. Only packets whose frame ended with
+  // the stream empty and axis_tready high from then on, with no reset since, are judged,
+  // because words of an earlier frame still queued would delay the first beats.
+  function automatic void rate_check();
+    frame_record_t record;
+    real period;
+    real lateness;
+    real earliest;
+    real latest;
+    int early_beat;
+    int late_beat;
+    if (stream_frames.size() == 0) begin
+      return;
+    end
+    record = stream_frames.pop_front();
+    if (core_cut || !record.alone || tready_low_ns >= record.end_ns
+        || reset_pin_moved_ns >= record.end_ns) begin
+      return;
+    end
+    period = 2.0 * core_half_ns;
+    earliest = beat_ns[0];
+    latest = beat_ns[0];
+    early_beat = 0;
+    late_beat = 0;
+    for (int beat = 1; beat < BEATS; beat++) begin
+      lateness = beat_ns[beat] - 2.0 * period * beat;
+      if (lateness < earliest) begin
+        earliest = lateness;
+        early_beat = beat;
+      end
+      if (lateness > latest) begin
+        latest = lateness;
+        late_beat = beat;
+      end
+    end
+    rate_packets++;
+    if (latest - earliest > rate_spread_widest) begin
+      rate_spread_widest = latest - earliest;
+    end
+    if (latest - earliest >= 2.0 * FAB_HALF_NS + RATE_SLACK_NS) begin
+      fail($sformatf("packet %0d, streamed with axis_tready high, missed the sweep at one pixel a cycle: beat time less 2k clk_core periods spreads over %0.3f ns (beat %0d earliest, beat %0d latest), one clk_fab period is %0.3f ns",
+                     frames_received, latest - earliest, early_beat, late_beat, 2.0 * FAB_HALF_NS));
     end
   endfunction
 
@@ -1400,6 +1507,7 @@ module pacc_slice_tb;
       fail($sformatf("packet left open at beat %0d after a core reset", beat_index));
     end
     expected_beats.delete();
+    stream_frames.delete();
     beat_index = 0;
     head_offered = 1'b0;
     core_cut = 1'b0;
@@ -1964,6 +2072,7 @@ module pacc_slice_tb;
     #3000.0;
     if (frame_may_drop && beat_index == 0 && !head_offered && expected_beats.size() == BEATS) begin
       expected_beats.delete();
+      stream_frames.delete();
       status_completed--;
       frames_ended--;
     end
@@ -2154,6 +2263,7 @@ module pacc_slice_tb;
   task automatic release_stall();
     stall_at_beat = -1;
     stalled_at_target = 1'b0;
+    stall_settled = 1'b0;
   endtask
 
   // bring-up
@@ -2239,6 +2349,9 @@ module pacc_slice_tb;
       fail($sformatf("lanes reopened after %0d of %0d drains", drains_measured, frames_ended));
     end else begin
       $display("FIGURE drain_cycles %0d", drain_cycles_longest);
+    end
+    if (rate_packets == 0) begin
+      fail("no packet streamed with axis_tready high, so the drain rate went unchecked");
     end
     $display("workload at REGIONS = %0d", regions);
     check_status();
@@ -2506,16 +2619,17 @@ module pacc_slice_tb;
     wait_lanes();
     wait_output();
 
-    // Stall at beat 494 so that the FIFO fills with pixels up to 1021 and the last pair is
-    // issued alone, after the result pipeline has emptied.
-    stall_at_beat = 494;
+    // Stall at the beat that fills the FIFO with pixels up to 1021, so the last pair is
+    // issued alone after the result pipeline has emptied.
+    stall_at_beat = LAST_PAIR_BEAT;
     queue_conflict_free(300, 70, 10);
     end_frame();
     wait_stall();
-    fab_cycles(100);
+    fab_cycles(STALL_SETTLE_CYCLES);
     release_stall();
     wait_lanes();
     wait_output();
+    last_pair_check(LAST_PAIR_BEAT);
 
     tready_mode = TREADY_BURST;
     burst_on = 3;
@@ -2532,6 +2646,33 @@ module pacc_slice_tb;
     tready_mode = TREADY_ALWAYS;
     check_status();
   endtask
+
+  // The words behind the held beat leave at consecutive clk_fab edges after the release. The
+  // last word is issued only once the release returns credit, so it follows the release by at
+  // least the issue-to-write latency and two clk_fab periods.
+  function automatic void last_pair_check(int held_beat);
+    real fab_period;
+    real latency;
+    real last_after;
+    fab_period = 2.0 * FAB_HALF_NS;
+    latency = ISSUE_TO_WRITE * 2.0 * core_half_ns + 2.0 * fab_period;
+    for (int beat = held_beat + 1; beat < BEATS - 1; beat++) begin
+      if (beat_ns[beat] - beat_ns[beat - 1] > fab_period + RATE_SLACK_NS) begin
+        fail($sformatf("beat %0d came %0.3f ns after beat %0d, so the FIFO did not hold words %0d to %0d behind the held beat %0d",
+                       beat, beat_ns[beat] - beat_ns[beat - 1], beat - 1, held_beat + 1,
+                       BEATS - 2, held_beat));
+        return;
+      end
+    end
+    last_after = beat_ns[BEATS - 1] - beat_ns[held_beat];
+    if (last_after < latency - RATE_SLACK_NS) begin
+      fail($sformatf("last beat %0.3f ns after the release of beat %0d, less than the %0.3f ns from issue to beat, so the last pair was issued before the release",
+                     last_after, held_beat, latency));
+    end else begin
+      $display("last pair issued alone: beats %0d to %0d at consecutive clk_fab edges, beat %0d %0.3f ns after the release (at least %0.3f ns)",
+               held_beat, BEATS - 2, BEATS - 1, last_after, latency);
+    end
+  endfunction
 
   task automatic run_ring();
     real packet_end_ns;
@@ -2946,21 +3087,23 @@ module pacc_slice_tb;
     check_status();
   endtask
 
-  // the stream stalled with beat k offered, so a reset meets a known drain state
+  // the stream stalled with beat k offered and the FIFO full behind it, so a reset meets a
+  // known drain state
   task automatic frame_stalled_at(int beat);
     stall_at_beat = beat;
     queue_conflict_free(300, 60, 10);
     end_frame();
     wait_lanes();
     wait_stall();
-    fab_cycles(30);
+    fab_cycles(STALL_SETTLE_CYCLES);
+    stall_settled = 1'b1;
   endtask
 
   task automatic run_reset_core();
     logic [31:0] value;
     bit accepted;
     bit returned;
-    int beats [4];
+    int beats [6];
     bring_up();
     queue_conflict_free(200, 80, 10);
     run_frame();
@@ -3004,8 +3147,9 @@ module pacc_slice_tb;
     queue_conflict_free(300, 80, 10);
     run_frame();
 
-    // mid-drain, with the stream stalled at beats 0, 1, 140 and 511
-    beats = '{0, 1, 140, 511};
+    // mid-drain, with the stream stalled at beats 0, 1, 140 and 511, and at the two beats where
+    // the full FIFO ends one word before the last and at the last
+    beats = '{0, 1, 140, LAST_PAIR_BEAT, LAST_PAIR_BEAT + 1, 511};
     foreach (beats[index]) begin
       frame_stalled_at(beats[index]);
       pulse_resets(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
@@ -3048,7 +3192,7 @@ module pacc_slice_tb;
   endtask
 
   task automatic run_reset_fab();
-    int beats [4];
+    int beats [6];
     bring_up();
     queue_conflict_free(200, 80, 10);
     run_frame();
@@ -3064,8 +3208,10 @@ module pacc_slice_tb;
     expect_ready_after_fab = 1'b0;
     run_frame();
 
-    // mid-drain at beats 0, 1, 140 and 511, and with the stream flowing
-    beats = '{0, 1, 140, 511};
+    // Mid-drain at beats 0, 1, 140 and 511, and with the stream flowing. With the FIFO full
+    // and the last pair waiting on credit the frame is lost, and one beat later it was pushed
+    // whole and only its tail is dropped.
+    beats = '{0, 1, 140, LAST_PAIR_BEAT, LAST_PAIR_BEAT + 1, 511};
     foreach (beats[index]) begin
       frame_stalled_at(beats[index]);
       pulse_resets(1'b0, 1'b1, 1'b0, MIN_RESET_NS);
@@ -3181,6 +3327,7 @@ module pacc_slice_tb;
   endtask
 
   task automatic run_reset_all();
+    int beats [2];
     bring_up(1'b1, MIN_RESET_NS);
     queue_conflict_free(300, 80, 10);
     run_frame();
@@ -3200,6 +3347,20 @@ module pacc_slice_tb;
     recover_all();
     queue_conflict_free(300, 80, 10);
     run_frame();
+
+    // core and result stream together with the FIFO full, in mid-packet and with the last
+    // pair waiting on credit
+    beats = '{140, LAST_PAIR_BEAT};
+    foreach (beats[index]) begin
+      frame_stalled_at(beats[index]);
+      pulse_resets(1'b1, 1'b1, 1'b0, MIN_RESET_NS);
+      release_stall();
+      fab_cycles(40);
+      check_status();
+      recover_core();
+      queue_conflict_free(300, 80, 10);
+      run_frame();
+    end
 
     // mid-traffic
     queue_conflict_free(1500, 100, 10);
@@ -3238,23 +3399,25 @@ module pacc_slice_tb;
     queue_conflict_free(200, 80, 10);
     run_frame();
 
-    // a word crossing the result FIFO after one read frees a slot
-    for (int which = 0; which < 2; which++) begin
-      for (int offset = 0; offset < 12; offset++) begin
+    // One read frees a slot of the full FIFO, and a core reset, a result stream reset or both
+    // meet the read pointer's step into clk_core, the refill's issue and write, and its write
+    // pointer's step into clk_fab.
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
         stall_at_beat = 20;
         queue_conflict_free(200, 60, 10);
         end_frame();
         wait_lanes();
         wait_stall();
-        fab_cycles(60);
+        fab_cycles(STALL_SETTLE_CYCLES);
         stall_at_beat = 21;
         stalled_at_target = 1'b0;
         fab_cycles(offset + 1);
-        pulse_resets(which == 0, which == 1, 1'b0, MIN_RESET_NS);
+        pulse_resets(which != 1, which != 0, 1'b0, MIN_RESET_NS);
         fab_cycles(8);
         release_stall();
         fab_cycles(60);
-        if (which == 0) begin
+        if (which != 1) begin
           recover_core();
         end else begin
           core_cycles(1400);
@@ -3674,6 +3837,7 @@ module pacc_slice_tb;
       test_list = "workload";
     end
     split_tests(test_list, names);
+    $display("clk_core period %0.4f ns", 2.0 * core_half_ns);
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
@@ -3693,6 +3857,8 @@ module pacc_slice_tb;
       end
       $display("%s: %0d frames ended, %0d packets received, %0d photons taken, %0d ring packets",
                test_name, frames_ended, frames_received, photons_taken, packets_sent);
+      $display("%s: drain rate checked on %0d packets, widest spread %0.4f ns, limit %0.4f ns",
+               test_name, rate_packets, rate_spread_widest, 2.0 * FAB_HALF_NS + RATE_SLACK_NS);
     end
     gate_report();
     if (errors == 0) begin
