@@ -82,6 +82,17 @@ picture: $(FLOW_DIR)/3_place.png
 final-picture: $(FLOW_DIR)/6_final.png
 	convert $< -colors 32 PNG8:runs/final.png
 
+# picture of the final layout without wires, with a ring at each spare cluster
+.PHONY: spares-picture
+spares-picture: $(FLOW_DIR)/6_final_spares.png
+	convert $< -colors 32 PNG8:runs/spares.png
+
+$(FLOW_DIR)/6_final_spares.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl scripts/mark_spares.py
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $(FLOW_DIR)/6_final_cells.png) WIDTH=720 HIDE_WIRES=1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_6_final_cells.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/picture_6_final_cells.log; exit 1; }
+	python3 scripts/mark_spares.py $(FLOW_DIR)/6_final.def 720 $(FLOW_DIR)/6_final_cells.png $@
+
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$*.def IMAGE=$(abspath $@) WIDTH=720 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1 \
@@ -93,7 +104,6 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # command's drc and lvs. Timing is held to the last sign-off record within READBACK_TOLERANCE ps.
 READBACK_TOLERANCE ?= 25
 READBACK_NAME ?= $(TOP)
-READBACK_ECO_LOG ?=
 PYTHON_EXE ?= python3
 STA ?= sta
 
@@ -127,11 +137,6 @@ readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
 	$(PYTHON_EXE) scripts/readback_gds.py $(FINAL).gds \
 	  --macro fakeram7_256x32=2 --macro fakeregfile_128x64=8 > $$log 2>&1; \
 	$(call readback_result,$$log,^readback gds:,1); \
-	if test -n "$(READBACK_ECO_LOG)"; then \
-	  log=$(LOG_DIR)/readback_eco.log; \
-	  python3 scripts/readback_eco.py $(FINAL).v $(READBACK_ECO_LOG) > $$log 2>&1; \
-	  $(call readback_result,$$log,^readback eco:,1); \
-	fi; \
 	echo "readback: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
@@ -144,30 +149,23 @@ ci:
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
-# Sign-off of the base and of the metal-only change, each followed by the project's own checks
-# and reports on its layout. The hand-off views of release 1.1 come from the change and are read
-# back after its sign-off. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS
-# can add --record.
+# Sign-off of the layout, then the project's own checks and reports on it, the read-back of the
+# hand-off views, and the bench runs that the sign-off command does not make. Every step runs,
+# and any that fails fails the target. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
-BASE_AFTER := checks check-final-floorplan trunk-report risk-report
-ECO_AFTER := checks check-final-floorplan trunk-report risk-report readback
-PROJECT_TESTS := regions-throughput eco-label-test
+BASE_AFTER := checks check-final-floorplan trunk-report risk-report readback
+PROJECT_TESTS := regions-throughput drain-fast credit-margin
 
-.PHONY: base-checks eco-checks project-tests
-signoff: $(FLOW_DIR)/6_final.gds $(ECO_FINAL).gds $(ECO_SYNTH_NETLIST) $(ECO_SOURCE)/design.json
+.PHONY: base-checks project-tests
+signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) base-checks || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status
 
 base-checks:
 	status=0; for target in $(BASE_AFTER); do $(MAKE) $$target || status=1; done; exit $$status
-
-eco-checks:
-	status=0; for target in $(ECO_AFTER); do $(ECO_MAKE) $$target || status=1; done; exit $$status
 
 project-tests:
 	status=0; for target in $(PROJECT_TESTS); do $(MAKE) $$target || status=1; done; exit $$status

@@ -18,12 +18,36 @@ regions-throughput:
 	rm -rf $(REGIONS_DIR)
 	mkdir -p $(REGIONS_DIR)
 	$(foreach count,$(REGIONS_CHECKED),$(call regions_run,$(count)))
-	scripts/regions_throughput.sh "$(REGIONS_FIGURES)" $(foreach count,$(REGIONS_CHECKED),$(REGIONS_DIR)/regions_$(count).log)
+	DRAIN_CYCLES_MAX=$(DRAIN_CYCLES_MAX) scripts/regions_throughput.sh "$(REGIONS_FIGURES)" $(foreach count,$(REGIONS_CHECKED),$(REGIONS_DIR)/regions_$(count).log)
 
-# saturated label of release 1.1, tested on patched copies of the sources
-ECO_TEST_DIR ?= build/eco/label_test
+# the workload at a clk_core period of 0.752 ns (1.33 GHz)
+# The slot count of the result FIFO must hold the drain at one pixel a cycle up to this clock,
+# since the part of the credit loop spent in clk_fab grows in clk_core cycles. The bench asserts
+# the rate on every packet streamed with axis_tready high.
+DRAIN_FAST_DIR := $(BENCH_DIR)/drain_fast
+DRAIN_FAST_PERIOD_NS ?= 0.752
+DRAIN_CYCLES_MAX ?= 1100
 
-.PHONY: eco-label-test
-eco-label-test:
-	ECO_SIM="$(call check_sim,$(BENCH_TOP))" ECO_TEST_DIR=$(ECO_TEST_DIR) \
-	  scripts/eco_label_test.sh eco/saturated_label.patch eco/tests/dim_wins.patch
+.PHONY: drain-fast
+drain-fast:
+	rm -rf $(DRAIN_FAST_DIR)
+	mkdir -p $(DRAIN_FAST_DIR)
+	$(call check_sim,$(BENCH_TOP)) $(RTL_FILES) $(BENCH_FILES) +test=workload +seed=1 +period_ns=$(DRAIN_FAST_PERIOD_NS) \
+	  > $(DRAIN_FAST_DIR)/workload.log 2>&1 || echo "simulator exit $$?" >> $(DRAIN_FAST_DIR)/workload.log
+	scripts/drain_rate.sh $(DRAIN_FAST_DIR)/workload.log $(DRAIN_CYCLES_MAX) $(DRAIN_FAST_PERIOD_NS)
+
+# the credit loop's margin, at both clk_core periods
+# A checker bound to the drain reports the most pixel slots held at an issue during a sweep and
+# the cycles that waited on credit. The loop may grow by CREDIT_MARGIN cycles before the rate drops.
+CREDIT_DIR := $(BENCH_DIR)/credit
+CREDIT_PERIODS_NS ?= 0.8888 0.752
+CREDIT_MARGIN ?= 2
+
+.PHONY: credit-margin
+credit-margin:
+	rm -rf $(CREDIT_DIR)
+	mkdir -p $(CREDIT_DIR)
+	$(foreach period,$(CREDIT_PERIODS_NS),$(call check_sim,$(BENCH_TOP)) $(RTL_FILES) $(BENCH_FILES) \
+	  tests/credit/credit_watch.sv +test=workload +seed=1 +period_ns=$(period) \
+	  > $(CREDIT_DIR)/workload_$(period).log 2>&1 || echo "simulator exit $$?" >> $(CREDIT_DIR)/workload_$(period).log;)
+	scripts/credit_margin.sh $(CREDIT_MARGIN) $(foreach period,$(CREDIT_PERIODS_NS),$(CREDIT_DIR)/workload_$(period).log)

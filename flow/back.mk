@@ -133,7 +133,7 @@ trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 RISK_CONFIG ?= $(TOP)
 RISK_BENCH_LOGS = $(wildcard build/signoff/$(RISK_CONFIG)/bench/run.test=*.log)
 RISK_FLOORPLAN_LOG = $(LOG_DIR)/check_floorplan_final.log
-RISK_SECTIONS := "Accumulate loop" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
+RISK_SECTIONS := "Accumulate loop" "Drain credit" "Result FIFO words" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
 
 .PHONY: risk-report
 risk-report: $(FINAL).odb scripts/risk_report.tcl

@@ -1,8 +1,10 @@
 #!/bin/bash
 # usage: regions_throughput.sh "FIGURE..." DIR/regions_N.log...
-# each run must pass and report REGIONS = N, and each figure must be equal in every run
+# each run must pass and report REGIONS = N, each figure must be equal in every run, and
+# drain_cycles must not exceed DRAIN_CYCLES_MAX
 
 set -u
+drain_max=${DRAIN_CYCLES_MAX:?DRAIN_CYCLES_MAX is not set}
 figures=$1
 shift
 status=0
@@ -36,6 +38,10 @@ for log in "$@"; do
       continue
     fi
     line="$line $figure $value"
+    if [ "$figure" = drain_cycles ] && ! [ "$value" -le "$drain_max" ] 2>/dev/null; then
+      echo "REGIONS = $count: drain_cycles $value is above $drain_max"
+      status=1
+    fi
     if [ -z "$reference_log" ]; then
       reference[$figure]=$value
     elif [ "$value" != "${reference[$figure]:-}" ]; then

@@ -125,6 +125,24 @@ foreach bank $banks {
 }
 puts [format "%-8s %8s %8s\n" worst [lowest $loop_setup] [lowest $loop_hold]]
 
+# drain credit
+# The drain issues a pixel when its count of pixels in flight is below twice the FIFO's free
+# words, and the free words step by each write and each read step from the synchronizer.
+puts "Drain credit, result FIFO free words and the drain's issue"
+puts [format "%-34s %8s %8s  %s" path setup hold "worst setup path"]
+set credit_setup {}
+set credit_hold {}
+set free_words [cells u_result_fifo.free_words*]
+foreach {name from to} [list \
+    "credit compare to the issue" [concat $free_words [cells u_drain.outstanding*]] [cells u_drain.*] \
+    "read step to the free words" [cells [list u_result_fifo.u_read_pointer_sync.data_out* u_result_fifo.read_position_seen*]] $free_words] {
+  lassign [group "credit, $name" $from $to] setup hold
+  puts [format "%-34s %8s %8s  %s" $name [slack_text $setup] [slack_text $hold] [path_text $setup]]
+  lappend credit_setup [lindex $setup 0]
+  lappend credit_hold [lindex $hold 0]
+}
+puts [format "%-34s %8s %8s\n" worst [lowest $credit_setup] [lowest $credit_hold]]
+
 # banks gate enable
 puts "Banks gate enable"
 set register [cells u_sequencer.enable_banks*]
@@ -191,6 +209,56 @@ puts "bound asserted at every bank write: $limit cycles"
 puts "bench runs passed with the monitor: [llength $runs] of [llength $logs] ([join $runs {, }])"
 if {[llength $logs]} {
   puts "logs in [file dirname [lindex $logs 0]]"
+}
+puts ""
+
+# result FIFO placement
+# The FIFO's words sit in the south band by the stream pins, behind the classifier gate.
+puts "Result FIFO words and the stream pins"
+set stream_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match axis_* [$bterm getName]]} {
+    lappend stream_pins [$bterm getBBox]
+  }
+}
+if {![llength $stream_pins]} {
+  fail "result FIFO: no axis_* pin"
+} else {
+  set xs {}
+  foreach box $stream_pins {
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  set xs [lsort -real $xs]
+  puts [format "%-14s %6s  %-24s %s" words flops "x extent, um" "centre, um"]
+  puts [format "%-14s %6d  %-24s %s" "stream pins" [llength $xs] \
+    [format "%.1f to %.1f" [lindex $xs 0] [lindex $xs end]] "south edge"]
+  set word_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_result_fifo\.memory\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> word]} {
+      dict lappend word_flops [expr {$word < 16 ? "words 0-15" : "words 16-19"}] $inst
+    }
+  }
+  foreach name {"words 0-15" "words 16-19"} {
+    if {![dict exists $word_flops $name]} {
+      fail "result FIFO: no flop of $name"
+      continue
+    }
+    set flops [dict get $word_flops $name]
+    set xs {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend xs $x
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set xs [lsort -real $xs]
+    puts [format "%-14s %6d  %-24s %.1f, %.1f" $name [llength $flops] \
+      [format "%.1f to %.1f" [lindex $xs 0] [lindex $xs end]] \
+      [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  }
 }
 puts ""
 
