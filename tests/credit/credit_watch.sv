@@ -1,8 +1,13 @@
 // Bound to the drain: the largest number of pixel slots held when the drain issues during a
 // sweep, and the issues that waited on credit. The result FIFO's slot count is a localparam of
-// the FIFO, so the slots are given here as the specification states them.
+// the FIFO, so the slots are given here as the specification states them, and CREDIT_SLOTS
+// sets another count for an older FIFO.
+`ifndef CREDIT_SLOTS
+`define CREDIT_SLOTS 40
+`endif
+
 module credit_watch #(
-  parameter int SLOTS = 40
+  parameter int SLOTS = `CREDIT_SLOTS
 ) (
   input logic       clk,
   input logic       sweeping,
