@@ -154,7 +154,7 @@ ci:
 # and any that fails fails the target. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
 BASE_AFTER := checks check-final-floorplan trunk-report risk-report readback
-PROJECT_TESTS := regions-throughput drain-fast credit-margin
+PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core
 
 .PHONY: base-checks project-tests
 signoff: $(FLOW_DIR)/6_final.gds

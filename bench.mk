@@ -51,3 +51,22 @@ credit-margin:
 	  tests/credit/credit_watch.sv +test=workload +seed=1 +period_ns=$(period) \
 	  > $(CREDIT_DIR)/workload_$(period).log 2>&1 || echo "simulator exit $$?" >> $(CREDIT_DIR)/workload_$(period).log;)
 	scripts/credit_margin.sh $(CREDIT_MARGIN) $(foreach period,$(CREDIT_PERIODS_NS),$(CREDIT_DIR)/workload_$(period).log)
+
+# backpressure with clk_core slower than clk_fab
+# Several reads can then fall between two clk_core edges, so the FIFO's free words must take the
+# read pointer's steps whole, across the wrap too.
+SLOW_CORE_DIR := $(BENCH_DIR)/slow_core
+SLOW_CORE_PERIOD_NS ?= 1.5
+
+.PHONY: slow-core
+slow-core:
+	rm -rf $(SLOW_CORE_DIR)
+	mkdir -p $(SLOW_CORE_DIR)
+	$(call check_sim,$(BENCH_TOP)) $(RTL_FILES) $(BENCH_FILES) +test=backpressure +seed=1 +period_ns=$(SLOW_CORE_PERIOD_NS) \
+	  > $(SLOW_CORE_DIR)/backpressure.log 2>&1 || echo "simulator exit $$?" >> $(SLOW_CORE_DIR)/backpressure.log
+	grep -E "^clk_core period|drain rate checked|^last pair" $(SLOW_CORE_DIR)/backpressure.log
+	grep -qx "clk_core period $(SLOW_CORE_PERIOD_NS)0* ns" $(SLOW_CORE_DIR)/backpressure.log \
+	  || { echo "slow-core: the run was not at $(SLOW_CORE_PERIOD_NS) ns"; exit 1; }
+	test "$$(tail -n 1 $(SLOW_CORE_DIR)/backpressure.log)" = "BENCH PASS" \
+	  || { grep -m 3 ERROR $(SLOW_CORE_DIR)/backpressure.log; echo "slow-core: FAIL"; exit 1; }
+	echo "slow-core: PASS"

@@ -560,9 +560,14 @@ bound to the ICG cell. The command runs that build for coverage and mutants.
    reset pin is high and none moved in the last 1,200 clk_core cycles. The windows cover the
    clear after a lane disable, which may follow the last beat of a drain then under way, and the
    sweep after a result stream reset.
+5. FIFO: for every frame that is alone on the result stream when both lanes reopen at edge r
+   after its sweep, the classifier gate passes every edge from r + 30 to the handshake of the
+   frame's 511th beat (of 512), as long as no reset pin moves. The frame's last word is written by
+   edge r + 28 and stays in the FIFO until that handshake, so the window is empty while
+   axis_tready keeps the stream flowing.
 
 Rules 1 and 4 together fix when every gate closes: a gate held open, or one that opens with no
-work, fails rule 4; a gate that misses its work fails rules 1 to 3 or the data checks.
+work, fails rule 4; a gate that misses its work fails rules 1 to 3, rule 5 or the data checks.
 
 Clock tree
 ----------

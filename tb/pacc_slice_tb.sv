@@ -18,11 +18,12 @@ module pacc_slice_tb;
   localparam int FAB_PHASE_CYCLES = 3125;
   localparam longint NEVER = 64'sd1 << 60;
 
-  localparam int RULES = 4;
+  localparam int RULES = 5;
   localparam int RULE_RESET = 0;
   localparam int RULE_PHOTONS = 1;
   localparam int RULE_DRAIN = 2;
   localparam int RULE_IDLE = 3;
+  localparam int RULE_FIFO = 4;
   localparam int GATE_CHECKS_FROM = 4;
   localparam int DRAIN_RULE_BEATS = 480;
   localparam int IDLE_HANDSHAKE_EDGES = 16;
@@ -333,6 +334,12 @@ module pacc_slice_tb;
   longint drain_window_edges [GATES];
   longint drain_window_misses [GATES];
   real drain_window_miss_ns [GATES];
+  bit fifo_window_open;
+  longint fifo_window_reopen_edge;
+  longint fifo_window_from_edge;
+  real fifo_window_since_ns;
+  real fifo_window_to_ns;
+  longint fifo_window_frame;
 
   // reset window cases
   bit window_pulse_done;
@@ -369,6 +376,12 @@ module pacc_slice_tb;
     drain_window_open = 1'b0;
     drain_window_from_ns = 0.0;
     drain_window_to_ns = -1.0;
+    fifo_window_open = 1'b0;
+    fifo_window_reopen_edge = 0;
+    fifo_window_from_edge = 0;
+    fifo_window_since_ns = 0.0;
+    fifo_window_to_ns = -1.0;
+    fifo_window_frame = 0;
     window_pulse_done = 1'b0;
     window_bins.delete();
   endfunction
@@ -716,6 +729,7 @@ module pacc_slice_tb;
     core_pin_fall_edge = core_cycle;
     core_pin_rise_edge = -1;
     drain_window_open = 1'b0;
+    fifo_window_open = 1'b0;
   end
 
   always @(posedge rst_core_n) begin
@@ -739,7 +753,8 @@ module pacc_slice_tb;
       RULE_RESET: return "reset";
       RULE_PHOTONS: return "photons";
       RULE_DRAIN: return "drain";
-      default: return "idle";
+      RULE_IDLE: return "idle";
+      default: return "fifo";
     endcase
   endfunction
 
@@ -749,6 +764,9 @@ module pacc_slice_tb;
     end
     if (rule == RULE_DRAIN) begin
       return gate == GATE_DRAIN || gate == GATE_CLASSIFIER;
+    end
+    if (rule == RULE_FIFO) begin
+      return gate == GATE_CLASSIFIER;
     end
     return 1'b1;
   endfunction
@@ -893,6 +911,22 @@ module pacc_slice_tb;
       end
     end
 
+    // fifo, from the last word's write to the handshake of the beat ahead of it
+    if (fifo_window_open) begin
+      if (reset_pin_moved_ns >= fifo_window_since_ns
+          || (fifo_window_to_ns >= 0.0 && core_edge_ns > fifo_window_to_ns)) begin
+        fifo_window_open = 1'b0;
+      end else if (edge_number >= fifo_window_from_edge) begin
+        rule_edges[RULE_FIFO][GATE_CLASSIFIER]++;
+        if (!open[GATE_CLASSIFIER]) begin
+          gate_miss(RULE_FIFO, GATE_CLASSIFIER, $sformatf(
+                    "edge %0d at %0.3f ns, %0d edges after the lanes reopened at the end of the sweep of frame %0d, with its last word in the result FIFO behind beat %0d, does not pass (%s)",
+                    edge_number, core_edge_ns, edge_number - fifo_window_reopen_edge,
+                    fifo_window_frame, BEATS - 2, gate_pins(GATE_CLASSIFIER)));
+        end
+      end
+    end
+
     // idle
     idle = slice_idle(edge_number);
     if (idle) begin
@@ -932,6 +966,26 @@ module pacc_slice_tb;
     if (index == DRAIN_RULE_BEATS - 1 && drain_window_open) begin
       drain_window_to_ns = $realtime + FAB_HALF_NS;
     end
+    if (index == BEATS - 2 && fifo_window_open) begin
+      fifo_window_to_ns = $realtime + FAB_HALF_NS;
+    end
+  endfunction
+
+  // Pixel 1023 was issued by the reopen edge, so its word is written 28 edges later and the
+  // classifier enable sees it from the edge after that. Only a frame that the stream holds
+  // alone, with no reset pin moved since its closing marker, gets a window.
+  function automatic void fifo_window_reopen(longint reopen_edge);
+    if (core_cut || frame_deferred || frame_may_drop || expected_beats.size() + beat_index != BEATS
+        || beat_index > BEATS - 2 || reset_pin_moved_ns >= last_frame_end_ns
+        || rst_core_n !== 1'b1 || rst_fab_n !== 1'b1 || rst_ring_n !== 1'b1) begin
+      return;
+    end
+    fifo_window_open = 1'b1;
+    fifo_window_reopen_edge = reopen_edge;
+    fifo_window_from_edge = reopen_edge + ISSUE_TO_WRITE + 2;
+    fifo_window_since_ns = last_frame_end_ns;
+    fifo_window_to_ns = -1.0;
+    fifo_window_frame = frames_received;
   endfunction
 
   function automatic void drain_window_whole();
@@ -978,9 +1032,10 @@ module pacc_slice_tb;
     end
   endfunction
 
-  // the idle run must have put every rule to work
+  // each run's rules must have been put to work
   function automatic void gate_minimums(longint reset_edges, longint photon_edges,
-                                        longint drain_edges, longint idle_edges);
+                                        longint drain_edges, longint idle_edges,
+                                        longint fifo_edges);
     longint minimum;
     if (!gates_watched) begin
       return;
@@ -988,7 +1043,7 @@ module pacc_slice_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       for (int rule = 0; rule < RULES; rule++) begin
         minimum = rule == RULE_RESET ? reset_edges : rule == RULE_PHOTONS ? photon_edges
-                : rule == RULE_DRAIN ? drain_edges : idle_edges;
+                : rule == RULE_DRAIN ? drain_edges : rule == RULE_IDLE ? idle_edges : fifo_edges;
         if (rule_applies(rule, gate) && rule_edges[rule][gate] < minimum) begin
           fail($sformatf("gate %s: the %s rule checked %0d edges, fewer than %0d", gate_name(gate),
                          rule_name(rule), rule_edges[rule][gate], minimum));
@@ -1023,6 +1078,7 @@ module pacc_slice_tb;
     end
     drains_measured++;
     drain_from_edge = -1;
+    fifo_window_reopen(core_cycle);
   endfunction
 
   function automatic void lane_checks();
@@ -1346,6 +1402,7 @@ module pacc_slice_tb;
     end
     beat_index = 0;
     head_offered = 1'b0;
+    fifo_window_open = 1'b0;
     if (stream_frames.size() > 0) begin
       void'(stream_frames.pop_front());
     end
@@ -1353,6 +1410,7 @@ module pacc_slice_tb;
 
   function automatic void sink_fab_reset();
     drain_window_open = 1'b0;
+    fifo_window_open = 1'b0;
     if (core_cut) begin
       expected_beats.delete();
       stream_frames.delete();
@@ -1437,6 +1495,7 @@ module pacc_slice_tb;
     end
     if (core_cut) begin
       drain_window_open = 1'b0;
+      fifo_window_open = 1'b0;
     end else begin
       drain_window_beat(beat_index);
     end
@@ -2373,7 +2432,7 @@ module pacc_slice_tb;
     queue_conflict_free(300, 60, 10);
     run_frame();
     check_status();
-    gate_minimums(100, 300, 1000, 4000);
+    gate_minimums(100, 300, 1000, 4000, 0);
   endtask
 
   task automatic run_conflicts();
@@ -2645,6 +2704,7 @@ module pacc_slice_tb;
     run_frame();
     tready_mode = TREADY_ALWAYS;
     check_status();
+    gate_minimums(0, 0, 0, 0, 1);
   endtask
 
   // The words behind the held beat leave at consecutive clk_fab edges after the release. The
