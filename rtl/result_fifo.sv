@@ -175,7 +175,8 @@ module result_fifo (
     .data_out (write_pointer_gray_in_fab)
   );
 
-  assign head = memory[read_index];
+  // an index past the last word selects word 0, so the select is defined for every index
+  assign head = read_index > LAST_INDEX ? memory[0] : memory[read_index];
   assign read_data = head[63:0];
   assign read_last = head[64];
 
