@@ -266,3 +266,79 @@ run or test that covers it, from the release 1.1 sign-off run unless stated.
        that copies the database touches its copy.
      - the empty-build make signoff of release 1.1, in which every layout stage ran once and the
        stage stamps, recomputed by ten later targets, did not change
+
+Release 1.2
+===========
+
+The plan's section on release 1.2 (the drain at one pixel a cycle) was reviewed with a cycle
+model of the credit loop before the RTL change, which gave G1 to G5. H1 came from the review of
+release 1.1 as delivered. Each row names the run or test that covers it, from the release 1.2
+sign-off run unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A clk_core buffer ahead of the FIFO, reset with the core alone, leaves stale words to lead
+       the next packet after a result stream reset, and one that empties with the write half but
+       keeps its credit leaves the drain's count above zero, so the flush never ends.
+     - serious
+     - No buffer was added: the FIFO itself was made 20 words deep, so every slot lies behind the
+       write half's reset and the discard, as before. A result stream reset with the buffering
+       full is tested all the same.
+     - runs reset_fab, reset_core and reset_all: the stream held at beats 490 and 491 with the
+       FIFO full, then a reset and a whole frame checked against the model; seen to fail on the
+       release 1.1 FIFO (STATUS counts of the frame held at beat 491)
+   * - G2
+     - A Gray code of 40 states taken from the middle of the 6-bit reflected code encodes pointer
+       0 as a non-zero value, while the synchronizers reset to zero, so the read half streams
+       unwritten words after every reset.
+     - serious
+     - A pointer is a lap bit and a word index, coded as the lap bit above the Gray code of the
+       index on the first lap and of 19 minus the index on the second. Pointer 0 is all zeros
+       and one bit changes at every step, the wrap included.
+     - runs reset_core, reset_fab, reset_all and reset_crossing (each reset alone and together,
+       each followed by a whole frame); seen to fail with the write pointer's code forced to a
+       non-zero value after a reset (unexpected beats and pixel mismatches)
+   * - G3
+     - With a deeper FIFO the backpressure case that stalls at beat 494 lets every pixel issue
+       before the release, so the case of the last pair issued alone is lost while the test
+       still passes.
+     - minor
+     - The stall beat is derived from the word count (beat 490 for 20 words), and the case
+       checks that the words behind the held beat leave at once after the release and the last
+       one only after the issue-to-beat latency.
+     - run backpressure; seen to fail with the old stall beat 494 on the new FIFO
+   * - G4
+     - A goal of 1,100 cycles passes a slot count that still waits on credit, and the bench runs
+       only at 888.8 ps.
+     - minor
+     - The bench holds every packet streamed with axis_tready high to one pixel a cycle (beat k
+       less 2k clk_core periods spans less than one clk_fab period), and a second workload run
+       at a clk_core period of 0.752 ns does the same.
+     - every bench run, and make drain-fast in make signoff; seen to fail on the release 1.1
+       FIFO in every run, at both periods
+   * - G5
+     - The room compare loses setup slack if pointers that count modulo 40 need a borrow
+       correction before it.
+     - minor
+     - The free words are a register, stepped by each write and by the read pointer's step, so
+       the drain compares two registers. The specification gives the loop's cycles and its
+       margin (three cycles at 1.125 GHz, two at 1.33 GHz).
+     - risk report, section Drain credit; make credit-margin (36 of 40 slots held at both
+       periods; seen to fail on the release 1.1 FIFO)
+   * - H1
+     - The README and the run record of the metal-only change say that the label path's slack
+       through the spare cells comes from the layout tool only, while the sign-off command times
+       every endpoint, the label registers included.
+     - minor
+     - The record of release 1.1 says that the label registers' slack lies within the sign-off
+       command's worst figures for that layout, and keeps the per-register table as the layout
+       tool's.
+     - run record Metal-only change of the saturated label

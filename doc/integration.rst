@@ -10,91 +10,90 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.1 of the slice. It differs from release 1.0 in one change of function, the
-saturated label, made in metal alone on a layout with spare cells (section Release 1.1). Its
-views and figures come from one ``make signoff`` from an empty build folder at commit fd7f786,
-which gave SIGNOFF PASS for the base and for the change (run record Sign-off of release 1.1).
-Figures below name the run or report that they come from.
+This is release 1.2 of the slice. It drains a frame at one pixel a cycle through a result FIFO of
+20 words, and its RTL holds the saturated label that release 1.1 made in metal (section Release
+1.2). Its views and figures come from one ``make signoff`` from an empty build folder at commit
+b976d98, which gave SIGNOFF PASS (run record Sign-off of release 1.2). Figures below name the run
+or report that they come from.
 
 Hand-off views
 ==============
 
-The views of release 1.1 are built by make from the checkout into ``build/eco/flow/``, from the
-database of the metal-only change. ``make eco-gds eco-views`` runs synthesis, floorplan,
-placement with the spare cells and scan stitching, the clock trunk and trees, routing, the
-routed fix-up and fill of the base, then the change, and writes the views. ``make signoff`` builds
-them and reads each back with a tool other than the one that wrote it, and checks that the
-netlist drives each label bit through the spare cell that the change used (run record Sign-off
-of release 1.1). The views of release 1.0 are those of ``make gds views`` at commit c242676, under
-``build/flow/`` with the prefix 6_final.
+Every view is built by make from the checkout into ``build/flow/``. ``make gds views`` runs
+synthesis, floorplan, placement with the spare cells and scan stitching, the clock trunk and
+trees, routing, the routed fix-up and fill, and then writes the views. ``make signoff`` builds
+them and reads each back with a tool other than the one that wrote it (run record Sign-off of
+release 1.2). The views of release 1.1 are those of ``make eco-gds eco-views`` at commit fd7f786,
+under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are those of
+``make gds views`` at commit c242676.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 26 12 14 34
 
    * - view
-     - file under build/eco/flow/
+     - file under build/flow/
      - target
      - corner or mode
      - content
    * - layout
-     - ``7_eco.gds``
-     - eco-gds
+     - ``6_final.gds``
+     - gds
      - every corner
      - standard cells merged from the kit, the SRAMs as empty cells
    * - abstract
-     - ``7_eco.lef``
-     - eco-views
+     - ``6_final.lef``
+     - views
      - every corner
      - outline, pins and obstructions, with every reserved M7 track left open
    * - timing model
-     - ``7_eco_ss.lib``
-     - eco-views
+     - ``6_final_ss.lib``
+     - views
      - SS, func
      - library pacc_slice_ss
    * - timing model
-     - ``7_eco_tt.lib``
-     - eco-views
+     - ``6_final_tt.lib``
+     - views
      - TT, func
      - library pacc_slice_tt
    * - timing model
-     - ``7_eco_ff.lib``
-     - eco-views
+     - ``6_final_ff.lib``
+     - views
      - FF, func
      - library pacc_slice_ff
    * - netlist
-     - ``7_eco.v``
-     - eco
+     - ``6_final.v``
+     - finish
      - every corner
      - flat, scan stitched, with tap and filler cells
    * - parasitics
-     - ``7_eco.spef``
-     - eco
+     - ``6_final.spef``
+     - finish
      - SS, TT and FF
      - extracted once from the routed layout
    * - constraints
-     - ``7_eco_func.sdc``
-     - eco-views
+     - ``6_final_func.sdc``
+     - views
      - func
      - written after the tree, with propagated clocks
    * - constraints
-     - ``7_eco_shift.sdc``
-     - eco-views
+     - ``6_final_shift.sdc``
+     - views
      - shift
      - written after the tree, with propagated clocks
    * - placement
-     - ``7_eco.def``
-     - eco
+     - ``6_final.def``
+     - finish
      - every corner
-     - routed and filled design, with the change
+     - routed and filled design, spare cells included
    * - scan chains
-     - ``../../flow/scan_chains.tsv`` (the base's)
+     - ``scan_chains.tsv``
      - place
      - shift
      - each chain's clock, length, inverting stages and flops in shift order
    * - clock report
-     - ``reports/trunk_7_eco.rpt``
-     - eco-checks
+     - ``reports/trunk_6_final.rpt``
+     - trunk-report
      - SS and FF, func
      - insertion delay and skew per region and per gate, with the idle power figure
 
@@ -123,12 +122,13 @@ Outline and pins
 
 The die is 169.344 x 112.320 um and the core 167.724 x 111.240 um, with margins of 0.81 um at
 the west and east edges and 0.54 um at the north and south. The outline was frozen from the
-routed trial of the frozen RTL (run record Outline freeze). With the spare cells of release 1.1
-the sign-off placement check gives 52.7% utilization.
+routed trial of the frozen RTL (run record Outline freeze). With the spare cells and the 20-word
+result FIFO the sign-off placement check gives 53.6% utilization.
 The die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
 reserved M7 tracks, so the tracks keep their phase across abutted slices. The pin positions
-below were read from the final layout, and the pin script places them relative to the middle of
-the core.
+below were read from the final layout of release 1.2. The pin script fixes the clock and ring
+pins relative to the middle of the core and gives every other group an edge range, within which
+the pin placer puts each pin near its logic, so those positions change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ the core.
    * - west
      - M4
      - rst_core_n, rst_fab_n, rst_ring_n, scan_en, scan_in, scan_out
-     - y = 50.172 to 62.076, within 6 of the middle
+     - y = 50.172 to 60.636, within 6 of the middle
    * - east
      - M4
      - ring_out_valid, ring_out_data[0] to ring_out_data[7]
@@ -161,15 +161,15 @@ the core.
    * - north
      - M5
      - photon0_*
-     - x = 81.756 to 84.636, between the tables, west of the middle (84.672)
+     - x = 81.372 to 84.636, between the tables, west of the middle (84.672)
    * - north
      - M5
      - photon1_*
-     - x = 87.132 to 90.492, east of the middle
+     - x = 86.652 to 90.684, east of the middle
    * - south
      - M5
      - axis_*
-     - x = 64.764 to 101.532, within 20 of the middle
+     - x = 64.764 to 100.380, within 20 of the middle
    * - top
      - M9
      - VDD, VSS
@@ -209,7 +209,9 @@ Clocks
 ======
 
 The chip supplies clk_core (888.8 ps), clk_fab (1250 ps) and clk_ring (10 ns) in functional
-operation and all three at 10 ns in shift. They are asynchronous to each other, and the chip
+operation and all three at 10 ns in shift. The layout is timed at these periods. The drain keeps
+one pixel a cycle at clk_core periods from 888.8 ps down to 752 ps in simulation, and the slice
+also works with clk_core slower than clk_fab (section Release 1.2). They are asynchronous to each other, and the chip
 needs no phase or frequency relation between them, since every crossing inside the slice is
 synchronized (specification, section Crossings). The slice was timed with the setup uncertainty
 of the specification, section Clocks, and 8 ps of hold uncertainty, and the jitter of the
@@ -217,15 +219,14 @@ chip's clocks must fit within these. The clock pins have no port buffer, and eac
 buffer of its own tree.
 
 Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
-release 1.1 run on the change's layout (run record Sign-off of release 1.1), in ps. The change
-left the clock tree as it was in the base, and the base's report gives the same figures.
+release 1.2 run (run record Sign-off of release 1.2), in ps:
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    8,981   310.3 to 333.0   22.8     176.5 to 196.6   20.1
-clk_fab     96      115.0 to 118.1   3.0      66.5 to 68.9     2.4
-clk_ring    845     128.5 to 134.3   5.8      70.8 to 76.2     5.4
+clk_core    9,251   292.4 to 316.1   23.7     167.7 to 186.8   19.1
+clk_fab     100     116.4 to 119.0   2.6      68.6 to 70.7     2.1
+clk_ring    845     128.9 to 133.6   4.7      70.9 to 74.8     3.9
 ==========  ======  ===============  =======  ===============  =======
 
 The trunk report gives the same figures for each region and for each gate:
@@ -233,27 +234,28 @@ The trunk report gives the same figures for each region and for each gate:
 ===========  =====  ======  ===================  ========  ===================  ========
 Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
 ===========  =====  ======  ===================  ========  ===================  ========
-input        558    2       310.6 to 326.0       15.4      179.4 to 190.6       11.2
-banks        3,248  16      312.5 to 332.1       19.6      177.5 to 196.6       19.1
-drain        1,474  0       310.3 to 322.0       11.7      176.5 to 184.3       7.7
-classifier   3,574  0       310.6 to 319.4       8.9       178.5 to 186.2       7.7
-ungated      109    0       331.1 to 333.0       2.0       193.9 to 195.8       1.8
+input        558    2       295.2 to 305.7       10.5      171.1 to 180.5       9.4
+banks        3,248  16      292.4 to 315.2       22.8      167.7 to 186.8       19.1
+drain        1,474  0       298.1 to 310.3       12.2      175.6 to 183.5       7.9
+classifier   3,844  0       300.0 to 310.1       10.2      172.7 to 180.3       7.6
+ungated      109    0       313.7 to 316.1       2.4       183.5 to 185.2       1.7
 ===========  =====  ======  ===================  ========  ===================  ========
 
 ===========  =============  =============  ================  ===============
 Gate         Clock at gate  Gate delay     Enable setup      Enable hold
              SS / FF        SS / FF        SS / FF           SS / FF
 ===========  =============  =============  ================  ===============
-input        172.6 / 103.3  34.7 / 16.6    527.6 / 691.0     230.3 / 117.4
-banks        137.9 / 83.7   28.1 / 14.2    493.7 / 672.2     267.8 / 138.2
-drain        138.0 / 83.7   44.2 / 20.0    489.5 / 670.5     273.3 / 140.3
-classifier   120.2 / 73.7   38.2 / 17.9    464.6 / 657.8     298.6 / 153.6
+input        173.0 / 103.6  28.2 / 14.2    537.0 / 698.9     221.6 / 110.3
+banks        120.0 / 73.5   30.3 / 14.9    486.9 / 671.1     279.6 / 142.3
+drain        138.2 / 83.9   28.5 / 14.3    500.8 / 679.2     263.3 / 132.7
+classifier   120.2 / 73.5   33.7 / 16.1    464.5 / 660.8     299.5 / 151.5
 ===========  =============  =============  ================  ===============
 
-clk_core reaches 98.8% of its flops (8,854 of 8,963) through the four regional gates, which the
-chip does not control. Idle standard-cell power is 6.38% of full load (0.745 of 11.682 mW at the
-typical corner). The report's own excerpt is kept in runs/trunk_release_1_1.rst, and that of
-release 1.0 in runs/trunk_release.rst.
+clk_core reaches 98.8% of its flops (9,124 of 9,233) through the four regional gates, which the
+chip does not control. The classifier region grew by the result FIFO's four new words. Idle
+standard-cell power is 6.19% of full load (0.725 of 11.699 mW at the typical corner). The
+report's own excerpt is kept in runs/trunk_release_1_2.rst, and those of the earlier releases in
+runs/trunk_release_1_1.rst and runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
 own tree against the slice's insertion delay, not against the clock pin.
 
@@ -346,19 +348,19 @@ odd length returns its data inverted. The chain list of the current layout gives
 =====  ========  =====  ==================
 Chain  Clock     Flops  Output inverted
 =====  ========  =====  ==================
-0      clk_core  1,120  no
-1      clk_core  1,120  no
-2      clk_core  1,121  yes
-3      clk_core  1,120  no
-4      clk_core  1,120  no
-5      clk_core  1,121  yes
-6      clk_core  1,120  no
-7      clk_core  1,121  yes
-8      clk_fab   96     no
+0      clk_core  1,154  no
+1      clk_core  1,154  no
+2      clk_core  1,154  no
+3      clk_core  1,154  no
+4      clk_core  1,154  no
+5      clk_core  1,154  no
+6      clk_core  1,154  no
+7      clk_core  1,155  yes
+8      clk_fab   100    no
 9      clk_ring  845    yes
 =====  ========  =====  ==================
 
-The chains hold all 9,904 flops. Lengths and order change with each placement, so the test
+The chains hold all 10,178 scan flops. The 65 spare flops are in no chain. Lengths and order change with each placement, so the test
 program must take ``build/flow/scan_chains.tsv`` together with the netlist that it was written
 for. The scan shift simulation through every chain passed on the final layout (run record Project
 checks). Shift changes the contents of the microtime tables, so the slice is reset and brought up
@@ -416,38 +418,50 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 makes one change of function, as a change in metal alone on a layout that carries
-spare cells. Its base is the release 1.0 RTL laid out again at the frozen outline with spare-cell
-clusters, and it signs off under ``signoff/pacc_slice.toml`` as release 1.0 did. The change is a
-stage after the final one, on the base's routed database, and signs off under
-``signoff/pacc_slice_eco.toml``. The hand-off views of release 1.1 come from the change's
-database (section Hand-off views).
+Release 1.2 changes the RTL after its freeze, for the drain figure of the release 1.1 sign-off,
+and takes in the saturated label of release 1.1. The layout is built again from the RTL at the
+frozen outline, with the spare clusters. The clock and ring pins, the clock trunk and the
+floorplan are as before. The other signal pins are placed by the pin placer within their edge
+ranges (section Outline and pins), and 125 of the 156 pins lie elsewhere than in release 1.1, so
+the chip must take their positions from the release 1.2 abstract.
+
+Drain and result FIFO
+---------------------
+
+The result FIFO holds 20 words (40 pixels) in place of 16, so that the drain issues one pixel
+every clk_core cycle while axis_tready is high, and a frame drains in 1,036 clk_core cycles from
+its later closing marker to both lanes ready again, flush included (1,170 in release 1.1). The
+slot count covers the credit loop at clk_core periods down to 752 ps with two cycles to spare
+(pacc_slice specification, section Frame flow). The stream, at two pixels each 1.25 ns, is
+faster than the drain over that range, so the chip needs no relation between the two clocks for
+the rate. With clk_core slower than clk_fab the drain rate follows clk_core, and the FIFO counts
+several reads between two clk_core edges (make slow-core). Backpressure and the behaviour of each
+reset at the ports are as before (interface manual, sections Beats and packets and Resets). A
+result stream reset with the stream held loses the frame when the beat held is earlier than
+beat 491, since the FIFO then holds less than the rest of the frame.
 
 Saturated label
 ---------------
 
 A pixel whose saturated flag is set is labelled 4'hC, ahead of the dim rule and the regions,
-because its phasor is biased by the dropped photons. g', s' and result bits 28 to 31 are as in
-release 1.0, and 4'hC is free at every REGIONS value. The label order of both releases is given
-in the pacc_slice specification, section Classifier, and in the interface manual, section
-Pixel word. Software that reads the label must take 4'hC as saturated, not as region 12.
-
-The RTL, the reference model and the testbench of release 1.1 are the release 1.0 files with the
-patch ``eco/saturated_label.patch``, which make applies to a copy under ``build/eco/source``. The
-RTL in ``rtl/`` stays as released.
+because its phasor is biased by the dropped photons. The pixel word is that of release 1.1, and
+4'hC is free at every REGIONS value. The label order is given in the pacc_slice specification,
+section Classifier, and in the interface manual, section Pixel word. Software that reads the
+label must take 4'hC as saturated, not as region 12. In release 1.2 the label is part of the RTL,
+the reference model and the testbench.
 
 Spare cells
 -----------
 
-The base holds 65 clusters of 13 RVT cells each, 845 cells in all, which are 2.0% of the placed
+The layout holds 65 clusters of 13 RVT cells each, 845 cells in all, which are 2.0% of the placed
 cells. Each cluster holds two INVx1, NAND2x1, NOR2x1, two AO21x1, two OA21x2, AO22x1, XOR2x1, one
 SDFHx1 and the tie cells TIELOx1 and TIEHIx1, on four rows in about 1.5 by 1.08 um. The clusters
 lie on a staggered grid over every standard-cell area, so that no standard cell is more than
-14.5 um (Manhattan) from the centre of a cluster (run record Spare cells in the base of release
-1.1, and the picture ``runs/eco_spares.png``).
+14.5 um (Manhattan) from the centre of a cluster (final floorplan check of the release 1.2 run,
+and the picture ``runs/spares.png``). No spare is used in release 1.2.
 
 Instances are named spare_NN_FUNCTION_N (for example spare_27_ao21_1), and each cluster's low tie
 net spare_NN_tie_lo. Every gate input and every pin of the flop but its output hang on that net,
@@ -456,32 +470,41 @@ clock tree builder stops on a dont_touch flop, but its clock pin is tied, so it 
 clock tree nor in a scan chain. The spares are fixed in place, and the scan shift check, the
 chain cover of the floorplan check and the place-stage constrained report leave them out by name.
 
-A later change in metal uses the spares as the change of release 1.1 does (run record Metal-only
-change of the saturated label):
+Changes in metal
+----------------
 
-1. Pick the cluster nearest the logic to change that still holds the functions needed, clear
-   dont_touch on exactly the spares that it uses, take their inputs off the tie net and connect
-   them. Spares left unused stay dont_touch.
-2. Route only the changed nets on M2 to M4, with every other net made special and held as fixed
-   shapes, and splice their wires into the edited database. A changed net with wire above M4
-   keeps that wire and is tapped where it comes down to M4.
-3. Sign off under a configuration of its own whose [frozen] table names the base's routed
-   database, keeps base_layers, ports, pins, pin_order, outline and the clock tree, and holds V4
-   to M9 to the base.
+A later change in metal uses the spares as release 1.1 did (run record Metal-only change of the
+saturated label). ``make metal-change ECO_EDIT=file`` runs it on ``build/flow/6_final.odb`` into
+``build/eco/flow/``, and ``make metal-change-gds metal-change-checks`` merge its GDS and run the
+project's checks and reports on it:
+
+1. The edit session named by ECO_EDIT picks the cluster nearest the logic to change that still
+   holds the functions needed, clears dont_touch on exactly the spares that it uses, takes their
+   inputs off the tie net and connects them. It writes ``7_eco_edit.odb``, ``7_eco_edit.def`` and
+   ``eco_plan.tcl``, which lists each changed net as routed whole or tapped on its kept wire.
+   Spares left unused stay dont_touch. The edit of release 1.1 is ``flow/pacc_slice/label_eco.tcl``
+   at commit fd7f786.
+2. A scratch session routes only the changed nets on M2 to M4, with every other net made special
+   and held as fixed shapes, and a splice session joins their wires to the edited database. A
+   changed net with wire above M4 keeps that wire and is tapped where it comes down to M4. The
+   router's wiring and rule checks stop the stage on any fault.
+3. The change signs off under a configuration of its own whose [frozen] table names the base's
+   routed database, keeps base_layers, ports, pins, pin_order, outline and the clock tree, and
+   holds V4 to M9 to the base (``signoff/pacc_slice_eco.toml`` at commit fd7f786 is the example).
 
 A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
 flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
-clock pin must be balanced against the tree by hand, since the tree is not rebuilt.
+clock pin must be balanced against the tree by hand, since the tree is not rebuilt. The stage was
+last run in release 1.1, on that release's base, and has not been run on the release 1.2 layout.
 
-The change of release 1.1
--------------------------
+Release 1.1
+===========
 
-The change uses the five spares of cluster spare_08, south of the classifier's output registers:
-spare_08_inv_0 inverts the saturated flag, spare_08_ao21_0 and spare_08_ao21_1 drive label bits
-3 and 2 (label or saturated) and spare_08_oa21_0 and spare_08_oa21_1 drive bits 1 and 0 (label
-and not saturated). It reroutes 11 nets and adds, removes, resizes or moves no cell. Only M1 to
-M4 and the vias between them changed, so the clk_core trunk on M6 and the reserved M7 tracks are
-as in the base.
+Release 1.1 is the design, scripts and checks of commit fd7f786. Its base is the release 1.0 RTL
+laid out at the frozen outline with spare-cell clusters, and the saturated label is a change in
+metal alone on that base, which used five spares of cluster spare_08, rerouted 11 nets on M1 to
+M4 and added, removed, resized or moved no cell. Its empty-build ``make signoff`` gave SIGNOFF
+PASS for the base and for the change (run record Sign-off of release 1.1).
 
 Release 1.0
 ===========
@@ -513,13 +536,12 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,165
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 37,118
   standard cells against about 50,000 (run record Region count against the size target, and the
-  release run), and the sign-off placement check counts 42,109 placed cells in the final layout,
+  release run), and the sign-off placement check counts 42,963 placed cells in the final layout,
   845 spares among them, with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
-  (interface manual, section Ring reset), and rule 7 of the ring master covers it. A core reset
-  no longer drops one (design review R22).
+  (interface manual, section Ring reset), and rule 7 of the ring master covers it.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
   timing at every macro pin in the layout's reports and in the slice's timing models.
 - The timing models cover mode func alone. Shift can be timed from the netlist, the parasitics
@@ -527,14 +549,13 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- Mutants 14, 24, 101 and 102 survive the sign-off command's draw on the base and on the patched
-  sources (run record Mutants). Mutant 19 is caught by the gate checker only, which the command
-  does not count at a release.
-- The frame drain takes 1,170 clk_core cycles in the workload run, flush included, against about
-  1,100 in the requirements (specification, section Frame flow).
+- The layout is timed at a clk_core period of 888.8 ps only. The drain's rate at 752 ps rests on
+  simulation of the RTL, which takes no setup time at the synchronizers.
+- Mutants 14, 24, 101 and 102 survive the sign-off command's draw (run record Mutants). Mutant 19
+  is caught by the gate checker only, which the command does not count at a release.
 - The spares' largest distance to a standard cell, 14.5 um, equals the planning reach, 0.5 um
   inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
   take that prefix.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
-  (section Release 1.1).
+  (section Changes in metal). The stage has not been run on the release 1.2 layout.

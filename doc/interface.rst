@@ -255,9 +255,8 @@ of a pixel are dropped depends on the order in which its updates reach the bank,
 is free between the two lanes. A testbench that checks results bit for bit in saturation uses
 one microtime for every photon of a saturated pixel, which makes g and s independent of the
 final count, and sends photons from both lanes before the count nears 4094, so that the lane
-flags are independent of it too. In release 1.0 the result then differs between 4094 and 4095
-only in the dim label when DIM_THRESHOLD is 4095. In release 1.1 a saturated pixel is labelled
-4'hC at either count, so its result does not depend on the final count.
+flags are independent of it too. A saturated pixel is labelled 4'hC at either count, so its result does not
+depend on the final count.
 
 Table write against a lookup
 ----------------------------
@@ -288,7 +287,7 @@ Pixel word
      - corrected phasor imaginary part, signed Q1.11
    * - [27:24]
      - label
-     - region index 0 to REGIONS-1, 4'hC saturated (release 1.1), 4'hD lost beat, 4'hE dim,
+     - region index 0 to REGIONS-1, 4'hC saturated, 4'hD lost beat, 4'hE dim,
        4'hF no region
    * - [28]
      - saturated
@@ -307,28 +306,25 @@ A pixel with count 0 gives g = s = 0, label 4'hE and flags 0 apart from frame_mi
 arithmetic that gives g, s and the label is exact and is given in the pacc_slice specification,
 section Drain arithmetic.
 
-The label is the first of these that applies. Release 1.1 puts the saturated label first and
-changes nothing else in the pixel word.
+The label is the first of these that applies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 90
 
    * - order
-     - release 1.0
-     - release 1.1
+     - label
    * - 1
-     - 4'hE, count 0 or below DIM_THRESHOLD
      - 4'hC, saturated flag set
    * - 2
-     - the lowest enabled region whose circle holds (g, s)
      - 4'hE, count 0 or below DIM_THRESHOLD
    * - 3
-     - 4'hF
      - the lowest enabled region whose circle holds (g, s)
    * - 4
-     -
      - 4'hF
+
+Release 1.0 had no saturated label and put the dim rule first. Releases 1.1 and 1.2 give the
+same pixel word.
 
 Beats and packets
 -----------------
@@ -342,6 +338,10 @@ until a transfer, and axis_tvalid never waits for axis_tready. axis_tready may b
 any time. No pixel is then lost. The result FIFO fills, the drain pauses, and once both markers
 of the next frame are in, the lanes keep ready at 0 until that frame's drain has swept. Beats
 resume unchanged when axis_tready returns.
+
+While axis_tready stays high, the drain sends one pixel every clk_core cycle, a beat every two,
+at clk_core periods from 0.8888 ns down to 0.752 ns with clk_fab at 1.25 ns. The FIFO holds 20
+beats, and a frame leaves within about 1,040 clk_core cycles of its later closing marker.
 
 Lost beat
 ---------
@@ -653,8 +653,10 @@ the reset, and the open packet is abandoned without tlast (the receiver is reset
 pin). When the core sees the reset, both lanes show ready = 0 while it lasts, and a drain that is
 in progress, or that starts while it lasts, sweeps and clears every pixel without pushing, so its
 frame is lost and STATUS.frames_lost increments. A frame whose last pixel was pushed before the
-core saw the reset loses the part still in the FIFO and is not counted as lost. The next packet
-starts at pixel 0 of a later frame. Photons accepted before the reset and after it belong to the
+core saw the reset loses the part still in the FIFO and is not counted as lost. The FIFO holds 20
+beats, so with the stream held at beat b and the drain waiting on it, the frame is lost if b is
+490 or less and counted as completed if b is 491 or more. The next packet starts at pixel 0 of a
+later frame. Photons accepted before the reset and after it belong to the
 same frame, and the frame is drained normally if its drain starts after the reset.
 
 Ring reset

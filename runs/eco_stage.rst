@@ -120,6 +120,9 @@ net. The worst setup and hold of the whole layout did not move. At the label reg
      - +81.9
      - +89.2
 
-These come from the layout tool's timing of each database with its extracted parasitics, one
-corner a session, and were not repeated by the sign-off command, whose worst paths lie elsewhere.
+These per-register figures come from the layout tool's timing of each database with its
+extracted parasitics, one corner a session. The sign-off command times every endpoint of the
+layout, the label registers included, so their slack also lies within its worst figures for the
+change (setup +29.1 ps at SS, hold +10.3 ps at FF), whose paths lie elsewhere. It does not list
+the label registers' own slack, so the table stays the layout tool's.
 The spare cluster used and the other 64 are marked in ``runs/eco_spares.png``.

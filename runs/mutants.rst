@@ -48,6 +48,47 @@ The workload run's figures did not move. The sign-off runs of release 1.1 at com
 drew survivors 14, 24, 101 and 102 again, 28 of 30 and 18 of 20, on the base and on the patched
 sources of the change alike, with 90.0% of each draw caught by the bench itself.
 
+Release 1.2
+-----------
+
+The sign-off run of release 1.2 (signoff_release_1_2) drew from the changed RTL and gave the same
+survivors, 14, 24, 101 and 102: 28 of 30 and 18 of 20, 90.0% of each draw by the bench itself,
+with 99.6% of the lines and 98.1% of the branches covered. Its draw holds one mutant of the
+result FIFO (10, a bit of the read half's reset age stuck at 0, caught by the idle run), so the
+new pointer code, the free-word register and the occupied flag were also probed by hand (on the RTL
+of 6ad7eea, before the read select was defined, which none of them touches): eight
+changes of ``rtl/result_fifo.sv``, each run through the workload, backpressure, idle, markers and
+the four reset runs of the bench, and the surviving ones through the gate checker and at other
+clk_core periods.
+
+=======================================================  ==================================
+Change                                                   Outcome
+=======================================================  ==================================
+free words reset to 19                                   backpressure, reset_fab fail
+free words reset to 21                                   backpressure, reset_fab,
+                                                         reset_crossing, markers fail
+read step without the correction at the wrap             every run fails
+second lap coded without the fold                        every run fails
+position decoded without the fold                        every run fails
+room not held at 0 in reset                              survives, see below
+read step at the wrap always 1                           survived, now caught by make
+                                                         slow-core
+occupied flag held at 0                                  survived, now caught by gate rule 5
+=======================================================  ==================================
+
+- The room is read only while the drain honours the credit, and the drain ignores it while the
+  write half is in reset, so a room that is not held at 0 then changes nothing at the ports.
+  It stays listed.
+- With clk_core faster than clk_fab the read pointer steps by one between two clk_core edges, so
+  a wrong step across the wrap for several reads went unseen. ``make slow-core`` runs the
+  backpressure run at a clk_core period of 1.5 ns, where several reads fall between two edges,
+  and fails with that change (``beat 507 came 32.500 ns after beat 506``).
+- The occupied flag keeps the classifier gate open while the FIFO holds a word. Without it the
+  write half stops with the reads not yet seen and catches up at the next drain, which the data
+  checks cannot see. Rule 5 of the gate checker (specification, section Gate enables) fails it
+  in the backpressure run with 729 of 729 edges broken, and in reset_fab and
+  reset_core+reset_window.
+
 Survivors
 ---------
 

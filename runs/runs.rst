@@ -22,10 +22,14 @@ signoff_clean         sign-off          +41.0     0         +20.4     0         
 spares                GDS               +15.3     0         +32.3     0         0      18,658 (53.0%)
 eco_stage             GDS               +15.3     0         +32.3     0         0      18,658 (53.0%)
 signoff_release_1_1   sign-off          +29.1     0         +31.4     0         0      18,658 (52.7%)
+drain_release_1_2     GDS               +27.1     0         +27.0     0         0      18,658 (53.6%)
+signoff_release_1_2   sign-off          +34.6     0         +23.1     0         0      18,658 (53.6%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
 figures and the placement check's utilization. The rows from spares on belong to release 1.1:
 spares is the base with its spare cells, eco_stage the metal-only change on it (the stage
 reports' func SS slack of both layouts is the same), and signoff_release_1_1 the empty-build run
-of both.
+of both. drain_release_1_2 is the layout of release 1.2 with the 20-word result FIFO and the
+saturated label in the RTL, from the flow's final reports, and signoff_release_1_2 its empty-build
+run.

@@ -232,7 +232,8 @@ What was not checked
 --------------------
 
 The SRAM figures rest on their typical-only views and are estimates. The DRC deck ran on 41 of
-the die's 204 windows. Capture mode was neither timed nor simulated. The hold of the label path
+the die's 204 windows. Capture mode was neither timed nor simulated. The per-register slack of the label path
 through the spare cells was taken from the layout tool's timing (run record Metal-only change of
-the saturated label) and is not among the sign-off command's worst paths. The release 1.0 views
+the saturated label). The sign-off command timed those registers with every other endpoint, so
+their slack lies within its worst figures above, but it does not list them. The release 1.0 views
 were not rebuilt in this run.

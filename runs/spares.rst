@@ -115,3 +115,19 @@ constraints (both modes together) or the stage reports of one mode and corner.
 The timing fix stage found nothing to mend. Every repair call warns that the 65 tie nets, with
 29 pins each, hold too many pins and are left as they are (RSZ-9918), which is what dont_touch
 asks for. No spare name appears in the tree builder's or the router's logs.
+
+Release 1.2
+-----------
+
+The layout of release 1.2 (run signoff_release_1_2) places the spares with the same script on the
+new placement. The lattice and its trims came out as in release 1.1, and the final floorplan
+check reports the count and the reach again::
+
+    spares: lattice 12 x 8, pitch 13.98 x 13.90 um, reach 14.5 um, 41 clusters on the lattice, 18 moved, 0 dropped, 7 added, 1 removed, 65 in all
+    INFO spares: 65 clusters, 845 cells (inv 130, nand2 65, nor2 65, ao21 130, oa21 130, ao22 65, xor2 65, flop 65, tielo 65, tiehi 65), 2.01% of the 42118 other cells with logic
+    PASS spare_clusters: 65 clusters, 0 without the whole set, 0 spare cells not fixed
+    PASS spare_reach: largest 14.50 um, from u_classifier.g_region\[11\].distance_s\[11\]$_DFF_P_ at (82.43, 71.69) to spare_27 at (84.64, 83.97), limit 15.0 um
+
+The 20-word result FIFO adds 274 flops, and the largest distance stays at 14.50 um. The
+clusters are marked in ``runs/spares.png``. The reach and cluster checks were seen to fail in the
+release 1.1 trials above and were not made to fail again on the release 1.2 layout.
