@@ -319,9 +319,10 @@ At one pixel a cycle the drain holds at most L slots when it issues, so it needs
 count is taken as 20 words, 40 slots, which lets the loop grow by three cycles before the rate
 drops. At 0.752 ns the clk_fab part of the loop comes within 10 ps of five clk_core cycles, and a
 first synchronizer stage that misses the earlier edge adds one, so two cycles of that margin
-remain at 1.33 GHz. In the testbench the drain holds at most 36 slots at both periods. Release 1.1
-had 32 slots and drained a frame in 1,170 cycles. The release 1.2 sweep issues a pixel at every
-edge while axis_tready is high, and a frame drains in 1,036 cycles, the flush included.
+remain at 1.33 GHz. A checker bound to the drain finds at most 36 slots held at an issue at both
+periods (make credit-margin). Release 1.1 had 32 slots and drained a frame in 1,170 cycles. The
+release 1.2 sweep issues a pixel at every edge while axis_tready is high, and a frame drains in
+1,036 cycles, the flush included (workload run at both periods).
 
 A deeper FIFO was chosen over a clk_core buffer in front of the 16-word FIFO. Both add four words
 of 65 bits, but the buffer would also need its own pointers, its output select, its discard on a
