@@ -4,13 +4,21 @@ Requirements against figures
 Every line of the block's requirements that states a requirement is listed here in its section,
 with the figure or the test that shows it. Testbench runs are named by their +test plusarg.
 
-The figures come from run signoff_release_1_1, the ``make signoff`` of release 1.1 from an empty
-build folder at commit fd7f786. It built the base with its spare cells and the metal-only change
-of the saturated label, and ran the sign-off command under both configurations, the project's
-checks, the final floorplan check and the trunk and risk reports on both layouts, the read-back
-of the views and the two tests of the bench. Figures are those of the change's layout, which
-releases 1.1, unless a row names the base; the base's are the same but for the label. Each figure is written once, as a substitution at the end of the source
-of this record, and the tables refer to it.
+The figures come from run signoff_release_1_2, the ``make signoff`` of release 1.2 from an empty
+build folder at commit b976d98. Release 1.2 changed the RTL after freeze: the result FIFO holds
+20 words (40 pixel slots), so the drain issues one pixel every clk_core cycle, and the saturated
+label that release 1.1 made in metal now stands in the RTL, the model and the testbench. The
+FIFO's read select takes word 0 for an index past the last word, so the select is defined for
+every index. Without that, the project's equivalence check of the placed netlist against the RTL
+ended after 12 minutes with no relation found between the registers, and with it the synthesized
+and the placed netlist are proved equal. The layout was rebuilt from that RTL on the frozen
+outline with the spare-cell clusters, and no change was made in metal. The run signed off the one
+configuration, ``signoff/pacc_slice.toml``, with ``--record``, so the sign-off command wrote
+runs/signoff.csv from this design and its record check did not apply. It also ran the
+project's checks, the final floorplan check, the trunk and risk reports, the read-back of the
+views and the four tests of the bench (``make regions-throughput``, ``make drain-fast``,
+``make credit-margin`` and ``make slow-core``). Each figure is written once, as a substitution at
+the end of the source of this record, and the tables refer to it.
 
 Function
 --------
@@ -41,7 +49,7 @@ Function
    * - eight bank engines on 128x64 two-clock 1R1W SRAMs with both ports on clk_core
      - eight fakeregfile_128x64 macros, |bank clock pins| SRAM clock pins on the banks region
        of clk_core
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - one pixel a word, 12-bit saturating count, 24-bit sums, 4 flag bits
      - |saturation test|
@@ -54,39 +62,50 @@ Function
      - met
    * - drain reads and clears one pixel a cycle
      - every frame of every run leaves whole and matches the model, and the next frame starts
-       from cleared words
-     - bench, all runs
+       from cleared words. The bench asserts that the sweep issues a pixel at every clk_core edge
+       on every packet streamed with axis_tready high, |drain rate|. The drain holds
+       |credit slots|. On the layout the credit paths have setup |credit setup| and hold
+       |credit hold|
+     - bench, all runs; ``make drain-fast``, ``make credit-margin`` and ``make slow-core``; risk
+       report; specification, section Frame flow
      - met
    * - 1,024 pixels drain in about 1,100 cycles
      - |drain cycles| clk_core cycles from the later closing marker to both lanes ready again,
-       flush included (FIGURE drain_cycles), against about 1,120 that the specification derives
-       from the result FIFO's credit loop
-     - run workload, recorded by the sign-off command as bench_drain_cycles, signoff_release_1_1
-     - open, 6% above about 1,100
+       flush included (FIGURE drain_cycles), at a clk_core period of 0.8888 ns and at 0.752 ns,
+       against the locked goal bench_drain_cycles of at most 1,100
+     - run workload and goals check, signoff_release_1_2; ``make drain-fast``; run record The
+       drain at one pixel a cycle
+     - met
    * - sums divided by the count and rotated by the IRF phase and modulation
      - bit-exact comparison with the model, IRF constants at their limits
      - runs workload and saturation
      - met
    * - circular phasor-plot regions, a dim label below a count threshold
      - |region count| regions, region edges where d2 = R matches and d2 = R + 1 does not, empty
-       and dim pixels
-     - run saturation
+       and dim pixels. The saturated label (4'hC), ahead of dim and the regions, is in the RTL,
+       the model and the bench, and a pixel that merged pairs stop at 4094 is labelled 4'hC with
+       DIM_THRESHOLD = 4095
+     - specification, section Classifier; run saturation
      - met
    * - results on a 64-bit AXI4-Stream, two pixels a beat
-     - 512 beats a frame, stream stalled in mid-packet and at beat 494
-     - runs workload and backpressure
+     - 512 beats a frame, stream stalled in mid-packet and at beat |stall beat|, the beat derived
+       from the 20 words so that the last pair is issued alone. The classifier gate passes every
+       edge while the result FIFO holds a frame's last word (gate rule 5), checked in the bench
+       build with the gate checker on |fifo rule edges|
+     - runs workload and backpressure; coverage check, signoff_release_1_2; specification,
+       section Gate enables
      - met
    * - 8-bit daisy-chained register ring loads tables, IRF constants and regions
      - enumeration, writes, reads, broadcasts, table loads and committed settings
      - run ring
      - met
    * - two photon updates a cycle without bank conflicts
-     - |throughput|
-     - run workload and goals check, signoff_release_1_1
+     - |throughput|, also at a clk_core period of 0.752 ns
+     - run workload and goals check, signoff_release_1_2; ``make drain-fast``
      - met
    * - about 50,000 instances and 10 SRAM macros
      - |synthesized cells| synthesized standard cells and 10 macros, |placed cells| placed
-     - size and placement checks, signoff_release_1_1; run record Region count against the size
+     - size and placement checks, signoff_release_1_2; run record Region count against the size
        target
      - open, no region count from 4 to 12 comes near the estimate
    * - region count from 4 to 12, planned at 8
@@ -95,8 +114,8 @@ Function
      - met
    * - throughput independent of the region count
      - photon_updates_per_kcycle 2000 and drain_cycles |drain cycles| at REGIONS = 4, 8 and 12,
-       equal in every run
-     - ``make regions-throughput``, bench only
+       equal in every run, and each drain within the locked 1,100 cycles
+     - ``make regions-throughput`` (bench only), signoff_release_1_2
      - met
 
 Clocks
@@ -112,41 +131,41 @@ Clocks
      - status
    * - setup at SS (0.63 V, 100 C) with 5% OCV
      - 5% derate on cells and nets, 10% on the SRAMs, setup in mode func |setup func ss|
-     - slack check, signoff_release_1_1
+     - slack check, signoff_release_1_2
      - met
    * - hold also at FF
      - hold in mode func |hold func ss| at SS, |hold func tt| at TT, |hold func ff| at FF
-     - slack check, signoff_release_1_1
+     - slack check, signoff_release_1_2
      - met
    * - clk_core at 1.125 GHz, photon lanes synchronous to it
      - 888.8 ps, lane ports timed on clk_core, setup as above
-     - constraints of mode func; slack check, signoff_release_1_1
+     - constraints of mode func; slack check, signoff_release_1_2
      - met
    * - clk_fab at 800 MHz, asynchronous, drives the result stream
      - 1,250 ps, every crossing listed and found, |crossing items|
-     - crossings check, signoff_release_1_1; run reset_crossing
+     - crossings check, signoff_release_1_2; run reset_crossing
      - met
    * - clk_ring at 100 MHz, asynchronous to both
      - 10 ns, crossings as above
-     - crossings check, signoff_release_1_1; run ring
+     - crossings check, signoff_release_1_2; run ring
      - met
    * - setup uncertainty 3% of each period, hold uncertainty 8 ps
      - 26.7, 37.5 and 300 ps for setup, 8 ps for hold on each clock
-     - sdc check, signoff_release_1_1
+     - sdc check, signoff_release_1_2
      - met
    * - modes func and shift, shift at 100 MHz
      - all three clocks at 10 ns in shift, setup |setup shift ss| at SS, hold |hold shift ff| at
        FF
-     - slack check, signoff_release_1_1
+     - slack check, signoff_release_1_2
      - met
    * - full scan
      - |scan chains|
-     - scan shift check, signoff_release_1_1
+     - scan shift check, signoff_release_1_2
      - met
    * - every clock gate transparent in shift
      - scan_en drives the test enable of the four ICGs, and the shift simulation passes through
        the gated flops of all four regions
-     - scan shift check, signoff_release_1_1
+     - scan shift check, signoff_release_1_2
      - met
 
 Interfaces
@@ -163,22 +182,22 @@ Interfaces
    * - photon lanes on the north edge, input delay 400 ps, ready output delay 400 ps
      - |pins off side| ports off their side, constraints at 400 ps, port registers of clk_core
        within |port skew core| of the mean arrival
-     - final floorplan check and clocks check, signoff_release_1_1
+     - final floorplan check and clocks check, signoff_release_1_2
      - met
    * - AXI4-Stream on the south edge, output delay 500 ps of clk_fab, tready input delay 500 ps
      - pin sides as above, constraints at 500 ps, port registers of clk_fab within
        |port skew fab|
-     - final floorplan check and clocks check, signoff_release_1_1
+     - final floorplan check and clocks check, signoff_release_1_2
      - met
    * - ring input and all three clock pins on the west edge at mid-height
      - clk_core |clock pin offset| from the middle of the west edge, the other west pins within
        6 um of it
-     - final floorplan check, signoff_release_1_1; integration notes, section Outline and pins
+     - final floorplan check, signoff_release_1_2; integration notes, section Outline and pins
      - met
    * - ring output on the east edge to the next slice, ring delays 5 ns
      - ring_out bits at the heights of the ring_in bits, constraints at 5 ns, port registers of
        clk_ring within |port skew ring|
-     - integration notes, section Outline and pins; clocks check, signoff_release_1_1
+     - integration notes, section Outline and pins; clocks check, signoff_release_1_2
      - met
 
 Floorplan and power
@@ -194,31 +213,34 @@ Floorplan and power
      - status
    * - rectangle at 1.5:1
      - die |die size| (|die ratio|)
-     - final floorplan check, signoff_release_1_1
+     - final floorplan check, signoff_release_1_2
      - met
    * - 53% utilization
-     - |utilization| of a core of |core area|, with the outline derived at 53%
-     - placement check, signoff_release_1_1; run record Outline freeze
+     - |utilization| of a core of |core area|, inside the final floorplan check's band of 51 to
+       55%, with the outline derived at 53%
+     - placement check and final floorplan check, signoff_release_1_2; run record Outline freeze
      - met
    * - outline fixed at RTL freeze
-     - die area |die area|, under the locked 19,021 um\ :sup:`2`
-     - figures of signoff_release_1_1; locked limits
-     - met, although the goal was locked after that run and its goals check did not apply it
+     - die area |die area|, within the locked goal of 19,021 um\ :sup:`2`. Release 1.2 changed the
+       RTL after freeze, because the drain took 1,170 cycles at signoff_release_1_1 against about
+       1,100, and the layout was rebuilt on the same outline
+     - goals check, signoff_release_1_2; locked limits; run record The drain at one pixel a cycle
+     - met
    * - signals on M1 to M7, M8 and M9 for power alone
      - no signal net above M7
-     - routing check, signoff_release_1_1
+     - routing check, signoff_release_1_2
      - met
    * - every third M7 track left to the column buses over the whole slice
      - |reserved blockages|, |reserved supply shapes|, |reserved signal shapes|
-     - final floorplan check, signoff_release_1_1; count of signal shapes below
+     - final floorplan check, signoff_release_1_2; count of signal shapes below
      - met on this layout, with the signal routes counted outside the floorplan check
    * - SLVT at most 35% of cells
      - |slvt|
-     - SLVT check, signoff_release_1_1
+     - SLVT check, signoff_release_1_2
      - met
    * - static IR drop at most 3% a rail, with 3 mW a bank macro and 2 mW a table macro
      - VDD |ir vdd|, VSS |ir vss|, macro power from the locked limits
-     - ir check, signoff_release_1_1
+     - ir check, signoff_release_1_2
      - met
 
 Clock targets
@@ -234,28 +256,28 @@ Clock targets
      - status
    * - clk_core insertion at most 350 ps at every flop and SRAM clock pin, gate included
      - |insertion ss| at SS, |insertion ff| at FF
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - skew at most 80 ps in each domain
      - clk_core |skew core|, clk_fab |skew fab|, clk_ring |skew ring|, at SS and FF
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - four regions, each behind one gate at a trunk tap, no gate cloned below its tap
      - exactly four ICGs reached from the trunk, each alone on its own tap net, none driving
        another gate
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - at least 90% of clk_core flops behind the gates
      - |gated share|
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - every gate enable meets setup and hold at both corners
      - least setup |enable setup|, least hold |enable hold|
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - idle standard-cell power at most 15% of full load
      - |idle power| at the typical corner
-     - power check, signoff_release_1_1
+     - power check, signoff_release_1_2
      - met at the typical corner, the other corners not measured
 
 Known risks
@@ -263,11 +285,13 @@ Known risks
 
 ``make risk-report`` times the path group of each risk on the final layout with its extracted
 parasitics and the constraints of mode func, at SS and at FF in sessions of their own. It finds
-the endpoints by instance name: the result registers of each bank engine, the enable register of
-``u_gate_banks`` and its ICG, the trunk and tap nets, and the router's registers against the
-input registers of each bank. It takes the latency monitor's result from the bench logs of the
-last sign-off run and the reserved tracks from the final floorplan check. It fails on a group
-with no path, a negative slack or a missing section. It was seen to fail with the router's
+the endpoints by instance name: the result registers of each bank engine, the drain's credit
+against the result FIFO's free-word register, the enable register of ``u_gate_banks`` and its
+ICG, the trunk and tap nets, and the router's registers against the input registers of each
+bank. It also gives where the result FIFO's words lie against the stream pins. It takes the
+latency monitor's result from the bench logs of the last sign-off run and the reserved tracks
+from the final floorplan check. It fails on a group with no path, a negative slack or a missing
+section. It was seen to fail with the router's
 pattern changed to ``u_routers.*``, which matches nothing::
 
     FAIL
@@ -275,11 +299,13 @@ pattern changed to ``u_routers.*``, which matches nothing::
       router to u_bank0: no setup path
 
 It also failed with no bench log given, and with a tool that does not run, where every section
-was reported missing at both corners. On the change's layout of signoff_release_1_1 it passed at both corners, at SS::
+was reported missing at both corners. On the layout of signoff_release_1_2 it passed at both
+corners, at SS::
 
-    u_bank6      31.2     50.0  u_bank6.select_stored$_DFF_P_/QN to u_bank6.result_word[59]$_DFF_P_/D
-    enable register to the gate           493.7    267.8  u_sequencer.enable_banks$_DFF_P_/QN to u_gate_banks.u_icg/ENA
-    farthest bank u_bank2, 57.5 um from the router registers, setup 347.2
+    u_bank4      34.7     51.5  u_bank4.stored_word[0]$_DFF_P_/QN to u_bank4.result_word[59]$_DFF_P_/D
+    read step to the free words           119.4     65.1  u_result_fifo.u_read_pointer_sync.data_out[5]$_DFF_P_/QN to u_result_fifo.free_words[4]$_DFF_P_/D
+    enable register to the gate           486.9    279.6  u_sequencer.enable_banks$_DFF_P_/QN to u_gate_banks.u_icg/ENA
+    farthest bank u_bank5, 51.6 um from the router registers, setup 404.6
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +318,7 @@ was reported missing at both corners. On the change's layout of signoff_release_
    * - the accumulate with merge (select and 24-bit add) closes in one cycle
      - worst setup of the loop |loop setup|, worst hold |loop hold|, same-pixel updates 1 to 4
        cycles apart on every bank
-     - risk report on the layout of signoff_release_1_1; run conflicts
+     - risk report on the layout of signoff_release_1_2; run conflicts
      - met
    * - the banks' gate opens the cycle after a valid reaches the capture registers
      - single photons after idle gaps of 1 to 4 and 20 cycles on each lane are accumulated and
@@ -304,32 +330,33 @@ was reported missing at both corners. On the change's layout of signoff_release_
      - enable register to gate setup |banks enable setup|, hold |banks enable hold|, with
        |banks enable clocks|, terms to the enable register setup |banks terms setup|, hold
        |banks terms hold|
-     - risk report on the layout of signoff_release_1_1
+     - risk report on the layout of signoff_release_1_2
      - met
    * - port-to-bank write latency at most 10 cycles without contention
      - |latency bound|, largest latency in the bench |latency largest|
-     - latency monitor in the bench of signoff_release_1_1; risk report; bench copy with the bound
-       lowered
+     - latency monitor in the bench of signoff_release_1_2; risk report; bench copy with the bound
+       lowered, not part of that run
      - met
    * - the trunk crosses the macro blocks with a third of M7 reserved
      - trunk end |trunk end| against the specification's 130 ps from pin to tap, trunk and tap
        wires |trunk wire|, banks to drain setup |return setup|, hold |return hold|, reserved
        tracks as in Floorplan and power
-     - risk report on the layout of signoff_release_1_1
+     - risk report on the layout of signoff_release_1_2
      - met
    * - the router fans both lanes out to banks on both sides
      - worst setup to a bank |router setup|, worst hold |router hold|, farthest bank
        |router farthest|
-     - risk report on the layout of signoff_release_1_1
+     - risk report on the layout of signoff_release_1_2
      - met
 
 The ten macros cover |macro area| of the core by area. The trunk runs on M6 through the west
 block's mid-height gap, and the table above gives the little of its wiring that lies on M7.
 
-The largest latency was found on a copy of the RTL of commit fca18b0 with the monitor's bound
-lowered, whose bank engines, router and inputs are those of the locked RTL.
-At a bound of 8 cycles the runs conflicts, backpressure and ring failed it, and at 9 every run
-passed. Every photon of the run workload takes exactly 8 cycles.
+The reports of signoff_release_1_2 give the bound that held, not the largest latency. That figure
+was found on a copy of the RTL of commit fca18b0 with the monitor's bound lowered, and the bank
+engines, router and inputs of release 1.2 are unchanged from that commit. At a bound of 8 cycles
+the runs conflicts, backpressure and ring failed it, and at 9 every run passed. Every photon of
+the run workload takes exactly 8 cycles.
 
 Hand-off
 --------
@@ -343,30 +370,31 @@ Hand-off
      - source
      - status
    * - GDS
-     - ``7_eco.gds`` from ``make eco-gds``, |drc|, LVS with 7 of 7 items
-     - drc and lvs checks, signoff_release_1_1
+     - ``6_final.gds`` from ``make gds``, |drc|, LVS with 7 of 7 items
+     - drc and lvs checks, signoff_release_1_2
      - met
    * - netlist
-     - ``7_eco.v``, proved equal to the patched sources' synthesized netlist and RTL
-     - equiv and rtl checks, signoff_release_1_1
+     - ``6_final.v``, proved equal to the synthesized netlist and to the RTL, which holds the
+       saturated label
+     - equiv and rtl checks, signoff_release_1_2
      - met
    * - constraints for both modes
-     - ``7_eco_func.sdc`` and ``7_eco_shift.sdc`` from ``make eco-views``, read back
-     - integration notes, section Hand-off views
+     - ``6_final_func.sdc`` and ``6_final_shift.sdc`` from ``make views``, read back
+     - ``make readback``, signoff_release_1_2; integration notes, section Hand-off views
      - met
    * - abstract, timing models and parasitics among the hand-off views
-     - ``7_eco.lef``, ``7_eco_ss.lib``, ``7_eco_tt.lib``, ``7_eco_ff.lib`` and ``7_eco.spef``,
-       9 of 9 reads passed, each label bit through its spare cell
-     - integration notes, section Hand-off views
+     - ``6_final.lef``, ``6_final_ss.lib``, ``6_final_tt.lib``, ``6_final_ff.lib`` and
+       ``6_final.spef``, |readback|
+     - ``make readback``, signoff_release_1_2; integration notes, section Hand-off views
      - met
    * - trunk report with insertion delay and skew per region and per gate, with the idle figure
      - ``make trunk-report`` at SS and FF, with the idle figure quoted at SS
-     - trunk report, signoff_release_1_1
+     - trunk report, signoff_release_1_2
      - met
    * - done when the slice signs off at the fixed outline with every target met
-     - SIGNOFF PASS for the base and for the change on the fixed outline from an empty build,
-       with the size estimate not reached
-     - signoff_release_1_1
+     - SIGNOFF PASS (|signoff checks|) on the fixed outline from an empty build, with the
+       project's checks, reports and tests passed and the size estimate not reached
+     - signoff_release_1_2
      - met, the size estimate excepted (section Function)
    * - test inputs written by the project in tests/cases/, outside files in tests/fixtures/
      - no test input file is kept, since the testbenches make their own stimulus
@@ -394,89 +422,94 @@ Verification and sign-off
      - not checked
    * - a sustained workload run measures throughput and gives the activity for power
      - |throughput|, and its window feeds the power check
-     - run workload and power check, signoff_release_1_1
+     - run workload and power check, signoff_release_1_2
      - met
    * - testbench on the RTL and the netlists
      - |bench runs| on the RTL, |gatesim runs| on the synthesized and final netlists
-     - bench and gatesim checks, signoff_release_1_1
+     - bench and gatesim checks, signoff_release_1_2
      - met
    * - coverage
      - |coverage|
-     - coverage check, signoff_release_1_1
+     - coverage check, signoff_release_1_2
      - met
    * - mutants
      - |mutants|, each survivor listed with its reason
-     - mutants check, signoff_release_1_1; run record Mutants
+     - mutants check, signoff_release_1_2; run record Mutants
      - met
    * - equivalence
      - netlists proved equal with scan_en at 0, |random points| compare points of the RTL check
        on random cycles
-     - equiv and rtl checks, signoff_release_1_1
+     - equiv and rtl checks, signoff_release_1_2
      - met, with those points not proved
    * - clock-domain crossings
-     - |crossing items|, mode shift not searched
-     - crossings check, signoff_release_1_1
+     - |crossing items|, mode shift not searched. The run backpressure also passed with clk_core
+       at 1.5 ns, slower than clk_fab, so that several FIFO reads fall between two clk_core edges,
+       and its last pair was issued alone (|slow core|)
+     - crossings check, signoff_release_1_2; ``make slow-core``
      - met
    * - setup and hold in every mode at slow and fast corners, extracted parasitics, 5% OCV
      - |slack items|
-     - slack check, signoff_release_1_1
+     - slack check, signoff_release_1_2
      - met
    * - port budgets and skew at port registers
      - clk_core |port skew core|, clk_fab |port skew fab|, clk_ring |port skew ring|
-     - clocks check, signoff_release_1_1
+     - clocks check, signoff_release_1_2
      - met
    * - slew, capacitance and fanout
      - |electrical items|, no fanout limit in the Liberty or the constraints
-     - electrical check, signoff_release_1_1
+     - electrical check, signoff_release_1_2
      - met for slew and capacitance, fanout not checked
    * - placement, routing and antennas
      - placement 4 of 4 and routing 6 of 6 items, the kit has no antenna rules
-     - placement and routing checks, signoff_release_1_1
+     - placement and routing checks, signoff_release_1_2
      - met, antennas not checked
    * - power grid and static IR drop
      - grid 7 of 7 items, IR drop as in Floorplan and power
-     - grid and ir checks, signoff_release_1_1
+     - grid and ir checks, signoff_release_1_2
      - met
    * - DRC with no class of error beyond a stock block's
      - |drc|
-     - drc check, signoff_release_1_1
+     - drc check, signoff_release_1_2
      - met on the windows that the deck ran on
    * - LVS
      - 7 of 7 items, metal and vias traced to the cells' pins since the kit has no LVS deck
-     - lvs check, signoff_release_1_1
+     - lvs check, signoff_release_1_2
      - met
    * - scan shift simulation through every chain
      - |scan chains|
-     - scan shift check, signoff_release_1_1
+     - scan shift check, signoff_release_1_2
      - met
    * - four-state simulation with no control output unknown after reset
      - |reset samples| on the RTL, the synthesized and the final netlist
-     - reset check, signoff_release_1_1
+     - reset check, signoff_release_1_2
      - met
    * - flat timing across a hierarchy
      - the block is one flat level
      -
      - not checked, there is no hierarchy
    * - a script for each target that the sign-off command does not measure
-     - trunk report, SLVT and power checks, floorplan check and risk report
-     - signoff_release_1_1; risk report
+     - trunk report, SLVT and power checks, floorplan check, risk report, and the tests
+       ``make regions-throughput``, ``make drain-fast``, ``make credit-margin`` and
+       ``make slow-core``
+     - signoff_release_1_2; risk report
      - met
    * - locked limits, with the outline added at RTL freeze, no target relaxed
-     - lock check 2 of 2 items, die area goal in the locked limits
-     - lock check, signoff_release_1_1
+     - lock check 2 of 2 items, goals check |goals|. The die area goal joined at freeze, and
+       release 1.2 added the goal bench_drain_cycles of at most 1,100. No limit was relaxed
+     - lock and goals checks, signoff_release_1_2
      - met
    * - a written reason for every timing exception
      - |exceptions|
-     - exceptions check, signoff_release_1_1
+     - exceptions check, signoff_release_1_2
      - met
    * - an ECO as a script on the frozen database with its own sign-off configuration
-     - the saturated label of release 1.1: the base's RTL and scripts unchanged, the change a
-       stage on its routed database with the RTL, model and bench changes as a patch in eco/,
-       its own configuration with the locked limits, a [frozen] table (18 of 18 items, no cell
-       added, removed, resized or moved, 11 nets rerouted) and its own goals
-     - frozen and goals checks of signoff/pacc_slice_eco.toml, signoff_release_1_1; run record
-       Metal-only change of the saturated label
-     - met
+     - no change was asked for as an ECO in release 1.2. The saturated label, made in metal at
+       release 1.1, moved into the RTL with the drain change, and the metal-only stage and its
+       configuration left ``make signoff``. The layout keeps |spares|, and the scripts remain as
+       ``make metal-change ECO_EDIT=...``, not run here
+     - final floorplan check, signoff_release_1_2; run records Metal-only change of the
+       saturated label and Sign-off of release 1.1
+     - not applicable to this release, met at signoff_release_1_1
    * - CI within about 20 minutes
      - |ci time|
      - ``.ci/run`` on a clean clone
@@ -488,12 +521,12 @@ Verification and sign-off
      - met
    * - ``make signoff`` rebuilds every level from a clean checkout and runs the command and the
        scripts
-     - one ``make signoff`` on a fresh clone with an empty build folder, exit 0 after 1,896 s
-     - signoff_release_1_1
+     - one ``make signoff`` on a fresh clone with an empty build folder, |signoff time|
+     - signoff_release_1_2
      - met
    * - each miss in signoff/pending until signed off
-     - no miss at signoff_release_1_1, so there is no signoff/pending
-     - signoff_release_1_1
+     - no miss at signoff_release_1_2, so there is no signoff/pending
+     - signoff_release_1_2
      - met
    * - a table of runs and a record of each run that decided something
      - table in run record Runs, one record a run
@@ -517,13 +550,14 @@ Verification and sign-off
        reset_all
      - met
    * - resets in each cycle of a transfer between clocks
-     - a word crossing the result FIFO met by a core or a fab reset at 12 offsets, a table write
-       or fetch crossing the bridge met by a core or a ring reset at 15 offsets
+     - one slot freed in the full result FIFO, met by a core reset, a fab reset or both at 32
+       clk_fab offsets, and a table write or fetch crossing the bridge met by a core or a ring
+       reset at 15 offsets
      - run reset_crossing
      - met
    * - clock-path slew measured at every corner and mode where the constraints limit it
      - the constraints set no clock-path slew limit, and sign-off reports |clock slew|
-     - clocks check, signoff_release_1_1
+     - clocks check, signoff_release_1_2
      - not checked, no limit is set
    * - IR-drop limit shared between the levels of a hierarchy
      - the slice is one level, and the chip's own drop must share the 3%
@@ -534,80 +568,98 @@ Not checked
 -----------
 
 The final floorplan check walks every routed wire of every net, supply and signal, and on the
-change's layout of signoff_release_1_1 it found none of 21,746 M7 shapes on a reserved track
-and no signal shape on M8 or M9. The sign-off routing check covers the layers above M7 as well.
+layout of signoff_release_1_2 it found |reserved signal shapes| and no signal shape on M8 or M9.
+The sign-off routing check covers the layers above M7 as well.
 
 The idle power at other corners was not measured. The largest port-to-bank latency rests on one
-copy of the bench with the bound lowered, which is not part of the project's checks.
+copy of the bench with the bound lowered, which is not part of the project's checks, and no
+report of signoff_release_1_2 gives it. The layout was timed at a clk_core period of 888.8 ps
+alone, and the runs at 0.752 ns and 1.5 ns are RTL simulations. The project's equivalence check
+is part of CI and not of ``make signoff``, so this run did not repeat it. The scripts of the
+metal-only change were not run on the release 1.2 layout. The size estimate of about 50,000
+instances stays open (section Function).
 
-.. figures of run signoff_release_1_1 (commit fd7f786) and of the risk report on the change's layout
+.. figures of run signoff_release_1_2 (commit b976d98), of the risk report on its layout and of
+   the tests of the bench that make signoff runs after the sign-off command
 
 .. |bank clock pins| replace:: 16
 .. |saturation test| replace:: 5,000 photons on one pixel with merged pairs across 4094
 .. |region count| replace:: REGIONS = 12
 .. |throughput| replace:: 2000 photon updates per 1,000 cycles
-.. |drain cycles| replace:: 1,170
-.. |synthesized cells| replace:: 36,165
-.. |placed cells| replace:: 42,109, 845 spare cells among them
-.. |setup func ss| replace:: +29.1 ps
-.. |hold func ss| replace:: +31.4 ps
-.. |hold func tt| replace:: +19.6 ps
-.. |hold func ff| replace:: +10.3 ps
-.. |setup shift ss| replace:: +479.2 ps
-.. |hold shift ff| replace:: +10.3 ps
+.. |drain cycles| replace:: 1,036
+.. |drain rate| replace:: 121 packets of the 12 runs at 0.8888 ns, 4 at 0.752 ns and 1 at 1.5 ns, whose beat times less two clk_core periods a beat spread over at most 1.2496, 1.2480 and 1.0000 ns, under the limit of 1.2510 ns (one clk_fab period)
+.. |credit slots| replace:: at most 36 of its 40 slots at an issue at 0.8888 and at 0.752 ns, a margin of 3 cycles against the 2 required, with no cycle waited on credit
+.. |credit setup| replace:: +119.4 ps at SS
+.. |credit hold| replace:: +22.4 ps at FF
+.. |stall beat| replace:: 490
+.. |fifo rule edges| replace:: 649 clk_core edges of the run backpressure and 51 each of reset_fab and reset_core+reset_window
+.. |slow core| replace:: beat 511 53.750 ns after the release, at least 44.500 ns
+.. |synthesized cells| replace:: 37,118
+.. |placed cells| replace:: 42,963, 845 spare cells among them
+.. |spares| replace:: 65 spare clusters of 845 cells, every standard cell within 14.50 um of one
+.. |setup func ss| replace:: +34.6 ps
+.. |hold func ss| replace:: +23.1 ps
+.. |hold func tt| replace:: +11.8 ps
+.. |hold func ff| replace:: +4.1 ps
+.. |setup shift ss| replace:: +411.4 ps
+.. |hold shift ff| replace:: +4.1 ps
 .. |crossing items| replace:: 10 of 10 items
-.. |scan chains| replace:: 10 chains of 9,904 scan flops, no plain flop, 65 spare flops outside the chains, shift passes
+.. |scan chains| replace:: 10 chains of 10,178 scan flops, no plain flop, 65 spare flops outside the chains, shift passes
 .. |pins off side| replace:: 0 of 154
-.. |port skew core| replace:: 15.2 ps (at most 44.4 ps)
-.. |port skew fab| replace:: 1.4 ps (at most 62.5 ps)
-.. |port skew ring| replace:: 2.4 ps (at most 500 ps)
+.. |port skew core| replace:: 13.1 ps (at most 44.4 ps)
+.. |port skew fab| replace:: 1.2 ps (at most 62.5 ps)
+.. |port skew ring| replace:: 1.7 ps (at most 500 ps)
 .. |clock pin offset| replace:: 0.012 um
 .. |die size| replace:: 169.344 x 112.320 um
 .. |die ratio| replace:: 1.508
 .. |die area| replace:: 19,020.7 um\ :sup:`2`
-.. |utilization| replace:: 52.7%
+.. |utilization| replace:: 53.6%
 .. |core area| replace:: 18,657.6 um\ :sup:`2`
 .. |reserved blockages| replace:: 882 of 882 reserved tracks blocked
-.. |reserved supply shapes| replace:: 0 of 21,746 M7 shapes, supply and signal, on a reserved track
-.. |reserved signal shapes| replace:: 0 of 21,746 M7 shapes, supply and signal, on a reserved track
-.. |slvt| replace:: 4.04% (1,703 of 42,109 cells)
-.. |ir vdd| replace:: 1.829% (12.8 mV)
-.. |ir vss| replace:: 0.739% (5.2 mV)
-.. |insertion ss| replace:: 310.3 to 333.0 ps
-.. |insertion ff| replace:: 176.5 to 196.6 ps
-.. |skew core| replace:: 22.8 and 20.1 ps
-.. |skew fab| replace:: 3.0 and 2.4 ps
-.. |skew ring| replace:: 5.8 and 5.4 ps
-.. |gated share| replace:: 98.8% (8,854 of 8,963)
-.. |enable setup| replace:: +464.6 ps (classifier gate at SS)
-.. |enable hold| replace:: +117.4 ps (input gate at FF)
-.. |idle power| replace:: 6.38% (0.745 of 11.682 mW)
-.. |loop setup| replace:: +31.2 ps (u_bank6 at SS)
-.. |loop hold| replace:: +14.1 ps (u_bank3 at FF)
-.. |banks enable setup| replace:: +493.7 ps at SS and +672.2 ps at FF
-.. |banks enable hold| replace:: +267.8 ps at SS and +138.2 ps at FF
-.. |banks enable clocks| replace:: the register clocked at 331.6 ps and the gate at 137.9 ps at SS, 1.8 um apart
-.. |banks terms setup| replace:: +141.9 ps at SS
-.. |banks terms hold| replace:: +25.8 ps at FF
+.. |reserved supply shapes| replace:: 0 of 22,099 M7 shapes, supply and signal, on a reserved track
+.. |reserved signal shapes| replace:: 0 of 22,099 M7 shapes, supply and signal, on a reserved track
+.. |slvt| replace:: 4.21% (1,810 of 42,963 cells)
+.. |ir vdd| replace:: 1.810% (12.7 mV)
+.. |ir vss| replace:: 0.731% (5.1 mV)
+.. |insertion ss| replace:: 292.4 to 316.1 ps
+.. |insertion ff| replace:: 167.7 to 186.8 ps
+.. |skew core| replace:: 23.7 and 19.1 ps
+.. |skew fab| replace:: 2.6 and 2.1 ps
+.. |skew ring| replace:: 4.7 and 3.9 ps
+.. |gated share| replace:: 98.8% (9,124 of 9,233)
+.. |enable setup| replace:: +464.5 ps (classifier gate at SS)
+.. |enable hold| replace:: +110.3 ps (input gate at FF)
+.. |idle power| replace:: 6.19% (0.725 of 11.699 mW)
+.. |loop setup| replace:: +34.7 ps (u_bank4 at SS)
+.. |loop hold| replace:: +15.9 ps (u_bank4 and u_bank6 at FF)
+.. |banks enable setup| replace:: +486.9 ps at SS and +671.1 ps at FF
+.. |banks enable hold| replace:: +279.6 ps at SS and +142.3 ps at FF
+.. |banks enable clocks| replace:: the register clocked at 314.0 ps and the gate at 120.0 ps at SS, 1.8 um apart
+.. |banks terms setup| replace:: +143.4 ps at SS
+.. |banks terms hold| replace:: +27.2 ps at FF
 .. |latency bound| replace:: bound of 10 cycles asserted at every bank write, held in 12 of 12 runs
-.. |latency largest| replace:: 9 cycles
-.. |trunk end| replace:: 100.7 to 100.9 ps at SS
-.. |trunk wire| replace:: 84.1 um on M6 and 2.1 um on M7 of 104.4 um
-.. |return setup| replace:: +160.9 ps at SS
-.. |return hold| replace:: +15.4 ps at FF
-.. |router setup| replace:: +347.2 ps (u_bank2 at SS)
-.. |router hold| replace:: +22.6 ps at FF
-.. |router farthest| replace:: u_bank2, 57.5 um from the router's registers, setup +347.2 ps
+.. |latency largest| replace:: 9 cycles, not measured in signoff_release_1_2 (see below)
+.. |trunk end| replace:: 100.9 to 101.2 ps at SS
+.. |trunk wire| replace:: 84.1 um on M6 and 2.5 um on M7 of 102.3 um
+.. |return setup| replace:: +162.8 ps at SS
+.. |return hold| replace:: +19.1 ps at FF
+.. |router setup| replace:: +397.5 ps (u_bank1 at SS)
+.. |router hold| replace:: +25.7 ps at FF
+.. |router farthest| replace:: u_bank5, 51.6 um from the router's registers, setup +404.6 ps
 .. |macro area| replace:: 2,949 um\ :sup:`2`, 15.8%
-.. |drc| replace:: DRC on 41 of 204 windows, with 31,255 markers in 13 rules that stock blocks also break left unjudged
+.. |drc| replace:: DRC on 41 of 204 windows, with 30,459 markers in 12 rules that stock blocks also break left unjudged
+.. |readback| replace:: 8 of 8 reads passed
 .. |bench runs| replace:: 12 of 12 runs
 .. |gatesim runs| replace:: 24 of 24 runs
-.. |coverage| replace:: 99.3% of lines and 97.7% of branches
+.. |coverage| replace:: 99.6% of lines and 98.1% of branches
 .. |mutants| replace:: 28 of 30 caught over all modules and 18 of 20 in control logic
-.. |random points| replace:: 294 of 31,045
+.. |random points| replace:: 98 of 31,867
 .. |slack items| replace:: 36 of 36 items, worst as in Clocks
 .. |electrical items| replace:: 13 of 13 items
 .. |reset samples| replace:: 6,079 samples with no unknown
 .. |exceptions| replace:: 12 exceptions, none without a reason
-.. |clock slew| replace:: a largest clock slew of 25.5 ps at TT
-.. |ci time| replace:: 503 s for ``.ci/run`` with an empty HOME on a clean clone of commit 1dc0616
+.. |goals| replace:: 3 of 3 items
+.. |clock slew| replace:: a largest clock slew of 25.6 ps at TT
+.. |signoff time| replace:: exit 0 after 1,259 s of wall time (20 min 59 s)
+.. |signoff checks| replace:: 28 checks passed, with the record check not applicable because ``--record`` wrote runs/signoff.csv from this run
+.. |ci time| replace:: 409 s for ``.ci/run`` with an empty HOME on a clean clone of commit 4b6d80c, equivalence of the placed netlist included
