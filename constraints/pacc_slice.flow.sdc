@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] pacc_slice.func.sdc]
+# The layout is built against the functional mode of the 1.25 GHz grade, which also meets the
+# 1.125 GHz grade, whose only differences are a longer clk_core period and a larger uncertainty.
+source [file join [file dirname [info script]] pacc_slice.func_1250.sdc]
 
 # Layout repairs the functional and the shift paths in one pass, so scan_en is left free here.
 # Held at 0, it would switch off the scan-input checks of the scan flops, and the shift paths

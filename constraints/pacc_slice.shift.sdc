@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Shift holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift is the same mode in both grades, so its crossing bounds stay at the functional clk_core
+# period of the 1.125 GHz grade.
+set crossing_bound 888.8
+
 source [file join [file dirname [info script]] pacc_slice.common.sdc]
 
 # clk_core ports and chains
