@@ -1,9 +1,9 @@
 THREADS ?= 4
 TOP := pacc_slice
 
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
-BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])' 2>/dev/null)
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/$(TOP).json"))["files"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/$(TOP).json"))["bench"]["files"])' 2>/dev/null)
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("designs/$(TOP).json"))["bench"]["top"])' 2>/dev/null)
 
 # kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -41,8 +41,8 @@ ECO_CHECK_HOOK := tools/hooks/eco_check.tcl
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_SDC := constraints/$(TOP).func.sdc
-SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/$(TOP).common.sdc design.json
+SYNTH_SDC := constraints/$(TOP).func_1250.sdc
+SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/$(TOP).common.sdc constraints/$(TOP).operation.sdc designs/$(TOP).json
 
 synth_env = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) \
   SYNTH_FILES="$(or $(3),$(RTL_FILES))" SYNTH_READ_OPTIONS="$(2)" \
