@@ -24,7 +24,7 @@ define update_stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) $(PIN_FILE)
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl spares.tcl scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
@@ -42,6 +42,14 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	  $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/2_floorplan.log; rm -f $@; exit 1; }
 	grep -E "^(outline|power grid|scan):" $(LOG_DIR)/2_floorplan.log
+
+# pin file from a routed layout
+# The file is written once and committed. PIN_SOURCE is the layout's DEF and PIN_SOURCE_NAME
+# what the file's header calls it.
+.PHONY: pin-file
+pin-file:
+	test -n "$(PIN_SOURCE)" -a -n "$(PIN_SOURCE_NAME)" || { echo "pin-file needs PIN_SOURCE=<def> and PIN_SOURCE_NAME"; exit 1; }
+	python3 scripts/write_pin_file.py $(PIN_SOURCE) $(PIN_FILE) --source "$(PIN_SOURCE_NAME)"
 
 # placement, scan chains and timing repair, with reports in both modes
 place: $(FLOW_DIR)/3_place.odb

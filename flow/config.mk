@@ -18,3 +18,7 @@ MODES := func shift
 # (9,816 um2) over 0.53 at 1.5:1 give 412 rows and a die width of 98 x 1.728 um.
 CORE_ROWS := 412
 DIE_WIDTH := 169.344
+
+# Pins keep the positions of release 1.2, written once from its routed layout. The floorplan
+# and its check read this file by name.
+PIN_FILE := flow/$(TOP)/pins_release_1_2.tsv

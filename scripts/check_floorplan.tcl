@@ -233,6 +233,73 @@ set clock_offset [expr {[microns [expr {([$clock_box yMin] + [$clock_box yMax]) 
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] of $counted ports off their side: [lrange $misplaced 0 4]"
 result clock_pin [expr {abs($clock_offset) < 0.5}] [format "clk_core %.3f um from the middle of the west edge" $clock_offset]
 
+# pin file
+# Every signal pin must keep the name, direction, layer and shape of release 1.2. The file is in
+# nm and gives each shape relative to its origin.
+proc pin_text {direction shapes} {
+  set text $direction
+  foreach shape $shapes {
+    lassign $shape layer xmin ymin xmax ymax
+    append text [format " %s (%.3f %.3f %.3f %.3f)" $layer [microns $xmin] [microns $ymin] [microns $xmax] [microns $ymax]]
+  }
+  return $text
+}
+
+set pin_file $flow_dir/[$block getName]/pins_release_1_2.tsv
+set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+set wanted_pins {}
+set unreadable {}
+if {[file readable $pin_file]} {
+  set channel [open $pin_file]
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\t(INPUT|OUTPUT|INOUT)\t(M\d)\t(-?\d+)\t(-?\d+)\tN\t(-?\d+)\t(-?\d+)\t(-?\d+)\t(-?\d+)$} $line \
+        -> name direction layer x y xmin ymin xmax ymax] || [dict exists $wanted_pins $name]} {
+      lappend unreadable $line
+      continue
+    }
+    dict set wanted_pins $name [list $direction [list [list $layer [expr {round(($x + $xmin) * $scale)}] \
+      [expr {round(($y + $ymin) * $scale)}] [expr {round(($x + $xmax) * $scale)}] [expr {round(($y + $ymax) * $scale)}]]]]
+  }
+  close $channel
+} else {
+  lappend unreadable "$pin_file missing"
+}
+set matched 0
+set differing {}
+set extra {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict exists $wanted_pins $name]} {
+    lappend extra $name
+  } elseif {[list [$bterm getIoType] $shapes] eq [dict get $wanted_pins $name]} {
+    incr matched
+  } else {
+    lappend differing "$name [pin_text [$bterm getIoType] $shapes] against [pin_text {*}[dict get $wanted_pins $name]]"
+  }
+}
+set missing {}
+foreach name [dict keys $wanted_pins] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend missing $name
+  }
+}
+result pin_file [expr {![llength $unreadable] && ![llength $differing] && ![llength $extra] && ![llength $missing]}] \
+  [string trimright "$matched of [dict size $wanted_pins] pins as in [file tail $pin_file], [llength $differing] differing,\
+  [llength $missing] listed but absent, [llength $extra] not listed, [llength $unreadable] lines unread\
+  [lrange [concat $unreadable $differing $missing $extra] 0 4]"]
+
 # routing layers
 # Every layer setting in the flow's scripts must keep signals and clocks on M1 to M7, and the
 # design must then carry no signal shape above M7.

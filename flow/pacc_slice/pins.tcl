@@ -1,49 +1,58 @@
-proc ports_matching {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# pins from the pin file
+# Every signal pin goes exactly where release 1.2 has it, so that the 1.2 abstract still fits at
+# chip level. The supply pins are left to the power grid.
+set pin_file $block_dir/pins_release_1_2.tsv
+set channel [open $pin_file]
+set pin_rows [split [read $channel] \n]
+close $channel
+
+set pins {}
+foreach line $pin_rows {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
   }
-  return $names
+  set fields [regexp -inline {^(\S+)\t(INPUT|OUTPUT|INOUT)\t(M\d)\t(-?\d+)\t(-?\d+)\tN\t(-?\d+)\t(-?\d+)\t(-?\d+)\t(-?\d+)$} $line]
+  if {![llength $fields]} {
+    error "$pin_file: cannot read '$line'"
+  }
+  set name [lindex $fields 1]
+  if {[dict exists $pins $name]} {
+    error "$pin_file: $name listed twice"
+  }
+  dict set pins $name [lrange $fields 2 end]
 }
 
-# clocks at the middle of the west edge
-# clk_core enters exactly at mid-height, where the trunk starts through the west gap, with the
-# slower clocks a few tracks to either side.
-place_pin -pin_name clk_core -layer M4 -location [list 0 $core_mid_y] -force_to_die_boundary
-place_pin -pin_name clk_fab -layer M4 -location [list 0 [expr {$core_mid_y - 1.2}]] -force_to_die_boundary
-place_pin -pin_name clk_ring -layer M4 -location [list 0 [expr {$core_mid_y + 1.2}]] -force_to_die_boundary
-
-# ring input and output at mirrored heights
-# Each ring output bit lies at the height of the same ring input bit, so that slices placed edge
-# to edge join their ring by abutment. The offsets are whole M4 tracks above the trunk pin.
-set ring_bits {valid data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7]}
-set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-foreach bit $ring_bits {
-  set y [expr {$core_mid_y + 1.92 + 0.48 * [lsearch -exact $ring_bits $bit]}]
-  place_pin -pin_name ring_in_$bit -layer M4 -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name ring_out_$bit -layer M4 -location [list $die_width $y] -force_to_die_boundary
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set unlisted {}
+foreach name $ports {
+  if {![dict exists $pins $name]} {
+    lappend unlisted $name
+  }
+}
+set stray {}
+foreach name [dict keys $pins] {
+  if {$name ni $ports} {
+    lappend stray $name
+  }
+}
+if {[llength $unlisted] || [llength $stray]} {
+  error "pin file and netlist differ: ports not in $pin_file: $unlisted, rows without a port: $stray"
 }
 
-# resets and scan in the west gap
-set gap_low [expr {$core_mid_y - 6}]
-set gap_high [expr {$core_mid_y + 6}]
-set_io_pin_constraint -region left:$gap_low-$gap_high -pin_names [ports_matching $block {rst_* scan_*}]
-
-# photon lanes between the tables, lane 0 on the west half
-set lane_low [expr {$core_mid_x - $table_gap / 2 + 0.5}]
-set lane_high [expr {$core_mid_x + $table_gap / 2 - 0.5}]
-set_io_pin_constraint -region top:$lane_low-$core_mid_x -pin_names [ports_matching $block {photon0_*}]
-set_io_pin_constraint -region top:$core_mid_x-$lane_high -pin_names [ports_matching $block {photon1_*}]
-
-# result stream below the classifier and the result FIFO
-set stream_low [expr {$core_mid_x - 20}]
-set stream_high [expr {$core_mid_x + 20}]
-set_io_pin_constraint -region bottom:$stream_low-$stream_high -pin_names [ports_matching $block {axis_*}]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The pin file is in nm and place_pin takes the centre and size of the shape in um.
+foreach name $ports {
+  lassign [dict get $pins $name] direction layer x y xmin ymin xmax ymax
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne $direction} {
+    error "$name is [$bterm getIoType] in the netlist and $direction in $pin_file"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x + ($xmin + $xmax) / 2.0) / 1000}] [expr {($y + ($ymin + $ymax) / 2.0) / 1000}]] \
+    -pin_size [list [expr {($xmax - $xmin) / 1000.0}] [expr {($ymax - $ymin) / 1000.0}]]
+}
+puts "pins: [llength $ports] placed from [file tail $pin_file]"
