@@ -67,11 +67,9 @@ module bank_engine (
   logic        select_behind2;
   logic        select_stored;
   bank_word_t  stored_word;
-  logic        stored_near_full;
+  logic        drop;
 
   bank_word_t  base_word;
-  logic        base_near_full;
-  logic        drop;
   logic [11:0] count_sum;
   logic [23:0] cosine_sum;
   logic [23:0] sine_sum;
@@ -92,7 +90,13 @@ module bank_engine (
   bank_word_t  behind1_word;
   logic        behind1_near_full;
   bank_word_t  behind2_word;
-  logic        behind2_near_full;
+
+  logic        next_near_full;
+  logic        next_count_odd;
+  logic        drop_result;
+  logic        drop_behind1;
+  logic        drop_behind2;
+  logic        drop_stored;
 
   logic [6:0]  clear_address;
 
@@ -183,7 +187,24 @@ module bank_engine (
     select_behind2 <= match_behind2 && !match_behind1 && !match_result;
     select_stored <= !match_result && !match_behind1 && !match_behind2;
     stored_word <= read_data;
-    stored_near_full <= &read_data[11:1];
+  end
+
+  // saturation, decided one cycle ahead
+  // Each source's count is known here as it will stand at the accumulate, so the drop is taken
+  // from a register and the loop's adders do not wait on the count. A count of 4094 takes a single
+  // photon and drops a pair, and 4095 takes none.
+  assign next_near_full = drop || &count_sum[11:1];
+  assign next_count_odd = drop ? base_word.count[0] : count_sum[0];
+  assign drop_result = next_near_full && (next_count_odd || access_pair);
+  assign drop_behind1 = result_valid && result_near_full && (result_word.count[0] || access_pair);
+  assign drop_behind2 = behind1_near_full && (behind1_word.count[0] || access_pair);
+  assign drop_stored = &read_data[11:1] && (read_data[0] || access_pair);
+
+  always_ff @(posedge clk) begin
+    drop <= match_result ? drop_result
+          : match_behind1 ? drop_behind1
+          : match_behind2 ? drop_behind2
+          : drop_stored;
   end
 
   // accumulate loop
@@ -191,13 +212,6 @@ module bank_engine (
                    | ({64{select_behind1}} & behind1_word)
                    | ({64{select_behind2}} & behind2_word)
                    | ({64{select_stored}} & stored_word);
-  assign base_near_full = (select_result && result_near_full)
-                        || (select_behind1 && behind1_near_full)
-                        || (select_behind2 && behind2_near_full)
-                        || (select_stored && stored_near_full);
-
-  // a count of 4094 takes only a single photon, 4095 takes none
-  assign drop = base_near_full && (base_word.count[0] || accumulate_pair);
 
   assign count_sum = base_word.count + {10'd0, accumulate_pair, !accumulate_pair};
   assign cosine_sum = base_word.cosine + {{11{accumulate_cosine[12]}}, accumulate_cosine};
@@ -229,7 +243,7 @@ module bank_engine (
     result_address <= accumulate_address;
     result_lanes <= accumulate_lanes;
     result_word <= next_word;
-    result_near_full <= drop || &count_sum[11:1];
+    result_near_full <= next_near_full;
   end
 
   assign written_lanes = {2{result_valid}} & result_lanes;
@@ -267,7 +281,6 @@ module bank_engine (
     behind1_word <= write_data;
     behind1_near_full <= result_valid && result_near_full;
     behind2_word <= behind1_word;
-    behind2_near_full <= behind1_near_full;
   end
 
   // drain read data

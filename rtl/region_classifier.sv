@@ -90,19 +90,25 @@ module region_classifier #(
     end
 
     // square partial products on six-bit halves
+    // The cross product is taken in two six-by-three parts, which are as shallow as the squares
+    // of the halves.
     logic [11:0] high_high_g;
-    logic [11:0] high_low_g;
+    logic [8:0]  cross_upper_g;
+    logic [8:0]  cross_lower_g;
     logic [11:0] low_low_g;
     logic [11:0] high_high_s;
-    logic [11:0] high_low_s;
+    logic [8:0]  cross_upper_s;
+    logic [8:0]  cross_lower_s;
     logic [11:0] low_low_s;
 
     always_ff @(posedge clk) begin
       high_high_g <= distance_g[11:6] * distance_g[11:6];
-      high_low_g <= distance_g[11:6] * distance_g[5:0];
+      cross_upper_g <= distance_g[11:6] * distance_g[5:3];
+      cross_lower_g <= distance_g[11:6] * distance_g[2:0];
       low_low_g <= distance_g[5:0] * distance_g[5:0];
       high_high_s <= distance_s[11:6] * distance_s[11:6];
-      high_low_s <= distance_s[11:6] * distance_s[5:0];
+      cross_upper_s <= distance_s[11:6] * distance_s[5:3];
+      cross_lower_s <= distance_s[11:6] * distance_s[2:0];
       low_low_s <= distance_s[5:0] * distance_s[5:0];
     end
 
@@ -111,8 +117,8 @@ module region_classifier #(
     logic [23:0] square_s;
 
     always_ff @(posedge clk) begin
-      square_g <= {high_high_g, low_low_g} + {5'd0, high_low_g, 7'd0};
-      square_s <= {high_high_s, low_low_s} + {5'd0, high_low_s, 7'd0};
+      square_g <= {high_high_g, low_low_g} + {5'd0, cross_upper_g, 10'd0} + {8'd0, cross_lower_g, 7'd0};
+      square_s <= {high_high_s, low_low_s} + {5'd0, cross_upper_s, 10'd0} + {8'd0, cross_lower_s, 7'd0};
     end
 
     // compare with the squared radius
