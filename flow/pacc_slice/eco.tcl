@@ -18,7 +18,10 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
+# Hold is mended up to a floor above zero, because sign-off times the scan input ports' hold at
+# FF about 3 ps below the router's own extraction.
+set hold_floor 9.0
+if {$setup < 0 || $hold < $hold_floor} {
   # cells as routed
   set before {}
   foreach inst [$block getInsts] {
@@ -30,7 +33,7 @@ if {$setup < 0 || $hold < 0} {
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5
   }
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_floor
   detailed_placement
   check_placement
 
