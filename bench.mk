@@ -36,11 +36,11 @@ drain-fast:
 	  > $(DRAIN_FAST_DIR)/workload.log 2>&1 || echo "simulator exit $$?" >> $(DRAIN_FAST_DIR)/workload.log
 	scripts/drain_rate.sh $(DRAIN_FAST_DIR)/workload.log $(DRAIN_CYCLES_MAX) $(DRAIN_FAST_PERIOD_NS)
 
-# the credit loop's margin, at both clk_core periods
+# the credit loop's margin, at both grades and at 0.752 ns
 # A checker bound to the drain reports the most pixel slots held at an issue during a sweep and
 # the cycles that waited on credit. The loop may grow by CREDIT_MARGIN cycles before the rate drops.
 CREDIT_DIR := $(BENCH_DIR)/credit
-CREDIT_PERIODS_NS ?= 0.8888 0.752
+CREDIT_PERIODS_NS ?= 0.8888 0.8 0.752
 CREDIT_MARGIN ?= 2
 
 .PHONY: credit-margin
@@ -51,6 +51,28 @@ credit-margin:
 	  tests/credit/credit_watch.sv +test=workload +seed=1 +period_ns=$(period) \
 	  > $(CREDIT_DIR)/workload_$(period).log 2>&1 || echo "simulator exit $$?" >> $(CREDIT_DIR)/workload_$(period).log;)
 	scripts/credit_margin.sh $(CREDIT_MARGIN) $(foreach period,$(CREDIT_PERIODS_NS),$(CREDIT_DIR)/workload_$(period).log)
+
+# largest port-to-bank latency over the bench runs of the 1.25 GHz grade
+# A checker bound to the latency monitor keeps the largest latency at the writes that the
+# monitor's bound judges. The runs and their plusargs are those of LATENCY_DESIGN. They go
+# LATENCY_JOBS at a time on one thread each, to stay within THREADS.
+LATENCY_DIR := $(BENCH_DIR)/latency
+LATENCY_DESIGN ?= designs/$(TOP)_1250.json
+LATENCY_MAX ?= 10
+LATENCY_JOBS := $(THREADS)
+LATENCY_FILES = $(shell python3 -c 'import json; design = json.load(open("$(LATENCY_DESIGN)")); \
+  print(*design["files"], *design["bench"]["files"])')
+
+.PHONY: latency-figure
+latency-figure: override THREADS = 1
+latency-figure:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	python3 -c 'import json, sys; [print(args.split()[0].removeprefix("+test="), *args.split()) \
+	  for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(LATENCY_DESIGN) > $(LATENCY_DIR)/runs.txt
+	xargs -r -P $(LATENCY_JOBS) -L 1 sh -c '$(call check_sim,$(BENCH_TOP)) $(LATENCY_FILES) tests/latency/latency_watch.sv "$$@" \
+	  > $(LATENCY_DIR)/$$0.log 2>&1 || echo "simulator exit $$?" >> $(LATENCY_DIR)/$$0.log' < $(LATENCY_DIR)/runs.txt
+	LATENCY_MAX=$(LATENCY_MAX) scripts/latency_figure.sh $$(awk '{ print "$(LATENCY_DIR)/" $$1 ".log" }' $(LATENCY_DIR)/runs.txt)
 
 # backpressure with clk_core slower than clk_fab
 # Several reads can then fall between two clk_core edges, so the FIFO's free words must take the

@@ -28,7 +28,8 @@ for log in "$@"; do
   slots=${BASH_REMATCH[1]}
   held=${BASH_REMATCH[2]}
   waited=${BASH_REMATCH[3]}
-  echo "$name: slots $slots, most held $held, margin $((slots - 1 - held)) cycles, waited $waited"
+  period=$(awk '/^clk_core period / { print $3 }' "$log")
+  echo "$name: clk_core ${period:-not reported} ns, slots $slots, most held $held, margin $((slots - 1 - held)) cycles, waited $waited"
   if [ "$held" -lt 0 ]; then
     echo "$name: no issue seen during a sweep"
     status=1
