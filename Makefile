@@ -137,7 +137,8 @@ readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
 	  READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_NETLIST=$(FINAL).v \
 	  READBACK_SPEF=$(FINAL).spef READBACK_SDC=$(FINAL)_$$mode.sdc \
 	  READBACK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
-	  READBACK_RECORD=runs/signoff.csv READBACK_NAME=$(READBACK_NAME) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+	  READBACK_RECORD=runs/signoff.csv READBACK_NAME=$(READBACK_NAME)$$(test $$mode = func_1250 && echo _1250) \
+	  READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
 	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/readback_timing.tcl > $$log 2>&1; \
 	  $(call readback_result,$$log,^readback timing $$mode $$corner:,1); \
 	done; done; \
@@ -153,21 +154,23 @@ ci-flow: check-floorplan
 
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
+	$(SIGNOFF) run signoff/$(TOP)_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_1250
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
-# Sign-off of the layout, then the project's own checks and reports on it, the read-back of the
-# hand-off views, and the bench runs that the sign-off command does not make. Every step runs,
-# and any that fails fails the target. SIGNOFF_FLAGS can add --record.
+# Sign-off of the one layout at both grades, then the project's own checks and reports on it, the
+# read-back of the hand-off views, and the bench runs that the sign-off command does not make.
+# Every step runs, and any that fails fails the target. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS ?= -j $(THREADS)
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_1250
 BASE_AFTER := checks check-final-floorplan trunk-report risk-report readback
-PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core
+PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure
 
 .PHONY: base-checks project-tests
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) base-checks || status=1; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status

@@ -60,9 +60,14 @@ check-reset-x: $(CELL_MODELS)
 check-slvt:
 	scripts/slvt_share.tcl $(CHECK_DEF) -limit 35
 
-# idle against full-load standard-cell power, typical corner
+# idle against full-load standard-cell power, typical corner, at both grades
+# Each grade's bench runs at its own clk_core period and its power is read with its own
+# constraints.
 POWER_DIR := $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_NETLIST)))
 POWER_BENCH := $(filter-out sim/% %/sim/%,$(CHECK_BENCH_FILES))
+POWER_GRADES := func func_1250
+POWER_PERIOD_NS_func := 0.8888
+POWER_PERIOD_NS_func_1250 := 0.8
 TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
@@ -71,23 +76,28 @@ TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 
 # The first run gives the window from its FIGURE lines, and a second run of the same netlist
-# dumps that window alone.
+# dumps that window alone. The stem is the grade's folder and the run's name.
 $(POWER_DIR)/%.vcd: $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_BENCH) tests/power/power_activity.sv
-	mkdir -p $(POWER_DIR)
+	mkdir -p $(@D)
 	$(call check_sim_gates,$(BENCH_TOP)) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
-	  +test=$* +seed=1 > $(POWER_DIR)/$*.log 2>&1; \
+	  +test=$(*F) +seed=1 +period_ns=$(POWER_PERIOD_NS_$(*D)) > $(POWER_DIR)/$*.log 2>&1; \
 	status=$$?; tail -3 $(POWER_DIR)/$*.log; test $$status = 0
-	window=$$(scripts/bench_window.sh $(POWER_DIR)/$*.log $*) || exit 1; \
+	window=$$(scripts/bench_window.sh $(POWER_DIR)/$*.log $(*F)) || exit 1; \
 	$(call check_sim_gates,power_activity) $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH) $(CHECK_NETLIST) \
-	  tests/power/power_activity.sv +test=$* +seed=1 +dump_file=$@ $$window > $(POWER_DIR)/$*.dump.log 2>&1 \
-	  || { rm -f $@; tail -3 $(POWER_DIR)/$*.dump.log; exit 1; }
+	  tests/power/power_activity.sv +test=$(*F) +seed=1 +period_ns=$(POWER_PERIOD_NS_$(*D)) +dump_file=$@ $$window \
+	  > $(POWER_DIR)/$*.dump.log 2>&1 || { rm -f $@; tail -3 $(POWER_DIR)/$*.dump.log; exit 1; }
 
-check-power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
+check-power: $(foreach grade,$(POWER_GRADES),$(POWER_DIR)/$(grade)/idle.vcd $(POWER_DIR)/$(grade)/workload.vcd)
 	$(call need_file,$(CHECK_DEF))
-	POWER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" POWER_LIBS="$(TT_LIBS) $(MACRO_LIBS)" \
-	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=constraints/$(TOP).func.sdc \
-	POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SCOPE=power_activity/bench/dut \
-	POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_LOAD_VCD=$(POWER_DIR)/workload.vcd POWER_LIMIT=15 \
-	$(call check_power_run) scripts/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; \
-	status=$$?; grep -v '^\[\|^read ' $(POWER_DIR)/power.log | tail -12; \
-	test $$status = 0 && grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
+	status=0; \
+	for grade in $(POWER_GRADES); do \
+	  log=$(POWER_DIR)/$$grade/power.log; \
+	  POWER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" POWER_LIBS="$(TT_LIBS) $(MACRO_LIBS)" \
+	  POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=constraints/$(TOP).$$grade.sdc \
+	  POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SCOPE=power_activity/bench/dut \
+	  POWER_IDLE_VCD=$(POWER_DIR)/$$grade/idle.vcd POWER_LOAD_VCD=$(POWER_DIR)/$$grade/workload.vcd POWER_LIMIT=15 \
+	  $(call check_power_run) scripts/power_ratio.tcl > $$log 2>&1; \
+	  code=$$?; echo "$$grade:"; grep -v '^\[\|^read ' $$log | tail -12; \
+	  test $$code = 0 && grep -q '^IDLE POWER PASS' $$log || status=1; \
+	done; \
+	exit $$status

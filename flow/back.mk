@@ -96,7 +96,7 @@ VIEW_SDCS := $(foreach mode,$(MODES),$(FINAL)_$(mode).sdc)
 
 $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final_views.stamp $(FLOW_DIR)/6_final.odb
 	for corner in $(VIEW_CORNERS); do \
-	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func.sdc CORNERS=$$corner,6_final_model_$$corner); \
+	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func_1250.sdc CORNERS=$$corner,6_final_model_$$corner); \
 	done
 	for mode in $(MODES); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=constraints SDC=constraints/$(TOP).$$mode.sdc CORNERS=ss,6_final_sdc_$$mode); \
@@ -111,14 +111,15 @@ $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.def: $(FLOW_D
 TRUNK_STAGE ?= $(notdir $(FINAL))
 TRUNK_DIR ?= $(patsubst %/,%,$(dir $(FINAL)))
 TRUNK_SPEF = $(if $(wildcard $(TRUNK_DIR)/$(TRUNK_STAGE).spef),$(TRUNK_DIR)/$(TRUNK_STAGE).spef)
-TRUNK_IDLE = $(CHECKS_DIR)/power/$(TRUNK_STAGE)/power.log
+TRUNK_SDC ?= constraints/$(TOP).func_1250.sdc
+TRUNK_IDLE = {1.125 GHz} $(CHECKS_DIR)/power/$(TRUNK_STAGE)/func/power.log {1.25 GHz} $(CHECKS_DIR)/power/$(TRUNK_STAGE)/func_1250/power.log
 
 trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt
 	status=0; \
 	for corner in ss ff; do \
-	  TRUNK_CORNER=$$corner TRUNK_DEF=$(TRUNK_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_IDLE=$(TRUNK_IDLE) \
+	  TRUNK_CORNER=$$corner TRUNK_DEF=$(TRUNK_DIR)/$(TRUNK_STAGE).def TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_IDLE="$(TRUNK_IDLE)" TRUNK_SDC=$(TRUNK_SDC) \
 	    TRUNK_LEFS="$(SYNTH_LEFS)" TRUNK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/trunk_report.tcl \
 	    > $(LOG_DIR)/trunk_$$corner.log 2>&1 || status=1; \
@@ -127,10 +128,11 @@ trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	done; \
 	cat $(REPORT_DIR)/trunk_$(TRUNK_STAGE).rpt; exit $$status
 
-# risk report at both corners, on the final layout
-# The latency figure comes from the bench runs of the last sign-off run, and the reserved M7
-# tracks from the final floorplan check.
-RISK_CONFIG ?= $(TOP)
+# risk report at both corners, on the final layout, at 800 ps
+# The latency bound comes from the bench runs of the last sign-off run of the 1.25 GHz grade,
+# and the reserved M7 tracks from the final floorplan check.
+RISK_CONFIG ?= $(TOP)_1250
+RISK_SDC ?= constraints/$(TOP).func_1250.sdc
 RISK_BENCH_LOGS = $(wildcard build/signoff/$(RISK_CONFIG)/bench/run.test=*.log)
 RISK_FLOORPLAN_LOG = $(LOG_DIR)/check_floorplan_final.log
 RISK_SECTIONS := "Accumulate loop" "Drain credit" "Result FIFO words" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
@@ -141,7 +143,7 @@ risk-report: $(FINAL).odb scripts/risk_report.tcl
 	rm -f $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt
 	status=0; \
 	for corner in ss ff; do \
-	  RISK_CORNER=$$corner RISK_DEF=$(FINAL).def RISK_SPEF=$(FINAL).spef \
+	  RISK_CORNER=$$corner RISK_DEF=$(FINAL).def RISK_SPEF=$(FINAL).spef RISK_SDC=$(RISK_SDC) \
 	    RISK_BENCH_LOGS="$(RISK_BENCH_LOGS)" RISK_FLOORPLAN_LOG=$(RISK_FLOORPLAN_LOG) \
 	    RISK_LEFS="$(SYNTH_LEFS)" RISK_LIBS="$$(test $$corner = ss && echo $(SS_LIBS) || echo $(FF_LIBS)) $(MACRO_LIBS)" \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/risk_report.tcl \
@@ -153,3 +155,23 @@ risk-report: $(FINAL).odb scripts/risk_report.tcl
 	  grep -q "^PASS$$" $(LOG_DIR)/risk_$$corner.log || { tail -5 $(LOG_DIR)/risk_$$corner.log; status=1; }; \
 	done; \
 	cat $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt; exit $$status
+
+# failing setup endpoints by unit and path class
+# CLASS_STAGE names a routed layout with its SPEF, CLASS_SDC the constraints it is timed against,
+# at SS.
+CLASS_STAGE ?= $(FINAL)
+CLASS_SDC ?= constraints/$(TOP).func_1250.sdc
+CLASS_REPORT ?= $(REPORT_DIR)/endpoint_classes_$(notdir $(CLASS_STAGE)).rpt
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	$(call need_file,$(CLASS_STAGE).def)
+	$(call need_file,$(CLASS_STAGE).spef)
+	mkdir -p $(dir $(CLASS_REPORT))
+	CLASS_DEF=$(CLASS_STAGE).def CLASS_SPEF=$(CLASS_STAGE).spef CLASS_SDC=$(CLASS_SDC) \
+	  CLASS_MACRO_LEFS="$(MACRO_LEFS)" CLASS_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/endpoint_classes.tcl > $(CLASS_REPORT).log 2>&1 \
+	  || { tail -5 $(CLASS_REPORT).log; exit 1; }
+	grep -v "^\[" $(CLASS_REPORT).log > $(CLASS_REPORT)
+	grep -q "^endpoints: " $(CLASS_REPORT) || { echo "endpoint-classes: no endpoint count"; exit 1; }
+	cat $(CLASS_REPORT)

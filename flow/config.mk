@@ -8,10 +8,11 @@ LOG_DIR := $(FLOW_DIR)/logs
 # extension. Release 1.1 points it at the metal-only change.
 FINAL ?= $(FLOW_DIR)/6_final
 
-# Layout times the functional and the shift paths together with scan_en free. Reports and
-# sign-off take each mode on its own.
+# Layout times the functional and the shift paths together with scan_en free, against the
+# 1.25 GHz grade. Reports and sign-off take each mode on its own, the functional mode at both
+# grades.
 FLOW_SDC := constraints/$(TOP).flow.sdc
-MODES := func shift
+MODES := func_1250 func shift
 
 # floorplan
 # The outline is frozen from the routed trial of the frozen RTL: its cells, taps and macros

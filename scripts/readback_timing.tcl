@@ -69,7 +69,8 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   error "readback timing $mode $corner: no constrained path"
 }
 
-# The record of the last sign-off holds its worst setup (func at SS) and hold (func at FF).
+# The record of the last sign-off of the mode's grade holds its worst setup (func at SS) and
+# hold (func at FF).
 set record {}
 set channel [open $::env(READBACK_RECORD)]
 foreach line [split [read $channel] "\n"] {
@@ -80,9 +81,9 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 set compared {}
-if {$mode eq "func" && $corner eq "ss"} {
+if {[string match func* $mode] && $corner eq "ss"} {
   set compared [list setup $setup setup_slack_ns]
-} elseif {$mode eq "func" && $corner eq "ff"} {
+} elseif {[string match func* $mode] && $corner eq "ff"} {
   set compared [list hold $hold hold_slack_ns]
 }
 set against ""

@@ -3,7 +3,7 @@ foreach lef $::env(RISK_LEFS) { read_lef $lef }
 foreach lib $::env(RISK_LIBS) { read_liberty $lib }
 read_def $::env(RISK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/pacc_slice.func.sdc
+read_sdc $::env(RISK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![file exists $::env(RISK_SPEF)]} {
   error "risk report: no parasitics at '$::env(RISK_SPEF)'"

@@ -3,7 +3,7 @@ foreach lef $::env(TRUNK_LEFS) { read_lef $lef }
 foreach lib $::env(TRUNK_LIBS) { read_liberty $lib }
 read_def $::env(TRUNK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/pacc_slice.func.sdc
+read_sdc $::env(TRUNK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
   read_spef $::env(TRUNK_SPEF)
@@ -173,18 +173,21 @@ set share [expr double($gated_flops) / ($gated_flops + $free_flops)]
 puts [format "\nclk_core flops behind the gates: %d of %d (%.1f%%)" $gated_flops [expr $gated_flops + $free_flops] [expr 100 * $share]]
 if {$share < $min_gated_share} { fail "only [format %.1f [expr 100 * $share]]% of clk_core flops are gated" }
 
-# The idle figure is measured by the power check at the typical corner and only quoted here.
+# The idle figures are measured by the power check at the typical corner, one for each grade,
+# and only quoted here.
 if {$corner eq "ss"} {
-  set idle ""
-  if {[info exists ::env(TRUNK_IDLE)] && [file exists $::env(TRUNK_IDLE)]} {
-    set channel [open $::env(TRUNK_IDLE)]
-    regexp -line {^idle standard-cell power .*$} [read $channel] idle
-    close $channel
-  }
-  if {$idle eq ""} {
-    puts "\nidle power: not measured for this layout"
-  } else {
-    puts "\n$idle ($::env(TRUNK_IDLE))"
+  foreach {grade log} $::env(TRUNK_IDLE) {
+    set idle ""
+    if {[file exists $log]} {
+      set channel [open $log]
+      regexp -line {^idle standard-cell power .*$} [read $channel] idle
+      close $channel
+    }
+    if {$idle eq ""} {
+      puts "\nidle power, $grade: not measured for this layout"
+    } else {
+      puts "\nidle power, $grade: $idle ($log)"
+    }
   }
 }
 
