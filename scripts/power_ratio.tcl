@@ -87,16 +87,17 @@ proc window_power {name dump scope} {
     exit 1
   }
   set cells [expr {$total - $macro - $pad}]
-  puts [format "%-10s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %5.1f%%" $name \
+  set leakage [expr {[lindex $groups 2] - [lindex $groups 18] - [lindex $groups 22]}]
+  puts [format "%-10s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %5.1f%%" $name \
     [expr {1e3 * $sequential}] [expr {1e3 * $combinational}] [expr {1e3 * $clock}] \
-    [expr {1e3 * $cells}] [expr {1e3 * $macro}] [expr {1e3 * $total}] $share]
+    [expr {1e3 * $cells}] [expr {1e3 * $leakage}] [expr {1e3 * $macro}] [expr {1e3 * $total}] $share]
   return $cells
 }
 
 set scope [setting POWER_SCOPE]
 puts "wires: $wires"
-puts [format "%-10s %8s %8s %8s %8s %8s %8s  %6s" window seq comb clock cells macros total pins]
-puts [format "%-10s %8s %8s %8s %8s %8s %8s  %6s" "" mW mW mW mW mW mW annotated]
+puts [format "%-10s %8s %8s %8s %8s %8s %8s %8s  %6s" window seq comb clock cells leakage macros total pins]
+puts [format "%-10s %8s %8s %8s %8s %8s %8s %8s  %6s" "" mW mW mW mW mW mW mW annotated]
 set idle [window_power idle [setting POWER_IDLE_VCD] $scope]
 set load [window_power workload [setting POWER_LOAD_VCD] $scope]
 
