@@ -155,6 +155,7 @@ ci-flow: check-floorplan
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(SIGNOFF) run signoff/$(TOP)_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_1250
+	$(MAKE) bank-saturation region-edges
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
@@ -165,7 +166,7 @@ ci:
 SIGNOFF_FLAGS ?= -j $(THREADS)
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_1250
 BASE_AFTER := checks check-final-floorplan trunk-report risk-report readback
-PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure
+PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges
 
 .PHONY: base-checks project-tests
 signoff: $(FLOW_DIR)/6_final.gds

@@ -92,3 +92,45 @@ slow-core:
 	test "$$(tail -n 1 $(SLOW_CORE_DIR)/backpressure.log)" = "BENCH PASS" \
 	  || { grep -m 3 ERROR $(SLOW_CORE_DIR)/backpressure.log; echo "slow-core: FAIL"; exit 1; }
 	echo "slow-core: PASS"
+
+# focused runs of the bank engine and the classifier
+# UNIT_RTL names the folder that the unit under test is read from.
+UNIT_RTL ?= rtl
+UNIT_MEMORY := $(filter %/fakeregfile_128x64.sv,$(BENCH_FILES))
+
+# saturation from every forwarding source of a bank
+# The bench saturates a pixel with an update in every cycle, so only the result register ever
+# feeds a near-full word there. This run leaves gaps of zero to four cycles, checks the registered
+# drop against the rule taken from the selected count, and compares every drained word with a model.
+BANK_SATURATION_DIR := $(BENCH_DIR)/bank_saturation
+
+.PHONY: bank-saturation
+bank-saturation:
+	rm -rf $(BANK_SATURATION_DIR)
+	mkdir -p $(BANK_SATURATION_DIR)
+	$(call check_sim,bank_saturation_tb) $(UNIT_RTL)/bank_ram.sv $(UNIT_RTL)/bank_engine.sv $(UNIT_MEMORY) \
+	  tests/bank_saturation/drop_watch.sv tests/bank_saturation/bank_saturation_tb.sv \
+	  > $(BANK_SATURATION_DIR)/run.log 2>&1 || echo "simulator exit $$?" >> $(BANK_SATURATION_DIR)/run.log
+	grep -E "^bank saturation|^drop check|^simulator exit" $(BANK_SATURATION_DIR)/run.log
+	grep -qx "BANK SATURATION PASS" $(BANK_SATURATION_DIR)/run.log \
+	  && ! grep -q -e "^ERROR" -e "^simulator exit" $(BANK_SATURATION_DIR)/run.log \
+	  || { grep -m 3 ERROR $(BANK_SATURATION_DIR)/run.log; echo "bank-saturation: FAIL"; exit 1; }
+	echo "bank-saturation: PASS"
+
+# region edges over the whole range of g and s
+# In the bench a pixel comes near a circle only within about 1,300 of its centre on each axis, or
+# inside the circle that covers the whole plane, so no label there depends on the ninth bit of the
+# upper part of the cross product.
+REGION_EDGES_DIR := $(BENCH_DIR)/region_edges
+
+.PHONY: region-edges
+region-edges:
+	rm -rf $(REGION_EDGES_DIR)
+	mkdir -p $(REGION_EDGES_DIR)
+	$(call check_sim,region_edges_tb) $(UNIT_RTL)/region_classifier.sv tests/region_edges/region_edges_tb.sv \
+	  > $(REGION_EDGES_DIR)/run.log 2>&1 || echo "simulator exit $$?" >> $(REGION_EDGES_DIR)/run.log
+	grep -E "^region edges|^simulator exit" $(REGION_EDGES_DIR)/run.log
+	grep -qx "REGION EDGES PASS" $(REGION_EDGES_DIR)/run.log \
+	  && ! grep -q -e "^ERROR" -e "^simulator exit" $(REGION_EDGES_DIR)/run.log \
+	  || { grep -m 3 ERROR $(REGION_EDGES_DIR)/run.log; echo "region-edges: FAIL"; exit 1; }
+	echo "region-edges: PASS"
