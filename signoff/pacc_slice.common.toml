@@ -1,5 +1,5 @@
-# Settings that both configurations share: the layout's files, the macros, the shift mode,
-# the inserted scan ports and the clock-domain crossings. pacc_slice.toml (1.125 GHz) and
+# Settings that both configurations share: the layout's files, the macros, the inserted scan
+# ports and the clock-domain crossings. pacc_slice.toml (1.125 GHz) and
 # pacc_slice_1250.toml (1.25 GHz) include it with their locked limits, and judge the same layout.
 
 [files]
@@ -18,10 +18,6 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pacc_slice.shift.sdc"]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

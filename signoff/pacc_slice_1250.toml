@@ -2,9 +2,14 @@
 include = ["signoff/pacc_slice_1250.limits.toml", "signoff/pacc_slice.common.toml"]
 design = "designs/pacc_slice_1250.json"
 
+# The functional mode comes first, as the main mode of the configuration.
 [[mode]]
 name = "func"
 sdc = ["constraints/pacc_slice.func_1250.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pacc_slice.shift.sdc"]
 
 # The gate rules need each gate's ICG enable, which the bench alone may not reach, so this build
 # of the same bench binds a checker to the ICG cell. It counts for coverage and mutants.
