@@ -44,3 +44,20 @@ A constraint file that sources the functional constraints and adds
 
 A constraint file with clk_core alone, and no clk_fab, clk_ring or port delays, failed on 11,888
 endpoints without a timed path, the first of them ``axis_tdata[0]``. Both runs exited with 1.
+
+Pin file
+--------
+
+The pin_file item compares every signal pin with the pin file written from the routed layout of
+release 1.2. In a copy of a floorplan DEF built from the file, pin photon0_pixel[3] was moved by
+three M5 tracks, from x = 83.964 um to 84.108 um, and the check failed on it alone::
+
+    FAIL pin_file: 153 of 154 pins as in pins_release_1_2.tsv, 1 differing, 0 listed but absent,
+      0 not listed, 0 lines unread {photon0_pixel[3] INPUT M5 (84.096 112.236 84.120 112.320)
+      against INPUT M5 (83.952 112.236 83.976 112.320)}
+    check_floorplan: 1 failed
+
+It also failed on copies of the pin file with the file missing, a row with a coordinate that is
+not an integer, a row for a port that does not exist and the row of scan_out[9] removed. On the
+unedited floorplan, on the final layout of release 1.2 and on that of release 1.3 it passes with
+154 of 154 pins.

@@ -89,6 +89,64 @@ occupied flag held at 0                                  survived, now caught by
   in the backpressure run with 729 of 729 edges broken, and in reset_fab and
   reset_core+reset_window.
 
+Release 1.3
+-----------
+
+The RTL change of release 1.3 (bank saturation drop taken from a register decided one cycle ahead,
+classifier cross product in two six-by-three parts) left the command's draw unchanged, with
+survivors 14, 24, 101 and 102 in other units, 28 of 30 and 18 of 20 under both configurations of
+the release run (signoff_release_1_3), 90.0% of each draw by the bench itself. The changed code was
+probed by hand: sixteen changes of ``rtl/bank_engine.sv`` and ``rtl/region_classifier.sv``, each
+built from a scratch copy of the RTL and run through the twelve bench runs of
+``designs/pacc_slice_1250.json`` at a clk_core period of 0.8 ns.
+
+=====================================================  =========================================
+Change                                                 Outcome
+=====================================================  =========================================
+read-data drop takes bit 1 of the count for bit 0      survived, caught by make bank-saturation
+read-data near-full from bits 11:2 (4092 and up)       survived, caught by make bank-saturation
+read-data drop takes the accumulate stage's pair       survived, caught by make bank-saturation
+parity of the result's count always from the sum       saturation fails
+result's near-full flag without the drop term          saturation fails
+result drop takes the accumulate stage's pair          survived, caught by make bank-saturation
+first write-behind drop without result_valid           survives, equivalent (see below)
+second write-behind parity from the older copy         survived, caught by make bank-saturation
+first write-behind copy ahead of the result            saturation fails
+second write-behind copy ahead of the first            survived, caught by make bank-saturation
+first write-behind parity from the accumulate word     survived, caught by make bank-saturation
+upper cross part shifted by 9 (g)                      every run but idle and reset_core fails
+lower cross part from distance bits 3:1 (s)            workload, conflicts, saturation,
+                                                       backpressure, ring, reset_ring, reset_all
+                                                       fail
+lower cross part dropped (g)                           as above, and reset_crossing
+upper cross part kept in eight bits (s)                survived, caught by make region-edges
+lower cross part from the g distance (s)               workload, conflicts, saturation, ring,
+                                                       reset_ring, reset_all fail
+=====================================================  =========================================
+
+- The bench saturates a pixel with an update in every cycle, so the result register is the only
+  source of a near-full word in any of its runs (a checker bound to every bank counted 456 pair
+  and 6 single accumulates at 4094 and 4095, all from the result). ``make bank-saturation`` brings
+  every word of one bank to 4086 to 4093 and updates it with gaps of zero to four cycles, so that
+  each source meets both counts with both steps and each priority decides a near-full word. A
+  checker bound to the bank compares the registered drop with the rule taken from the selected
+  count, and every drained word is compared with a model of the bank. Each bank change above but
+  one fails it, the drained words included (for example ``drain word 6ff1b5cfe89a400f, model
+  7ff1c63febd8cfff (count 15, model 4095)`` with the second copy ahead of the first).
+- Without result_valid the first write-behind drop differs only when the word written at that
+  edge is a drain clear or a sweep word, and then only while an update is in the access stage.
+  The bank's own assertions forbid both overlaps (drain_during_update, update_during_clear and
+  clear_during_work), so the change cannot reach the ports. It stays listed.
+- In the bench a pixel comes near a circle only within about 1,300 of its centre on each axis, or
+  inside the circle that covers the whole plane, so the ninth bit of the upper cross part never
+  moves a label there. ``make region-edges`` puts each of 20,000 pixels over the whole 12-bit
+  range exactly on one region's circle and one step outside the eleven others, and fails the
+  eight-bit change on 7,472 of them.
+
+These are weaknesses of the testbench, which is locked for this release: no bench run saturates a
+pixel through the write-behind copies or the read data, and no bench pixel lies near a circle far
+from its centre. The two focused runs cover them and run in ``make signoff`` and in CI.
+
 Survivors
 ---------
 

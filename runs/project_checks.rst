@@ -139,6 +139,27 @@ idle against full load   a dump of the netlist's nets alone, without the cells  
                                                                                  the pins
 =======================  ======================================================  ===============
 
+Tests added in release 1.3
+--------------------------
+
+The power check now runs at both grades, each grade's bench at its own clk_core period and with
+its own constraints, through the same script as above. Three bench tests were added and each was
+seen to fail on a bad input:
+
+==================  ========================================================  =====================
+Target              Bad input                                                 Result
+==================  ========================================================  =====================
+latency-figure      a limit of 8 cycles                                       fail, 9 cycles above 8
+latency-figure      a run log with its FIGURE line removed                    fail, no figure
+latency-figure      a run log whose last line is not ``BENCH PASS``           fail, run did not pass
+latency-figure      a log with no write judged                                fail
+bank-saturation     seven hand mutants of the bank's drop decision            fail on each
+region-edges        the upper cross part kept in eight bits                   fail, 7,472 pixels
+credit-margin       a bound of 4 cycles, at 0.8888, 0.8 and 0.752 ns          fail at each period
+==================  ========================================================  =====================
+
+``make endpoint-classes`` is a report, not a check. It stops on a layout without its DEF or SPEF.
+
 Unchecked
 ---------
 

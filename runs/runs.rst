@@ -24,6 +24,9 @@ eco_stage             GDS               +15.3     0         +32.3     0         
 signoff_release_1_1   sign-off          +29.1     0         +31.4     0         0      18,658 (52.7%)
 drain_release_1_2     GDS               +27.1     0         +27.0     0         0      18,658 (53.6%)
 signoff_release_1_2   sign-off          +34.6     0         +23.1     0         0      18,658 (53.6%)
+closure_release_1_3   sign-off timing   -51.5     -2,263    +23.1     --        --     18,658 (53.6%)
+closure_release_1_3   sign-off timing   +27.7     0         --        0         0      18,658 (54.1%)
+signoff_release_1_3   sign-off          +23.9     0         +32.6     0         0      18,658 (54.3%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -33,3 +36,9 @@ reports' func SS slack of both layouts is the same), and signoff_release_1_1 the
 of both. drain_release_1_2 is the layout of release 1.2 with the 20-word result FIFO and the
 saturated label in the RTL, from the flow's final reports, and signoff_release_1_2 its empty-build
 run.
+
+The rows of release 1.3 are timed at a clk_core period of 800 ps. The first closure_release_1_3
+row is the release 1.2 layout timed at 800 ps without any change, which opens the run record; the
+second is the first layout of release 1.3 (pins by edge ranges, before the hold floor), which met
+setup and missed hold at FF by 1.0 ps. signoff_release_1_3 is the empty-build run, whose setup
+at 888.8 ps is +110.0 ps.
