@@ -342,3 +342,75 @@ sign-off run unless stated.
        command's worst figures for that layout, and keeps the per-register table as the layout
        tool's.
      - run record Metal-only change of the saturated label
+
+Release 1.3
+===========
+
+The plan's section on release 1.3 (the 1.25 GHz grade) was reviewed before the first change,
+which gave J1 to J4. K1 and K2 came from the review of release 1.2 as delivered. Each row names
+the run or test that covers it, from the release 1.3 sign-off run unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The 266 um2 left between the routed utilization of release 1.2 (53.6%) and the floorplan
+       check's top of 55% is given to sizing and hold repair while RTL stages are also planned,
+       so the room is spent twice. A register across the classifier after the squares takes
+       about 630 flops.
+     - serious
+     - The room was shared out in one table before the first layout run, RTL additions first
+       from the resynthesized area. No stage was added. The classifier's cross product was split
+       where 144 flops cross, and the bank change saves 8, for 69 um2 at synthesis. Sizing and
+       hold repair took the rest.
+     - run record Closing the 1.25 GHz grade, section Area room; floorplan check on the routed
+       layout (54.3%)
+   * - J2
+     - Splitting the router's fan-out to the eight banks gives 11 cycles to a photon that finds
+       two in its skid, against the latency limit of 10.
+     - serious
+     - No stage was added on the photon path. The photon-path classes at 800 ps (photon valid
+       into the capture registers, 11 endpoints at -10.4 ps) were closed by synthesis against
+       800 ps and repair.
+     - the latency monitor's bound in every bench run at both grades; make latency-figure
+       (largest latency 9 cycles)
+   * - J3
+     - A single near-full flag cannot decide saturation for steps of one and two.
+     - minor
+     - The loop stays one cycle. The drop is still decided per source (count at least 4094, and
+       bit 0 set or a pair), now one cycle ahead from each source's count as it will stand, and
+       registered with the selects, so the rule holds exactly.
+     - saturation run of the bench at both grades; make bank-saturation (every source at 4094
+       and 4095 with both steps, drop against the rule and every drained word against a model);
+       hand mutants in runs/mutants.rst
+   * - J4
+     - A register on the credit loop's return leg costs a cycle as well, which the plan's count
+       left out.
+     - minor
+     - No register was added anywhere in the loop: the classifier keeps five stages and the
+       drain, FIFO and synchronizers are unchanged. The specification's slot derivation was
+       rerun for 0.8888, 0.8 and 0.752 ns and gives a round trip of at most 36 cycles.
+     - make credit-margin at 0.8888, 0.8 and 0.752 ns (36 of 40 slots held, margin 3, bound 2)
+   * - K1
+     - 125 of 156 pins moved against release 1.1 within their edge ranges, so the chip must
+       route all 16 slices again.
+     - minor
+     - The pins of release 1.2 were written once from its routed layout into a committed pin
+       file, the floorplan places every pin from it, and the floorplan check fails on a pin that
+       differs. Pins stay put from release 1.2 on (integration notes, section Outline and pins).
+     - floorplan check, item pin_file (154 of 154); seen to fail on a copy with one pin moved
+       three tracks
+   * - K2
+     - The largest port-to-bank latency in the requirements record (9 cycles) came from an
+       earlier copy of the bench, not from the release run.
+     - minor
+     - A checker bound to the latency monitor keeps the largest latency at every write that the
+       monitor's bound judges and prints it as a FIGURE line, over the twelve bench runs of the
+       1.25 GHz grade.
+     - make latency-figure in the release run (9 cycles)

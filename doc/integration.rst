@@ -10,22 +10,22 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.2 of the slice. It drains a frame at one pixel a cycle through a result FIFO of
-20 words, and its RTL holds the saturated label that release 1.1 made in metal (section Release
-1.2). Its views and figures come from one ``make signoff`` from an empty build folder at commit
-b976d98, which gave SIGNOFF PASS (run record Sign-off of release 1.2). Figures below name the run
-or report that they come from.
+This is release 1.3 of the slice. One layout serves two grades of clk_core, 1.125 GHz (888.8 ps)
+and 1.25 GHz (800 ps), with the function, ports, pins and outline of release 1.2 (section Release
+1.3). Its views and figures come from one ``make signoff`` from an empty build folder at commit
+d654aa4, which gave SIGNOFF PASS under the sign-off configuration of each grade (run record
+Sign-off of release 1.3). Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
 
 Every view is built by make from the checkout into ``build/flow/``. ``make gds views`` runs
-synthesis, floorplan, placement with the spare cells and scan stitching, the clock trunk and
-trees, routing, the routed fix-up and fill, and then writes the views. ``make signoff`` builds
-them and reads each back with a tool other than the one that wrote it (run record Sign-off of
-release 1.2). The views of release 1.1 are those of ``make eco-gds eco-views`` at commit fd7f786,
-under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are those of
-``make gds views`` at commit c242676.
+synthesis, floorplan, placement with the spare cells and scan stitching, the clock trunk and trees,
+routing, the routed fix-up and fill, and then writes the views. ``make signoff`` builds them and
+reads each back with a tool other than the one that wrote it (run record Sign-off of release 1.3).
+The views of release 1.2 are those of ``make gds views`` at commit b976d98. The views of release
+1.1 are those of ``make eco-gds eco-views`` at commit fd7f786, under ``build/eco/flow/`` with the
+prefix 7_eco, and those of release 1.0 are those of ``make gds views`` at commit c242676.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +72,14 @@ under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are th
      - SS, TT and FF
      - extracted once from the routed layout
    * - constraints
+     - ``6_final_func_1250.sdc``
+     - views
+     - func, 1.25 GHz
+     - written after the tree, with propagated clocks
+   * - constraints
      - ``6_final_func.sdc``
      - views
-     - func
+     - func, 1.125 GHz
      - written after the tree, with propagated clocks
    * - constraints
      - ``6_final_shift.sdc``
@@ -94,8 +99,8 @@ under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are th
    * - clock report
      - ``reports/trunk_6_final.rpt``
      - trunk-report
-     - SS and FF, func
-     - insertion delay and skew per region and per gate, with the idle power figure
+     - SS and FF, func at 800 ps
+     - insertion delay and skew per region and per gate, with the idle power figure of each grade
 
 The three corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and each
 model is written in a session of its own. The SRAMs have one typical timing view, which stands
@@ -106,7 +111,8 @@ single model with no corner or temperature term, so the parasitics are the same 
 and the layout is extracted once. The layer resistance and capacitance of the platform's
 ``setRC.tcl`` serve only the flow's own estimates and never reach the SPEF.
 
-The model is written from the functional constraints. Its arcs are meant to start at the slice's
+The model is written from the functional constraints of the 1.25 GHz grade. Its arcs do not
+depend on the clock period, so it serves both grades. Its arcs are meant to start at the slice's
 own pins, so the model stage asks the constraints to leave out the driving cell of the inputs.
 The constraints common to both modes leave the driving cell out when that request is set. The constraints of
 each mode are written after the tree for the chip's own timing, keep the driving cell and the
@@ -122,13 +128,16 @@ Outline and pins
 
 The die is 169.344 x 112.320 um and the core 167.724 x 111.240 um, with margins of 0.81 um at
 the west and east edges and 0.54 um at the north and south. The outline was frozen from the
-routed trial of the frozen RTL (run record Outline freeze). With the spare cells and the 20-word
-result FIFO the sign-off placement check gives 53.6% utilization.
+routed trial of the frozen RTL (run record Outline freeze). The floorplan check gives 54.3%
+utilization in release 1.3, against 53.6% in release 1.2.
 The die width is a multiple of 1.728 um, which holds whole sites and whole 0.192 um periods of the
-reserved M7 tracks, so the tracks keep their phase across abutted slices. The pin positions
-below were read from the final layout of release 1.2. The pin script fixes the clock and ring
-pins relative to the middle of the core and gives every other group an edge range, within which
-the pin placer puts each pin near its logic, so those positions change with each layout.
+reserved M7 tracks, so the tracks keep their phase across abutted slices. From release 1.2 on the
+pins stay put. Their name, layer and shape were written once from the routed layout of release
+1.2 into the pin file ``flow/pacc_slice/pins_release_1_2.tsv`` (by ``scripts/write_pin_file.py``),
+the floorplan places every signal pin from that file, and the floorplan check fails on any pin
+that differs from it. The abstracts of releases 1.2 and 1.3 can therefore be swapped at the chip.
+Release 1.2 had moved 125 of 156 pins against release 1.1 within their edge ranges. The table
+below gives the positions in the file.
 
 .. list-table::
    :header-rows: 1
@@ -203,15 +212,18 @@ holds a 40 nm M8 shape along the north edge of the die.
 
 The limit of 3% static IR drop per rail at the typical corner (0.70 V) applies from the slice's
 M9 pins. The chip's own drop down to those pins adds to it, so the two levels must share the
-drop. The analysis uses 3 mW for each bank macro and 2 mW for each table macro.
+drop. The analysis uses 3 mW for each bank macro and 2 mW for each table macro at 1.125 GHz,
+and 3.34 mW and 2.23 mW at 1.25 GHz. The slice's own drop on VDD is 1.81% and 1.87% (release
+run).
 
 Clocks
 ======
 
-The chip supplies clk_core (888.8 ps), clk_fab (1250 ps) and clk_ring (10 ns) in functional
-operation and all three at 10 ns in shift. The layout is timed at these periods. The drain keeps
-one pixel a cycle at clk_core periods from 888.8 ps down to 752 ps in simulation, and the slice
-also works with clk_core slower than clk_fab (section Release 1.2). They are asynchronous to each other, and the chip
+The chip supplies clk_core (888.8 ps for the 1.125 GHz grade or 800 ps for the 1.25 GHz grade),
+clk_fab (1250 ps) and clk_ring (10 ns) in functional operation and all three at 10 ns in shift.
+The one layout is timed at both clk_core periods. The drain keeps one pixel a cycle at clk_core
+periods from 888.8 ps down to 752 ps in simulation, and the slice also works with clk_core slower
+than clk_fab (section Release 1.2). They are asynchronous to each other, and the chip
 needs no phase or frequency relation between them, since every crossing inside the slice is
 synchronized (specification, section Crossings). The slice was timed with the setup uncertainty
 of the specification, section Clocks, and 8 ps of hold uncertainty, and the jitter of the
@@ -219,14 +231,14 @@ chip's clocks must fit within these. The clock pins have no port buffer, and eac
 buffer of its own tree.
 
 Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
-release 1.2 run (run record Sign-off of release 1.2), in ps:
+release 1.3 run (run record Sign-off of release 1.3), in ps:
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    9,251   292.4 to 316.1   23.7     167.7 to 186.8   19.1
-clk_fab     100     116.4 to 119.0   2.6      68.6 to 70.7     2.1
-clk_ring    845     128.9 to 133.6   4.7      70.9 to 74.8     3.9
+clk_core    9,387   291.0 to 323.2   32.2     165.4 to 192.5   27.1
+clk_fab     100     121.5 to 123.4   1.9      70.0 to 71.8     1.8
+clk_ring    845     128.9 to 137.2   8.4      70.8 to 78.6     7.8
 ==========  ======  ===============  =======  ===============  =======
 
 The trunk report gives the same figures for each region and for each gate:
@@ -234,28 +246,29 @@ The trunk report gives the same figures for each region and for each gate:
 ===========  =====  ======  ===================  ========  ===================  ========
 Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
 ===========  =====  ======  ===================  ========  ===================  ========
-input        558    2       295.2 to 305.7       10.5      171.1 to 180.5       9.4
-banks        3,248  16      292.4 to 315.2       22.8      167.7 to 186.8       19.1
-drain        1,474  0       298.1 to 310.3       12.2      175.6 to 183.5       7.9
-classifier   3,844  0       300.0 to 310.1       10.2      172.7 to 180.3       7.6
-ungated      109    0       313.7 to 316.1       2.4       183.5 to 185.2       1.7
+input        558    2       298.5 to 310.7       12.2      172.6 to 182.9       10.3
+banks        3,240  16      291.0 to 321.6       30.6      165.4 to 190.6       25.2
+drain        1,474  0       315.7 to 323.2       7.5       181.0 to 186.6       5.6
+classifier   3,988  0       307.7 to 322.9       15.2      179.4 to 192.5       13.1
+ungated      109    0       312.2 to 315.6       3.5       181.9 to 186.0       4.1
 ===========  =====  ======  ===================  ========  ===================  ========
 
 ===========  =============  =============  ================  ===============
 Gate         Clock at gate  Gate delay     Enable setup      Enable hold
              SS / FF        SS / FF        SS / FF           SS / FF
 ===========  =============  =============  ================  ===============
-input        173.0 / 103.6  28.2 / 14.2    537.0 / 698.9     221.6 / 110.3
-banks        120.0 / 73.5   30.3 / 14.9    486.9 / 671.1     279.6 / 142.3
-drain        138.2 / 83.9   28.5 / 14.3    500.8 / 679.2     263.3 / 132.7
-classifier   120.2 / 73.5   33.7 / 16.1    464.5 / 660.8     299.5 / 151.5
+input        172.1 / 102.9  30.3 / 14.9    454.8 / 613.7     219.6 / 110.2
+banks        119.4 / 73.2   27.5 / 13.9    409.8 / 588.2     270.2 / 138.8
+drain        137.8 / 83.6   39.6 / 18.4    419.4 / 594.1     257.7 / 131.4
+classifier   138.0 / 83.9   30.2 / 14.9    426.1 / 597.0     251.8 / 128.5
 ===========  =============  =============  ================  ===============
 
-clk_core reaches 98.8% of its flops (9,124 of 9,233) through the four regional gates, which the
-chip does not control. The classifier region grew by the result FIFO's four new words. Idle
-standard-cell power is 6.19% of full load (0.725 of 11.699 mW at the typical corner). The
-report's own excerpt is kept in runs/trunk_release_1_2.rst, and those of the earlier releases in
-runs/trunk_release_1_1.rst and runs/trunk_release.rst.
+The enable figures are timed at 800 ps. clk_core reaches 98.8% of its flops (9,260 of 9,369)
+through the four regional gates, which the chip does not control. The classifier region grew by
+the split cross products. Idle standard-cell power is 6.54% of full load at 1.125 GHz (0.765 of
+11.695 mW at the typical corner) and 6.25% at 1.25 GHz (0.809 of 12.953 mW). The report's own
+excerpt is kept in runs/trunk_release_1_3.rst, and those of the earlier releases in
+runs/trunk_release_1_2.rst, runs/trunk_release_1_1.rst and runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
 own tree against the slice's insertion delay, not against the clock pin.
 
@@ -268,7 +281,8 @@ through its domain's reset synchronizer (specification, section Reset length). A
 three are held low together for at least 60 ns. They may be asserted and released in any order
 and may overlap, and each domain then does what its own resets say (interface manual, section
 Resets together). The pins need no timing relation to any clock. Inside the slice the wire from
-each pin to its synchronizers is bounded at 888.8 ps and has no hold check.
+each pin to its synchronizers is bounded at one clk_core period (888.8 or 800 ps) and has no hold
+check.
 
 Port timing
 ===========
@@ -323,7 +337,7 @@ taking the budget of their chain's clock. The minimum external delay is 0 on eve
      - held at 1
    * - rst_core_n, rst_fab_n, rst_ring_n
      -
-     - 888.8 ps to the synchronizers
+     - one clk_core period to the synchronizers
      -
      - as func
 
@@ -418,6 +432,26 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
+Release 1.3
+===========
+
+Release 1.3 adds the 1.25 GHz grade. The layout is built against a clk_core period of 800 ps and
+signed off twice, under ``signoff/pacc_slice.toml`` at 888.8 ps and under
+``signoff/pacc_slice_1250.toml`` at 800 ps, with the port budgets unchanged in ps. The hand-off
+carries the functional constraints of both grades, and the chip picks the file of its grade.
+
+The outline, the pins and the function are those of release 1.2. Every signal pin keeps its name,
+layer and shape (section Outline and pins), so the abstracts of releases 1.2 and 1.3 can be
+swapped at the chip without routing the slices again. The pins stay put in later releases too.
+
+Two units changed inside, for timing at 800 ps. The bank engine decides its saturation drop one
+cycle ahead, and the classifier takes its cross product in two parts. Neither adds a cycle, so the
+port-to-bank latency (largest 9 cycles in the release run, limit 10), the credit loop and the drain
+figure (1,036 cycles) are as in release 1.2, and the pixel words follow the same rules. At 1.125
+GHz the release 1.3 layout costs 1.9% more standard-cell area and a fifth more leakage than release
+1.2, and has +110.0 ps of setup in place of +34.6 ps (run record Closing the 1.25 GHz grade). A
+chip at 1.125 GHz may take either. Release 1.2 builds from commit b976d98.
+
 Release 1.2
 ===========
 
@@ -495,7 +529,9 @@ project's checks and reports on it:
 A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
 flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
 clock pin must be balanced against the tree by hand, since the tree is not rebuilt. The stage was
-last run in release 1.1, on that release's base, and has not been run on the release 1.2 layout.
+last run in release 1.1, on that release's base, and has not been run on the layouts of releases
+1.2 and 1.3. The spares of release 1.3 lie as in release 1.2 (845 cells, 1.96% of the placed
+cells, largest distance 14.5 um).
 
 Release 1.1
 ===========
@@ -536,10 +572,10 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 37,118
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 37,685
   standard cells against about 50,000 (run record Region count against the size target, and the
-  release run), and the sign-off placement check counts 42,963 placed cells in the final layout,
-  845 spares among them, with fill, decap and taps left out.
+  release run), and the final layout holds 43,965 placed standard cells, 845 spares among them,
+  with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
@@ -549,8 +585,11 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- The layout is timed at a clk_core period of 888.8 ps only. The drain's rate at 752 ps rests on
-  simulation of the RTL, which takes no setup time at the synchronizers.
+- The layout is timed at clk_core periods of 888.8 and 800 ps. The drain's rate at 752 ps rests
+  on simulation of the RTL, which takes no setup time at the synchronizers.
+- The locked testbench saturates pixels only through the result register and puts no pixel near
+  a circle far from its centre. The other forwarding sources and those labels are covered by unit
+  runs of the bank engine and the classifier alone (run record Mutants, section Release 1.3).
 - Mutants 14, 24, 101 and 102 survive the sign-off command's draw (run record Mutants). Mutant 19
   is caught by the gate checker only, which the command does not count at a release.
 - The spares' largest distance to a standard cell, 14.5 um, equals the planning reach, 0.5 um
@@ -558,4 +597,4 @@ The following are open or limit the slice as delivered:
   take that prefix.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
-  (section Changes in metal). The stage has not been run on the release 1.2 layout.
+  (section Changes in metal). The stage has not been run on the layouts of releases 1.2 and 1.3.

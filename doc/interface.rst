@@ -30,7 +30,7 @@ with REGIONS from 4 to 12.
      - in
      - 1
      -
-     - photon and accumulation clock, 888.8 ps
+     - photon and accumulation clock, 888.8 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade)
    * - clk_fab
      - in
      - 1
@@ -340,7 +340,7 @@ of the next frame are in, the lanes keep ready at 0 until that frame's drain has
 resume unchanged when axis_tready returns.
 
 While axis_tready stays high, the drain sends one pixel every clk_core cycle, a beat every two,
-at clk_core periods from 0.8888 ns down to 0.752 ns with clk_fab at 1.25 ns. The FIFO holds 20
+at clk_core periods from 0.8888 ns down to 0.752 ns with clk_fab at 1.25 ns, both grades included. The FIFO holds 20
 beats, and a frame leaves within about 1,040 clk_core cycles of its later closing marker.
 
 Lost beat

@@ -190,7 +190,10 @@ therefore takes V's result from one of three registers:
 
 When more than one source matches, the newest wins. The selects come from address compares made
 one cycle ahead, so the one-cycle loop is the result register, a 4-way select, the 24-bit add
-with count saturation, and the register again. The design never relies on a read and a write of
+and the register again. The saturation decision is made one cycle ahead as well. Each source's
+count as it will stand at the accumulate gives a drop flag, and the flag of the source that the
+compares pick is registered with the selects, so the adders never wait on the count. The
+decision follows the saturation rule below exactly. The design never relies on a read and a write of
 one word at one edge, and the bank model returns X in that case.
 
 Bank word
@@ -289,7 +292,7 @@ pixel 1023, both lanes reopen.
      - e+28
 
 The stream carries two pixels every 1.25 ns, 1.6 pixels a nanosecond, against 1.125 for the drain
-(1.33 at a clk_core period of 0.752 ns), so the stream never holds the drain back while
+(1.25 at 800 ps and 1.33 at a clk_core period of 0.752 ns), so the stream never holds the drain back while
 axis_tready stays high. The credit must instead cover the round trip of a pixel slot, from the
 edge e that issues a pixel to the edge that can issue into its slot again. The slot returns with
 the pixel's word, so the even pixel of a word holds its slot one cycle longer than the odd one.
@@ -304,7 +307,7 @@ the pixel's word, so the even pixel of a word holds its slot one cycle longer th
      - 28
    * - write pointer through the two-flop synchronizer into clk_fab, and the pop into the
        output register, which loads the read pointer: the first clk_fab edge after the write
-       and two more, 2.5 to 3.75 ns
+       and two more, 2.5 to 3.75 ns (3 to 5 cycles at 0.8888 ns, 4 to 5 at 0.8 and 0.752 ns)
      - 3 to 5
    * - first synchronizer stage in clk_core, at the first edge after the pop, then the second
      - 1 + 1
@@ -312,17 +315,21 @@ the pixel's word, so the even pixel of a word holds its slot one cycle longer th
      - 1
    * - issue into the freed slot
      - 1
-   * - round trip L at most, 0.8888 or 0.752 ns
+   * - round trip L at most, 0.8888, 0.8 or 0.752 ns
      - 36
 
 At one pixel a cycle the drain holds at most L slots when it issues, so it needs L + 1 slots. The
 count is taken as 20 words, 40 slots, which lets the loop grow by three cycles before the rate
 drops. At 0.752 ns the clk_fab part of the loop comes within 10 ps of five clk_core cycles, and a
-first synchronizer stage that misses the earlier edge adds one, so two cycles of that margin
-remain at 1.33 GHz. A checker bound to the drain finds at most 36 slots held at an issue at both
-periods (make credit-margin). Release 1.1 had 32 slots and drained a frame in 1,170 cycles. The
-release 1.2 sweep issues a pixel at every edge while axis_tready is high, and a frame drains in
-1,036 cycles, the flush included (workload run at both periods).
+first synchronizer stage that misses the earlier edge adds one, so two cycles of that margin remain
+at 1.33 GHz. At 0.8 ns the clk_fab part ends 250 ps or more before the fifth clk_core cycle does,
+so a late first stage adds no cycle and the three cycles remain. A checker bound to the drain finds
+at most 36 slots held at an issue at 0.8888, 0.8 and 0.752 ns (make credit-margin). The count holds
+for the RTL of release 1.3, which adds no register to the loop: the classifier keeps its five
+stages and the drain, FIFO and synchronizers are unchanged, so the table above stands as it is.
+Release 1.1 had 32 slots and drained a frame in 1,170 cycles. The release 1.2 sweep issues a pixel
+at every edge while axis_tready is high, and a frame drains in 1,036 cycles, the flush included
+(workload run at 0.8888, 0.8 and 0.752 ns).
 
 A deeper FIFO was chosen over a clk_core buffer in front of the 16-word FIFO. Both add four words
 of 65 bits, but the buffer would also need its own pointers, its output select, its discard on a
@@ -425,8 +432,8 @@ Clocks
      - setup uncertainty
      - loads
    * - clk_core
-     - 888.8 ps
-     - 26.7 ps
+     - 888.8 ps or 800 ps
+     - 26.7 ps or 24 ps
      - lanes, tables, router, banks, drain, classifier, FIFO write half, core half of the bridge
    * - clk_fab
      - 1250 ps
@@ -437,8 +444,11 @@ Clocks
      - 300 ps
      - ring_node, staged settings, ring half of the bridge
 
-The three clocks are asynchronous to each other. Hold uncertainty is 8 ps on each. In mode shift
-all three run at 10 ns with scan_en held at 1.
+The three clocks are asynchronous to each other. Hold uncertainty is 8 ps on each. clk_core has
+two grades, 1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), with a setup uncertainty of 3% of the
+period. One layout, built against the 1.25 GHz grade, is signed off at both. Nothing else differs
+between the grades, and the port budgets keep their values in ps. In mode shift all three clocks
+run at 10 ns with scan_en held at 1.
 
 Clock gating
 ------------
@@ -870,11 +880,11 @@ estimates. Their clock to output is 218 ps (240 ps derated), and their setup and
    * - photon inputs
      - clk_core
      - 400 ps
-     - 462 ps to the capture registers
+     - 462 ps to the capture registers (376 ps at 800 ps)
    * - photon ready
      - clk_core
      - 400 ps
-     - 462 ps from the ready registers
+     - 462 ps from the ready registers (376 ps at 800 ps)
    * - axis_tready input
      - clk_fab
      - 500 ps
