@@ -38,10 +38,10 @@ TRUNK_HOOK := tools/hooks/trunk.tcl
 ECO_CHECK_HOOK := tools/hooks/eco_check.tcl
 
 # synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_SDC := constraints/$(TOP).func_1250.sdc
+SYNTH_SDC := $(GRADE_SDC)
 SYNTH_DEPENDS := tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/$(TOP).common.sdc constraints/$(TOP).operation.sdc designs/$(TOP).json
 
 synth_env = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) \
@@ -97,30 +97,30 @@ size: $(SIZE_DIR)/regions.tsv
 # equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real
 # folder under build with its inputs one level down.
-EQUIV_DIR = $(realpath build)/equiv/$(1)
+EQUIV_DIR = $(realpath build)$(patsubst build%,%,$(BUILD))/equiv/$(1)
 EQUIV_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 equiv_job = sed -e 's|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|; s|,]|]|' \
   -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(1)/job.yaml
 
 .PHONY: equiv
 equiv: $(SYNTH_NETLIST)
-	rm -rf build/equiv/synth
-	mkdir -p build/equiv/synth/in
-	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings build/equiv/synth/in/findings.txt \
-	  -o build/equiv/synth/in/ref.v $(RTL_FILES) > build/equiv/synth/ref.log 2>&1 \
-	  || (tail -20 build/equiv/synth/ref.log; exit 1)
-	cp $(SYNTH_NETLIST) build/equiv/synth/in/net.v
-	cp -r $(SYNTH_STAGES) build/equiv/synth/in/stages
-	$(call equiv_job,build/equiv/synth)
+	rm -rf $(BUILD)/equiv/synth
+	mkdir -p $(BUILD)/equiv/synth/in
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings $(BUILD)/equiv/synth/in/findings.txt \
+	  -o $(BUILD)/equiv/synth/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/synth/ref.log 2>&1 \
+	  || (tail -20 $(BUILD)/equiv/synth/ref.log; exit 1)
+	cp $(SYNTH_NETLIST) $(BUILD)/equiv/synth/in/net.v
+	cp -r $(SYNTH_STAGES) $(BUILD)/equiv/synth/in/stages
+	$(call equiv_job,$(BUILD)/equiv/synth)
 	cd $(call EQUIV_DIR,synth) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -5 eqcheck.out; echo "equivalence exit $$status"; exit $$status
 
 # equivalence of the placed netlist with the RTL
 # Stitching drives the scan outputs from the chains, so they leave the reference and a copy of
 # the netlist. Each netlist gets its own folder, named after it.
-PLACED_NETLIST ?= build/flow/3_place.v
+PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 PLACED_NAME ?= $(basename $(notdir $(PLACED_NETLIST)))
-PLACED_DIR := build/equiv/$(PLACED_NAME)
+PLACED_DIR := $(BUILD)/equiv/$(PLACED_NAME)
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
