@@ -1,3 +1,8 @@
+# layout
+# LAYOUT names the outline that make builds, each with its settings in its own folder:
+# pacc_slice (1.5:1, release 1.3) or pacc_slice_square.
+LAYOUT ?= pacc_slice
+include flow/$(LAYOUT)/layout.mk
 include tools/tools.mk
 include flow/config.mk
 include checks.mk
@@ -24,10 +29,10 @@ define update_stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) $(PIN_FILE)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/$(LAYOUT)/layout.mk $(LAYOUT_PLAN) flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) $(PIN_FILE)
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl spares.tcl scan.tcl)
 
-$(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
+$(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) $(PIN_FILE) FORCE
 	$(call update_stamp,$(FLOORPLAN_INPUTS),$(PNR_EXE) $(PLATFORM_DIR) outline $(CORE_ROWS) $(DIE_WIDTH))
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
@@ -39,6 +44,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	mkdir -p $(LOG_DIR)
 	RESULTS=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) CORE_ROWS=$(CORE_ROWS) DIE_WIDTH=$(DIE_WIDTH) \
+	  LAYOUT_PLAN=$(LAYOUT_PLAN) PIN_FILE=$(PIN_FILE) \
 	  $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/2_floorplan.log; rm -f $@; exit 1; }
 	grep -E "^(outline|power grid|scan):" $(LOG_DIR)/2_floorplan.log
@@ -61,7 +67,8 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 	  || { tail -20 $(LOG_DIR)/3_place.log; rm -f $@; exit 1; }
 	grep -E "^(clock gate|scan):|^spares: lattice" $(LOG_DIR)/3_place.log
 	for mode in flow $(MODES); do \
-	  REPORTS=$(REPORT_DIR) REPORT_PREFIX=place_$$mode DATABASE=$@ SDC=constraints/$(TOP).$$mode.sdc \
+	  REPORTS=$(REPORT_DIR) REPORT_PREFIX=place_$$mode DATABASE=$@ \
+	  SDC=$$(test $$mode = flow && echo $(FLOW_SDC) || echo constraints/$(TOP).$$mode.sdc) \
 	  REQUIRE_CONSTRAINED=$$(test $$mode = flow && echo 1 || echo 0) \
 	    $(PNR_RUN) flow/report.tcl > $(LOG_DIR)/3_place_$$mode.log 2>&1 \
 	    || { grep "^constraints:" $(LOG_DIR)/3_place_$$mode.log; tail -5 $(LOG_DIR)/3_place_$$mode.log; rm -f $@; exit 1; }; \
@@ -73,7 +80,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/3_place.odb ;
 
 # floorplan and scan check, on the placed design and on the final one
-floorplan_check = QT_QPA_PLATFORM=offscreen STAGE=$(1) FLOW_DIR=flow DEF=$(2) \
+floorplan_check = QT_QPA_PLATFORM=offscreen STAGE=$(1) FLOW_DIR=flow DEF=$(2) LAYOUT_PLAN=$(LAYOUT_PLAN) PIN_FILE=$(PIN_FILE) \
 	  DENSITY_MAP=$(REPORT_DIR)/$(1)_density.txt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$(1).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|INFO|check_floorplan)" $(LOG_DIR)/check_floorplan_$(1).log | grep -v "^PASS macro_"; \

@@ -1,5 +1,4 @@
-CHECKS_DIR := build/checks
-FLOW_DIR ?= build/flow
+CHECKS_DIR := $(BUILD)/checks
 CHECK_STAGE ?= $(if $(wildcard $(FLOW_DIR)/6_final.v),6_final,3_place)
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
@@ -65,7 +64,6 @@ check-slvt:
 # constraints.
 POWER_DIR := $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_NETLIST)))
 POWER_BENCH := $(filter-out sim/% %/sim/%,$(CHECK_BENCH_FILES))
-POWER_GRADES := func func_1250
 POWER_PERIOD_NS_func := 0.8888
 POWER_PERIOD_NS_func_1250 := 0.8
 TT_LIBS := $(foreach vt,$(VT_FLAVOURS),\

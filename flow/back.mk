@@ -4,7 +4,7 @@ GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 back_run = mkdir -p $(LOG_DIR) $(REPORT_DIR); \
-	RESULTS=$(FLOW_DIR) REPORTS=$(REPORT_DIR) SDC=$(FLOW_SDC) CORNERS="$(BACK_CORNERS)" $(2) \
+	RESULTS=$(FLOW_DIR) REPORTS=$(REPORT_DIR) SDC=$(FLOW_SDC) CORNERS="$(BACK_CORNERS)" LAYOUT_PLAN=$(LAYOUT_PLAN) $(2) \
 	  $(PNR_RUN) flow/$(TOP)/$(1) > $(LOG_DIR)/$(3).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
 
@@ -30,10 +30,10 @@ views: $(FLOW_DIR)/6_final.lef
 # As for the floorplan and placement, each stage goes by a hash of its inputs' content and of
 # the stamp before it, so that new file dates alone rerun nothing.
 BACK_SETTINGS = $(PNR_EXE) $(PLATFORM_DIR) $(BACK_CORNERS)
-CTS_INPUTS = $(FLOW_DIR)/3_place.stamp flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(TRUNK_HOOK) flow/report.tcl $(BACK_INPUTS)
+CTS_INPUTS = $(FLOW_DIR)/3_place.stamp $(LAYOUT_PLAN) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(TRUNK_HOOK) flow/report.tcl $(BACK_INPUTS)
 GRT_INPUTS = $(FLOW_DIR)/4_cts.stamp flow/$(TOP)/route.tcl $(TRUNK_HOOK) $(BACK_INPUTS)
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.stamp flow/$(TOP)/route.tcl $(BACK_INPUTS)
-ECO_INPUTS = $(FLOW_DIR)/5_2_route.stamp flow/$(TOP)/eco.tcl $(BACK_INPUTS)
+ECO_INPUTS = $(FLOW_DIR)/5_2_route.stamp $(LAYOUT_PLAN) flow/$(TOP)/eco.tcl $(BACK_INPUTS)
 FINAL_INPUTS = $(FLOW_DIR)/5_3_eco.stamp flow/$(TOP)/finish.tcl flow/report.tcl $(BACK_INPUTS)
 GDS_INPUTS = $(FLOW_DIR)/6_final.stamp scripts/gds_merge.py
 VIEW_INPUTS = $(FLOW_DIR)/6_final.stamp flow/$(TOP)/finish.tcl scripts/lef_open_tracks.py $(BACK_INPUTS)
@@ -96,7 +96,7 @@ VIEW_SDCS := $(foreach mode,$(MODES),$(FINAL)_$(mode).sdc)
 
 $(FLOW_DIR)/6_final.lef: $(FLOW_DIR)/6_final_views.stamp $(FLOW_DIR)/6_final.odb
 	for corner in $(VIEW_CORNERS); do \
-	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=constraints/$(TOP).func_1250.sdc CORNERS=$$corner,6_final_model_$$corner); \
+	  $(call back_run,finish.tcl,FINISH_STAGE=model SDC=$(GRADE_SDC) CORNERS=$$corner,6_final_model_$$corner); \
 	done
 	for mode in $(MODES); do \
 	  $(call back_run,finish.tcl,FINISH_STAGE=constraints SDC=constraints/$(TOP).$$mode.sdc CORNERS=ss,6_final_sdc_$$mode); \
@@ -111,8 +111,10 @@ $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.def: $(FLOW_D
 TRUNK_STAGE ?= $(notdir $(FINAL))
 TRUNK_DIR ?= $(patsubst %/,%,$(dir $(FINAL)))
 TRUNK_SPEF = $(if $(wildcard $(TRUNK_DIR)/$(TRUNK_STAGE).spef),$(TRUNK_DIR)/$(TRUNK_STAGE).spef)
-TRUNK_SDC ?= constraints/$(TOP).func_1250.sdc
-TRUNK_IDLE = {1.125 GHz} $(CHECKS_DIR)/power/$(TRUNK_STAGE)/func/power.log {1.25 GHz} $(CHECKS_DIR)/power/$(TRUNK_STAGE)/func_1250/power.log
+TRUNK_SDC ?= $(GRADE_SDC)
+GRADE_NAME_func := 1.125 GHz
+GRADE_NAME_func_1250 := 1.25 GHz
+TRUNK_IDLE = $(foreach grade,$(POWER_GRADES),{$(GRADE_NAME_$(grade))} $(CHECKS_DIR)/power/$(TRUNK_STAGE)/$(grade)/power.log)
 
 trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -131,8 +133,7 @@ trunk-report: $(TRUNK_DIR)/$(TRUNK_STAGE).odb scripts/trunk_report.tcl
 # risk report at both corners, on the final layout, at 800 ps
 # The latency bound comes from the bench runs of the last sign-off run of the 1.25 GHz grade,
 # and the reserved M7 tracks from the final floorplan check.
-RISK_CONFIG ?= $(TOP)_1250
-RISK_SDC ?= constraints/$(TOP).func_1250.sdc
+RISK_SDC ?= $(GRADE_SDC)
 RISK_BENCH_LOGS = $(wildcard build/signoff/$(RISK_CONFIG)/bench/run.test=*.log)
 RISK_FLOORPLAN_LOG = $(LOG_DIR)/check_floorplan_final.log
 RISK_SECTIONS := "Accumulate loop" "Drain credit" "Result FIFO words" "Banks gate enable" "Port-to-bank latency" "Trunk across the macros" "Router fan-out"
@@ -160,7 +161,7 @@ risk-report: $(FINAL).odb scripts/risk_report.tcl
 # CLASS_STAGE names a routed layout with its SPEF, CLASS_SDC the constraints it is timed against,
 # at SS.
 CLASS_STAGE ?= $(FINAL)
-CLASS_SDC ?= constraints/$(TOP).func_1250.sdc
+CLASS_SDC ?= $(GRADE_SDC)
 CLASS_REPORT ?= $(REPORT_DIR)/endpoint_classes_$(notdir $(CLASS_STAGE)).rpt
 
 .PHONY: endpoint-classes

@@ -2,6 +2,9 @@ set platform $::env(PLATFORM_DIR)
 set stage $::env(STAGE)
 set flow_dir $::env(FLOW_DIR)
 
+# The targets of the outline, the macro plan and the pins are the layout's own.
+source $::env(LAYOUT_PLAN)
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -73,9 +76,9 @@ result utilization [expr {$utilization >= $low && $utilization <= $high}] \
 # aspect ratio
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {$core_width / $core_height}]
-result aspect_ratio [expr {abs($die_ratio / 1.5 - 1) < 0.01 && abs($core_ratio / 1.5 - 1) < 0.01}] \
-  [format "die %.3f x %.3f um (%.3f), core %.3f x %.3f um (%.3f), 1.5 within 1%%" \
-  [microns [$die dx]] [microns [$die dy]] $die_ratio $core_width $core_height $core_ratio]
+result aspect_ratio [expr {abs($die_ratio / $check_aspect - 1) < 0.01 && abs($core_ratio / $check_aspect - 1) < 0.01}] \
+  [format "die %.3f x %.3f um (%.3f), core %.3f x %.3f um (%.3f), %.1f within 1%%" \
+  [microns [$die dx]] [microns [$die dy]] $die_ratio $core_width $core_height $core_ratio $check_aspect]
 
 # macros
 # Pins sit at the left edge of the R0 view, so R0 and MX face west, MY and R180 face east.
@@ -118,7 +121,8 @@ foreach entry $banks {
   result bank_facing [expr {$faces eq $toward && [lindex $partner 5] ne $toward}] \
     "$name faces $faces, partner [[lindex $partner 0] getName] faces [lindex $partner 5]"
   set channel [expr {$toward eq "east" ? [lindex $partner 1] - $ux : $lx - [lindex $partner 3]}]
-  result bank_channel [expr {$channel >= 30 && $channel <= 40}] [format "%s channel %.2f um, 30 to 40" $name $channel]
+  result bank_channel [expr {$channel >= 30 && $channel <= 40 && abs($channel - $bank_channel) < 0.1}] \
+    [format "%s channel %.2f um, 30 to 40 and %.1f within 0.1" $name $channel $bank_channel]
   if {$toward eq "east" && $lx < $core_mid_x} {
     result bank_flush [expr {abs($lx - $core_lx) <= $flush}] [format "%s %.3f um from the west edge" $name [expr {$lx - $core_lx}]]
   } elseif {$toward eq "west" && $lx > $core_mid_x} {
@@ -147,10 +151,22 @@ foreach side {west east} {
     [format "%s gap %.2f um centred %.2f um from mid-height, at least 14" $side $gap $middle]
 }
 set table_edges {}
+set north_banks {}
+foreach entry $banks {
+  if {[lindex $entry 2] > $core_mid_y} {
+    lappend north_banks [lindex $entry 2]
+  }
+}
 foreach entry [lsort -real -index 1 $tables] {
   lassign $entry inst lx ly ux uy faces
-  result table_flush [expr {abs($uy - $core_uy) <= $flush}] \
-    [format "%s top %.3f um below the core edge" [$inst getName] [expr {$core_uy - $uy}]]
+  if {$table_place eq "north"} {
+    result table_flush [expr {abs($uy - $core_uy) <= $flush}] \
+      [format "%s top %.3f um below the core edge" [$inst getName] [expr {$core_uy - $uy}]]
+  } else {
+    set pairs_bottom [tcl::mathfunc::min {*}$north_banks]
+    result table_below_pairs [expr {$uy <= $pairs_bottom - 1.0 && $pairs_bottom - $uy <= 1.2}] \
+      [format "%s top %.3f um below the north pairs, 1.0 to 1.2" [$inst getName] [expr {$pairs_bottom - $uy}]]
+  }
   lappend table_edges $faces $lx $ux
 }
 if {[llength $table_edges] == 6} {
@@ -189,7 +205,8 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
-result gap_blockage [expr {$soft == 2}] "$soft soft blockages across mid-height in the bank blocks"
+result gap_blockage [expr {$soft == $check_gap_blockages}] \
+  "$soft soft blockages across mid-height in the bank blocks, $check_gap_blockages in the plan"
 
 # pin sides
 set table_inner_west [lindex $table_edges 2]
@@ -234,8 +251,8 @@ result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] of $co
 result clock_pin [expr {abs($clock_offset) < 0.5}] [format "clk_core %.3f um from the middle of the west edge" $clock_offset]
 
 # pin file
-# Every signal pin must keep the name, direction, layer and shape of release 1.2. The file is in
-# nm and gives each shape relative to its origin.
+# Every signal pin must keep the name, direction, layer and shape that the layout's pin file
+# gives. The file is in nm and gives each shape relative to its origin.
 proc pin_text {direction shapes} {
   set text $direction
   foreach shape $shapes {
@@ -245,7 +262,7 @@ proc pin_text {direction shapes} {
   return $text
 }
 
-set pin_file $flow_dir/[$block getName]/pins_release_1_2.tsv
+set pin_file $::env(PIN_FILE)
 set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
 set wanted_pins {}
 set unreadable {}

@@ -1,11 +1,5 @@
-# Settings that both configurations share: the layout's files, the macros, the inserted scan
-# ports and the clock-domain crossings. pacc_slice.toml (1.125 GHz) and
-# pacc_slice_1250.toml (1.25 GHz) include it with their locked limits, and judge the same layout.
-
-[files]
-synth = "build/synth/pacc_slice.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+# Settings that every configuration shares: the macros, the inserted scan ports and the
+# clock-domain crossings. Each configuration names its own layout files.
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,5 +1,5 @@
 # 1.125 GHz grade: clk_core at 888.8 ps
-include = ["signoff/pacc_slice.limits.toml", "signoff/pacc_slice.common.toml"]
+include = ["signoff/pacc_slice.limits.toml", "signoff/pacc_slice.common.toml", "signoff/pacc_slice.files.toml"]
 design = "designs/pacc_slice.json"
 
 # The functional mode comes first, as the main mode of the configuration.

@@ -1,5 +1,5 @@
 # 1.25 GHz grade: clk_core at 800 ps; the bench runs at that period
-include = ["signoff/pacc_slice_1250.limits.toml", "signoff/pacc_slice.common.toml"]
+include = ["signoff/pacc_slice_1250.limits.toml", "signoff/pacc_slice.common.toml", "signoff/pacc_slice.files.toml"]
 design = "designs/pacc_slice_1250.json"
 
 # The functional mode comes first, as the main mode of the configuration.

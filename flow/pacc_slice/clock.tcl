@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. setup.tcl]
+source $::env(LAYOUT_PLAN)
 set results $::env(RESULTS)
 
 read_db $results/3_place.odb
@@ -21,14 +22,14 @@ proc add_cell {name master x y} {
 
 # trunk
 # clk_core enters at mid-height on the west edge and runs east through the gap of the west bank
-# block to the middle of the core, where the gates stand. A buffer at least every 40 um keeps
-# the edge sharp on the long M6 run.
+# block to the middle of the core, where the gates stand. Its buffers stand at most the plan's
+# spacing apart, which keeps the edge sharp on the long M6 run.
 set core [$block getCoreArea]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set trunk_start [expr {[$core xMin] / double($dbu) + 1.0}]
 set trunk_end [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu - 1.0}]
-set stages [expr {max(2, int(ceil(($trunk_end - $trunk_start) / 40.0)) + 1)}]
+set stages [expr {max(2, int(ceil(($trunk_end - $trunk_start) / $trunk_buffer_spacing)) + 1)}]
 set step [expr {($trunk_end - $trunk_start) / ($stages - 1)}]
 
 set port_net [$block findNet clk_core]

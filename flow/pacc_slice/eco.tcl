@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. setup.tcl]
+source $::env(LAYOUT_PLAN)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
@@ -18,9 +19,6 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# Hold is mended up to a floor above zero, because sign-off times the scan input ports' hold at
-# FF about 3 ps below the router's own extraction.
-set hold_floor 9.0
 if {$setup < 0 || $hold < $hold_floor} {
   # cells as routed
   set before {}

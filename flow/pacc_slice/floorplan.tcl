@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 set block_dir [file dirname [info script]]
+source $::env(LAYOUT_PLAN)
 set results $::env(RESULTS)
 
 read_verilog $::env(NETLIST)

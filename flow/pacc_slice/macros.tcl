@@ -25,13 +25,25 @@ set bank_height 33.6
 set table_height 42.0
 
 # bank blocks
-# Each side holds two facing pairs, one above the other, with the trunk and the side pins in the
-# gap between them. The outer macro of each pair is flush with the side edge.
-set channel 35.0
-set gap 14.0
+# Each side holds two facing pairs with the outer macro of each pair flush with the side edge.
+# Stacked pairs leave a gap at mid-height for the trunk and the side pins, and pairs in the
+# corners leave the middle band between them to the logic.
+set channel $bank_channel
 set bank_block_width [expr {2 * $macro_width + $channel}]
-set lower_y [expr {$core_ly + floor(($core_mid_y - $gap / 2 - $bank_height - $core_ly) / 0.27) * 0.27}]
-set upper_y [expr {$core_ly + ceil(($core_mid_y + $gap / 2 - $core_ly) / 0.27) * 0.27}]
+switch $bank_arrangement {
+  stacked {
+    set gap $bank_gap
+    set lower_y [expr {$core_ly + floor(($core_mid_y - $gap / 2 - $bank_height - $core_ly) / 0.27) * 0.27}]
+    set upper_y [expr {$core_ly + ceil(($core_mid_y + $gap / 2 - $core_ly) / 0.27) * 0.27}]
+  }
+  corners {
+    set lower_y $core_ly
+    set upper_y [expr {$core_ly + floor(($core_uy - $bank_height - $core_ly) / 0.27) * 0.27}]
+  }
+  default {
+    error "unknown bank arrangement $bank_arrangement"
+  }
+}
 set pair_places [list \
   [list $core_lx MY [expr {$core_lx + $macro_width + $channel}] R0] \
   [list [expr {$core_ux - $bank_block_width}] MY [expr {$core_ux - $macro_width}] R0]]
@@ -48,11 +60,21 @@ foreach side $pair_places {
 }
 
 # tables
-# Both stand flush with the north edge on either side of the photon pins, with their pins
-# facing each other across the lane logic. Their origin goes down to the M4 pitch, which puts
-# the pins on tracks and the top edge up to 48 nm short of the core edge.
-set table_gap 16.0
-set table_y [expr {floor(($core_uy - $table_height) / 0.048) * 0.048}]
+# Both stand on either side of the centre line with their pins facing each other across the lane
+# logic, flush with the north edge or just below the north pairs. Their origin goes down to the
+# M4 pitch, which puts the pins on tracks and the top edge up to 48 nm short of its aim.
+switch $table_place {
+  north {
+    set table_top $core_uy
+  }
+  below_pairs {
+    set table_top [expr {$upper_y - 1.08}]
+  }
+  default {
+    error "unknown table place $table_place"
+  }
+}
+set table_y [expr {floor(($table_top - $table_height) / 0.048) * 0.048}]
 place_macro -macro_name [[lindex $tables 0] getName] \
   -location [list [expr {$core_mid_x - $table_gap / 2 - $macro_width}] $table_y] -orientation MY
 place_macro -macro_name [[lindex $tables 1] getName] \
@@ -96,11 +118,13 @@ set macro_halo_y 0.54
 
 # The bank blocks' mid-height gaps hold the clock trunk and the routes to the side pins, so the
 # placer keeps its logic out of them. Buffers may still go there.
-foreach block_x [list $core_lx [expr {$core_ux - $bank_block_width}]] {
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($block_x * $dbu)}] \
-    [expr {round(($lower_y + $bank_height + $macro_halo_y) * $dbu)}] \
-    [expr {round(($block_x + $bank_block_width) * $dbu)}] \
-    [expr {round(($upper_y - $macro_halo_y) * $dbu)}]]
-  $blockage setSoft
+if {$bank_arrangement eq "stacked"} {
+  foreach block_x [list $core_lx [expr {$core_ux - $bank_block_width}]] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($block_x * $dbu)}] \
+      [expr {round(($lower_y + $bank_height + $macro_halo_y) * $dbu)}] \
+      [expr {round(($block_x + $bank_block_width) * $dbu)}] \
+      [expr {round(($upper_y - $macro_halo_y) * $dbu)}]]
+    $blockage setSoft
+  }
 }

@@ -4,10 +4,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # core grid
-# M6 and M8 share one pitch with each M8 strap centred over an M6 strap of its own net.
-set strap_pitch 5.4
 set m6_width 0.288
-set m6_offset 1.206
 set m8_width 1.6
 set m8_offset [expr {$m6_offset + ($m6_width - $m8_width) / 2}]
 define_pdn_grid -name core -pins M9
@@ -18,7 +15,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitc
   -pitch $strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$strap_pitch / 2 - $m8_width}] \
   -pitch $strap_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,7 +1,8 @@
 # pins from the pin file
-# Every signal pin goes exactly where release 1.2 has it, so that the 1.2 abstract still fits at
-# chip level. The supply pins are left to the power grid.
-set pin_file $block_dir/pins_release_1_2.tsv
+# Every signal pin goes exactly where the layout's pin file has it, so that the abstract of the
+# release that wrote the file still fits at chip level. The supply pins are left to the power
+# grid.
+set pin_file $::env(PIN_FILE)
 set channel [open $pin_file]
 set pin_rows [split [read $channel] \n]
 close $channel

@@ -1,0 +1,28 @@
+# macro plan
+# Two facing pairs of banks on each side, one above the other, with the trunk and the side pins
+# in the gap between them. The tables stand flush with the north edge on either side of the
+# photon pins.
+set bank_arrangement stacked
+set bank_channel 35.0
+set bank_gap 14.0
+set table_place north
+set table_gap 16.0
+
+# power grid
+# M6 and M8 share one strap pitch, with each M8 strap centred over an M6 strap of its own net.
+set strap_pitch 5.4
+set m6_offset 1.206
+set m9_pitch 10.8
+set m9_offset 2.0
+
+# clock trunk
+set trunk_buffer_spacing 40.0
+
+# hold
+# Hold is mended over the whole routed layout up to a floor above zero, because sign-off times
+# the scan input ports' hold at FF about 3 ps below the router's own extraction.
+set hold_floor 9.0
+
+# floorplan check
+set check_aspect 1.5
+set check_gap_blockages 2

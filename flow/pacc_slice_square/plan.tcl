@@ -1,0 +1,29 @@
+# macro plan
+# Two facing pairs of banks on each side, one above the other, with a 32 um channel for the two
+# engines and the gap at mid-height for the trunk and the side pins. The narrower channel leaves
+# a centre column of 39.2 um, in which the tables stand flush with the north edge. Their lane gap
+# of 18.4 um lets each table's keep-out meet that of the bank beside it, where 16 um would leave
+# a strip of rows 1 um wide that no strap reaches.
+set bank_arrangement stacked
+set bank_channel 32.0
+set bank_gap 14.0
+set table_place north
+set table_gap 18.4
+
+# power grid
+# The base's pitches, with the offsets moved by the square's shift of the clock pin row and the
+# centre line, so that the straps keep their phase to the trunk and the pins.
+set strap_pitch 5.4
+set m6_offset 3.366
+set m9_pitch 10.8
+set m9_offset 8.048
+
+# clock trunk
+set trunk_buffer_spacing 40.0
+
+# hold
+set hold_floor 9.0
+
+# floorplan check
+set check_aspect 1.0
+set check_gap_blockages 2
