@@ -156,6 +156,37 @@ readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
 	echo "readback: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
+# base layout against release 1.3
+# Chips integrate the release 1.3 layout, so the base built here must equal the layout built from
+# its commit: the same cells in the same places, the same wires and the same pins. The release
+# is built in a folder of its own at the same thread count, since the flow repeats exactly only
+# at a fixed count. Identical DEF and netlist files pass. Otherwise the sign-off command's frozen
+# check lists the differences and the target fails.
+BASE_RELEASE := d654aa4
+BASE_RELEASE_DIR := build/base_release_1_3
+
+.PHONY: base-release base-compare
+base-release:
+	rm -rf $(BASE_RELEASE_DIR)
+	mkdir -p $(BASE_RELEASE_DIR)
+	git archive $(BASE_RELEASE) | tar -x -C $(BASE_RELEASE_DIR)
+	$(MAKE) -C $(BASE_RELEASE_DIR) THREADS=$(THREADS) build/flow/6_final.def build/flow/6_final.v
+
+base-compare: $(FLOW_DIR)/6_final.def
+	test -f $(BASE_RELEASE_DIR)/build/flow/6_final.def || $(MAKE) base-release
+	status=0; \
+	for file in 6_final.def 6_final.v; do \
+	  if cmp -s $(BASE_RELEASE_DIR)/build/flow/$$file $(FLOW_DIR)/$$file; then \
+	    echo "base-compare: $$file equal to release 1.3 ($(BASE_RELEASE))"; \
+	  else \
+	    echo "base-compare: $$file differs from release 1.3 ($(BASE_RELEASE))"; status=1; \
+	  fi; \
+	done; \
+	if test $$status != 0; then \
+	  $(SIGNOFF) run signoff/$(TOP)_base.toml --only frozen -j $(THREADS) --out build/signoff_base_compare; \
+	fi; \
+	exit $$status
+
 # continuous integration
 ci-flow: check-floorplan
 
