@@ -157,11 +157,12 @@ risk-report: $(FINAL).odb scripts/risk_report.tcl
 	done; \
 	cat $(REPORT_DIR)/risk_$(notdir $(FINAL)).rpt; exit $$status
 
-# failing setup endpoints by unit and path class
+# setup endpoints by unit and path class
 # CLASS_STAGE names a routed layout with its SPEF, CLASS_SDC the constraints it is timed against,
-# at SS.
+# at SS. Endpoints under CLASS_SLACK_MAX ps are counted, the failing ones unless it is set.
 CLASS_STAGE ?= $(FINAL)
 CLASS_SDC ?= $(GRADE_SDC)
+CLASS_SLACK_MAX ?= 0
 CLASS_REPORT ?= $(REPORT_DIR)/endpoint_classes_$(notdir $(CLASS_STAGE)).rpt
 
 .PHONY: endpoint-classes
@@ -169,7 +170,7 @@ endpoint-classes:
 	$(call need_file,$(CLASS_STAGE).def)
 	$(call need_file,$(CLASS_STAGE).spef)
 	mkdir -p $(dir $(CLASS_REPORT))
-	CLASS_DEF=$(CLASS_STAGE).def CLASS_SPEF=$(CLASS_STAGE).spef CLASS_SDC=$(CLASS_SDC) \
+	CLASS_DEF=$(CLASS_STAGE).def CLASS_SPEF=$(CLASS_STAGE).spef CLASS_SDC=$(CLASS_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
 	  CLASS_MACRO_LEFS="$(MACRO_LEFS)" CLASS_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/endpoint_classes.tcl > $(CLASS_REPORT).log 2>&1 \
 	  || { tail -5 $(CLASS_REPORT).log; exit 1; }

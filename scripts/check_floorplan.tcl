@@ -107,7 +107,8 @@ foreach entry $banks {
   set name [$inst getName]
   set partner ""
   foreach other $banks {
-    if {[lindex $other 0] ne $inst && abs([lindex $other 2] - $ly) < 1.0} {
+    set same_side [expr {([lindex $other 1] < $core_mid_x) == ($lx < $core_mid_x)}]
+    if {[lindex $other 0] ne $inst && abs([lindex $other 2] - $ly) < 1.0 && $same_side} {
       if {$partner eq "" || abs([lindex $other 1] - $lx) < abs([lindex $partner 1] - $lx)} {
         set partner $other
       }

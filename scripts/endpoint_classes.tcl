@@ -1,4 +1,5 @@
-# Failing setup endpoints of a routed layout, sorted by unit and path class.
+# Setup endpoints of a routed layout under a slack limit (0 ps unless CLASS_SLACK_MAX is set),
+# sorted by unit and path class.
 # The class is the unit of the start point, the unit of the end point and the kind of end point.
 
 set platform $::env(PLATFORM_DIR)

@@ -84,29 +84,38 @@ foreach inst [$block getInsts] {
 puts [format "plan: trunk reach %.1f um, regional reach %.1f um" $trunk $region]
 
 # engines to their macro pins
-# The farthest standard-cell pin on any net that reaches a bank macro's pins.
-set worst 0.0
-set worst_net ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+# The engine's cells keep its instance name as a prefix. Distances run from the middle of the
+# macro's pin edge to the centre of the engine's cells and to its farthest cell.
+set centre_worst 0.0
+set far_worst 0.0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set macro_pin [centre [$iterm getBBox]]
-    foreach other [$net getITerms] {
-      if {[[$other getInst] getMaster] eq [$inst getMaster]} {
-        continue
-      }
-      set reach [distance $macro_pin [centre [$other getBBox]]]
-      if {$reach > $worst} {
-        set worst $reach
-        set worst_net [$net getName]
-      }
+  set engine [lindex [split [$macro getName] .] 0]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend pins [centre [$iterm getBBox]]
     }
   }
+  set edge [list [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]}] \
+    [expr {([tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]] + [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]) / 2}]]
+  set xs {}
+  set ys {}
+  set far 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $engine.* [$inst getName]] || $inst eq $macro} {
+      continue
+    }
+    set point [centre [$inst getBBox]]
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+    set far [expr {max($far, [distance $edge $point])}]
+  }
+  set mean [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set centre_worst [expr {max($centre_worst, [distance $edge $mean])}]
+  set far_worst [expr {max($far_worst, $far)}]
+  puts [format "plan: %s %d cells, centre %.1f um and farthest %.1f um from its macro pins" $engine [llength $xs] [distance $edge $mean] $far]
 }
-puts [format "plan: engine to macro pins %.1f um at most, on %s" $worst $worst_net]
+puts [format "plan: engine to macro pins %.1f um (centre), %.1f um (farthest cell)" $centre_worst $far_worst]

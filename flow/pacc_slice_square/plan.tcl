@@ -1,10 +1,10 @@
 # macro plan
-# Two facing pairs of banks on each side, one above the other, with a 32 um channel for the two
-# engines and the gap at mid-height for the trunk and the side pins. The narrower channel leaves
-# a centre column of 39.2 um, in which the tables stand flush with the north edge. Their lane gap
-# of 18.4 um lets each table's keep-out meet that of the bank beside it, where 16 um would leave
-# a strip of rows 1 um wide that no strap reaches.
-set bank_arrangement stacked
+# The four bank pairs stand in the corners, each pair facing across a 32 um channel that holds its
+# two engines. The tables stand flush with the north edge in the 39.2 um column between the north
+# pairs, and the middle band between the pairs is open to the logic, the trunk and the side pins.
+# The tables' lane gap of 18.4 um lets each table's keep-out meet that of the bank beside it,
+# where 16 um would leave a strip of rows 1 um wide that no strap reaches.
+set bank_arrangement corners
 set bank_channel 32.0
 set bank_gap 14.0
 set table_place north
@@ -26,4 +26,4 @@ set hold_floor 9.0
 
 # floorplan check
 set check_aspect 1.0
-set check_gap_blockages 2
+set check_gap_blockages 0

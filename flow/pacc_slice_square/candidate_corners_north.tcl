@@ -1,0 +1,2 @@
+# candidate: the plan as chosen
+source [file join [file dirname [info script]] plan.tcl]
