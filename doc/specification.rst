@@ -913,3 +913,149 @@ Idle standard-cell power, with clocks running, no photons and all four gates clo
 15% of the standard-cell power of the sustained workload at two photons a cycle. The idle part is
 about 130 ungated clk_core flops, the trunk, the four gates, the clk_fab domain at 800 MHz, the
 clk_ring domain at 100 MHz with the staged settings, and leakage, about 8% by estimate.
+
+Square derivative
+=================
+
+pacc_slice_square is the same slice in a square outline, for a camera that places the 16 slices
+in a 4 x 4 grid. It has the RTL of release 1.3 (REGIONS = 12), the same ports on the same edges
+and the 1.125 GHz grade alone, and it is synthesized and laid out against the functional
+constraints of that grade. Every target of the requirements holds for it except the 1.5:1
+outline, which the square replaces, and its die area is at most 19,111 um2. The 1.5:1 layout of
+release 1.3 is not changed by it.
+
+Outline
+-------
+
+The die width must stay a whole number of 1.728 um periods, so that the reserved M7 tracks keep
+their phase from slice to slice, and the height a whole number of 0.27 um rows plus the margins
+of 0.54 um at the north and south. With 0.81 um at the west and east, a die of k periods is
+square only when 1.728 k - 1.08 is a whole number of rows, which holds at every fifth period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - periods
+     - die
+     - rows
+     - utilization (estimate)
+   * - 75
+     - 129.600 x 129.600 um
+     - 476
+     - about 61%
+   * - 80
+     - 138.240 x 138.240 um
+     - 508
+     - about 53.7%
+   * - 85
+     - 146.880 x 146.880 um
+     - 540
+     - about 47.5%
+
+The estimate takes the release 1.2 layout's cells and taps with the release 1.3 RTL growth (about
+7,120 um2) and 2,949 um2 of macros. Only 80 periods lands inside the band of 51 to 55%, so the
+die is 138.240 x 138.240 um (19,110.3 um2) and the core 136.620 x 137.160 um (18,739 um2), frozen
+from the start.
+
+Macro fit
+---------
+
+A bank pair stays the unit of the plan: two upright macros facing across a channel that holds
+their engines, 2 x 8.36 um plus the channel wide and 33.6 um high. The base's plan does not fit
+the square. Two stacked pairs on each side with the 35 um channel and the 14 um gap at mid-height
+take 81.2 um of the 137.2 um height, which leaves bands of 28 um above and below and a centre
+column of 136.62 - 2 x 51.72 = 33.2 um. The tables are 42 um high, so they can't stand in a band,
+and side by side with the 16 um lane gap they take 32.7 um, or 34.9 um with their 1.08 um
+keep-outs, more than the column. Lowering the bank blocks to make room would move their gap off
+the middle of the west edge, where the clocks and the ring input enter.
+
+A 32 um channel widens the column to 136.62 - 2 x 48.72 = 39.2 um. The tables then fit with a
+lane gap of 18.4 um, 2 x 8.36 + 18.4 + 2 x 1.08 = 37.3 um, and each table's keep-out meets that of
+the bank beside it (a 16 um lane gap would leave a strip of rows about 1 um wide that no M5 strap
+reaches). The two engines with their hold buffers, about 730 um2 (estimate), take 68% of a
+32 x 33.6 um channel against 62% of the base's.
+
+Three arrangements that fit were placed and globally routed from the square's synthesized
+netlist:
+
+- stacked: two stacked pairs on each side with 32 um channels and the 14 um gap at mid-height,
+  the tables flush with the north edge in the centre column, as in the base.
+- corners, middle band: the four pairs in the corners with the base's 35 um channels, and the
+  tables in the middle band just below the north pairs.
+- corners, north: the four pairs in the corners with 32 um channels, and the tables flush with
+  the north edge in the 39.2 um column between the north pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - arrangement
+     - global route wire
+     - overflow, first routes
+     - overflow, last
+     - worst setup, SS
+     - regional reach
+     - engine to macro pins
+   * - stacked
+     - 337,601 um
+     - 4,541
+     - 23
+     - +18.1 ps
+     - 122.7 um
+     - 49.6 um
+   * - corners, middle band
+     - 356,649 um
+     - 2,887
+     - 34
+     - +25.4 ps
+     - 130.0 um
+     - 50.3 um
+   * - corners, north
+     - 337,356 um
+     - 843
+     - 0
+     - +14.8 ps
+     - 130.0 um
+     - 22.3 um
+
+The worst setup is the global route's estimate at 888.8 ps. The regional reach is the largest
+distance from a clock gate to a register below it, and the engine distance the largest distance
+from a bank macro's pin edge to the centre of its engine's cells. The trunk reaches each gate in
+73.7 um in all three, since the gates stand at the core's centre.
+
+The plan is corners, north. It has the shortest wire, equal with stacked, global routing that
+ends with no overflow and the fewest first overflows by a factor of three, and engines at half
+the distance from their macros of the other two, which shortens the macro input paths that take
+most of the hold buffers. The data flow is the base's: the photon pins between the two tables at
+the north centre, the router below them, the banks at the four corners, and the drain, divider,
+rotator, classifier and FIFO down the middle to the stream pins at the south centre. The middle
+band between the pairs, about 70 um high, is open to the logic, the trunk and the side pins, so
+it needs no keep-out. Its worst setup at global route is the lowest of the three by 3.3 ps, which
+repair after routing recovers (section Square derivative, Layout).
+
+Pins
+----
+
+The pins keep the base's edges, layers and order along each edge. Each keeps its offset from the
+middle of its edge, which puts the photon pins between the tables, the stream pins at the south
+centre, the clocks and the ring input at the middle of the west edge and the ring output at the
+middle of the east edge. The base's pin file gives the offsets, and the middles of the two
+outlines lie 15.552 um apart in x and 12.960 um in y, whole numbers of the 48 nm M4 and M5
+tracks. Once the square's first routed layout is accepted, its pins are written into its own pin
+file, which its floorplan places them from and its floorplan check holds them to.
+
+Clock trunk and grid
+--------------------
+
+The trunk is planned again on the square's outline with the base's rule: clk_core enters at the
+middle of the west edge and runs east on M6 to the gates at the core's centre, through the middle
+band, with a buffer at most 40 um apart, and the taps and the ungated tap as in section Clock
+tree. The budget is the base's: trunk 130 ps, gate 40 ps, regional tree 150 ps and a margin of
+30 ps, at most 350 ps of insertion and 80 ps of skew.
+
+The grid keeps its layers and widths and the base's pitches, 5.4 um for M6 and M8 and 10.8 um for
+M9. The offsets follow the square's shift of the clock pin row (12.96 um) and of the centre line
+(15.552 um), 3.366 um for M6 and M8 and 8.048 um for M9, so the straps keep their phase to the
+trunk and the pins. The straps are shorter than the base's, so the drop per strap is lower at the
+same macro powers (3 mW a bank, 2 mW a table).
