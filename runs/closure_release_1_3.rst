@@ -184,6 +184,31 @@ IR drop, VDD                                1.81%                1.81% (1.125 GH
 wire length                                 257,033 um           260,990 um
 ==========================================  ===================  ===================
 
+Worst classes after the fixes
+-----------------------------
+
+The next speed step starts from the classes that now limit the grade. ``make endpoint-classes
+CLASS_SLACK_MAX=60`` sorted the setup endpoints under +60 ps of the released layout at 800 ps
+(the base built at the release 1.4 commit, whose DEF is byte-identical to the build of d654aa4),
+timed at SS by the layout tool with the flow's own extraction::
+
+    endpoints: 115 with setup slack under 60 ps
+    class                              count     worst  worst path
+    top -> u_input* (reg)                 33      15.8  photon1_valid -> u_input1.capture_microtime[2]
+    u_config -> u_classifier (reg)         6      23.9  u_config.region_radius[52] -> u_classifier.match[2]
+    u_bank* -> u_bank* (reg)              33      27.6  u_bank5.select_behind1 -> u_bank5.result_word[35]
+    u_divider -> u_rotator (reg)          31      29.5  u_divider.out_g[2] -> u_rotator.a_g_low[21]
+    u_classifier -> u_classifier (reg)     5      39.5  u_classifier.g_region[3].square_s[2] -> u_classifier.match[3]
+
+The five worst classes are the photon input ports into the lanes' capture registers, the region
+settings into the classifier's match registers, the bank accumulate loop, the divider into the
+rotator's first products and the classifier's square into its match. The first class also holds
+the sign-off command's worst setup path at 800 ps (photon1_valid to
+u_input1.capture_microtime[2], +23.9 ps in its SS report of the release run). The layout
+tool's timing reads the same path 8.1 ps lower. That difference was not traced. Three
+further classes lie under +60 ps (config to rotator +57.0, rotator to classifier +57.9, drain to
+divider +58.8 ps).
+
 Cost at 1.125 GHz
 -----------------
 
