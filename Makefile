@@ -4,6 +4,9 @@
 LAYOUT ?= pacc_slice
 include flow/$(LAYOUT)/layout.mk
 include tools/tools.mk
+
+# A candidate plan sources the layout's own plan and changes some of it.
+LAYOUT_PLANS := $(sort $(LAYOUT_PLAN) flow/$(LAYOUT)/plan.tcl)
 include flow/config.mk
 include checks.mk
 include bench.mk
@@ -29,7 +32,7 @@ define update_stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/$(LAYOUT)/layout.mk $(LAYOUT_PLAN) flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) $(PIN_FILE)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/$(LAYOUT)/layout.mk $(LAYOUT_PLANS) flow/setup.tcl $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) $(PIN_FILE)
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.stamp $(CONSTRAINTS) flow/config.mk flow/setup.tcl flow/report.tcl flow/congestion.tcl $(addprefix flow/$(TOP)/,place.tcl spares.tcl scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) $(PIN_FILE) FORCE

@@ -30,10 +30,10 @@ views: $(FLOW_DIR)/6_final.lef
 # As for the floorplan and placement, each stage goes by a hash of its inputs' content and of
 # the stamp before it, so that new file dates alone rerun nothing.
 BACK_SETTINGS = $(PNR_EXE) $(PLATFORM_DIR) $(BACK_CORNERS)
-CTS_INPUTS = $(FLOW_DIR)/3_place.stamp $(LAYOUT_PLAN) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(TRUNK_HOOK) flow/report.tcl $(BACK_INPUTS)
+CTS_INPUTS = $(FLOW_DIR)/3_place.stamp $(LAYOUT_PLANS) flow/$(TOP)/clock.tcl flow/$(TOP)/clock_nets.tcl $(TRUNK_HOOK) flow/report.tcl $(BACK_INPUTS)
 GRT_INPUTS = $(FLOW_DIR)/4_cts.stamp flow/$(TOP)/route.tcl $(TRUNK_HOOK) $(BACK_INPUTS)
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.stamp flow/$(TOP)/route.tcl $(BACK_INPUTS)
-ECO_INPUTS = $(FLOW_DIR)/5_2_route.stamp $(LAYOUT_PLAN) flow/$(TOP)/eco.tcl $(BACK_INPUTS)
+ECO_INPUTS = $(FLOW_DIR)/5_2_route.stamp $(LAYOUT_PLANS) flow/$(TOP)/eco.tcl $(BACK_INPUTS)
 FINAL_INPUTS = $(FLOW_DIR)/5_3_eco.stamp flow/$(TOP)/finish.tcl flow/report.tcl $(BACK_INPUTS)
 GDS_INPUTS = $(FLOW_DIR)/6_final.stamp scripts/gds_merge.py
 VIEW_INPUTS = $(FLOW_DIR)/6_final.stamp flow/$(TOP)/finish.tcl scripts/lef_open_tracks.py $(BACK_INPUTS)

@@ -5,13 +5,22 @@ set reports $::env(REPORTS)
 
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The routed wires are timed from the route stage's extraction, because extracting in this
-# session would drop the router's patches from the database.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_2_route.spef
+# session would drop the router's patches from the database. The port budgets choose their
+# reference register when the constraints are read, so a plan that reads the extraction first
+# has it chosen on the routed wires, as sign-off chooses it.
+if {$spef_before_sdc} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_2_route.spef
+  }
+}
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {!$spef_before_sdc} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_2_route.spef
+  }
 }
 
 set block [ord::get_db_block]

@@ -20,8 +20,10 @@ set trunk_buffer_spacing 40.0
 
 # hold
 # Hold is mended over the whole routed layout up to a floor above zero, because sign-off times
-# the scan input ports' hold at FF about 3 ps below the router's own extraction.
+# the scan input ports' hold at FF about 3 ps below the router's own extraction. The routed
+# timing reads the constraints before the extraction.
 set hold_floor 9.0
+set spef_before_sdc 0
 
 # floorplan check
 set check_aspect 1.5

@@ -11,18 +11,27 @@ set table_place north
 set table_gap 18.4
 
 # power grid
-# The base's pitches, with the offsets moved by the square's shift of the clock pin row and the
-# centre line, so that the straps keep their phase to the trunk and the pins.
+# The base's pitches and offsets from the core's south-west corner. The west and south macros
+# stand flush with those edges in both plans, so each keeps a VDD strap on M9 over it. Offsets
+# moved with the clock pin row and the centre line put the first VDD strap 5 um east of the west
+# banks, and sign-off read 3.01% of drop at the north-west bank.
 set strap_pitch 5.4
-set m6_offset 3.366
+set m6_offset 1.206
 set m9_pitch 10.8
-set m9_offset 8.048
+set m9_offset 2.0
 
 # clock trunk
 set trunk_buffer_spacing 40.0
 
 # hold
-set hold_floor 9.0
+# Sign-off reads hold up to 3 ps below the routed timing for two causes. The port budgets'
+# reference register, chosen when the constraints are read, moves every port of a clock by about
+# 1 ps, so the routed timing reads the extraction first and chooses it as sign-off does. The
+# router's extraction puts about 10% more capacitance on the wires than sign-off's, so it reads
+# the hold of short paths up to 2.8 ps better, and hold is mended to a floor of 3 ps over the
+# whole layout.
+set hold_floor 3.0
+set spef_before_sdc 1
 
 # floorplan check
 set check_aspect 1.0
