@@ -232,15 +232,19 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --early build/square/flow/3_place.def --out build/signoff_early_square
 
 # Sign-off of both layouts, the 1.5:1 one at both grades and the square at 1.125 GHz, each
-# followed by the project's own checks and reports on it and the read-back of its hand-off views.
-# Then the base is compared with release 1.3, and the bench runs that the sign-off command does
+# followed by the project's own checks and reports on it, the read-back of its hand-off views and
+# the equivalence of its synthesized, placed and routed netlists with the RTL. Then the base is
+# compared with release 1.3, and the bench runs that the sign-off command does
 # not make follow. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS can add
 # --record for every configuration, SIGNOFF_FLAGS_<layout> for one layout's alone.
 SIGNOFF_FLAGS ?= -j $(THREADS)
-LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback
+LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges
 
-.PHONY: layout-signoff layout-checks project-tests
+.PHONY: layout-signoff layout-checks project-tests equiv-routed
+equiv-routed:
+	$(MAKE) equiv-placed PLACED_NETLIST=$(FLOW_DIR)/6_final.v
+
 signoff:
 	status=0; \
 	$(MAKE) layout-signoff || status=1; \

@@ -20,10 +20,15 @@ CORE_ROWS := 508
 DIE_WIDTH := 138.240
 
 # pins
-# Until the first routed layout is accepted, the pins of the 1.5:1 layout are moved onto the
-# square's edges, each keeping its edge and its offset from the middle of the edge.
-PIN_FILE := $(BUILD)/pins_plan.tsv
-$(PIN_FILE): flow/pacc_slice/pins_release_1_2.tsv scripts/move_pins.py
+# The pins of the square's first accepted routed layout, written once with make pin-file. That
+# layout placed them from the base's pin file moved onto the square's edges, each pin keeping its
+# edge and its offset from the middle of the edge (make pin-plan).
+PIN_FILE := flow/pacc_slice_square/pins_release_1_4.tsv
+PIN_PLAN := $(BUILD)/pins_plan.tsv
+
+.PHONY: pin-plan
+pin-plan: $(PIN_PLAN)
+$(PIN_PLAN): flow/pacc_slice/pins_release_1_2.tsv scripts/move_pins.py
 	mkdir -p $(@D)
 	python3 scripts/move_pins.py $< $@ --from-die 169.344 112.320 --to-die $(DIE_WIDTH) $(DIE_WIDTH)
 
