@@ -136,7 +136,7 @@ readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
 	passed=0; failed=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(LOG_DIR)/readback_model_$$corner.log; \
-	  READBACK_CORNER=$$corner READBACK_ABSTRACT=$(FINAL).lef READBACK_MODEL=$(FINAL)_$$corner.lib \
+	  READBACK_CORNER=$$corner READBACK_ABSTRACT=$(FINAL).lef READBACK_MODEL=$(FINAL)_$$corner.lib READBACK_DIE="$(DIE_WIDTH) $(DIE_HEIGHT)" \
 	  READBACK_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	  READBACK_LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$$(echo $$corner | tr a-z A-Z)_nldm_220123.lib \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/readback_model.tcl > $$log 2>&1; \
@@ -153,7 +153,7 @@ readback: $(FINAL).lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL).v $(FINAL).spef \
 	  $(call readback_result,$$log,^readback timing $$mode $$corner:,1); \
 	done; done; \
 	log=$(LOG_DIR)/readback_gds.log; \
-	$(PYTHON_EXE) scripts/readback_gds.py $(FINAL).gds \
+	$(PYTHON_EXE) scripts/readback_gds.py $(FINAL).gds --die $(DIE_WIDTH) $(DIE_HEIGHT) \
 	  --macro fakeram7_256x32=2 --macro fakeregfile_128x64=8 > $$log 2>&1; \
 	$(call readback_result,$$log,^readback gds:,1); \
 	echo "readback: $$passed passed, $$failed failed"; \

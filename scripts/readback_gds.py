@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
     parser.add_argument("--top", default="pacc_slice")
-    parser.add_argument("--die", nargs=2, type=float, default=[169.344, 112.320], help="um")
+    parser.add_argument("--die", nargs=2, type=float, required=True, help="um")
     parser.add_argument("--macro", action="append", default=[], metavar="CELL=COUNT",
                         help="macro cell and its instance count in the top cell")
     args = parser.parse_args()

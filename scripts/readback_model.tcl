@@ -15,8 +15,9 @@ set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $units}]
 set height [expr {double([$master getHeight]) / $units}]
-if {abs($width - 169.344) > 0.0005 || abs($height - 112.320) > 0.0005} {
-  error "readback lef: pacc_slice is $width x $height um, not the die 169.344 x 112.320 um"
+lassign $::env(READBACK_DIE) die_width die_height
+if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
+  error "readback lef: pacc_slice is $width x $height um, not the die $die_width x $die_height um"
 }
 set signal_pins {}
 set supply_pins {}

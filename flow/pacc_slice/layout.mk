@@ -17,6 +17,7 @@ POWER_GRADES := func func_1250
 # (9,816 um2) over 0.53 at 1.5:1 give 412 rows and a die width of 98 x 1.728 um.
 CORE_ROWS := 412
 DIE_WIDTH := 169.344
+DIE_HEIGHT := 112.320
 
 # Pins keep the positions of release 1.2, written once from its routed layout.
 PIN_FILE := flow/pacc_slice/pins_release_1_2.tsv

@@ -18,6 +18,7 @@ RISK_CONFIG := pacc_slice_square
 # margin make 138.240 um in both directions.
 CORE_ROWS := 508
 DIE_WIDTH := 138.240
+DIE_HEIGHT := 138.240
 
 # pins
 # The pins of the square's first accepted routed layout, written once with make pin-file. That
