@@ -231,28 +231,51 @@ ci:
 	$(MAKE) LAYOUT=pacc_slice_square equiv-placed
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --early build/square/flow/3_place.def --out build/signoff_early_square
 
-# Sign-off of both layouts, the 1.5:1 one at both grades and the square at 1.125 GHz, each
-# followed by the project's own checks and reports on it, the read-back of its hand-off views and
-# the equivalence of its synthesized, placed and routed netlists with the RTL. Then the base is
-# compared with release 1.3, and the bench runs that the sign-off command does
+# Sign-off of both layouts, the 1.5:1 one at both grades and the square at 1.125 GHz. The two
+# layouts and the release 1.3 build are made side by side, and then the three configurations run
+# side by side. Each layout then gets the project's own checks and reports, the read-back of its
+# hand-off views and the equivalence of its synthesized, placed and routed netlists with the RTL.
+# Last, the base is compared with release 1.3, and the bench runs that the sign-off command does
 # not make follow. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS can add
 # --record for every configuration, SIGNOFF_FLAGS_<layout> for one layout's alone.
 SIGNOFF_FLAGS ?= -j $(THREADS)
+LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges
+RUN_LOGS := build/logs
+SIGNOFF_RUNS := pacc_slice pacc_slice_1250 pacc_slice_square
 
-.PHONY: layout-signoff layout-checks project-tests equiv-routed
-equiv-routed:
-	$(MAKE) equiv-placed PLACED_NETLIST=$(FLOW_DIR)/6_final.v
-
+.PHONY: layouts signoff-runs layout-signoff layout-checks project-tests equiv-routed
 signoff:
 	status=0; \
-	$(MAKE) layout-signoff || status=1; \
-	$(MAKE) LAYOUT=pacc_slice_square layout-signoff || status=1; \
+	$(MAKE) layouts || status=1; \
+	$(MAKE) signoff-runs || status=1; \
+	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout layout-checks || status=1; done; \
 	$(MAKE) base-compare || status=1; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status
 
+layouts:
+	mkdir -p $(RUN_LOGS)
+	$(MAKE) gds > $(RUN_LOGS)/layout_pacc_slice.log 2>&1 & base=$$!; \
+	$(MAKE) LAYOUT=pacc_slice_square gds > $(RUN_LOGS)/layout_pacc_slice_square.log 2>&1 & square=$$!; \
+	$(MAKE) base-release > $(RUN_LOGS)/base_release.log 2>&1 & release=$$!; \
+	status=0; for pid in $$base $$square $$release; do wait $$pid || status=1; done; \
+	for log in layout_pacc_slice layout_pacc_slice_square base_release; do echo "== $$log"; tail -4 $(RUN_LOGS)/$$log.log; done; \
+	exit $$status
+
+signoff-runs:
+	mkdir -p $(RUN_LOGS)
+	pids=""; \
+	for config in $(SIGNOFF_RUNS); do \
+	  extra=$$(test $$config = pacc_slice_square && echo "$(SIGNOFF_FLAGS_pacc_slice_square)" || echo "$(SIGNOFF_FLAGS_pacc_slice)"); \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) $$extra > $(RUN_LOGS)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_RUNS); do grep -v "^        note" $(RUN_LOGS)/signoff_$$config.log; done; \
+	exit $$status
+
+# one layout's sign-off and checks, while working on it
 layout-signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -260,6 +283,9 @@ layout-signoff: $(FLOW_DIR)/6_final.gds
 	done; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
+
+equiv-routed:
+	$(MAKE) equiv-placed PLACED_NETLIST=$(FLOW_DIR)/6_final.v
 
 layout-checks:
 	status=0; for target in $(LAYOUT_CHECKS); do $(MAKE) $$target || status=1; done; exit $$status
