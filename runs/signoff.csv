@@ -37,3 +37,22 @@ pacc_slice_1250,setup_slack_ns,0.023881
 pacc_slice_1250,synth_cells,37685
 pacc_slice_1250,timed_endpoints,42732
 pacc_slice_1250,wire_length_um,260992
+pacc_slice_square,bench_drain_cycles,1036
+pacc_slice_square,bench_idle_end_ns,12852
+pacc_slice_square,bench_idle_start_ns,8852
+pacc_slice_square,bench_photon_updates_per_kcycle,2000
+pacc_slice_square,bench_workload_end_ns,12217
+pacc_slice_square,bench_workload_start_ns,10439
+pacc_slice_square,cell_area_um2,7047.83
+pacc_slice_square,core_area_um2,18738.8
+pacc_slice_square,die_area_um2,19110.3
+pacc_slice_square,excepted_endpoints,3216
+pacc_slice_square,exceptions,12
+pacc_slice_square,hold_slack_ns,0.008947
+pacc_slice_square,max_delays_ns,0.8888
+pacc_slice_square,period_ns,0.8888
+pacc_slice_square,power_mw,67.2403
+pacc_slice_square,setup_slack_ns,0.027856
+pacc_slice_square,synth_cells,37617
+pacc_slice_square,timed_endpoints,42732
+pacc_slice_square,wire_length_um,249875
