@@ -61,3 +61,24 @@ It also failed on copies of the pin file with the file missing, a row with a coo
 not an integer, a row for a port that does not exist and the row of scan_out[9] removed. On the
 unedited floorplan, on the final layout of release 1.2 and on that of release 1.3 it passes with
 154 of 154 pins.
+
+Targets of the layout's own plan
+--------------------------------
+
+From release 1.4 the check takes the aspect ratio, the plan's bank channel, the place of the
+tables, the count of keep-outs in the bank gaps and the pin file from the layout's own settings
+(``flow/pacc_slice/plan.tcl`` and ``flow/pacc_slice_square/plan.tcl`` with their layout.mk). Held
+to the base's targets, the final layout of the square failed 11 items::
+
+    FAIL aspect_ratio: die 138.240 x 138.240 um (1.000), core 136.620 x 137.160 um (0.996), 1.5 within 1%
+    FAIL bank_channel: u_bank0.u_ram.u_macro channel 31.99 um, 30 to 40 and 35.0 within 0.1
+      (and the same for the seven other banks)
+    FAIL gap_blockage: 0 soft blockages across mid-height in the bank blocks, 2 in the plan
+    FAIL pin_file: 0 of 154 pins as in pins_release_1_2.tsv, 154 differing, ...
+    check_floorplan: 11 failed
+
+Under its own targets the same layout passed every item, and the base's final layout still
+passes under the base's. The first run of the candidate with the pairs in the corners and the
+tables in the middle band also showed that the check paired each bank with the nearest bank at
+its height, which across a 33.2 um centre column is the inner bank of the other side. The check
+now pairs banks on the same side of the centre line only.

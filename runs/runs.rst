@@ -27,6 +27,13 @@ signoff_release_1_2   sign-off          +34.6     0         +23.1     0         
 closure_release_1_3   sign-off timing   -51.5     -2,263    +23.1     --        --     18,658 (53.6%)
 closure_release_1_3   sign-off timing   +27.7     0         --        0         0      18,658 (54.1%)
 signoff_release_1_3   sign-off          +23.9     0         +32.6     0         0      18,658 (54.3%)
+square_plan           global route      +18.1     0         --        23        --     18,739 (52.7%)
+square_plan           global route      +25.4     0         --        34        --     18,739 (52.6%)
+square_plan           global route      +14.8     0         --        0         --     18,739 (52.7%)
+square_plan           GDS               +33.7     0         +39.8     0         0      18,739 (--)
+square_release_1_4    sign-off          +28.8     0         +32.2     0         0      18,739 (53.8%)
+signoff_release_1_4   sign-off          +27.9     0         +31.9     0         0      18,739 (53.8%)
+signoff_release_1_4   sign-off          +23.9     0         +32.6     0         0      18,658 (54.3%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -42,3 +49,12 @@ row is the release 1.2 layout timed at 800 ps without any change, which opens th
 second is the first layout of release 1.3 (pins by edge ranges, before the hold floor), which met
 setup and missed hold at FF by 1.0 ps. signoff_release_1_3 is the empty-build run, whose setup
 at 888.8 ps is +110.0 ps.
+
+The rows of release 1.4 from square_plan on belong to the square derivative, timed at 888.8 ps,
+except the last. The three global-route rows are the candidate plans (stacked pairs, pairs in the
+corners with the tables in the middle band, pairs in the corners with the tables at the north
+edge), with the utilization of their placement, and the GDS row is the stacked plan routed to the
+end with the layout tool's final reports. square_release_1_4 is the chosen plan's first sign-off,
+which failed on IR drop (3.01%) before the grid took the base's offsets.
+The first signoff_release_1_4 row is the square in the empty-build release run and the second the
+1.5:1 base in the same run, at 800 ps.
