@@ -414,3 +414,86 @@ the run or test that covers it, from the release 1.3 sign-off run unless stated.
        monitor's bound judges and prints it as a FIGURE line, over the twelve bench runs of the
        1.25 GHz grade.
      - make latency-figure in the release run (9 cycles)
+
+Release 1.4
+===========
+
+The plan's section on release 1.4 (the square derivative) was reviewed before the first change,
+which gave M1 to M5. L1 and L2 came from the review of release 1.3 as delivered. Each row names
+the run or test that covers it, from the release 1.4 sign-off run unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Neither named arrangement fits the tables. With two stacked pairs a side, 35 um channels
+       and the 14 um gap at mid-height, the centre column is 33.2 um, and the tables take
+       34.9 um with their keep-outs. Lowering the bank blocks moves the gap off the middle of the
+       west edge.
+     - serious
+     - The specification shows the fit and three arrangements that fit: stacked pairs with
+       32 um channels, pairs in the corners with the tables in the middle band, and pairs in the
+       corners with 32 um channels and the tables at the north edge. Each was placed and routed
+       globally, and the last was chosen for its clean global route and its engines' distance
+       to their macro pins.
+     - make plan-candidates (run record Macro plan of the square derivative), with the
+       floorplan check's macro items passing on each placement
+   * - M2
+     - The floorplan check is written for the base: 1.5:1, four banks above and four below
+       mid-height on each side, a centred gap with its keep-outs, so the square fails it
+       whatever its plan, and loosening it stops it guarding the base.
+     - serious
+     - The check takes the aspect ratio, the plan's channel, the table place, the keep-outs in
+       the gap and the pin file from the layout's own settings, with the base's values
+       unchanged. It runs on both layouts in CI and in make signoff.
+     - floorplan check of both final layouts; seen to fail on the square held to the base's
+       targets (11 items: aspect ratio, eight channels, gap keep-outs, pin file)
+   * - M3
+     - Shared scripts would move the released base, which chips integrate: a change of the hold
+       floor in the shared routed fix-up alone reroutes its 964 nets.
+     - serious
+     - Every setting that differs, the hold margin included, lives in the layout's own plan,
+       and the shared scripts take the base's values from the base's plan. The base built at
+       the head is compared with the build of release 1.3 at the same thread count.
+     - make base-compare: DEF and netlist equal to the build of d654aa4; seen to fail on a base
+       built with the hold floor at 8 ps, where the frozen check lists 812 changed connections
+       and 386 moved cells
+   * - M4
+     - The next square down was miscounted: with the base's margins the die is square only every
+       fifth period of 1.728 um.
+     - minor
+     - The specification gives the rule and the neighbours, 75 periods (about 61%) and 85
+       periods (about 47.5%), which leave 80.
+     - specification, section Square derivative, Outline; floorplan check (aspect 1.000)
+   * - M5
+     - The square breaks the requirements' 1.5:1 outline without a trace, and photon pins over
+       the tables would put M5 pins over the macros' M4 pin edges.
+     - minor
+     - The requirements record lists the square outline and its die goal of 19,111 um2 as the
+       derivative's own requirements. Every pin keeps its edge and its offset from the middle
+       of its edge, so the photon pins stay between the tables.
+     - requirements record; floorplan check's pin sides and pin file on the square
+   * - L1
+     - The hold floor of 9 ps acts on the whole layout for a gap that was seen on the scan input
+       ports, and its cause and cost were not given.
+     - minor
+     - The gap has two causes of about 1 ps each: the port budgets' reference register, chosen
+       when the constraints are read before the extraction, and the router's extraction, which
+       puts about 10% more capacitance on the wires than sign-off's and reads short paths up to
+       2.8 ps better on hold. The square's routed fix-up reads the extraction first and mends
+       hold to 3 ps. The base keeps its floor, which cost it 386 buffers, 100 resized cells,
+       31.1 um2 and 964 rerouted nets.
+     - run record Hold margin of the routed fix-up; the square's fix-up log and its hold at FF
+   * - L2
+     - The worst path at 800 ps after the fixes is not named, which is where the next speed
+       step starts.
+     - minor
+     - The closure record names the five worst setup classes of the released layout at 800 ps.
+     - make endpoint-classes CLASS_SLACK_MAX=60 (run record Closing the 1.25 GHz grade, section
+       Worst classes after the fixes)

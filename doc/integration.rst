@@ -10,11 +10,14 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.3 of the slice. One layout serves two grades of clk_core, 1.125 GHz (888.8 ps)
-and 1.25 GHz (800 ps), with the function, ports, pins and outline of release 1.2 (section Release
-1.3). Its views and figures come from one ``make signoff`` from an empty build folder at commit
-d654aa4, which gave SIGNOFF PASS under the sign-off configuration of each grade (run record
-Sign-off of release 1.3). Figures below name the run or report that they come from.
+This is release 1.4 of the slice. The 1.5:1 layout of release 1.3 serves two grades of clk_core,
+1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and release 1.4 adds a square layout of the same slice
+at 1.125 GHz (section Release 1.4: the square derivative). The 1.5:1 layout's views and figures
+come from one ``make signoff`` from an empty build folder at commit d654aa4, which gave SIGNOFF
+PASS under the sign-off configuration of each grade (run record Sign-off of release 1.3). The
+``make signoff`` of release 1.4 at commit 5782f2c rebuilt that layout byte-identical to it, signed
+it off again at both grades and gave SIGNOFF PASS for the square as well (run record Sign-off of
+release 1.4). Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
@@ -431,6 +434,103 @@ Software starts a slice, or all 16 by broadcast, in this order:
 
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
+
+Release 1.4: the square derivative
+==================================
+
+Release 1.4 adds pacc_slice_square, the same slice in a square outline for a camera that places
+the 16 slices in a 4 x 4 grid. It has the RTL, ports, scan chains, ring and protocols of release
+1.3 and serves the 1.125 GHz grade alone. Its views are built into ``build/square/flow/`` by
+``make gds views LAYOUT=pacc_slice_square``, under the same file names as the base's (section
+Hand-off views), with the functional constraints of the 1.125 GHz grade (``6_final_func.sdc``)
+and of shift (``6_final_shift.sdc``), and its trunk report in
+``build/square/flow/reports/trunk_6_final.rpt``. The timing models are written from the 888.8 ps
+constraints. The 1.5:1 layout of release 1.3 is unchanged and stays the one for a chip that
+abuts the slices in a 1.5:1 grid (run record The base against release 1.3).
+
+Outline
+-------
+
+The die is 138.240 x 138.240 um (19,110.3 um2), 80 periods of 1.728 um, and the core
+136.620 x 137.160 um in 508 rows, with the base's margins of 0.81 um at the west and east and
+0.54 um at the north and south. The four bank pairs stand in the corners and the two tables flush
+with the north edge between the north pairs (specification, section Square derivative).
+
+Pins
+----
+
+The pins have the base's names, layers, edges and order along each edge, and each keeps its
+offset from the middle of its edge. They were written once from the square's first accepted
+routed layout into ``flow/pacc_slice_square/pins_release_1_4.tsv``, which the floorplan places
+them from and the floorplan check holds them to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 48
+
+   * - edge
+     - layer
+     - ports
+     - position (um)
+   * - west
+     - M4
+     - clk_core
+     - y = 69.132, the middle of the core
+   * - west
+     - M4
+     - clk_fab, clk_ring
+     - 1.2 below and 1.2 above clk_core
+   * - west
+     - M4
+     - ring_in_valid, ring_in_data[0] to ring_in_data[7]
+     - y = 71.052, then 71.532 to 74.892 in steps of 0.48
+   * - west
+     - M4
+     - rst_core_n, rst_fab_n, rst_ring_n, scan_en, scan_in, scan_out
+     - y = 63.132 to 73.596
+   * - east
+     - M4
+     - ring_out_valid, ring_out_data[0] to ring_out_data[7]
+     - at the heights of the matching ring_in bits
+   * - north
+     - M5
+     - photon0_*
+     - x = 65.820 to 69.084, between the tables, west of the middle (69.120)
+   * - north
+     - M5
+     - photon1_*
+     - x = 71.100 to 75.132, east of the middle
+   * - south
+     - M5
+     - axis_*
+     - x = 49.212 to 84.828
+   * - top
+     - M9
+     - VDD, VSS
+     - straps over the whole core height
+
+ring_out lies at the height of the same bit of ring_in, so square slices placed edge to edge join
+their ring by abutment, as the base's do. A chip cannot mix the two outlines in one row of
+abutted slices, because the pins of the two lie at different heights and offsets.
+
+Routing layers and power
+------------------------
+
+The die width is a whole number of 1.728 um periods, so the reserved M7 tracks lie at
+x = 0.016 + 0.192k um from the slice's west edge, in the same phase as the base's, and the
+floorplan check finds no shape on any of the 720 reserved tracks and a blockage over each. Signals
+use M1 to M7 and M8 and M9 carry power alone. The supply pins are 1.6 um M9 straps over the height
+of the core: VSS centred at x = 2.81 + 10.8k um (k = 0 to 12) and VDD at x = 8.21 + 10.8k um
+(k = 0 to 11). The chip's grid connects to these straps, and the limit of 3% static IR drop per
+rail applies from them, as for the base.
+
+Timing and hold
+---------------
+
+The port budgets, clocks, resets and scan are those of the base at 1.125 GHz (sections Clocks,
+Port timing and Scan). The square's routed fix-up mends hold to 3 ps in place of the base's
+9 ps, where the causes of the gap between the router's timing and sign-off's act (run record
+Hold margin of the routed fix-up).
 
 Release 1.3
 ===========

@@ -762,7 +762,7 @@ Floorplan
 
 The outline is a rectangle 1.5 wide to 1 high at 53% utilization, where utilization is standard
 cells and taps plus macros over the core area, measured on the routed design without fill and
-decap.
+decap. The square derivative has an outline and a plan of its own (section Square derivative).
 
 .. list-table::
    :header-rows: 1
@@ -1059,3 +1059,25 @@ M9. The offsets follow the square's shift of the clock pin row (12.96 um) and of
 (15.552 um), 3.366 um for M6 and M8 and 8.048 um for M9, so the straps keep their phase to the
 trunk and the pins. The straps are shorter than the base's, so the drop per strap is lower at the
 same macro powers (3 mW a bank, 2 mW a table).
+
+Layout
+------
+
+The routed square comes to 53.8% utilization with 43,927 placed standard cells, 871 of them
+spares in 67 clusters. At 888.8 ps its setup at SS is +27.9 ps and its hold at FF +8.9 ps, and
+clk_core arrives between 291.4 and 315.0 ps at SS with 23.6 ps of skew. Static IR drop is 2.15%
+on VDD. These figures come from the release 1.4 sign-off run (run record Sign-off of release 1.4),
+which gives them beside the base's with the cause of each difference.
+
+Hold margin
+-----------
+
+The base's routed fix-up mends hold over the whole layout to a floor of 9 ps. On the square, the
+fix-up reads the extraction before the constraints and mends hold to 3 ps, because the gap
+between the router's timing and sign-off's has two causes that act in different places (run
+record Hold margin of the routed fix-up). The port budgets take their reference register at the
+clock's mean arrival when the constraints are read, so reading them after the extraction chooses
+the register that sign-off chooses and removes the offset, which is about 1 ps on every port. The
+router's extraction has about 10% more wire capacitance than sign-off's and reads the hold of
+short paths up to 2.8 ps better, on every path, so 3 ps of margin covers it everywhere. The base
+keeps its floor and its order, since its layout must not move.

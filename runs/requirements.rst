@@ -5,7 +5,8 @@ Every line of the block's requirements that states a requirement is listed here 
 with the figure or the test that shows it. Testbench runs are named by their +test plusarg.
 
 The figures come from run signoff_release_1_3, the ``make signoff`` of release 1.3 from an empty
-build folder at commit d654aa4. Release 1.3 adds a grade at clk_core 1.25 GHz. One layout, built
+build folder at commit d654aa4, except in section Square derivative, whose figures come from the
+release 1.4 run. Release 1.3 adds a grade at clk_core 1.25 GHz. One layout, built
 against a clk_core period of 800 ps, is signed off at 800 ps under
 ``signoff/pacc_slice_1250.toml`` and at 888.8 ps under ``signoff/pacc_slice.toml``, with the
 function, ports, pins and outline of release 1.2. Release 1.3 changed the RTL after freeze,
@@ -625,6 +626,93 @@ repeat it. It was run on the release build afterwards, and proved the synthesize
 routed netlists equivalent to the RTL (log excerpts in tools/). The scripts of the metal-only change
 were not run on the release 1.3 layout. The size estimate of about 50,000 instances stays open
 (section Function).
+
+Square derivative
+-----------------
+
+Release 1.4 adds pacc_slice_square, the same RTL in a square outline at 1.125 GHz, beside the
+1.5:1 layout. Its own requirements replace the 1.5:1 rectangle and the base's die goal, and every
+other line of the requirements holds for it as for the base. The figures in this section come
+from run signoff_release_1_4, the ``make signoff`` of release 1.4 from an empty build folder at
+commit 5782f2c, which also rebuilt the 1.5:1 layout byte-identical to the build of d654aa4 and
+signed it off again at both grades with its record checks passing (21 of 21 each), so the
+figures above stand for release 1.4 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - requirement of the derivative
+     - evidence
+     - source
+     - status
+   * - square outline on the row grid and the 1.728 um period
+     - die 138.240 x 138.240 um (1.000), 80 periods, core 136.620 x 137.160 um in 508 rows
+     - final floorplan check, signoff_release_1_4; specification, section Square derivative
+     - met
+   * - die area at most 19,111 um\ :sup:`2` (the derivative's locked goal)
+     - 19,110.3 um\ :sup:`2`
+     - goals check, signoff_release_1_4
+     - met
+   * - the RTL of release 1.3, the same ports on the same edges, in the same order
+     - 154 of 154 pins as in its own pin file, 0 of 154 off their side, photon pins between the
+       tables and stream pins at the south centre
+     - final floorplan check, signoff_release_1_4; lock check
+     - met
+   * - 53% utilization, band 51 to 55%
+     - 53.8% of 18,738.8 um\ :sup:`2`
+     - final floorplan check, signoff_release_1_4
+     - met
+   * - setup at SS and hold at SS, TT and FF in func and shift, at 888.8 ps
+     - setup +27.9, +186.4 and +260.5 ps at SS, TT and FF; hold +31.9, +18.6 and +8.9 ps;
+       shift setup +418.1 ps at SS and hold +8.9 ps at FF
+     - slack check, signoff_release_1_4
+     - met
+   * - signals on M1 to M7, no shape on a reserved M7 track, power on M8 and M9
+     - 720 of 720 reserved tracks blocked, no M7 shape on one, no signal shape on M8 or M9
+     - final floorplan check and routing check, signoff_release_1_4
+     - met
+   * - SLVT at most 35%, IR at most 3% with 3 mW a bank and 2 mW a table
+     - 3.80% (1,669 of 43,927 cells); VDD 2.15%, VSS 0.78%
+     - SLVT check and ir check, signoff_release_1_4
+     - met
+   * - clk_core insertion at most 350 ps at SS, skew at most 80 ps at SS and FF in each domain
+     - 291.4 to 315.0 ps; clk_core 23.6 and 18.7 ps, clk_fab 1.5 ps at SS, clk_ring 4.1 ps at SS
+     - trunk report, signoff_release_1_4
+     - met
+   * - at least 90% of clk_core flops gated, gate enables met at SS and FF
+     - 98.8% (9,260 of 9,369); enables at least +490.9 ps setup at SS and +113.0 ps hold at FF
+     - trunk report, signoff_release_1_4
+     - met
+   * - idle at most 15% of full load
+     - 6.57% (0.766 of 11.670 mW) at 1.125 GHz
+     - power check, signoff_release_1_4
+     - met
+   * - full scan, shift through every chain
+     - 10 chains of 10,314 scan flops, 67 spare flops outside the chains, shift passes
+     - scan check and floorplan check, signoff_release_1_4
+     - met
+   * - spares of 1 to 2% within about 15 um
+     - 871 cells (2.02%) in 67 clusters, every standard cell within 14.45 um of one
+     - final floorplan check, signoff_release_1_4
+     - met
+   * - DRC and LVS clean
+     - drc and lvs pass, 0 router violations; the deck ran on 40 of 196 windows
+     - drc and lvs checks, signoff_release_1_4
+     - met, with the window sampling noted
+   * - synthesized, placed and routed netlists equal to the RTL
+     - EQUIVALENT for all three, and the sign-off command's equiv and rtl checks pass
+     - make equiv, equiv-placed and equiv-routed in signoff_release_1_4
+     - met
+   * - throughput, latency, drain and credit margin as measured on the RTL
+     - 2000 updates per 1,000 cycles, largest latency 9 cycles, drain 1,036 cycles, margin 3
+       cycles; the same RTL and bench as the base
+     - bench and project tests, signoff_release_1_4
+     - met
+   * - the base's layout unchanged
+     - DEF and netlist of the base built at 5782f2c equal to those built from d654aa4
+     - make base-compare in signoff_release_1_4
+     - met
 
 .. figures of run signoff_release_1_3 (commit d654aa4) at both grades, of the risk and trunk
    reports on its layout and of the tests of the bench that make signoff runs after the
