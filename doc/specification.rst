@@ -1054,11 +1054,49 @@ band, with a buffer at most 40 um apart, and the taps and the ungated tap as in 
 tree. The budget is the base's: trunk 130 ps, gate 40 ps, regional tree 150 ps and a margin of
 30 ps, at most 350 ps of insertion and 80 ps of skew.
 
+Measured at SS in the release 1.4 run (trunk and risk reports), against the budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - part of the path, SS
+     - budget
+     - square
+     - base
+   * - trunk, pin to tap
+     - 130 ps
+     - 80.5 to 80.7 ps
+     - 100.3 to 100.7 ps
+   * - tap, pads, to the gate's clock
+     -
+     - 117.8 to 169.9 ps
+     - 119.4 to 172.1 ps
+   * - gate
+     - 40 ps
+     - 31.8 to 38.4 ps
+     - 27.5 to 39.6 ps
+   * - regional tree
+     - 150 ps
+     - 95.1 to 165.4 ps
+     - 96.1 to 174.7 ps
+   * - insertion delay
+     - at most 350 ps
+     - 291.4 to 315.0 ps
+     - 291.0 to 323.2 ps
+
+The taps and the pads that bring every branch to the latest one have no share of their own and
+take 37 to 89 ps after the trunk's 80.5 ps on the square. The latest branch is the banks region's
+tree, which takes 15.4 ps more than its 150 ps on the square (24.7 ps on the base). The trunk's
+unused share covers both, and the insertion stays under 350 ps.
+
 The grid keeps its layers and widths and the base's pitches, 5.4 um for M6 and M8 and 10.8 um for
-M9. The offsets follow the square's shift of the clock pin row (12.96 um) and of the centre line
-(15.552 um), 3.366 um for M6 and M8 and 8.048 um for M9, so the straps keep their phase to the
-trunk and the pins. The straps are shorter than the base's, so the drop per strap is lower at the
-same macro powers (3 mW a bank, 2 mW a table).
+M9, and its offsets from the core's south-west corner (1.206 um for M6 and M8, 2.0 um for M9).
+The west and south macros stand flush with those edges in both plans, so a VDD strap on M9 lies
+over each west bank. A first layout with the offsets moved by the square's shift of the centre
+line put the first VDD strap 5 um east of the west banks, and sign-off read 3.01% of drop at the
+north-west bank; with the base's offsets the drop is 2.15% (run record Closing the square
+derivative). IR is judged at the base's macro powers, 3 mW a bank and 2 mW a table.
 
 Layout
 ------
