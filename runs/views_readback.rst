@@ -118,6 +118,19 @@ whole die (``1 of 1 M7 obstructions cover a reserved track``), on a SPEF cut cle
 (``24626 loaded drivers without parasitics``), and on a tolerance of 5 ps against the sign-off
 setup figure, 6.1 ps away. The bad inputs were scratch copies and are not kept.
 
+The square derivative
+---------------------
+
+From release 1.4 the abstract and the GDS are held to the die of the layout's own settings
+(``DIE_WIDTH`` and ``DIE_HEIGHT``). Before that change the square's views failed both reads
+against the base's die, which is how the change was found::
+
+    readback lef: pacc_slice is 138.24 x 138.24 um, not the die 169.344 x 112.320 um
+    readback gds: pacc_slice spans (0,0;138.24,138.24), not the die 0 0 169.344 112.32
+
+With its own die the square's read-back passed 8 of 8 in the release 1.4 run (three corners of
+abstract and model, func and shift at SS and FF, and the GDS), and the base's 10 of 10.
+
 Not read
 --------
 
