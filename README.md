@@ -48,8 +48,10 @@ built unchanged beside it and signed off again at both grades.
   command's frozen check then listed 812 changed connections and 386 moved cells
   (runs/base_compare.rst). The frozen check refuses two identical files, so on equal layouts the
   byte comparison stands alone.
-- The floorplan check takes every target from the layout's own settings and runs on both layouts
-  in CI and in `make signoff`. Held to the base's targets, the square fails 11 items
+- The floorplan check takes the aspect ratio, the macro plan's rules and the pin file from the
+  layout's own settings, with the base's values unchanged; the utilization band, the reserved
+  tracks and the spares' reach are the same for both. It runs on both layouts in CI and in
+  `make signoff`. Held to the base's targets, the square fails 11 items
   (runs/floorplan_check.rst).
 - The closure record of release 1.3 now names the five worst setup classes of the released layout
   at 800 ps (L2, runs/closure_release_1_3.rst).
