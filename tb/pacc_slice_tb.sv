@@ -129,6 +129,7 @@ module pacc_slice_tb;
   logic [7:0]  ring_in_data;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
+  logic        scan_en;
   wire  [9:0]  scan_out;
 
   pacc_slice dut (
@@ -156,7 +157,7 @@ module pacc_slice_tb;
     .ring_in_data      (ring_in_data),
     .ring_out_valid    (ring_out_valid),
     .ring_out_data     (ring_out_data),
-    .scan_en           (1'b0),
+    .scan_en           (scan_en),
     .scan_in           (10'd0),
     .scan_out          (scan_out)
   );
@@ -538,6 +539,17 @@ module pacc_slice_tb;
     return left > right ? left : right;
   endfunction
 
+  // census probe of the local gates' test enables
+
+  initial begin
+    scan_en = 1'b0;
+    scan_en_level = 1'b0;
+    #(SCAN_PROBE_FROM_NS);
+    scan_en = 1'b1;
+    #(SCAN_PROBE_TO_NS - SCAN_PROBE_FROM_NS);
+    scan_en = 1'b0;
+  end
+
   // clocks
 
   initial begin
@@ -783,8 +795,35 @@ module pacc_slice_tb;
     end
   endfunction
 
+  // local and port gates below the regional ones
+  function automatic void census_report();
+    string line;
+    line = "clock gate census:";
+    for (int gate = 0; gate < GATES; gate++) begin
+      line = {line, $sformatf(" %s %0d regional %0d local", gate_name(gate), gate_instances[gate],
+                              local_instances[gate])};
+    end
+    $display("%s, %0d in no region", line, stray_instances);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (local_instances[gate] > 0) begin
+        $display("clock gate census: a local gate of region %s is %s", gate_name(gate),
+                 local_path[gate]);
+      end
+    end
+    test_enable_report();
+  endfunction
+
+  function automatic void test_enable_report();
+    if (test_enable_faults > 0) begin
+      fail($sformatf("%0d local clock gate checks found a test enable that is not scan_en, such as %s",
+                     test_enable_faults, test_enable_path));
+      test_enable_faults = 0;
+    end
+  endfunction
+
   function automatic void gates_decide();
     int reporting;
+    int locals;
     gates_decided = 1'b1;
     reporting = 0;
     for (int gate = 0; gate < GATES; gate++) begin
@@ -798,10 +837,17 @@ module pacc_slice_tb;
       gate_samples_seen[gate] = gate_samples[gate] - 1;
     end
     if (stray_instances > 0) begin
-      fail($sformatf("%0d clock gate instances outside the four gates, such as %s", stray_instances,
+      fail($sformatf("%0d clock gate instances in no region, such as %s", stray_instances,
                      stray_path));
     end
-    if (reporting == 0 && stray_instances == 0) begin
+    locals = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      locals += local_instances[gate];
+    end
+    if (reporting > 0 || stray_instances > 0 || locals > 0) begin
+      census_report();
+    end
+    if (reporting == 0 && stray_instances == 0 && locals == 0) begin
       $display("gate rules not checked: no clock gate instance reports, since the netlist has none or no checker is bound to it");
       return;
     end
@@ -1008,6 +1054,7 @@ module pacc_slice_tb;
   function automatic void gate_report();
     string line;
     longint misses;
+    test_enable_report();
     if (!gates_watched) begin
       return;
     end
