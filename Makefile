@@ -222,8 +222,8 @@ ci-flow: check-floorplan
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(SIGNOFF) run signoff/$(TOP)_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_1250
-	$(SIGNOFF) run signoff/$(TOP)_square.toml --only lock -j 8 --out build/signoff_ci_square
-	$(MAKE) bank-saturation region-edges
+	$(SIGNOFF) run signoff/$(TOP)_square.toml --only lock,design,bench -j 8 --out build/signoff_ci_square
+	$(MAKE) bank-saturation region-edges census-cases
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
@@ -240,8 +240,10 @@ ci:
 # --record for every configuration, SIGNOFF_FLAGS_<layout> for one layout's alone.
 SIGNOFF_FLAGS ?= -j $(THREADS)
 LAYOUTS := pacc_slice pacc_slice_square
-LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed
-PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges
+LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
+  census-netlists
+PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
+  census-cases
 RUN_LOGS := build/logs
 SIGNOFF_RUNS := pacc_slice pacc_slice_1250 pacc_slice_square
 

@@ -134,3 +134,57 @@ region-edges:
 	  && ! grep -q -e "^ERROR" -e "^simulator exit" $(REGION_EDGES_DIR)/run.log \
 	  || { grep -m 3 ERROR $(REGION_EDGES_DIR)/run.log; echo "region-edges: FAIL"; exit 1; }
 	echo "region-edges: PASS"
+
+# clock gate census on scratch copies of the RTL
+# Each case is a patch applied to a copy of rtl/ and run on the bench with the gate checkers
+# bound. The census must fail a second banks gate, a gate in a unit that no region serves and a
+# local gate whose test enable is tied low, and pass local gates in the bank engines.
+CENSUS_DIR := $(BENCH_DIR)/census
+CENSUS_TABLE := tests/cases/census.tsv
+CENSUS_CASES = $(shell tail -n +2 $(CENSUS_TABLE) | cut -f 1)
+CENSUS_TEST ?= conflicts
+CENSUS_BENCH_FILES := $(filter-out tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv tb/pacc_slice_tb.sv
+
+census_run = mkdir -p $(CENSUS_DIR)/$(1) && cp -r rtl $(CENSUS_DIR)/$(1)/ \
+  && patch -s -p1 -d $(CENSUS_DIR)/$(1) < tests/cases/census_$(1).patch \
+  || { echo "census case $(1): the patch does not apply"; exit 1; }; \
+  $(call check_sim,$(BENCH_TOP)) $(addprefix $(CENSUS_DIR)/$(1)/,$(RTL_FILES)) $(CENSUS_BENCH_FILES) \
+  +test=$(CENSUS_TEST) +seed=1 +period_ns=0.8888 \
+  > $(CENSUS_DIR)/$(1)/bench.log 2>&1 || echo "simulator exit $$?" >> $(CENSUS_DIR)/$(1)/bench.log;
+
+.PHONY: census-cases
+census-cases:
+	rm -rf $(CENSUS_DIR)
+	mkdir -p $(CENSUS_DIR)
+	$(foreach case,$(CENSUS_CASES),$(call census_run,$(case)))
+	scripts/census_cases.sh $(CENSUS_TABLE) $(CENSUS_DIR)
+
+# the census and the gate rules on a netlist, over every run of the bench
+CENSUS_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
+CENSUS_NETLIST_DIR := $(CHECKS_DIR)/census
+CENSUS_NETLIST_TESTS ?= workload idle conflicts saturation backpressure ring markers reset_core+reset_window \
+  reset_fab reset_ring reset_all reset_crossing
+CENSUS_NETLIST_BENCH := $(filter-out sim/% tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv tb/pacc_slice_tb.sv
+CENSUS_NETLIST_LINE := clock gate census: input 1 regional 0 local banks 1 regional 0 local drain 1 regional 0 local classifier 1 regional 0 local, 0 in no region
+
+.PHONY: census-netlists
+census-netlists: $(CELL_MODELS)
+	rm -rf $(CENSUS_NETLIST_DIR)
+	mkdir -p $(CENSUS_NETLIST_DIR)
+	status=0; \
+	for netlist in $(CENSUS_NETLISTS); do \
+	  test -f $$netlist || { echo "missing $$netlist"; exit 1; }; \
+	  name=$$(echo $$netlist | awk -F / '{ print $$(NF - 2) "_" $$(NF - 1) "_" $$NF }' | sed 's/\.v$$//'); \
+	  for test in $(CENSUS_NETLIST_TESTS); do \
+	    log=$(CENSUS_NETLIST_DIR)/$$name.$$test.log; \
+	    $(call check_sim_gates,$(BENCH_TOP)) $(CELL_MODELS) $(MACRO_MODELS) $(CENSUS_NETLIST_BENCH) $$netlist \
+	      +test=$$test +seed=1 +period_ns=0.8888 > $$log 2>&1 || echo "simulator exit $$?" >> $$log; \
+	    if grep -q '^simulator exit' $$log || [ "$$(grep '^BENCH ' $$log | tail -n 1)" != "BENCH PASS" ] \
+	      || ! grep -q -F "$(CENSUS_NETLIST_LINE)" $$log; then \
+	      echo "$$netlist $$test: FAIL ($$(grep -m 1 'ERROR\|BENCH FAIL\|simulator exit' $$log))"; status=1; \
+	    else \
+	      echo "$$netlist $$test: pass, four regional gates and no other"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
