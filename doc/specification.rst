@@ -580,6 +580,24 @@ bound to the ICG cell. The command runs that build for coverage and mutants.
 Rules 1 and 4 together fix when every gate closes: a gate held open, or one that opens with no
 work, fails rule 4; a gate that misses its work fails rules 1 to 3, rule 5 or the data checks.
 
+The same checkers take a census of the clock gate cells. The four regional gates are known by
+their instance names and must stand exactly once each. Any other gate cell is a local or port
+gate and belongs to the region of the unit that holds it:
+
+==================  =========================================================
+Region              Units
+==================  =========================================================
+input and tables    u_input0, u_input1, u_router
+banks               u_bank0 to u_bank7
+drain and rotation  u_drain, u_divider, u_rotator
+classifier          u_classifier, u_result_fifo
+==================  =========================================================
+
+A gate cell in any other unit fails, and so does a local or port gate whose test enable does not
+follow scan_en. The testbench raises scan_en once, from 0.02 to 0.06 ns, before any clock edge,
+and holds it low afterwards. Local and port gates must not take a regional gate's name
+(u_gate_banks and the like), which would count as a second regional gate.
+
 Clock tree
 ----------
 
