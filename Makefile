@@ -9,6 +9,7 @@ include tools/tools.mk
 LAYOUT_PLANS := $(sort $(LAYOUT_PLAN) flow/$(LAYOUT)/plan.tcl)
 include flow/config.mk
 include checks.mk
+include power.mk
 include bench.mk
 include flow/back.mk
 include flow/eco.mk
