@@ -986,8 +986,6 @@ def main():
         row = table[(module_of(unit), register)]
         load = group_cycles[(unit, register)] / cycles
         count = math.ceil(entry["flops"] / args.group_limit)
-        saving = (entry["clock_pin"] + entry["tree"]) * (1.0 - load) - count * gate_power
-        saving_leaf = (entry["clock_pin"] + entry["leaf"]) * (1.0 - load) - count * gate_power
         names = register_flops[(unit, register)]
         enable = None
         if row["module"] in GATED_MODULES:
@@ -995,6 +993,12 @@ def main():
                 enable = sum(flop_high[name] for name in names) / (len(names) * cycles)
             elif row["load_enable"].strip() == "every edge":
                 enable = 1.0
+
+        # a group alone behind gates of its own opens on its load enable where the RTL dump
+        # gives it, else on its value changes
+        open_share = load if enable is None else enable
+        saving = (entry["clock_pin"] + entry["tree"]) * (1.0 - open_share) - count * gate_power
+        saving_leaf = (entry["clock_pin"] + entry["leaf"]) * (1.0 - open_share) - count * gate_power
         entry.update(row=row, load=load, gates=count, saving=saving, saving_leaf=saving_leaf,
                      changed=group_cycles[(unit, register)], enable=enable)
         register_table_rows.append((unit, register, entry))
@@ -1140,13 +1144,13 @@ def main():
     lines.append("")
     lines.append("top register groups by power")
     lines.append(f"{'unit':<14}{'register':<24}{'flops':>6} {'reset':<6}{'change':>7}{'enable':>7}{'power':>8}"
-                 f"{'clock pin':>10}{'tree':>7}{'saving':>8} candidate")
+                 f"{'clock pin':>10}{'leaf':>7}{'saving':>8} candidate")
     lines.append(f"{'':<14}{'':<24}{'':>6} {'':<6}{'share':>7}{'share':>7}{'uW':>8}{'uW':>10}{'uW':>7}{'uW':>8}")
     for unit, register, entry in register_table_rows[:15]:
         enable = "-" if entry["enable"] is None else f"{entry['enable']:.3f}"
         lines.append(f"{unit:<14}{register:<24}{entry['flops']:>6} {entry['row']['reset']:<6}{entry['load']:7.3f}"
-                     f"{enable:>7}{uw(entry['power']):8.1f}{uw(entry['clock_pin']):10.1f}{uw(entry['tree']):7.1f}"
-                     f"{uw(entry['saving']):8.1f} {'yes' if entry['row']['is_candidate'] else 'no'}")
+                     f"{enable:>7}{uw(entry['power']):8.1f}{uw(entry['clock_pin']):10.1f}{uw(entry['leaf']):7.1f}"
+                     f"{uw(entry['saving_leaf']):8.1f} {'yes' if entry['row']['is_candidate'] else 'no'}")
 
     # Each gate saves its flops' clock pins and their share of the leaf drivers at the region's
     # edges where its enable is low, less one gate. The full tree share is kept for reference.
