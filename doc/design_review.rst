@@ -497,3 +497,69 @@ the run or test that covers it, from the release 1.4 sign-off run unless stated.
      - The closure record names the five worst setup classes of the released layout at 800 ps.
      - make endpoint-classes CLASS_SLACK_MAX=60 (run record Closing the 1.25 GHz grade, section
        Worst classes after the fixes)
+
+Release 1.5
+===========
+
+The plan's section on release 1.5 (power recovery at full load) was reviewed before any change,
+which gave P1 to P5. N1 and N2 came from the review of release 1.4 as delivered. The first step of
+the release, the testbench's clock-gate census and the breakdown of release 1.4's power, covers
+P3 and P5; the other rows name the runs that will cover them once the gates are built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Gating by load share picks control registers: a stage valid behind a gate on its own
+       input's valid never clears, and a drain flag, clear sweep or synchronous reset behind a
+       closed gate stops.
+     - serious
+     - A local group holds only data registers with no reset whose value is ignored while their
+       valid is low. The register table of the power breakdown marks every valid, flag, counter,
+       sweep, state and reset flop as no candidate.
+     - register table (run record Power of release 1.4 at full load); later the reset, conflict
+       and drain runs, the gate-level runs from random starts and the gate activity run
+   * - P2
+     - One enable for both write-behind copies loses the three-cycle forward.
+     - serious
+     - One enable a stage: the first copy on the write enable, the second on the first copy's
+       valid, two gates in each bank engine.
+     - local gate table of the power breakdown; later the conflicts run (same pixel one to four
+       cycles apart)
+   * - P3
+     - The bench's census accepts only the four regional gates, so the first local gate fails
+       every run, the mutant check and CI.
+     - serious
+     - The census attributes local and port gates to the region of the unit that holds them and
+       still fails a second regional gate, a gate in no region and a local gate whose test
+       enable is not scan_en. Changed alone, with no RTL change.
+     - make census-cases (five cases, three of them the failures asked for); the release 1.4 RTL
+       under the three configurations' lock, design and bench checks; make census-netlists on
+       the release 1.4 netlists (run record Clock gate census)
+   * - P4
+     - A bank's accumulate loop split across local gates can lose 30 ps of its 27.6 ps at 800 ps.
+     - serious
+     - The arrival offset between the gates of one bank's loop and chain is bounded at 10 ps at
+       SS and FF and reported, with the loop's slack at 800 ps.
+     - later: the trunk report's offsets and make endpoint-classes at 800 ps
+   * - P5
+     - 9.36 and 9.34 mW accepted a cut of 19.97%.
+     - minor
+     - The target is a ratio of at most 0.80, stated as 9.35, 10.36 and 9.33 mW.
+     - run record Power of release 1.4 at full load, section Against the target
+   * - N1
+     - The worst IR drop lies at an east bank that no M9 strap covers.
+     - minor
+     - The next grid change places the straps so that every macro flush with an edge has one.
+     - later: the IR check's worst point on the next layout
+   * - N2
+     - The square's metal-change path is untried.
+     - minor
+     - The next metal-only change is tried on both layouts.
+     - later: make metal-change on each layout

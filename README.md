@@ -15,8 +15,9 @@ and square (pacc_slice_square, 1.125 GHz).
 
 ## Status
 
-This is release 1.4 of pacc_slice, at commit 5782f2c. The commits after it add run records and
-documents only. Release 1.4 adds **pacc_slice_square**, the same slice in a square outline for a
+This is release 1.4 of pacc_slice, at commit 5782f2c. The commits after it add run records,
+documents, the testbench's clock-gate census and the power breakdown (below), and change neither the
+RTL nor the layouts. Release 1.4 adds **pacc_slice_square**, the same slice in a square outline for a
 camera that places the 16 slices in a 4 x 4 grid: the RTL of release 1.3 (REGIONS = 12), the same
 ports on the same edges, the 1.125 GHz grade alone, with its own floorplan, pins, clock trunk,
 power grid and hold margin (signoff/pacc_slice_square.toml). The 1.5:1 layout of release 1.3 is
@@ -71,6 +72,23 @@ is no signoff/pending.
 Release 1.3 builds with `git checkout d654aa4` followed by `make signoff`, release 1.2 at b976d98,
 release 1.1 at fd7f786 and release 1.0 at c242676 (runs/signoff_release_1_3.rst and the records
 of the earlier releases).
+
+After release 1.4, the first step of release 1.5 (power recovery at full load) has landed, with no
+change to the RTL or the layouts. Release 1.4 remains the release, and every figure below is that of
+5782f2c.
+
+- The testbench's clock-gate census accepts local and port gates. Each gate cell other than the
+  four regional gates belongs to the region of the unit that holds it. A second regional gate, a
+  gate in no region and a local or port gate whose test enable does not follow scan_en fail
+  (runs/gate_census.rst, `make census-cases`). The bench passes the lock, design and bench checks
+  of all three configurations in CI, and on the release 1.4 netlists.
+- The power of release 1.4 in the workload window is broken down by group, unit, register group
+  and candidate local gate (runs/power_release_1_4.rst, `make power-breakdown` at 0d62d7a on the
+  release run's build of 5782f2c). The flop clock
+  pins of the input and banks regions take 5.397 of the 11.695 mW, and local gates under the
+  plan's rule, with gates on the bank SRAM ports, would bring the standard-cell power to an
+  estimated 6.594, 7.287 and 6.645 mW (0.56 to 0.57 of release 1.4) under the three
+  configurations, below the targets of 9.35, 10.36 and 9.33 mW.
 
 The square beside the base at 888.8 ps, both from that release run:
 
@@ -128,19 +146,25 @@ What stays open or limited:
 - The DRC deck runs on 40 of the square's 196 windows and 41 of the base's 204, and markers in
   rules that stock blocks also break are not judged. Capture mode is neither timed nor simulated, and idle power was measured at the typical
   corner only.
+- The census attributes a gate by the unit that holds it, not by the clock that reaches it, so a
+  local gate fed from the ungated clk_core or from clk_fab inside a unit of a region would pass
+  it. The regional gates' test enables are not checked by the bench.
+- The power breakdown's savings are estimates on the release 1.4 clock tree. They leave out the
+  new gates' enable logic and the tree as it will be rebuilt, and only the workload window was
+  broken down.
 - The requirement lines that have no figure or test are listed in runs/requirements.rst, and the
   limits for chip integration in doc/integration.rst, section Open items.
 
 ## Building and testing
 
     make ci          # the CI test: sign-off's lock, design, bench, coverage and mutants checks
-                     # (lock, design and bench of the 1.25 GHz grade, lock of the square), the
-                     # focused runs, both layouts' flow to placement with the floorplan check,
-                     # equivalence of the placed netlists, the early sign-off of both
+                     # (lock, design and bench of the 1.25 GHz grade and of the square), the
+                     # focused runs and census cases, both layouts' flow to placement with the
+                     # floorplan check, equivalence of the placed netlists, the early sign-off of both
     make signoff     # both layouts from the RTL to GDS and release 1.3 beside them, the sign-off
                      # command under all three configurations, each layout's checks, trunk and risk
-                     # reports, views read back and equivalence, the base comparison and the tests
-                     # below
+                     # reports, views read back, equivalence and the census on its netlists, the
+                     # base comparison and the tests below
     make gds views   # the 1.5:1 layout's GDS and hand-off views (doc/integration.rst)
     make gds views LAYOUT=pacc_slice_square  # the square's, under build/square/flow
     make base-compare        # the base built here against the build of release 1.3
@@ -152,6 +176,9 @@ What stays open or limited:
     make latency-figure      # the largest port-to-bank latency over the bench runs at 0.8 ns
     make bank-saturation     # saturation from every forwarding source of a bank
     make region-edges        # pixels on and next to every region's circle
+    make census-cases        # the clock-gate census on patched copies of the RTL
+    make census-netlists     # the bench with the gate checkers on the synthesized and final netlists
+    make power-breakdown     # the workload window's power by group, unit, register and local gate
     make endpoint-classes CLASS_SLACK_MAX=ps  # setup endpoints under a slack by unit and class
     make pin-file PIN_SOURCE=def PIN_SOURCE_NAME=text  # the pin file from a routed layout
     make metal-change ECO_EDIT=file  # a change in metal on the routed layout, with every other net held
