@@ -192,7 +192,7 @@ with the whole tree's share  6.306      6.966      6.348
 
 The rule reaches 0.80 under all three configurations in this estimate: the bank engines alone
 save 4.4 mW at 1.125 GHz, because each engine takes an update in about one cycle in four while
-all 3,112 of its candidate flops take every edge. The lowest figure that the candidate groups
+the 3,112 candidate flops of the eight engines take every edge. The lowest figure that the candidate groups
 give is 6.594, 7.287 and 6.645 mW. It is an estimate on the release 1.4 tree. It leaves out the
 enable logic of the new gates, the tree as it will be rebuilt around them, any change to the
 data side, and the regional gate's power taken as a local gate's overstates a gate that drives
@@ -224,12 +224,12 @@ workload_ns              18,650.6   19,311.2   18,650.6
 =======================  =========  =========  ==========
 
 The command averages over the whole workload run, whose length it reports as workload_ns:
-reset, the table loads over the ring, four frames with their drains and the idle end, not the
-2,000 full-load cycles of the project's check. Its standard-cell part is therefore below the
-full-load figure (9.586 against 11.695 mW). The fixed macro powers of the requirements (3 mW a
-bank macro and 2 mW a table macro, scaled to 3.34 and 2.23 mW in the 1.25 GHz configuration's
-limits) are added to each macro instance's Liberty power in the macro group, so 28.0 or 31.18 mW
-of the total is fixed whatever the activity. ``power/instances.tsv`` of each run gives the
+reset, the table loads over the ring, four frames with their drains and the cycles after them,
+not the 2,000 full-load cycles of the project's check. Its standard-cell part is therefore below
+the full-load figure (9.586 against 11.695 mW). The fixed macro powers of the requirements (3 mW
+a bank macro and 2 mW a table macro, 3.34 and 2.23 mW in the 1.25 GHz configuration's limits)
+are added to each macro instance's Liberty power in the macro group, so 28.0 or 31.18 mW of the
+total is fixed whatever the activity. ``power/instances.tsv`` of each run gives the
 Liberty part by macro: 27.370 mW for the eight banks and 2.366 mW for the two tables at
 1.125 GHz. The command notes that glitch power is left out and that the macros' power is an
 estimate.
