@@ -1,6 +1,7 @@
 module bank_engine (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        update_valid,
   input  logic [6:0]  update_address,
@@ -100,6 +101,61 @@ module bank_engine (
 
   logic [6:0]  clear_address;
 
+  logic        clk_input_stage;
+  logic        clk_read_stage;
+  logic        clk_read_data_stage;
+  logic        clk_result_stage;
+  logic        clk_behind1;
+  logic        clk_behind2;
+
+  // local clock gates
+  // Each gate clocks data registers that have no reset and are ignored while their stage valid is
+  // low. The valids, the drain flags and the clear sweep stay on the bank clock, so reset and
+  // clear act on them at every edge.
+  clock_gate u_local_input (
+    .clk(clk),
+    .enable(update_valid || drain_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_input_stage)
+  );
+
+  clock_gate u_local_read (
+    .clk(clk),
+    .enable(input_valid || drain_input_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_read_stage)
+  );
+
+  clock_gate u_local_read_data (
+    .clk(clk),
+    .enable(access_valid || access_drain),
+    .test_enable(scan_en),
+    .gated_clk(clk_read_data_stage)
+  );
+
+  clock_gate u_local_result (
+    .clk(clk),
+    .enable(accumulate_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_result_stage)
+  );
+
+  // Each write-behind copy is enabled by the valid of the data that it loads. The second copy
+  // loads at the edge after the write, when write_enable has already fallen.
+  clock_gate u_local_behind1 (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk_behind1)
+  );
+
+  clock_gate u_local_behind2 (
+    .clk(clk),
+    .enable(behind1_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_behind2)
+  );
+
   // bank input register, edge 4
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -111,17 +167,14 @@ module bank_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      input_address <= update_address;
-      input_pair <= update_pair;
-      input_cosine <= update_cosine;
-      input_sine <= update_sine;
-      input_lanes <= update_lanes;
-    end
-    if (drain_valid) begin
-      drain_input_address <= drain_address;
-    end
+  // An update and a drain read never arrive together, so one gate serves both addresses.
+  always_ff @(posedge clk_input_stage) begin
+    input_address <= update_address;
+    input_pair <= update_pair;
+    input_cosine <= update_cosine;
+    input_sine <= update_sine;
+    input_lanes <= update_lanes;
+    drain_input_address <= drain_address;
   end
 
   // sram read, edge 5
@@ -132,6 +185,7 @@ module bank_engine (
 
   bank_ram u_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
@@ -150,7 +204,7 @@ module bank_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read_stage) begin
     access_address <= read_address;
     access_pair <= input_pair;
     access_cosine <= input_cosine;
@@ -176,7 +230,7 @@ module bank_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read_data_stage) begin
     accumulate_address <= access_address;
     accumulate_pair <= access_pair;
     accumulate_cosine <= access_cosine;
@@ -200,7 +254,7 @@ module bank_engine (
   assign drop_behind2 = behind1_near_full && (behind1_word.count[0] || access_pair);
   assign drop_stored = &read_data[11:1] && (read_data[0] || access_pair);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read_data_stage) begin
     drop <= match_result ? drop_result
           : match_behind1 ? drop_behind1
           : match_behind2 ? drop_behind2
@@ -239,7 +293,7 @@ module bank_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_result_stage) begin
     result_address <= accumulate_address;
     result_lanes <= accumulate_lanes;
     result_word <= next_word;
@@ -276,10 +330,13 @@ module bank_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_behind1) begin
     behind1_address <= write_address;
     behind1_word <= write_data;
     behind1_near_full <= result_valid && result_near_full;
+  end
+
+  always_ff @(posedge clk_behind2) begin
     behind2_word <= behind1_word;
   end
 

@@ -1,6 +1,7 @@
 module bank_router (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic [1:0]   lane_valid,
   input  logic [19:0]  lane_pixel,
@@ -36,6 +37,7 @@ module bank_router (
 
   logic [7:0]  take0;
   logic [7:0]  take1;
+  logic [7:0]  dispatch_clk;
 
   assign pixel0 = lane_pixel[9:0];
   assign pixel1 = lane_pixel[19:10];
@@ -85,15 +87,23 @@ module bank_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
+  // each bank's dispatch register has a clock gate of its own
+  for (genvar bank = 0; bank < 8; bank++) begin : dispatch
+    clock_gate u_local_dispatch (
+      .clk(clk),
+      .enable(take0[bank] || take1[bank]),
+      .test_enable(scan_en),
+      .gated_clk(dispatch_clk[bank])
+    );
+
+    always_ff @(posedge dispatch_clk[bank]) begin
       if (take0[bank]) begin
         bank_address[7*bank +: 7] <= pixel0[9:3];
         bank_pair[bank] <= same_pixel;
         bank_cosine[13*bank +: 13] <= slot0_cosine;
         bank_sine[13*bank +: 13] <= slot0_sine;
         bank_lanes[2*bank +: 2] <= slot0_lanes;
-      end else if (take1[bank]) begin
+      end else begin
         bank_address[7*bank +: 7] <= pixel1[9:3];
         bank_pair[bank] <= 1'b0;
         bank_cosine[13*bank +: 13] <= slot1_cosine;

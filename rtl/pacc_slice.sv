@@ -165,6 +165,7 @@ module pacc_slice #(
     .clk_input(clk_input),
     .reset(core_reset),
     .fab_reset(fab_reset_in_core),
+    .scan_en(scan_en),
     .photon_valid(photon0_valid),
     .photon_pixel(photon0_pixel),
     .photon_microtime(photon0_microtime),
@@ -197,6 +198,7 @@ module pacc_slice #(
     .clk_input(clk_input),
     .reset(core_reset),
     .fab_reset(fab_reset_in_core),
+    .scan_en(scan_en),
     .photon_valid(photon1_valid),
     .photon_pixel(photon1_pixel),
     .photon_microtime(photon1_microtime),
@@ -236,6 +238,7 @@ module pacc_slice #(
   bank_router u_router (
     .clk(clk_input),
     .reset(core_reset),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
     .lane_pixel(lane_pixel),
     .lane_cosine(lane_cosine),
@@ -263,6 +266,7 @@ module pacc_slice #(
   bank_engine u_bank0 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[0]),
     .update_address(bank_address[6:0]),
     .update_pair(bank_pair[0]),
@@ -282,6 +286,7 @@ module pacc_slice #(
   bank_engine u_bank1 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[1]),
     .update_address(bank_address[13:7]),
     .update_pair(bank_pair[1]),
@@ -301,6 +306,7 @@ module pacc_slice #(
   bank_engine u_bank2 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[2]),
     .update_address(bank_address[20:14]),
     .update_pair(bank_pair[2]),
@@ -320,6 +326,7 @@ module pacc_slice #(
   bank_engine u_bank3 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[3]),
     .update_address(bank_address[27:21]),
     .update_pair(bank_pair[3]),
@@ -339,6 +346,7 @@ module pacc_slice #(
   bank_engine u_bank4 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[4]),
     .update_address(bank_address[34:28]),
     .update_pair(bank_pair[4]),
@@ -358,6 +366,7 @@ module pacc_slice #(
   bank_engine u_bank5 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[5]),
     .update_address(bank_address[41:35]),
     .update_pair(bank_pair[5]),
@@ -377,6 +386,7 @@ module pacc_slice #(
   bank_engine u_bank6 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[6]),
     .update_address(bank_address[48:42]),
     .update_pair(bank_pair[6]),
@@ -396,6 +406,7 @@ module pacc_slice #(
   bank_engine u_bank7 (
     .clk(clk_banks),
     .reset(core_reset),
+    .scan_en(scan_en),
     .update_valid(bank_valid[7]),
     .update_address(bank_address[55:49]),
     .update_pair(bank_pair[7]),

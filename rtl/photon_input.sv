@@ -3,6 +3,7 @@ module photon_input (
   input  logic        clk_input,
   input  logic        reset,
   input  logic        fab_reset,
+  input  logic        scan_en,
 
   input  logic        photon_valid,
   input  logic [9:0]  photon_pixel,
@@ -60,6 +61,7 @@ module photon_input (
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
+  logic [1:0]  skid_clk;
 
   logic        head_valid;
   logic [9:0]  head_pixel;
@@ -177,10 +179,18 @@ module photon_input (
     end
   end
 
-  always_ff @(posedge clk_input) begin
-    if (skid_push) begin
-      skid_pixel[skid_write_pointer] <= capture_pixel;
-      skid_microtime[skid_write_pointer] <= capture_microtime;
+  // each entry has a clock gate of its own
+  for (genvar entry = 0; entry < 2; entry++) begin : skid
+    clock_gate u_local_entry (
+      .clk(clk_input),
+      .enable(skid_push && skid_write_pointer == 1'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk[entry])
+    );
+
+    always_ff @(posedge skid_clk[entry]) begin
+      skid_pixel[entry] <= capture_pixel;
+      skid_microtime[entry] <= capture_microtime;
     end
   end
 
