@@ -65,12 +65,17 @@ synthesize = mkdir -p $(1); rm -rf $(1)/stages; \
 	  || { tail -20 $(1)/synth.log; exit 1; }; \
 	grep -h "FLOW-04[0-2]" $(1)/synth.log
 
-# The four regional gates must come out as written, one ICG each.
+# The four regional gates must come out as written, one ICG each, and so must every local and
+# port gate: 12 in the input region and 64 in the banks region, none copied.
 CLOCK_GATES := u_gate_input u_gate_banks u_gate_drain u_gate_classifier
+LOCAL_GATES := 76
 check_gates = for gate in $(CLOCK_GATES); do \
 	  test "$$(grep -c -F "$$gate.u_icg " $(1))" = 1 || { echo "$(1): $$gate.u_icg missing or repeated"; rm -f $(1); exit 1; }; \
 	done; \
-	test "$$(grep -c "^ *ICG" $(1))" = 4 || { echo "$(1): other than four clock gates"; rm -f $(1); exit 1; }
+	test "$$(grep -c "^ *ICG" $(1))" = $$((4 + $(LOCAL_GATES))) || { echo "$(1): other than $$((4 + $(LOCAL_GATES))) clock gates"; rm -f $(1); exit 1; }; \
+	test "$$(grep "^ *ICG" $(1) | grep -c -E "u_(local|port)_[a-z0-9_]+(\\[[0-9]+\\])?\.u_icg ")" = $(LOCAL_GATES) \
+	  || { echo "$(1): other than $(LOCAL_GATES) local and port gates"; rm -f $(1); exit 1; }; \
+	test -z "$$(grep "^ *ICG" $(1) | awk '{ print $$2 }' | sort | uniq -d)" || { echo "$(1): a clock gate is repeated"; rm -f $(1); exit 1; }
 
 # region study: standard cells of the synthesized netlist for each REGIONS value
 SIZE_DIR := $(SYNTH_DIR)/size
