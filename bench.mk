@@ -135,19 +135,28 @@ region-edges:
 	  || { grep -m 3 ERROR $(REGION_EDGES_DIR)/run.log; echo "region-edges: FAIL"; exit 1; }
 	echo "region-edges: PASS"
 
-# clock gate census on scratch copies of the RTL
-# Each case is a patch applied to a copy of rtl/ and run on the bench with the gate checkers
-# bound. The census must fail a second banks gate, a gate in a unit that no region serves and a
-# local gate whose test enable is tied low, and pass local gates in the bank engines.
+# clock gate census and bank port cases on scratch copies of the RTL
+# Each row of the table names a patch applied to a copy of rtl/, or '-' for the RTL as it stands,
+# and each copy runs one test with the gate and port checkers bound. The census must fail a second
+# banks gate, a gate in a unit that no region serves and a local gate whose test enable is tied
+# low or high, and pass the local and port gates of the RTL. The port checker must fail a read of
+# the word being written.
 CENSUS_DIR := $(BENCH_DIR)/census
 CENSUS_TABLE := tests/cases/census.tsv
 CENSUS_CASES = $(shell tail -n +2 $(CENSUS_TABLE) | cut -f 1)
 CENSUS_TEST ?= conflicts
-CENSUS_BENCH_FILES := $(filter-out tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv tb/pacc_slice_tb.sv
+PORT_WATCH_FILES := tests/ports/bank_port_watch.sv tests/ports/bank_port_bind.sv
+CENSUS_BENCH_FILES := $(filter-out tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv $(PORT_WATCH_FILES) tb/pacc_slice_tb.sv
 
-census_run = mkdir -p $(CENSUS_DIR)/$(1) && cp -r rtl $(CENSUS_DIR)/$(1)/ \
-  && patch -s -p1 -d $(CENSUS_DIR)/$(1) < tests/cases/census_$(1).patch \
-  || { echo "census case $(1): the patch does not apply"; exit 1; }; \
+census_patch = $(shell awk -F '\t' '$$1 == "$(1)" { print $$2 }' $(CENSUS_TABLE))
+
+# A patch that no longer fits must fail here rather than land on other lines, so it is applied
+# with no fuzz.
+copy_rtl = mkdir -p $(2) && cp -r rtl $(2)/ \
+  && { test "$(3)" = - || patch -s -p1 --batch --forward --fuzz=0 -d $(2) < tests/cases/$(3); } \
+  || { echo "$(1): the patch $(3) does not apply"; exit 1; };
+
+census_run = $(call copy_rtl,census case $(1),$(CENSUS_DIR)/$(1),$(call census_patch,$(1))) \
   $(call check_sim,$(BENCH_TOP)) $(addprefix $(CENSUS_DIR)/$(1)/,$(RTL_FILES)) $(CENSUS_BENCH_FILES) \
   +test=$(CENSUS_TEST) +seed=1 +period_ns=0.8888 \
   > $(CENSUS_DIR)/$(1)/bench.log 2>&1 || echo "simulator exit $$?" >> $(CENSUS_DIR)/$(1)/bench.log;
@@ -157,15 +166,15 @@ census-cases:
 	rm -rf $(CENSUS_DIR)
 	mkdir -p $(CENSUS_DIR)
 	$(foreach case,$(CENSUS_CASES),$(call census_run,$(case)))
-	scripts/census_cases.sh $(CENSUS_TABLE) $(CENSUS_DIR)
+	scripts/cases.sh census $(CENSUS_TABLE) $(CENSUS_DIR)
 
 # the census and the gate rules on a netlist, over every run of the bench
 CENSUS_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 CENSUS_NETLIST_DIR := $(CHECKS_DIR)/census
 CENSUS_NETLIST_TESTS ?= workload idle conflicts saturation backpressure ring markers reset_core+reset_window \
   reset_fab reset_ring reset_all reset_crossing
-CENSUS_NETLIST_BENCH := $(filter-out sim/% tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv tb/pacc_slice_tb.sv
-CENSUS_NETLIST_LINE := clock gate census: input 1 regional 0 local banks 1 regional 0 local drain 1 regional 0 local classifier 1 regional 0 local, 0 in no region
+CENSUS_NETLIST_BENCH := $(filter-out sim/% tb/pacc_slice_tb.sv,$(BENCH_FILES)) tb/gate_bind.sv $(PORT_WATCH_FILES) tb/pacc_slice_tb.sv
+CENSUS_NETLIST_LINE := clock gate census: input 1 regional 12 local banks 1 regional 64 local drain 1 regional 0 local classifier 1 regional 0 local, 0 in no region
 
 .PHONY: census-netlists
 census-netlists: $(CELL_MODELS)
@@ -183,8 +192,37 @@ census-netlists: $(CELL_MODELS)
 	      || ! grep -q -F "$(CENSUS_NETLIST_LINE)" $$log; then \
 	      echo "$$netlist $$test: FAIL ($$(grep -m 1 'ERROR\|BENCH FAIL\|simulator exit' $$log))"; status=1; \
 	    else \
-	      echo "$$netlist $$test: pass, four regional gates and no other"; \
+	      echo "$$netlist $$test: pass, four regional gates with their local and port gates"; \
 	    fi; \
 	  done; \
 	done; \
 	exit $$status
+
+# P1 and P2 mutants of the bank engine over every run of the bench
+# Each mutant is a patch applied to a copy of rtl/ and run on every test with the gate and port
+# checkers bound. It must fail at least one run, and every run that its row of the table names.
+MUTANT_DIR := $(BENCH_DIR)/mutants
+MUTANT_TABLE := tests/cases/mutants.tsv
+MUTANTS = $(shell tail -n +2 $(MUTANT_TABLE) | cut -f 1)
+MUTANT_TESTS ?= $(CENSUS_NETLIST_TESTS)
+MUTANT_LOG_LINES := 2000
+
+# A mutant can fail an assertion at every edge, so a long log keeps only its head and tail.
+mutant_run = $(call copy_rtl,mutant $(1),$(MUTANT_DIR)/$(1),$(1).patch) \
+  for test in $(MUTANT_TESTS); do \
+    log=$(MUTANT_DIR)/$(1)/$$test.log; \
+    $(call check_sim,$(BENCH_TOP)) $(addprefix $(MUTANT_DIR)/$(1)/,$(RTL_FILES)) $(CENSUS_BENCH_FILES) \
+      +test=$$test +seed=1 +period_ns=0.8888 > $$log 2>&1 || echo "simulator exit $$?" >> $$log; \
+    lines=$$(wc -l < $$log); \
+    if [ $$lines -gt $(MUTANT_LOG_LINES) ]; then \
+      { head -n $(MUTANT_LOG_LINES) $$log; echo "$$lines lines in all, cut here"; tail -n 20 $$log; } > $$log.cut \
+      && mv $$log.cut $$log; \
+    fi; \
+  done;
+
+.PHONY: gate-mutants
+gate-mutants:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	$(foreach mutant,$(MUTANTS),$(call mutant_run,$(mutant)))
+	scripts/cases.sh mutants $(MUTANT_TABLE) $(MUTANT_DIR) $(MUTANT_TESTS)

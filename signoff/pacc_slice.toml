@@ -15,6 +15,6 @@ sdc = ["constraints/pacc_slice.shift.sdc"]
 # of the same bench binds a checker to the ICG cell. It counts for coverage and mutants.
 [[extra_bench]]
 top = "pacc_slice_tb"
-files = ["sim/ICGx2_ASAP7_75t_R.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_128x64.sv", "model/pacc_model_pkg.sv", "tb/gate_watch.sv", "tb/gate_bind.sv", "tb/pacc_slice_tb.sv"]
+files = ["sim/ICGx2_ASAP7_75t_R.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_128x64.sv", "model/pacc_model_pkg.sv", "tb/gate_watch.sv", "tb/gate_bind.sv", "tests/ports/bank_port_watch.sv", "tests/ports/bank_port_bind.sv", "tb/pacc_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +seed=1", "+test=idle +seed=1", "+test=conflicts +seed=1", "+test=saturation +seed=1", "+test=backpressure +seed=1", "+test=ring +seed=1", "+test=markers +seed=1", "+test=reset_core+reset_window +seed=1", "+test=reset_fab +seed=1", "+test=reset_ring +seed=1", "+test=reset_all +seed=1", "+test=reset_crossing +seed=1"]
