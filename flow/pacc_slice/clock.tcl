@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set gates {input banks drain classifier}
+if {![info exists untapped_gates]} {
+  set untapped_gates {}
+}
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
@@ -19,6 +22,48 @@ proc add_cell {name master x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# local and port gates
+# Each local gate stands at the centre of the registers it clocks, and each port gate beside its
+# SRAM clock pin.
+set local_gates {}
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match *.u_local_*.u_icg [$inst getName]]} {
+    lappend local_gates $inst
+  } elseif {[string match *.u_port_*.u_icg [$inst getName]]} {
+    lappend port_gates $inst
+  }
+}
+foreach gate $local_gates {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+foreach gate $port_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      set macro_box [[$iterm getInst] getBBox]
+      set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2.0 : 0.5}]
+      $gate setLocation [expr {[$pin_box xMin] + round($side * $dbu)}] [$pin_box yMin]
+    }
+  }
+}
+puts "clock gates: [llength $local_gates] local gates at their registers' centres, [llength $port_gates] port gates at their SRAM pins"
+detailed_placement
 
 # trunk
 # clk_core enters at mid-height on the west edge and runs east through the gap of the west bank
@@ -46,11 +91,19 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 
 # taps
 # Each gate has a tap buffer of its own halfway between the trunk end and the gate. The fifth tap
-# takes every sink that is not behind a gate. New nets and cells never share a name, which the
+# takes every sink that is not behind a gate. A gate whose region has local gates takes its clock
+# from the trunk end itself, since its local gates add a stage to its tree. New nets and cells never share a name, which the
 # SPEF name map cannot tell apart.
 set tap_nets {}
+set untapped {}
 foreach gate $gates {
   set icg [$block findInst u_gate_$gate.u_icg]
+  if {$gate in $untapped_gates} {
+    [$icg findITerm CLK] disconnect
+    [$icg findITerm CLK] connect $previous
+    dict set untapped $gate [[[$icg findITerm GCLK] getNet] getName]
+    continue
+  }
   lassign [$icg getLocation] x y
   set tap [add_cell clk_core_tap_buffer_$gate BUFx6f_ASAP7_75t_L [expr {($trunk_end + $x / double($dbu)) / 2}] \
     [expr {($trunk_y + $y / double($dbu)) / 2}]]
@@ -89,29 +142,111 @@ if {[info exists ::env(TRUNK_HOOK)]} {
 
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own that arrives about 150 ps
-# before the registers. Their clock pins leave the build and get a driver on the register tree.
+# before the registers. The table clock pins leave the build and get a driver on the register
+# tree. A bank's pins hang on their port gates, which the tree takes as gates of its own.
 set macro_pins {}
+set port_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [string match *.u_port_*.u_icg [$gate getName]]} {
+      lappend port_pins [list $gate $iterm]
+    } else {
       lappend macro_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
 }
 
+# port gate drivers
+# A port gate cannot drive an SRAM clock pin's 25 fF quickly, so each gets a driver of its own
+# beside the pin.
+set port_drivers {}
+foreach entry $port_pins {
+  lassign $entry gate sram_pin
+  set macro [$sram_pin getInst]
+  set unit [regsub -all {u_|\.} [regsub {\.u_ram\.u_macro$} [$macro getName] {}] {}]
+  set port [expr {[[$sram_pin getMTerm] getName] eq "rclk" ? "read" : "write"}]
+  set pin_box [$sram_pin getBBox]
+  set macro_box [$macro getBBox]
+  set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1.0 : 0.5}]
+  set driver [add_cell clk_core_sram_driver_${unit}_$port BUFx6f_ASAP7_75t_L [expr {[$pin_box xMin] / double($dbu) + $side}] \
+    [expr {[$pin_box yMin] / double($dbu)}]]
+  set gate_net [$sram_pin getNet]
+  $sram_pin disconnect
+  [$driver findITerm A] connect $gate_net
+  [$driver findITerm Y] connect [odb::dbNet_create $block clk_core_sram_${unit}_$port]
+  $sram_pin connect [$block findNet clk_core_sram_${unit}_$port]
+  lappend port_drivers [list $driver $sram_pin $gate]
+}
+global_connect
+detailed_placement
+
 # regional trees
+# The local trees are built first and the regional ones after them, so that the tree builder
+# balances each local gate's branch against the ungated registers beside it.
 set tree_nets {}
 foreach gate $gates {
   lappend tree_nets [[[[$block findInst u_gate_$gate.u_icg] findITerm GCLK] getNet] getName]
 }
 lappend tree_nets clk_core_free clk_fab clk_ring
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+set local_nets {}
+foreach gate $local_gates {
+  lappend local_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_gate_clones
+
+# local trees
+# The gate drives one buffer, and that buffer drives every register of the group, so a local
+# gate and its buffer take the place of two stages of the regional tree. The buffers behind the
+# local gates and on the input and banks trees are SLVT, which keeps the registers behind the
+# local gates within the insertion limit.
+set emptied {}
+foreach gate $local_gates {
+  set local_net [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not [lmap iterm [$local_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "clock tree: [$gate getName] does not drive a single buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  foreach pin [branch_sinks $local_net] {
+    set iterm [$block findITerm $pin]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {$leaf ne $root} {
+      lappend emptied $leaf
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  $root swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+}
+foreach buffer [lsort -unique $emptied] {
+  set output [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set local_buffers [llength [get_cells clkbuf_*]]
+
+# The input and banks regions hold few ungated registers, and their trees reach the local gates
+# in larger clusters.
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 80 -no_gate_clones
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_gate_clones
+puts "clock tree: $local_buffers buffers behind local gates, [llength [get_cells clkbuf_*]] in all"
 
 # SRAM clock drivers
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a
@@ -127,8 +262,11 @@ foreach entry $macro_pins {
   if {![dict exists $sram_drivers $name]} {
     set nearest ""
     set nearest_distance 1e12
-    foreach sink [branch_sinks [$block findNet $root]] {
-      set leaf [[[[$block findITerm $sink] getNet] getFirstOutput] getInst]
+    foreach sink [tree_sinks [$block findNet $root]] {
+      if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+        continue
+      }
+      set leaf [[[$sink getNet] getFirstOutput] getInst]
       lassign [$leaf getLocation] x y
       set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
       if {$distance < $nearest_distance} {
@@ -190,14 +328,111 @@ dict for {name entry} $sram_drivers {
 }
 estimate_parasitics -placement
 
+# port gate driver sizes
+# Each port gate's driver takes the size whose arrival at the SRAM pin comes nearest the SRAM
+# lead ahead of the registers of the gate's own leaf net.
+foreach entry $port_drivers {
+  lassign $entry driver sram_pin gate
+  set leaf_net [[[$gate findITerm CLK] getNet] getName]
+  set best ""
+  set best_error 1e12
+  foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    $driver swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {[pins_mean [list [pin_name $sram_pin]]] + $sram_lead - [mean_arrival $leaf_net]}]
+    if {abs($error) < abs($best_error)} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $driver swapMaster [$db findMaster $best]
+  puts [format "clock tree: %s, %s, %+.1f ps from its aim" [$driver getName] $best $best_error]
+}
+estimate_parasitics -placement
+
+# survey
+foreach gate $local_gates {
+  set clock_pin [$gate findITerm CLK]
+  puts [format "local gate: %s clock pin %.1f ps, output %.1f ps, registers %.1f ps, feed %s" [$gate getName] \
+    [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise] \
+    [get_property [get_pins [pin_name [$gate findITerm GCLK]]] arrival_max_rise] \
+    [mean_arrival [[[$gate findITerm GCLK] getNet] getName]] [[$clock_pin getNet] getName]]
+}
+foreach gate $gates {
+  set root [[[$block findInst u_gate_$gate.u_icg] findITerm GCLK] getNet]
+  set pins {}
+  foreach sink [tree_sinks $root] {
+    set master [[$sink getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins [pin_name $sink]
+    }
+  }
+  puts [format "region survey: %s gate at %.1f, %d ungated registers at %.1f" $gate [get_property [get_pins u_gate_$gate.u_icg/CLK] arrival_max_rise] [llength $pins] [expr {[llength $pins] ? [pins_mean $pins] : 0}]]
+}
+
+# loop padding
+# A bank's gates on its accumulate loop and write-behind chain are padded up to the latest of
+# them, so the loop's launch and capture stay within a few picoseconds.
+proc pad_pin {pin cell} {
+  set block [ord::get_db_block]
+  set name [string map {/ _ . _ \\ {} [ _ ] _} $pin]
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name ${name}_pad -net_name ${name}_pad
+  return [pin_name [[[[[$block findITerm $pin] getNet] getFirstOutput] getInst] findITerm A]]
+}
+
+set pad_cell BUFx4f_ASAP7_75t_L
+foreach bank {0 1 2 3 4 5 6 7} {
+  set loop {}
+  foreach stage {read_data result behind1 behind2} {
+    set gate [$block findInst u_bank$bank.u_local_$stage.u_icg]
+    dict set loop [pin_name [$gate findITerm CLK]] [[[$gate findITerm GCLK] getNet] getName]
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set means {}
+    dict for {pin net} $loop {
+      dict set means $pin [mean_arrival $net]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {pin net} $loop {
+      if {$latest - [dict get $means $pin] > 5.0} {
+        set cell [expr {$latest - [dict get $means $pin] > 12.0 ? $pad_cell : "BUFx2_ASAP7_75t_L"}]
+        dict unset loop $pin
+        dict set loop [pad_pin $pin $cell] $net
+        incr padded
+      }
+    }
+    if {!$padded} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set means [lmap net [dict values $loop] {mean_arrival $net}]
+  puts [format "clock tree: bank %d loop gates %.1f to %.1f ps" $bank [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # tap padding
 # Every branch is padded at its tap with clock buffers until its mean arrival at SS is within half
 # a pad of the latest branch, and at least of the middle of the 270 to 350 ps window.
 set means {}
-dict for {name net} $tap_nets {
+dict for {name net} [dict merge $tap_nets $untapped] {
   dict set means $name [mean_arrival $net]
 }
 set target [tcl::mathfunc::max 310.0 {*}[dict values $means]]
+dict for {name net} $untapped {
+  set pin u_gate_$name.u_icg/CLK
+  set mean [dict get $means $name]
+  set pads 0
+  while {$target - $mean > 7.5 && $pads < 8} {
+    set pin [pad_pin $pin BUFx4f_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set mean [mean_arrival $net]
+    incr pads
+  }
+  puts [format "clock tree: branch %s %.1f ps, %d pads, %.1f ps" $name [dict get $means $name] $pads $mean]
+}
 dict for {name net} $tap_nets {
   set tap [$block findInst clk_core_tap_buffer_$name]
   lassign [$tap getLocation] x y
@@ -217,6 +452,9 @@ dict for {name net} $tap_nets {
 }
 detailed_placement
 set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_tap_* clk_core_free_pad_* clk_core_sram_driver_* u_gate_*.u_icg}]
+foreach gate [concat $local_gates $port_gates] {
+  $gate setDoNotTouch 1
+}
 
 # repair after the tree
 estimate_parasitics -placement

@@ -40,3 +40,29 @@ proc pins_mean {pins} {
 proc mean_arrival {net} {
   return [pins_mean [branch_sinks [[ord::get_db_block] findNet $net]]]
 }
+
+# clock pins below a net through buffers alone, a gate's clock pin counted as a sink
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && [regexp {^(BUF|CKINV|INV|HB)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}

@@ -12,11 +12,17 @@ set table_gap 16.0
 # M6 and M8 share one strap pitch, with each M8 strap centred over an M6 strap of its own net.
 set strap_pitch 5.4
 set m6_offset 1.206
-set m9_pitch 10.8
-set m9_offset 2.0
+# The M9 pitch and offset put a VDD and a VSS strap wholly over every macro flush with a core
+# edge, the west and east banks and both tables, each strap at least 0.37 um inside the macro.
+# The 10.8 um pitch of release 1.4 has no offset that does this at both side edges.
+set m9_pitch 9.18
+set m9_offset 1.24
 
 # clock trunk
+# The input and banks gates take the trunk end without a tap buffer, since their local gates
+# add a stage below them.
 set trunk_buffer_spacing 40.0
+set untapped_gates {input banks}
 
 # hold
 # Hold is mended over the whole routed layout up to a floor above zero, because sign-off times

@@ -37,11 +37,25 @@ if {$stage eq "global"} {
     while {![string match ICG* [[[[$root getFirstOutput] getInst] getMaster] getName]]} {
       set root [[[[$root getFirstOutput] getInst] findITerm A] getNet]
     }
+    # A bank SRAM's driver stands behind its port gate, and aims at the registers of the net that
+    # clocks that gate.
+    set gate [[$root getFirstOutput] getInst]
+    if {[string match *.u_port_*.u_icg [$gate getName]]} {
+      set root [[$gate findITerm CLK] getNet]
+    }
     set registers {}
-    foreach sink [branch_sinks $root] {
-      if {![[[[$block findITerm $sink] getInst] getMaster] isBlock]} {
-        lappend registers $sink
+    while {1} {
+      foreach sink [branch_sinks $root] {
+        if {![[[[$block findITerm $sink] getInst] getMaster] isBlock]} {
+          lappend registers $sink
+        }
       }
+      set above [[$root getFirstOutput] getInst]
+      if {[llength $registers] || ![string match BUF* [[$above getMaster] getName]]} {
+        break
+      }
+      # a leaf that clocks port gates alone aims at the net above it
+      set root [[$above findITerm A] getNet]
     }
     set srams [branch_sinks [[$driver findITerm Y] getNet]]
     $driver setDoNotTouch 0

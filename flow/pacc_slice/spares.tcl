@@ -35,11 +35,11 @@ foreach row [$block getRows] {
 }
 
 # Clusters keep off the clock trunk's line, from the clk_core pin to the middle of the core, and
-# off the locked clock gates there, where the trunk buffers, tap buffers and enable registers
-# are placed later.
+# off the locked regional clock gates there, where the trunk buffers, tap buffers and enable
+# registers are placed later.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_gate_*.u_icg [$inst getName]]} {
     lappend gates [$inst getBBox]
   }
 }

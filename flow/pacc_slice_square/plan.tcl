@@ -11,17 +11,20 @@ set table_place north
 set table_gap 18.4
 
 # power grid
-# The base's pitches and offsets from the core's south-west corner. The west and south macros
-# stand flush with those edges in both plans, so each keeps a VDD strap on M9 over it. Offsets
-# moved with the clock pin row and the centre line put the first VDD strap 5 um east of the west
-# banks, and sign-off read 3.01% of drop at the north-west bank.
+# M6 and M8 keep the base's pitch and offset from the core's south-west corner. M9 takes the
+# base's pitch with an offset of its own, which puts a VDD and a VSS strap wholly over each of the
+# ten macros, all flush with a core edge, each strap at least 0.26 um inside the macro. In release
+# 1.4 a first VDD strap 5 um east of the west banks gave 3.01% of drop at the north-west bank.
 set strap_pitch 5.4
 set m6_offset 1.206
-set m9_pitch 10.8
-set m9_offset 2.0
+set m9_pitch 9.18
+set m9_offset 1.75
 
 # clock trunk
+# The input and banks gates take the trunk end without a tap buffer, since their local gates
+# add a stage below them.
 set trunk_buffer_spacing 40.0
+set untapped_gates {input banks}
 
 # hold
 # Sign-off reads hold up to 3 ps below the routed timing for two causes. The port budgets'
