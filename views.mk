@@ -22,8 +22,8 @@ lef-reference:
 # supply straps over the macros
 # Every macro flush with a core edge must have an M9 VDD and an M9 VSS strap wholly over it.
 STRAP_CHECK_DEF ?= $(FINAL).def
-MACRO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+STRAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: strap-check
 strap-check:
-	python3 scripts/check_straps.py $(STRAP_CHECK_DEF) --lef $(MACRO_LEFS)
+	python3 scripts/check_straps.py $(STRAP_CHECK_DEF) --lef $(STRAP_LEFS)
