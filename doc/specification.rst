@@ -598,14 +598,87 @@ follow scan_en. The testbench raises scan_en once, from 0.02 to 0.06 ns, before 
 and holds it low afterwards. Local and port gates must not take a regional gate's name
 (u_gate_banks and the like), which would count as a second regional gate.
 
+Local and port gates
+--------------------
+
+Inside the input and banks regions, data registers that idle at full load take their clock
+through local gates, and each bank SRAM port through a port gate. Every one is a clock_gate
+instance under its regional gate, with scan_en as its test enable, so it is transparent in shift.
+A local group holds only data registers with no reset whose value is ignored while their valid is
+low. Every valid, drain or clear flag, counter, address sweep and reset flop stays on the regional
+clock, so a reset, a clear after an abort and the drain's flags act at every regional edge. Each
+register's gate is enabled by the valid of the data that it loads at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - gates (instances)
+     - enable
+     - registers (flops per gate)
+   * - u_input0 and u_input1, skid[i].u_local_entry (4)
+     - skid_push with the write pointer at entry i
+     - skid entry i (18)
+   * - u_router, dispatch[b].u_local_dispatch (8)
+     - take0[b] or take1[b]
+     - bank b's dispatch register (36)
+   * - u_bank<b>.u_local_input (8)
+     - update_valid or drain_valid
+     - update and drain addresses, pair, cosine, sine, lanes (43)
+   * - u_bank<b>.u_local_read (8)
+     - input_valid or drain_input_valid
+     - read stage payload (36)
+   * - u_bank<b>.u_local_read_data (8)
+     - access_valid or access_drain
+     - read-data stage: payload, forwarding selects, drop, SRAM read word (104)
+   * - u_bank<b>.u_local_result (8)
+     - accumulate_valid
+     - result register (72)
+   * - u_bank<b>.u_local_behind1 (8)
+     - write_enable
+     - first write-behind copy (71)
+   * - u_bank<b>.u_local_behind2 (8)
+     - behind1_valid
+     - second write-behind copy (63)
+   * - u_bank<b>.u_ram.u_port_read and u_port_write (16)
+     - read_enable and write_enable
+     - the bank SRAM's rclk and wclk
+
+The second write-behind copy loads at the edge after the write, when write_enable has fallen,
+so it takes the first copy's valid. An update and a drain read never reach a bank engine
+together, so one gate serves both of its input addresses. The read enable includes the 7-bit
+compare that keeps a read off the word being written, so its path to the port gate is timed. The
+tables read at every edge at full load and the drain and classifier stages load in nearly every
+cycle of a drain, so they stay on their regional clocks. The synthesized netlist must hold the 76
+gates once each.
+
+With rclk and wclk on separate gates, the SRAM model no longer sees a read of the word being
+written at the same edge, so a checker bound to each bank SRAM fails when one edge reads and
+writes the same word. The gate activity run counts, for each local and port gate over the
+workload and idle windows and the whole conflicts run, the edges at which it opens and those at
+which its registers must load: after which the stage's valid is high, for the second write-behind
+copy each edge at which the first copy's valid was high, for a skid entry each edge that moves
+the write pointer off it, and for a port each edge at which its enable pin is high. A gate closed
+at such an edge fails, and so does a gate whose open share exceeds its valid share by more than
+0.02 of the clk_core cycles, which is above the only excess that the RTL shows (0.007, the first
+write-behind copy at reset edges, where the clear sweep writes while its valid is held low).
+
 Clock tree
 ----------
 
 clk_core enters at the middle of the west edge. A trunk of large buffers on M6 with a non-default
-rule runs east through the west bank block's mid-height gap to the centre column. Four taps each
-drive exactly one gate, placed at the tap, and a fifth drives the ungated sinks. No gate is cloned
-below its tap. The tree under each gate is built on that gate's net alone, with the SRAM clock
-pins on the register tree.
+rule runs east through the west bank block's mid-height gap to the centre column. The drain and
+classifier gates each hang on a tap buffer of their own, a fifth tap drives the ungated sinks, and
+the input and banks gates take the trunk's end directly, since their local gates add a stage
+below them. No gate is cloned below its tap. The tree under each gate is built on that gate's net
+alone, with the table SRAM clock pins on the register tree.
+
+Each local gate stands at the centre of its registers and drives one buffer, which drives them
+all. The local trees are built before the input and banks trees, so the tree builder balances
+each gated branch against the ungated registers beside it. Each port gate stands beside its
+SRAM pin with a driver of its own. Insertion is at most 340 ps at SS at every sink behind a local
+or port gate, and the four gates of a bank's accumulate loop and write-behind chain
+(read_data, result, behind1, behind2) arrive within 10 ps of one another at SS and FF.
 
 .. list-table::
    :header-rows: 1

@@ -73,22 +73,37 @@ Release 1.3 builds with `git checkout d654aa4` followed by `make signoff`, relea
 release 1.1 at fd7f786 and release 1.0 at c242676 (runs/signoff_release_1_3.rst and the records
 of the earlier releases).
 
-After release 1.4, the first step of release 1.5 (power recovery at full load) has landed, with no
-change to the RTL or the layouts. Release 1.4 remains the release, and every figure below is that of
-5782f2c.
+After release 1.4, release 1.5 (power recovery at full load) is under way. Release 1.4 remains the
+release, and every figure in the table below is that of 5782f2c.
 
-- The testbench's clock-gate census accepts local and port gates. Each gate cell other than the
-  four regional gates belongs to the region of the unit that holds it. A second regional gate, a
-  gate in no region and a local or port gate whose test enable does not follow scan_en fail
-  (runs/gate_census.rst, `make census-cases`). The bench passes the lock, design and bench checks
-  of all three configurations in CI, and on the release 1.4 netlists.
-- The power of release 1.4 in the workload window is broken down by group, unit, register group
-  and candidate local gate (runs/power_release_1_4.rst, `make power-breakdown` at 0d62d7a on the
-  release run's build of 5782f2c). The flop clock
-  pins of the input and banks regions take 5.397 of the 11.695 mW, and local gates under the
-  plan's rule, with gates on the bank SRAM ports, would bring the standard-cell power to an
-  estimated 6.594, 7.287 and 6.645 mW (0.56 to 0.57 of release 1.4) under the three
-  configurations, below the targets of 9.35, 10.36 and 9.33 mW.
+- First step, with no RTL change: the testbench's clock-gate census accepts local and port gates
+  (runs/gate_census.rst), and the power of release 1.4 at full load is broken down by group, unit,
+  register group and candidate gate (runs/power_release_1_4.rst). The testbench as changed then
+  was locked again.
+- Second step, landed in part. The RTL has 76 local and port gates under the input and banks
+  gates (specification, section Local and port gates): six on each bank engine's data stages, one
+  on each bank's dispatch register in the router, one on each input skid entry, and one on each
+  bank SRAM's rclk and wclk. Every valid, flag, counter, sweep and reset register stays on its
+  regional clock. The locked bench passes all twelve runs, with the census at 12 local gates in
+  the input region and 64 in the banks region, and synthesis keeps all 80 gates once each.
+- Checks of the gates, each seen to fail once: the census cases on the gated RTL
+  (`make census-cases`), a checker on each bank SRAM against a read and a write of one word at
+  one edge, the P1 and P2 mutants (`make gate-mutants`, killed in 12 and 11 of the 12 runs), the
+  gate activity run over the workload and idle windows (`make gate-activity`,
+  `make gate-activity-cases`), the abstract against release 1.4's (`make lef-compare`) and the M9
+  straps over the edge macros (`make strap-check`). All run in CI or with the layout checks.
+- Layout, not final. The clock trees of the gated regions are built in two passes with the input
+  and banks gates on the trunk end, and the M9 straps moved to a 9.18 um pitch so that every macro
+  flush with an edge has a VDD and a VSS strap over it. The first routed trials of both layouts
+  (commit c1ee019) met setup and hold in the router's own timing, and on the base the sign-off
+  command's slack and clocks checks passed at 800 ps (+32.7 ps setup, +12.9 ps hold). The
+  project's power check on those trials (typical corner, extracted wires, workload window) read
+  6.559 mW of standard-cell power at full load on the base at 1.125 GHz, 7.247 mW at 1.25 GHz and
+  6.628 mW on the square, against targets of 7.01, 7.77 and 7.00 mW (release 1.4: 11.695, 12.953
+  and 11.670 mW), with idle at 11.73%, 11.23% and 11.44% of full load. The macros' estimate from
+  their Liberty views fell from about 55.9 to 19.0 mW, since the port gates pass an edge only when
+  a port is used. These are trial figures, not those of a release: the extended trunk report,
+  the full sign-off and the records of the release are still to come.
 
 The square beside the base at 888.8 ps, both from that release run:
 
@@ -152,6 +167,17 @@ What stays open or limited:
 - The power breakdown's savings are estimates on the release 1.4 clock tree. They leave out the
   new gates' enable logic and the tree as it will be rebuilt, and only the workload window was
   broken down.
+- Release 1.5 is not built or signed off. Its open parts: the loop and write-behind gates of a bank
+  came within 5 ps of one another on most banks in the tree builder's estimate, but up to 18 ps
+  apart on some (the bound is 10 ps); the trunk report does not yet follow the local gates; the
+  power at full load against the targets of 7.01, 7.77 and 7.00 mW, idle, the metal-change stage
+  on both layouts and the hold settings of the base are still to do.
+- The sign-off command's mutant draw on the gated RTL (its mutants check on the RTL of 8f0884a, run on
+  this machine) passes, but with new survivors: 15, 16 and 28 of the whole-design draw (27 of 30
+  caught, 86.7% by the design's own bench alone) and 98 and 101 of the control draw (18 of 20).
+  They are an inverted acknowledge toggle in a synchronizer's reset, one bank's clear_busy missing
+  from the sequencer's OR, a constant bit in the divider's overflow lookup and two faults in the
+  drain's low-half load. No test yet kills them.
 - The requirement lines that have no figure or test are listed in runs/requirements.rst, and the
   limits for chip integration in doc/integration.rst, section Open items.
 
@@ -176,7 +202,12 @@ What stays open or limited:
     make latency-figure      # the largest port-to-bank latency over the bench runs at 0.8 ns
     make bank-saturation     # saturation from every forwarding source of a bank
     make region-edges        # pixels on and next to every region's circle
-    make census-cases        # the clock-gate census on patched copies of the RTL
+    make census-cases        # the clock-gate census and the bank port checker on patched copies of the RTL
+    make gate-mutants        # the P1 and P2 gate mutants over every run of the bench
+    make gate-activity       # each local and port gate's open edges against its loads
+    make gate-activity-cases # the activity run on an enable tied open and on a wrong enable
+    make lef-compare         # a layout's abstract against its release 1.4 abstract (after make views)
+    make strap-check         # the M9 supply straps over every macro flush with an edge
     make census-netlists     # the bench with the gate checkers on the synthesized and final netlists
     make power-breakdown     # the workload window's power by group, unit, register and local gate
     make endpoint-classes CLASS_SLACK_MAX=ps  # setup endpoints under a slack by unit and class
