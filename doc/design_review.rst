@@ -502,9 +502,10 @@ Release 1.5
 ===========
 
 The plan's section on release 1.5 (power recovery at full load) was reviewed before any change,
-which gave P1 to P5. N1 and N2 came from the review of release 1.4 as delivered. The first step of
-the release, the testbench's clock-gate census and the breakdown of release 1.4's power, covers
-P3 and P5; the other rows name the runs that will cover them once the gates are built.
+which gave P1 to P5. N1 and N2 came from the review of release 1.4 as delivered, and S1 and S2
+from the review of the release's first step (census and breakdown). The rows name the runs that
+cover them so far on the gated RTL and the trial layouts; "later" marks what waits for the
+release's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -523,15 +524,16 @@ P3 and P5; the other rows name the runs that will cover them once the gates are 
      - A local group holds only data registers with no reset whose value is ignored while their
        valid is low. The register table of the power breakdown marks every valid, flag, counter,
        sweep, state and reset flop as no candidate.
-     - register table (run record Power of release 1.4 at full load); later the reset, conflict
-       and drain runs, the gate-level runs from random starts and the gate activity run
+     - register table (run record Power of release 1.4 at full load); the locked bench's twelve
+       runs on the gated RTL; make gate-mutants (result_valid behind its own gate fails all
+       twelve runs); make gate-activity; later the gate-level runs from random starts
    * - P2
      - One enable for both write-behind copies loses the three-cycle forward.
      - serious
      - One enable a stage: the first copy on the write enable, the second on the first copy's
        valid, two gates in each bank engine.
-     - local gate table of the power breakdown; later the conflicts run (same pixel one to four
-       cycles apart)
+     - local gate table of the power breakdown; make gate-mutants (the second copy on the write
+       enable fails 11 of the twelve runs, the conflicts run among them); make gate-activity
    * - P3
      - The bench's census accepts only the four regional gates, so the first local gate fails
        every run, the mutant check and CI.
@@ -541,7 +543,8 @@ P3 and P5; the other rows name the runs that will cover them once the gates are 
        enable is not scan_en. Changed alone, with no RTL change.
      - make census-cases (five cases, three of them the failures asked for); the release 1.4 RTL
        under the three configurations' lock, design and bench checks; make census-netlists on
-       the release 1.4 netlists (run record Clock gate census)
+       the release 1.4 netlists (run record Clock gate census); the cases rebased onto the gated
+       RTL, whose census counts 12 local gates in the input region and 64 in the banks region
    * - P4
      - A bank's accumulate loop split across local gates can lose 30 ps of its 27.6 ps at 800 ps.
      - serious
@@ -557,9 +560,24 @@ P3 and P5; the other rows name the runs that will cover them once the gates are 
      - The worst IR drop lies at an east bank that no M9 strap covers.
      - minor
      - The next grid change places the straps so that every macro flush with an edge has one.
-     - later: the IR check's worst point on the next layout
+     - make strap-check, which failed on both release 1.4 floorplans, passes on both trial
+       layouts with the M9 pitch at 9.18 um; later the IR check's worst point
    * - N2
      - The square's metal-change path is untried.
      - minor
      - The next metal-only change is tried on both layouts.
      - later: make metal-change on each layout
+   * - S1
+     - The census attributes a gate by the unit that holds it, not by the clock that reaches it.
+     - minor
+     - The trunk report traces each local and port gate's clock pin in the routed netlist to its
+       region's regional gate and fails otherwise.
+     - later: the trunk report on both release 1.5 layouts, seen to fail on a gate fed from the
+       ungated clk_core
+   * - S2
+     - The breakdown's lowest figure leaves out the rebuilt tree and the enable wiring.
+     - minor
+     - The target is 0.60 of release 1.4 (7.01, 7.77 and 7.00 mW), the estimate with about 0.4 mW
+       for what it leaves out, and the built figure is compared with the estimate by group.
+     - the power check on the trial layouts read 6.559, 7.247 and 6.628 mW; later the compare
+       table on the release layouts
