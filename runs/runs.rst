@@ -34,6 +34,8 @@ square_plan           GDS               +33.7     0         +39.8     0         
 square_release_1_4    sign-off          +28.8     0         +32.2     0         0      18,739 (53.8%)
 signoff_release_1_4   sign-off          +27.9     0         +31.9     0         0      18,739 (53.8%)
 signoff_release_1_4   sign-off          +23.9     0         +32.6     0         0      18,658 (54.3%)
+gates_release_1_5     GDS               +24.9     0         +35.6     --        --     18,658 (--)
+gates_release_1_5     GDS               +22.1     0         +25.7     --        --     18,739 (--)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -42,7 +44,8 @@ spares is the base with its spare cells, eco_stage the metal-only change on it (
 reports' func SS slack of both layouts is the same), and signoff_release_1_1 the empty-build run
 of both. drain_release_1_2 is the layout of release 1.2 with the 20-word result FIFO and the
 saturated label in the RTL, from the flow's final reports, and signoff_release_1_2 its empty-build
-run.
+run. The two gates_release_1_5 rows are the trial layouts of the gated RTL, base and square, from
+the flow's final reports, the base's setup at 800 ps.
 
 The rows of release 1.3 are timed at a clk_core period of 800 ps. The first closure_release_1_3
 row is the release 1.2 layout timed at 800 ps without any change, which opens the run record; the

@@ -95,8 +95,9 @@ release, and every figure in the table below is that of 5782f2c.
 - Layout, not final. The clock trees of the gated regions are built in two passes with the input
   and banks gates on the trunk end, and the M9 straps moved to a 9.18 um pitch so that every macro
   flush with an edge has a VDD and a VSS strap over it. The first routed trials of both layouts
-  (commit c1ee019) met setup and hold in the router's own timing, and on the base the sign-off
-  command's slack and clocks checks passed at 800 ps (+32.7 ps setup, +12.9 ps hold). The
+  (commit c1ee019) met setup and hold in the router's own timing, and on an earlier trial of the
+  base with the same tree settings the sign-off command's slack and clocks checks passed at 800 ps
+  (+32.7 ps setup, +12.9 ps hold; runs/gates_release_1_5.rst). The
   project's power check on those trials (typical corner, extracted wires, workload window) read
   6.559 mW of standard-cell power at full load on the base at 1.125 GHz, 7.247 mW at 1.25 GHz and
   6.628 mW on the square, against targets of 7.01, 7.77 and 7.00 mW (release 1.4: 11.695, 12.953
