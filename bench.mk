@@ -97,6 +97,7 @@ slow-core:
 # UNIT_RTL names the folder that the unit under test is read from.
 UNIT_RTL ?= rtl
 UNIT_MEMORY := $(filter %/fakeregfile_128x64.sv,$(BENCH_FILES))
+UNIT_GATE = $(UNIT_RTL)/clock_gate.sv $(filter %/ICGx2_ASAP7_75t_R.sv,$(BENCH_FILES))
 
 # saturation from every forwarding source of a bank
 # The bench saturates a pixel with an update in every cycle, so only the result register ever
@@ -108,7 +109,7 @@ BANK_SATURATION_DIR := $(BENCH_DIR)/bank_saturation
 bank-saturation:
 	rm -rf $(BANK_SATURATION_DIR)
 	mkdir -p $(BANK_SATURATION_DIR)
-	$(call check_sim,bank_saturation_tb) $(UNIT_RTL)/bank_ram.sv $(UNIT_RTL)/bank_engine.sv $(UNIT_MEMORY) \
+	$(call check_sim,bank_saturation_tb) $(UNIT_GATE) $(UNIT_RTL)/bank_ram.sv $(UNIT_RTL)/bank_engine.sv $(UNIT_MEMORY) \
 	  tests/bank_saturation/drop_watch.sv tests/bank_saturation/bank_saturation_tb.sv \
 	  > $(BANK_SATURATION_DIR)/run.log 2>&1 || echo "simulator exit $$?" >> $(BANK_SATURATION_DIR)/run.log
 	grep -E "^bank saturation|^drop check|^simulator exit" $(BANK_SATURATION_DIR)/run.log

@@ -12,6 +12,7 @@ module bank_saturation_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        scan_en = 1'b0;
   logic        update_valid = 1'b0;
   logic [6:0]  update_address = '0;
   logic        update_pair = 1'b0;
