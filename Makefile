@@ -13,6 +13,7 @@ include power.mk
 include bench.mk
 include activity.mk
 include views.mk
+include trunk.mk
 include flow/back.mk
 include flow/eco.mk
 
@@ -244,7 +245,7 @@ ci:
 SIGNOFF_FLAGS ?= -j $(THREADS)
 LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
-  census-netlists lef-compare strap-check
+  census-netlists lef-compare strap-check trunk-report-fault
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
   census-cases gate-mutants gate-activity gate-activity-cases
 RUN_LOGS := build/logs
