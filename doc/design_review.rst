@@ -550,7 +550,8 @@ release's layouts.
      - serious
      - The arrival offset between the gates of one bank's loop and chain is bounded at 10 ps at
        SS and FF and reported, with the loop's slack at 800 ps.
-     - later: the trunk report's offsets and make endpoint-classes at 800 ps
+     - the trunk report's offsets per bank (on the trial layouts bank 0 of the base is 18.0 ps at
+       SS, still over the bound); later make endpoint-classes at 800 ps
    * - P5
      - 9.36 and 9.34 mW accepted a cut of 19.97%.
      - minor
@@ -572,8 +573,9 @@ release's layouts.
      - minor
      - The trunk report traces each local and port gate's clock pin in the routed netlist to its
        region's regional gate and fails otherwise.
-     - later: the trunk report on both release 1.5 layouts, seen to fail on a gate fed from the
-       ungated clk_core
+     - the trunk report traces 76 of 76 gates on both trial layouts; make trunk-report-fault
+       sees it fail on gates fed from the ungated tap, the other region's gate, another local gate
+       and clk_ring
    * - S2
      - The breakdown's lowest figure leaves out the rebuilt tree and the enable wiring.
      - minor

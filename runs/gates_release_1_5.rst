@@ -107,12 +107,34 @@ Powers are in mW, cells including leakage; the targets at full load are 7.01, 7.
 release 1.4 read 11.695, 12.953 and 11.670 mW. The macros' figure comes from their typical Liberty
 views, which charge every clock edge, so it fell with the port gates, and it is an estimate.
 
+The reworked trunk report (c88c964), read on the trial layouts with their extracted wires, traced
+all 76 gates to their own regional gate on both and counted 98.8% of the clk_core flops behind a
+gate. Insertion in ps, minimum, mean and maximum, the base at the 1.25 GHz grade:
+
+==========================  =====================  =====================
+Sinks                       base, SS and FF        square, SS and FF
+==========================  =====================  =====================
+behind input local gates    314.4/317.6/321.0,     299.4/307.1/318.9,
+                            183.4/186.9/189.6      175.3/181.1/189.8
+behind banks local gates    279.5/297.8/329.5,     279.5/303.4/327.5,
+                            168.9/181.6/200.0      166.7/182.9/203.1
+behind banks port gates     282.1/289.5/300.6,     284.1/294.1/298.7,
+                            169.3/173.0/178.3      169.3/173.3/178.4
+clk_core skew               50.6 and 31.1          56.7 and 37.8
+==========================  =====================  =====================
+
+Every enable meets setup and hold; the tightest is a bank read port gate's, 67.3 ps of setup at
+SS at 800 ps. The report fails on one rule alone, the loop offset: bank 0 of the base is 18.0 ps at
+SS and 10.9 ps at FF, and banks 0 and 3 of the square 15.6 and 15.8 ps at SS, where the other banks
+lie between 1.4 and 6.8 ps. In each of them one gate took two pads in the tree script's padding,
+which the placement estimate judged right and the extracted wires did not. The fault target moves
+four gates onto the ungated tap, the other region's gate, another local gate and clk_ring, and the
+report names each of them.
+
 Not run
 -------
 
-The trunk report as committed does not follow the local gates and fails on them, so the insertion
-behind the local gates, the loop offsets after routing and the trace of each gate to its regional
-gate are not yet measured. The full sign-off, equivalence of the placed and routed netlists,
+The full sign-off, equivalence of the placed and routed netlists,
 scan shift, the four-state reset check and the gate-level runs from random starts were not run on
 the trial layouts. The base still mends hold to its 9 ps floor, and the metal-change stage was not
 run.

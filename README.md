@@ -103,8 +103,7 @@ release, and every figure in the table below is that of 5782f2c.
   6.628 mW on the square, against targets of 7.01, 7.77 and 7.00 mW (release 1.4: 11.695, 12.953
   and 11.670 mW), with idle at 11.73%, 11.23% and 11.44% of full load. The macros' estimate from
   their Liberty views fell from about 55.9 to 19.0 mW, since the port gates pass an edge only when
-  a port is used. These are trial figures, not those of a release: the extended trunk report,
-  the full sign-off and the records of the release are still to come.
+  a port is used. These are trial figures, not those of a release (runs/gates_release_1_5.rst).
 
 The square beside the base at 888.8 ps, both from that release run:
 
@@ -168,11 +167,12 @@ What stays open or limited:
 - The power breakdown's savings are estimates on the release 1.4 clock tree. They leave out the
   new gates' enable logic and the tree as it will be rebuilt, and only the workload window was
   broken down.
-- Release 1.5 is not built or signed off. Its open parts: the loop and write-behind gates of a bank
-  came within 5 ps of one another on most banks in the tree builder's estimate, but up to 18 ps
-  apart on some (the bound is 10 ps); the trunk report does not yet follow the local gates; the
-  power at full load against the targets of 7.01, 7.77 and 7.00 mW, idle, the metal-change stage
-  on both layouts and the hold settings of the base are still to do.
+- Release 1.5 is not built or signed off. On the trial layouts the reworked trunk report traces all
+  76 gates to their own regional gate and keeps every sink behind them within 340 ps at SS, but a
+  bank's loop and write-behind gates lie up to 18.0 ps apart (bank 0 of the base) and 15.8 ps (bank
+  3 of the square), over the bound of 10 ps, since the tree script pads them on the placement
+  estimate. The hold settings of the base, the metal-change stage on both layouts, the full
+  sign-off and the release's records are still to do.
 - The sign-off command's mutant draw on the gated RTL (its mutants check on the RTL of 8f0884a, run on
   this machine) passes, but with new survivors: 15, 16 and 28 of the whole-design draw (27 of 30
   caught, 86.7% by the design's own bench alone) and 98 and 101 of the control draw (18 of 20).
@@ -209,6 +209,7 @@ What stays open or limited:
     make gate-activity-cases # the activity run on an enable tied open and on a wrong enable
     make lef-compare         # a layout's abstract against its release 1.4 abstract (after make views)
     make strap-check         # the M9 supply straps over every macro flush with an edge
+    make trunk-report-fault  # the trunk report on a copy with four gates fed from the wrong clock
     make census-netlists     # the bench with the gate checkers on the synthesized and final netlists
     make power-breakdown     # the workload window's power by group, unit, register and local gate
     make endpoint-classes CLASS_SLACK_MAX=ps  # setup endpoints under a slack by unit and class
