@@ -127,7 +127,10 @@ Every enable meets setup and hold; the tightest is a bank read port gate's, 67.3
 SS at 800 ps. The report fails on one rule alone, the loop offset: bank 0 of the base is 18.0 ps at
 SS and 10.9 ps at FF, and banks 0 and 3 of the square 15.6 and 15.8 ps at SS, where the other banks
 lie between 1.4 and 6.8 ps. In each of them one gate took two pads in the tree script's padding,
-which the placement estimate judged right and the extracted wires did not. The fault target moves
+which the placement estimate judged right and the extracted wires did not. A trial with a single
+round of pads (one pad at most for each gate, not committed) did worse: after routing, four banks
+of the base lay 19.3 to 21.7 ps apart at SS and seven of the square 12.7 to 24.8 ps, so the
+padding needs the extracted wires, or a tree built with the loop gates as one branch. The fault target moves
 four gates onto the ungated tap, the other region's gate, another local gate and clk_ring, and the
 report names each of them.
 
