@@ -76,6 +76,86 @@ if {$stage eq "global"} {
   }
   estimate_parasitics -global_routing
 
+  # loop gates on the global routes
+  # The tree script pads a bank's loop and write-behind gates on the placement estimate, which
+  # left a gate with two pads up to 18 ps late once the wires were extracted. On the global
+  # routes, a padded gate more than 8 ps later than the latest unpadded gate of its bank loses
+  # its last pad, a gate more than 8 ps earlier takes one more, and the pads of each take the
+  # size that brings it nearest that gate.
+  foreach bank {0 1 2 3 4 5 6 7} {
+    set gates {}
+    foreach stage {read_data result behind1 behind2} {
+      lappend gates [$block findInst u_bank$bank.u_local_$stage.u_icg]
+    }
+    set pads {}
+    set means {}
+    foreach gate $gates {
+      set chain {}
+      set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+      while {[string match *_pad* [[$buffer getInst] getName]]} {
+        lappend chain [$buffer getInst]
+        set buffer [[[[$buffer getInst] findITerm A] getNet] getFirstOutput]
+      }
+      dict set pads [$gate getName] $chain
+      dict set means [$gate getName] [mean_arrival [[[$gate findITerm GCLK] getNet] getName]]
+    }
+    set unpadded [lmap gate $gates {expr {[llength [dict get $pads [$gate getName]]] ? [list] : [dict get $means [$gate getName]]}}]
+    set unpadded [concat {*}$unpadded]
+    set target [tcl::mathfunc::max {*}[expr {[llength $unpadded] ? $unpadded : [dict values $means]}]]
+    foreach gate $gates {
+      set chain [dict get $pads [$gate getName]]
+      set net [[[$gate findITerm GCLK] getNet] getName]
+      if {abs([dict get $means [$gate getName]] - $target) <= 3.0} {
+        continue
+      }
+      if {$target - [dict get $means [$gate getName]] > 8.0} {
+        # a gate that comes early by more than half a pad takes one more
+        set clock_pin [$gate findITerm CLK]
+        set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_CLK_grt
+        $gate setDoNotTouch 0
+        insert_buffer -load_pins [list [$gate getName]/CLK] -buffer_cell BUFx2_ASAP7_75t_L \
+          -buffer_name ${name}_pad -net_name ${name}_pad
+        $gate setDoNotTouch 1
+        set chain [concat [list [[[$clock_pin getNet] getFirstOutput] getInst]] $chain]
+      } elseif {![llength $chain]} {
+        continue
+      } elseif {[dict get $means [$gate getName]] - $target > 8.0} {
+        # the pad next to the gate goes, its input net taking the gate's clock pin
+        set pad [lindex $chain 0]
+        set clock_pin [$gate findITerm CLK]
+        set pad_net [$clock_pin getNet]
+        set feed [[$pad findITerm A] getNet]
+        $clock_pin disconnect
+        [$pad findITerm A] disconnect
+        [$pad findITerm Y] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $clock_pin connect $feed
+        set chain [lrange $chain 1 end]
+      }
+      set best ""
+      set best_error 1e12
+      foreach master [expr {[llength $chain] ? {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} : {none}}] {
+        foreach pad $chain {
+          $pad swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -global_routing
+        set error [expr {abs([mean_arrival $net] - $target)}]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      foreach pad $chain {
+        $pad swapMaster [[ord::get_db] findMaster $best]
+      }
+      puts [format "clock tree: %s, %d pads of %s, %.1f ps from the bank's %.1f ps" [$gate getName] [llength $chain] $best $best_error $target]
+    }
+    estimate_parasitics -global_routing
+    set final [lmap gate $gates {mean_arrival [[[$gate findITerm GCLK] getNet] getName]}]
+    puts [format "clock tree: bank %d loop gates %.1f to %.1f ps on the global routes" $bank [tcl::mathfunc::min {*}$final] [tcl::mathfunc::max {*}$final]]
+  }
+
   # repair on global routes
   repair_design
   repair_timing -setup -setup_margin 10
