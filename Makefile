@@ -187,13 +187,15 @@ plan-candidates:
 	cp $(PLAN_TABLE) runs/plan_candidates.tsv
 	column -t -s "$$(printf '\t')" runs/plan_candidates.tsv
 
-# base layout against release 1.3
-# Chips integrate the release 1.3 layout, so the base built here must equal the layout built from
-# its commit: the same cells in the same places, the same wires and the same pins. The release
-# is built in a folder of its own at the same thread count, since the flow repeats exactly only
-# at a fixed count. Identical DEF and netlist files pass. Otherwise the sign-off command's frozen
-# check lists the differences and the target fails.
+# base layout against a release
+# A base built here can be compared with the base built from a release's commit: the same cells
+# in the same places, the same wires and the same pins. The release is built in a folder of its
+# own at the same thread count, since the flow repeats exactly only at a fixed count. Identical
+# DEF and netlist files pass; otherwise the sign-off command's frozen check lists the
+# differences and the target fails. Release 1.5 moves the base, so make signoff no longer runs
+# this comparison.
 BASE_RELEASE := d654aa4
+BASE_RELEASE_NAME := release 1.3
 BASE_RELEASE_DIR := build/base_release_1_3
 
 .PHONY: base-release base-compare
@@ -208,9 +210,9 @@ base-compare: $(FLOW_DIR)/6_final.def
 	status=0; \
 	for file in 6_final.def 6_final.v; do \
 	  if cmp -s $(BASE_RELEASE_DIR)/build/flow/$$file $(FLOW_DIR)/$$file; then \
-	    echo "base-compare: $$file equal to release 1.3 ($(BASE_RELEASE))"; \
+	    echo "base-compare: $$file equal to $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; \
 	  else \
-	    echo "base-compare: $$file differs from release 1.3 ($(BASE_RELEASE))"; status=1; \
+	    echo "base-compare: $$file differs from $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; status=1; \
 	  fi; \
 	done; \
 	if test $$status != 0; then \
@@ -236,12 +238,12 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --early build/square/flow/3_place.def --out build/signoff_early_square
 
 # Sign-off of both layouts, the 1.5:1 one at both grades and the square at 1.125 GHz. The two
-# layouts and the release 1.3 build are made side by side, and then the three configurations run
-# side by side. Each layout then gets the project's own checks and reports, the read-back of its
-# hand-off views and the equivalence of its synthesized, placed and routed netlists with the RTL.
-# Last, the base is compared with release 1.3, and the bench runs that the sign-off command does
-# not make follow. Every step runs, and any that fails fails the target. SIGNOFF_FLAGS can add
-# --record for every configuration, SIGNOFF_FLAGS_<layout> for one layout's alone.
+# layouts are made side by side, and then the three configurations run side by side. Each layout
+# then gets the project's own checks and reports, the read-back of its hand-off views and the
+# equivalence of its synthesized, placed and routed netlists with the RTL. Last, the bench runs
+# that the sign-off command does not make follow. Every step runs, and any that fails fails the
+# target. SIGNOFF_FLAGS can add --record for every configuration, SIGNOFF_FLAGS_<layout> for one
+# layout's alone.
 SIGNOFF_FLAGS ?= -j $(THREADS)
 LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
@@ -257,7 +259,6 @@ signoff:
 	$(MAKE) layouts || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout layout-checks || status=1; done; \
-	$(MAKE) base-compare || status=1; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status
 
@@ -265,9 +266,8 @@ layouts:
 	mkdir -p $(RUN_LOGS)
 	$(MAKE) gds > $(RUN_LOGS)/layout_pacc_slice.log 2>&1 & base=$$!; \
 	$(MAKE) LAYOUT=pacc_slice_square gds > $(RUN_LOGS)/layout_pacc_slice_square.log 2>&1 & square=$$!; \
-	$(MAKE) base-release > $(RUN_LOGS)/base_release.log 2>&1 & release=$$!; \
-	status=0; for pid in $$base $$square $$release; do wait $$pid || status=1; done; \
-	for log in layout_pacc_slice layout_pacc_slice_square base_release; do echo "== $$log"; tail -4 $(RUN_LOGS)/$$log.log; done; \
+	status=0; for pid in $$base $$square; do wait $$pid || status=1; done; \
+	for log in layout_pacc_slice layout_pacc_slice_square; do echo "== $$log"; tail -4 $(RUN_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff-runs:

@@ -25,11 +25,15 @@ set trunk_buffer_spacing 40.0
 set untapped_gates {input banks}
 
 # hold
-# Hold is mended over the whole routed layout up to a floor above zero, because sign-off times
-# the scan input ports' hold at FF about 3 ps below the router's own extraction. The routed
-# timing reads the constraints before the extraction.
-set hold_floor 9.0
-set spef_before_sdc 0
+# Sign-off reads hold up to 3 ps below the routed timing for two causes. The port budgets'
+# reference register, chosen when the constraints are read, moves every port of a clock by about
+# 1 ps, so the routed timing reads the extraction first and chooses it as sign-off does. The
+# router's extraction puts about 10% more capacitance on the wires than sign-off's, so it reads
+# the hold of short paths up to 2.8 ps better, and hold is mended to a floor of 3 ps over the
+# whole layout. These are the square's settings; the 9 ps floor of releases 1.3 and 1.4 cost the
+# base 386 hold buffers.
+set hold_floor 3.0
+set spef_before_sdc 1
 
 # floorplan check
 set check_aspect 1.5
