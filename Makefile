@@ -102,7 +102,14 @@ check-final-floorplan: $(FINAL).odb
 # pictures of the placed and the final design
 picture: $(FLOW_DIR)/3_place.png
 final-picture: $(FLOW_DIR)/6_final.png
-	convert $< -colors 32 PNG8:runs/final.png
+	convert $< -colors 32 PNG8:$(FINAL_PICTURE)
+
+# picture of the final layout with its clock gates marked: regional (white), local (yellow) and
+# port gates (magenta)
+.PHONY: gates-picture
+gates-picture: $(FLOW_DIR)/6_final.png scripts/mark_gates.py
+	python3 scripts/mark_gates.py $(FLOW_DIR)/6_final.def 720 $< $(FLOW_DIR)/6_final_gates.png
+	convert $(FLOW_DIR)/6_final_gates.png -colors 32 PNG8:$(FINAL_PICTURE)
 
 # picture of the final layout without wires, with a ring at each spare cluster
 .PHONY: spares-picture

@@ -22,6 +22,9 @@ DIE_HEIGHT := 112.320
 # Pins keep the positions of release 1.2, written once from its routed layout.
 PIN_FILE := flow/pacc_slice/pins_release_1_2.tsv
 
+# routed picture in the records
+FINAL_PICTURE := runs/final.png
+
 # macro plan, power grid, trunk, hold floor and the floorplan check's targets
 LAYOUT_PLAN := flow/pacc_slice/plan.tcl
 

@@ -34,3 +34,6 @@ $(PIN_PLAN): flow/pacc_slice/pins_release_1_2.tsv scripts/move_pins.py
 	python3 scripts/move_pins.py $< $@ --from-die 169.344 112.320 --to-die $(DIE_WIDTH) $(DIE_WIDTH)
 
 LAYOUT_PLAN := flow/pacc_slice_square/plan.tcl
+
+# routed picture in the records
+FINAL_PICTURE := runs/final_square.png
