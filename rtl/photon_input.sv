@@ -53,8 +53,8 @@ module photon_input (
   logic [9:0]  capture_pixel;
   logic [7:0]  capture_microtime;
 
-  logic [9:0]  skid_pixel [2];
-  logic [7:0]  skid_microtime [2];
+  wire  [1:0][9:0] skid_pixel;
+  wire  [1:0][7:0] skid_microtime;
   logic        skid_write_pointer;
   logic        skid_read_pointer;
   logic [1:0]  skid_count;
@@ -188,10 +188,16 @@ module photon_input (
       .gated_clk(skid_clk[entry])
     );
 
+    logic [9:0] entry_pixel;
+    logic [7:0] entry_microtime;
+
     always_ff @(posedge skid_clk[entry]) begin
-      skid_pixel[entry] <= capture_pixel;
-      skid_microtime[entry] <= capture_microtime;
+      entry_pixel <= capture_pixel;
+      entry_microtime <= capture_microtime;
     end
+
+    assign skid_pixel[entry] = entry_pixel;
+    assign skid_microtime[entry] = entry_microtime;
   end
 
   // table read stage
