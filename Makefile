@@ -236,7 +236,8 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(SIGNOFF) run signoff/$(TOP)_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_1250
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --only lock,design,bench -j 8 --out build/signoff_ci_square
-	$(MAKE) bank-saturation region-edges census-cases gate-mutants gate-activity gate-activity-cases
+	$(MAKE) bank-saturation region-edges census-cases gate-mutants gate-activity gate-activity-cases \
+	  bridge-handshake drain-pairs survivor-mutants mutant-proofs
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
@@ -256,7 +257,7 @@ LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
   census-netlists lef-compare strap-check trunk-report-fault
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
-  census-cases gate-mutants gate-activity gate-activity-cases
+  census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs
 RUN_LOGS := build/logs
 SIGNOFF_RUNS := pacc_slice pacc_slice_1250 pacc_slice_square
 

@@ -227,3 +227,78 @@ gate-mutants:
 	mkdir -p $(MUTANT_DIR)
 	$(foreach mutant,$(MUTANTS),$(call mutant_run,$(mutant)))
 	scripts/cases.sh mutants $(MUTANT_TABLE) $(MUTANT_DIR) $(MUTANT_TESTS)
+
+# the config bridge with a slow core half
+# The table port is held for up to 40 clk_core cycles, longer than a clk_ring period, and some
+# accesses meet a core reset just after the ring hands them over. The ring half must stay busy
+# until the core half has taken each access, and each read must return the port's word.
+BRIDGE_HANDSHAKE_DIR := $(BENCH_DIR)/bridge_handshake
+
+bridge_handshake_run = $(call check_sim,bridge_handshake_tb) $(1)/sync_bit.sv $(1)/reset_sync.sv $(1)/config_bridge.sv \
+  tests/bridge_handshake/bridge_handshake_tb.sv > $(2) 2>&1 || echo "simulator exit $$?" >> $(2);
+
+.PHONY: bridge-handshake
+bridge-handshake:
+	rm -rf $(BRIDGE_HANDSHAKE_DIR)
+	mkdir -p $(BRIDGE_HANDSHAKE_DIR)
+	$(call bridge_handshake_run,$(UNIT_RTL),$(BRIDGE_HANDSHAKE_DIR)/run.log)
+	grep -E "^bridge handshake|^simulator exit" $(BRIDGE_HANDSHAKE_DIR)/run.log
+	grep -qx "BENCH PASS" $(BRIDGE_HANDSHAKE_DIR)/run.log \
+	  && ! grep -q -e " ns ERROR " -e "^simulator exit" $(BRIDGE_HANDSHAKE_DIR)/run.log \
+	  || { grep -m 3 ERROR $(BRIDGE_HANDSHAKE_DIR)/run.log; echo "bridge-handshake: FAIL"; exit 1; }
+	echo "bridge-handshake: PASS"
+
+# pixel pairs of the drain with results apart
+# The slice delivers the two results of a pair on consecutive edges. Here they come up to three
+# cycles apart, with other data on result_pixel in between, so each FIFO word must still hold its
+# own pair.
+DRAIN_PAIRS_DIR := $(BENCH_DIR)/drain_pairs
+
+drain_pairs_run = $(call check_sim,drain_pairs_tb) $(1)/frame_drain.sv tests/drain_pairs/drain_pairs_tb.sv \
+  > $(2) 2>&1 || echo "simulator exit $$?" >> $(2);
+
+.PHONY: drain-pairs
+drain-pairs:
+	rm -rf $(DRAIN_PAIRS_DIR)
+	mkdir -p $(DRAIN_PAIRS_DIR)
+	$(call drain_pairs_run,$(UNIT_RTL),$(DRAIN_PAIRS_DIR)/run.log)
+	grep -E "^drain pairs|^simulator exit" $(DRAIN_PAIRS_DIR)/run.log
+	grep -qx "BENCH PASS" $(DRAIN_PAIRS_DIR)/run.log \
+	  && ! grep -q -e " ns ERROR " -e "^simulator exit" $(DRAIN_PAIRS_DIR)/run.log \
+	  || { grep -m 3 ERROR $(DRAIN_PAIRS_DIR)/run.log; echo "drain-pairs: FAIL"; exit 1; }
+	echo "drain-pairs: PASS"
+
+# sign-off survivors on the focused runs
+# Each row of the table names a mutant that the bench lets through, as a patch to a copy of rtl/.
+# Every focused run reads its unit from the copy, and the runs that the row names must fail.
+SURVIVOR_DIR := $(BENCH_DIR)/survivors
+SURVIVOR_TABLE := tests/cases/survivors.tsv
+SURVIVORS = $(shell tail -n +2 $(SURVIVOR_TABLE) | cut -f 1)
+SURVIVOR_TESTS := bridge_handshake drain_pairs
+
+survivor_run = $(call copy_rtl,mutant $(1),$(SURVIVOR_DIR)/$(1),$(1).patch) \
+  $(foreach test,$(SURVIVOR_TESTS),$(call $(test)_run,$(SURVIVOR_DIR)/$(1)/rtl,$(SURVIVOR_DIR)/$(1)/$(test).log))
+
+.PHONY: survivor-mutants
+survivor-mutants:
+	rm -rf $(SURVIVOR_DIR)
+	mkdir -p $(SURVIVOR_DIR)
+	$(foreach mutant,$(SURVIVORS),$(call survivor_run,$(mutant)))
+	scripts/cases.sh mutants $(SURVIVOR_TABLE) $(SURVIVOR_DIR) $(SURVIVOR_TESTS)
+
+# survivors that no port can tell apart, proved on their unit
+# Two banks clear in step, so the sequencer needs no bank's own clear_busy. A low half loaded at
+# every result gives the same FIFO words. The divider's overflow flag never changes a result.
+MUTANT_PROOF_DIR := $(BENCH_DIR)/mutant_proofs
+MUTANT_PROOFS := clear_lockstep drain_low_half divider_overflow
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(MUTANT_PROOF_DIR)
+	mkdir -p $(MUTANT_PROOF_DIR)
+	status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  sby -f -d $(MUTANT_PROOF_DIR)/$$proof tests/mutant_proofs/$$proof.sby > $(MUTANT_PROOF_DIR)/$$proof.log 2>&1 || status=1; \
+	  echo "$$proof: $$(tail -n 1 $(MUTANT_PROOF_DIR)/$$proof.log | sed 's/.*DONE/DONE/')"; \
+	done; \
+	exit $$status
