@@ -156,6 +156,41 @@ if {$stage eq "global"} {
     puts [format "clock tree: bank %d loop gates %.1f to %.1f ps on the global routes" $bank [tcl::mathfunc::min {*}$final] [tcl::mathfunc::max {*}$final]]
   }
 
+  # ungated leaves of the gated regions
+  # The loop gates' pads lift a bank's local registers above the ungated registers beside them.
+  # On the global routes, each leaf of ungated registers in the input and banks regions that comes
+  # more than 25 ps before the mean of its region's local gate registers takes a pad.
+  foreach region {input banks} {
+    set root [[[$block findInst u_gate_$region.u_icg] findITerm GCLK] getNet]
+    set local_means {}
+    set leaves {}
+    foreach sink [tree_sinks $root] {
+      set inst [$sink getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match *.u_local_*.u_icg [$inst getName]]} {
+        lappend local_means [mean_arrival [[[$inst findITerm GCLK] getNet] getName]]
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        set leaf [[[$sink getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$leaf getMaster] getName]]} {
+          dict set leaves [$leaf getName] [[$sink getNet] getName]
+        }
+      }
+    }
+    set target [expr {[::tcl::mathop::+ {*}$local_means] / [llength $local_means]}]
+    set padded 0
+    dict for {leaf net} $leaves {
+      if {$target - [mean_arrival $net] > 25.0} {
+        set name [string map {. _ \\ {} [ _ ] _} $leaf]
+        insert_buffer -load_pins [list $leaf/A] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${name}_lift -net_name ${name}_lift
+        incr padded
+      }
+    }
+    estimate_parasitics -global_routing
+    puts [format "clock tree: region %s, local gates at %.1f ps, %d of %d ungated leaves padded" $region $target $padded [dict size $leaves]]
+  }
+
   # repair on global routes
   repair_design
   repair_timing -setup -setup_margin 10
