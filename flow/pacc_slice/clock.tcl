@@ -205,8 +205,8 @@ clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_gate_clones
 
 # local trees
-# The gate drives one buffer, and that buffer drives every register of the group, so a local
-# gate and its buffer take the place of two stages of the regional tree. The buffers behind the
+# The gate drives one buffer, or two for a large group, and that buffer drives the group's
+# registers, so a local gate and its buffer take the place of two stages of the regional tree. The buffers behind the
 # local gates and on the input and banks trees are SLVT, which keeps the registers behind the
 # local gates within the insertion limit.
 set emptied {}
@@ -228,6 +228,33 @@ foreach gate $local_gates {
     }
   }
   $root swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+
+  # A group of more than 64 registers is split by its west and east halves over two buffers, so
+  # that the clock slew at its registers stays under 60 ps at every corner.
+  set located {}
+  foreach pin [branch_sinks $local_net] {
+    set iterm [$block findITerm $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend located [list $iterm $x $y]
+  }
+  if {[llength $located] > 64} {
+    set half [lrange [lsort -integer -index 1 $located] [expr {[llength $located] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $half {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set second [add_cell [$root getName]_east BUFx16f_ASAP7_75t_SL [expr {$sum_x / [llength $half] / double($dbu)}] \
+      [expr {$sum_y / [llength $half] / double($dbu)}]]
+    [$second findITerm A] connect $local_net
+    set second_net [odb::dbNet_create $block [$root_net getName]_east]
+    [$second findITerm Y] connect $second_net
+    foreach item $half {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $second_net
+    }
+  }
 }
 foreach buffer [lsort -unique $emptied] {
   set output [[$buffer findITerm Y] getNet]
@@ -236,6 +263,7 @@ foreach buffer [lsort -unique $emptied] {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
+detailed_placement
 set local_buffers [llength [get_cells clkbuf_*]]
 
 # The input and banks regions hold few ungated registers, and their trees reach the local gates
