@@ -308,6 +308,27 @@ puts [format "trunk and tap wire on M7: %.1f um" $on_m7]
 puts [format "%-12s %10s %10s" tap "tap input" "gate clock"]
 foreach tap {input banks drain classifier free} {
   set buffer [$block findInst clk_core_tap_buffer_$tap]
+  if {$buffer eq "NULL" && $tap ne "free"} {
+    # A gate without a tap buffer takes the trunk end itself, through its pads if it has any.
+    set net [[[$block findInst u_gate_$tap.u_icg] findITerm CLK] getNet]
+    set first [[$block findInst u_gate_$tap.u_icg] findITerm CLK]
+    while {![string match clk_core_trunk_* [$net getName]]} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set first [$driver findITerm A]
+      set net [$first getNet]
+    }
+    if {![string match clk_core_trunk_* [$net getName]]} {
+      fail "trunk: gate u_gate_$tap has neither a tap buffer nor the trunk end"
+      continue
+    }
+    set input_pin "[[$first getInst] getName]/[[$first getMTerm] getName]"
+    puts [format "%-12s %10.1f %10.1f  (trunk end)" $tap [arrival [get_pins $input_pin]] \
+      [arrival [get_pins u_gate_$tap.u_icg/CLK]]]
+    continue
+  }
   if {$buffer eq "NULL"} {
     fail "trunk: tap buffer clk_core_tap_buffer_$tap is missing"
     continue
