@@ -1,11 +1,12 @@
-# metal-only change on the routed base
+# metal-only change on the routed layout
 # ECO_EDIT names the edit session of a change: it reads $(BASE)/6_final.odb, clears dont_touch on
 # the spare cells that it uses, reconnects them, and writes 7_eco_edit.odb, 7_eco_edit.def and
 # eco_plan.tcl (the nets to route) into $(RESULTS). A scratch session then routes those nets
 # with every other net held, and the splice joins their wires to the edit. The change's
-# configuration for the sign-off command needs its own [frozen] table on the base.
+# configuration for the sign-off command needs its own [frozen] table on the layout it starts
+# from. Each layout keeps its change in its own build folder.
 ECO_EDIT ?=
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_FLOW_DIR)/7_eco
 ECO_LOG_DIR := $(ECO_FLOW_DIR)/logs
@@ -52,6 +53,13 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/gds_merge.py
 	  -r scripts/gds_merge.py > $(ECO_LOG_DIR)/7_eco_gds.log 2>&1 || { tail -5 $(ECO_LOG_DIR)/7_eco_gds.log; rm -f $@; exit 1; }
 	grep "^gds merge:" $(ECO_LOG_DIR)/7_eco_gds.log
 
+# The merged GDS is read back for its top cell, die and macros.
+.PHONY: metal-change-readback
+metal-change-readback: $(ECO_FINAL).gds
+	$(PYTHON_EXE) scripts/readback_gds.py $< --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+	  --macro fakeram7_256x32=2 --macro fakeregfile_128x64=8 > $(ECO_LOG_DIR)/7_eco_readback_gds.log 2>&1; \
+	status=$$?; cat $(ECO_LOG_DIR)/7_eco_readback_gds.log; test $$status = 0
+
 # the project's checks on the change's layout
 metal-change-checks:
 	status=0; for target in checks check-final-floorplan trunk-report risk-report; do \
@@ -59,3 +67,26 @@ metal-change-checks:
 	    CHECK_NETLIST=$(ECO_FINAL).v CHECK_DEF=$(ECO_FINAL).def CHECK_SPEF=$(ECO_FINAL).spef \
 	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv $$target || status=1; \
 	done; exit $$status
+
+# trial change on the current layout
+# The inverter pair of flow/eco_edits/hold_delay.tcl goes through every step of a change in
+# metal: edit, route, splice, GDS and its read-back, the project's checks, and the sign-off
+# command's frozen, equivalence, routing and timing checks against the layout's own routed
+# database.
+ECO_TRIAL_EDIT := flow/eco_edits/hold_delay.tcl
+# The goals also read the bench's and the placement's figures, so they are judged in a whole run.
+ECO_SIGNOFF_CHECKS ?= lock,frozen,equiv,routing,slack
+ECO_SIGNOFF_DIR ?= $(ECO_DIR)/signoff
+
+.PHONY: metal-change-signoff metal-change-trial
+metal-change-signoff: $(ECO_FINAL).def $(ECO_FINAL).gds
+	$(SIGNOFF) run signoff/$(LAYOUT)_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(ECO_SIGNOFF_DIR)
+
+metal-change-trial:
+	status=0; \
+	$(MAKE) ECO_EDIT=$(ECO_TRIAL_EDIT) metal-change metal-change-gds || exit 1; \
+	for target in metal-change-readback metal-change-checks metal-change-signoff; do \
+	  $(MAKE) ECO_EDIT=$(ECO_TRIAL_EDIT) $$target || status=1; \
+	done; \
+	exit $$status
