@@ -13,8 +13,8 @@ include power.mk
 include bench.mk
 include activity.mk
 include views.mk
-include trunk.mk
 include flow/back.mk
+include trunk.mk
 include flow/eco.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
