@@ -3,7 +3,8 @@ Local and port gates, second step of release 1.5
 
 The RTL of 8f0884a puts 76 local and port gates under the input and banks gates (specification,
 section Local and port gates). This record gives the checks run on that RTL and the first routed
-trials of both layouts. It is not the record of a release: the layouts were still being tuned.
+trials of both layouts. It is not the record of a release: the layouts were still being tuned,
+and the release run of release 1.5 (run record Sign-off of release 1.5) supersedes its figures.
 
 RTL and synthesis
 -----------------

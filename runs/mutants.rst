@@ -184,3 +184,46 @@ testbench.
 - 102, the input address of bank 0 loaded at every edge (``bank_engine``). The extra loads
   happen only while no update is valid, when the address reaches the RAM read pins with read
   enable low and compares whose selects nothing uses.
+
+Release 1.5
+-----------
+
+The gated RTL changes the netlist, so the command draws anew. Its release run
+(signoff_release_1_5) caught 28 of 30 and 19 of 20 mutants under each configuration, 93.3% and
+95.0% by the design's own bench, with 99.6% of the lines and 98.1% of the branches covered.
+Survivors 15 and 28 of the whole-design draw and 101 of the control draw are the old weaknesses
+above under new numbers (old 14, 24 and 101). An earlier draw on the RTL of 8f0884a, before the skid
+entries got registers of their own, also left 16 (one bank's clear_busy left out of the
+sequencer's OR) and 98 (the drain's low half loaded at every result). Each survivor was rebuilt as
+a patch to the RTL, passed all twelve bench runs, and then got a test or a proof:
+
+================================================  ========================================================
+Survivor                                          Outcome
+================================================  ========================================================
+15, acknowledge toggle inverted into the          killed by make bridge-handshake, which holds the table
+ring-side synchronizer                            port for up to 40 clk_core cycles and resets the core
+                                                  as accesses arrive: ``bridge_busy fell after 0 table
+                                                  grants for access 6``
+16, u_bank1.clear_busy left out of the OR         proved unobservable (make mutant-proofs,
+                                                  clear_lockstep): all eight banks share their clock,
+                                                  reset and clear_start, so they clear in step
+28, stage 9 of the divider reads overflow_g[0]    proved unobservable (divider_overflow): an overflow
+                                                  sets quotient bit 11, which clamps to the same value
+98, low half loaded at every result               proved unobservable at the drain's ports
+                                                  (drain_low_half): the half is read only at an odd
+                                                  result, after the even one loaded it
+101, low half loaded at every edge                killed at the unit by make drain-pairs, which brings
+                                                  a pair's two results up to three cycles apart: ``FIFO
+                                                  word 1 is 44f199392cfee04a, expected pixels 3 and 2``
+================================================  ========================================================
+
+Each proof is seen to fail on a broken variant of its property, and the drain_low_half proof
+fails on survivor 101's patch. make survivor-mutants runs both focused tests on the two killed
+survivors as patches. Survivor 101 stays listed as a weakness at the slice's ports: the drain
+issues pixel pairs whole and the result path has a fixed latency, so a pair's results arrive on
+consecutive edges; a watcher bound in fifteen bench runs found none of 114,255 pairs split, which
+is evidence and not a proof.
+
+The gates' own cases are mutants too: make gate-mutants runs the P1 mutant (result_valid behind
+its own gate, 12 of 12 runs fail) and the P2 mutant (the second write-behind copy on the write
+enable, 11 of 12 fail).
