@@ -503,9 +503,8 @@ Release 1.5
 
 The plan's section on release 1.5 (power recovery at full load) was reviewed before any change,
 which gave P1 to P5. N1 and N2 came from the review of release 1.4 as delivered, and S1 and S2
-from the review of the release's first step (census and breakdown). The rows name the runs that
-cover them so far on the gated RTL and the trial layouts; "later" marks what waits for the
-release's layouts.
+from the review of the release's first step (census and breakdown). The rows name the runs of
+the release (run record Sign-off of release 1.5) that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +525,8 @@ release's layouts.
        sweep, state and reset flop as no candidate.
      - register table (run record Power of release 1.4 at full load); the locked bench's twelve
        runs on the gated RTL; make gate-mutants (result_valid behind its own gate fails all
-       twelve runs); make gate-activity; later the gate-level runs from random starts
+       twelve runs); make gate-activity; the gate-level runs from random starts of the sign-off
+       command (gatesim, 24 of 24) on the release netlists
    * - P2
      - One enable for both write-behind copies loses the three-cycle forward.
      - serious
@@ -550,8 +550,9 @@ release's layouts.
      - serious
      - The arrival offset between the gates of one bank's loop and chain is bounded at 10 ps at
        SS and FF and reported, with the loop's slack at 800 ps.
-     - the trunk report's offsets per bank (on the trial layouts bank 0 of the base is 18.0 ps at
-       SS, still over the bound); later make endpoint-classes at 800 ps
+     - the trunk report's offsets per bank on the release layouts, at most 6.1 and 5.8 ps on the
+       base and 7.2 and 6.4 ps on the square at SS and FF; the loop's worst setup at 800 ps is
+       +50.2 ps by make endpoint-classes, against +27.6 ps in release 1.3
    * - P5
      - 9.36 and 9.34 mW accepted a cut of 19.97%.
      - minor
@@ -561,19 +562,22 @@ release's layouts.
      - The worst IR drop lies at an east bank that no M9 strap covers.
      - minor
      - The next grid change places the straps so that every macro flush with an edge has one.
-     - make strap-check, which failed on both release 1.4 floorplans, passes on both trial
-       layouts with the M9 pitch at 9.18 um; later the IR check's worst point
+     - make strap-check, which failed on both release 1.4 floorplans, passes on both release
+       layouts with the M9 pitch at 9.18 um; the sign-off command's IR drop fell from 1.81%,
+       1.87% and 2.15% to 0.89%, 0.96% and 0.80%
    * - N2
      - The square's metal-change path is untried.
      - minor
      - The next metal-only change is tried on both layouts.
-     - later: make metal-change on each layout
+     - make metal-change-trial on both release layouts: a hold-delay pair of spare inverters,
+       routed with every other net held, passes the GDS read-back, the project's checks and the
+       sign-off command's frozen, equivalence, routing and slack checks
    * - S1
      - The census attributes a gate by the unit that holds it, not by the clock that reaches it.
      - minor
      - The trunk report traces each local and port gate's clock pin in the routed netlist to its
        region's regional gate and fails otherwise.
-     - the trunk report traces 76 of 76 gates on both trial layouts; make trunk-report-fault
+     - the trunk report traces 76 of 76 gates on both release layouts; make trunk-report-fault
        sees it fail on gates fed from the ungated tap, the other region's gate, another local gate
        and clk_ring
    * - S2
@@ -581,5 +585,6 @@ release's layouts.
      - minor
      - The target is 0.60 of release 1.4 (7.01, 7.77 and 7.00 mW), the estimate with about 0.4 mW
        for what it leaves out, and the built figure is compared with the estimate by group.
-     - the power check on the trial layouts read 6.559, 7.247 and 6.628 mW; later the compare
-       table on the release layouts
+     - the power check on the release layouts reads 6.642, 7.338 and 6.631 mW against the
+       estimate's 6.594, 7.287 and 6.645 mW; the compare table of the run record gives it by group
+       with the causes of the differences

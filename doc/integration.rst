@@ -10,14 +10,14 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.4 of the slice. The 1.5:1 layout of release 1.3 serves two grades of clk_core,
-1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and release 1.4 adds a square layout of the same slice
-at 1.125 GHz (section Release 1.4: the square derivative). The 1.5:1 layout's views and figures
-come from one ``make signoff`` from an empty build folder at commit d654aa4, which gave SIGNOFF
-PASS under the sign-off configuration of each grade (run record Sign-off of release 1.3). The
-``make signoff`` of release 1.4 at commit 5782f2c rebuilt that layout byte-identical to it, signed
-it off again at both grades and gave SIGNOFF PASS for the square as well (run record Sign-off of
-release 1.4). Figures below name the run or report that they come from.
+This is release 1.5 of the slice. It gates the clocks of the data registers and bank SRAM ports
+that idle at full load, with the function, ports, pins, outlines and grades of release 1.4
+(section Release 1.5: clock gates at full load). The 1.5:1 layout serves two grades of clk_core,
+1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and the square layout serves 1.125 GHz (section
+Release 1.4: the square derivative). The views and figures come from one ``make signoff`` from an
+empty build folder at commit b5eed97, which gave SIGNOFF PASS under all three sign-off
+configurations (run record Sign-off of release 1.5). Figures below name the run or report that
+they come from.
 
 Hand-off views
 ==============
@@ -208,10 +208,11 @@ Power
 =====
 
 The grid is described in the pacc_slice specification, section Power grid. The supply pins are
-1.6 um M9 straps over the height of the core. VSS straps are centred at x = 2.81 + 10.8k um
-(k = 0 to 15) and VDD straps 5.4 um east of them, at x = 8.21 + 10.8k um (k = 0 to 14). The slice
-takes supply on no other layer, and the chip's grid connects to these straps. The VDD pin also
-holds a 40 nm M8 shape along the north edge of the die.
+1.6 um M9 straps over the height of the core. From release 1.5, VSS straps are centred at
+x = 2.05 + 9.18k um (k = 0 to 18) and VDD straps 4.59 um east of them, at x = 6.64 + 9.18k um
+(k = 0 to 17), so that every macro flush with an edge has a VDD and a VSS strap over it (releases
+1.3 and 1.4 had VSS at 2.81 + 10.8k um and VDD at 8.21 + 10.8k um). The slice takes supply on no
+other layer, and the chip's grid connects to these straps.
 
 The limit of 3% static IR drop per rail at the typical corner (0.70 V) applies from the slice's
 M9 pins. The chip's own drop down to those pins adds to it, so the two levels must share the
@@ -234,44 +235,58 @@ chip's clocks must fit within these. The clock pins have no port buffer, and eac
 buffer of its own tree.
 
 Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
-release 1.3 run (run record Sign-off of release 1.3), in ps:
+release 1.5 run (run record Sign-off of release 1.5), in ps, on the 1.5:1 layout:
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    9,387   291.0 to 323.2   32.2     165.4 to 192.5   27.1
-clk_fab     100     121.5 to 123.4   1.9      70.0 to 71.8     1.8
-clk_ring    845     128.9 to 137.2   8.4      70.8 to 78.6     7.8
+clk_core    9,387   283.3 to 335.1   51.8     169.0 to 201.4   32.4
+clk_fab     100     120.0 to 123.6   3.6      69.3 to 71.8     2.5
+clk_ring    845     134.0 to 140.9   6.9      73.7 to 79.8     6.1
 ==========  ======  ===============  =======  ===============  =======
 
-The trunk report gives the same figures for each region and for each gate:
+The trunk report gives the same figures for each region, with the sinks behind the local and port
+gates counted in their region:
 
 ===========  =====  ======  ===================  ========  ===================  ========
 Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
 ===========  =====  ======  ===================  ========  ===================  ========
-input        558    2       298.5 to 310.7       12.2      172.6 to 182.9       10.3
-banks        3,240  16      291.0 to 321.6       30.6      165.4 to 190.6       25.2
-drain        1,474  0       315.7 to 323.2       7.5       181.0 to 186.6       5.6
-classifier   3,988  0       307.7 to 322.9       15.2      179.4 to 192.5       13.1
-ungated      109    0       312.2 to 315.6       3.5       181.9 to 186.0       4.1
+input        558    2       309.5 to 329.4       19.9      183.7 to 193.9       10.2
+banks        3,240  16      283.3 to 335.1       51.8      169.0 to 201.4       32.4
+drain        1,474  0       315.4 to 321.8       6.4       184.9 to 189.9       5.0
+classifier   3,988  0       301.4 to 312.4       11.1      174.5 to 185.7       11.3
+ungated      109    0       315.7 to 317.8       2.0       185.0 to 187.2       2.2
 ===========  =====  ======  ===================  ========  ===================  ========
 
 ===========  =============  =============  ================  ===============
 Gate         Clock at gate  Gate delay     Enable setup      Enable hold
              SS / FF        SS / FF        SS / FF           SS / FF
 ===========  =============  =============  ================  ===============
-input        172.1 / 102.9  30.3 / 14.9    454.8 / 613.7     219.6 / 110.2
-banks        119.4 / 73.2   27.5 / 13.9    409.8 / 588.2     270.2 / 138.8
-drain        137.8 / 83.6   39.6 / 18.4    419.4 / 594.1     257.7 / 131.4
-classifier   138.0 / 83.9   30.2 / 14.9    426.1 / 597.0     251.8 / 128.5
+input        175.6 / 105.2  31.8 / 15.5    456.4 / 614.3     216.5 / 108.7
+banks        102.4 / 63.6   29.2 / 15.0    391.8 / 577.0     291.8 / 151.6
+drain        139.4 / 84.6   28.1 / 14.2    418.7 / 593.8     259.6 / 131.9
+classifier   121.4 / 74.4   32.9 / 15.8    408.1 / 587.0     271.2 / 139.7
 ===========  =============  =============  ================  ===============
 
-The enable figures are timed at 800 ps. clk_core reaches 98.8% of its flops (9,260 of 9,369)
-through the four regional gates, which the chip does not control. The classifier region grew by
-the split cross products. Idle standard-cell power is 6.54% of full load at 1.125 GHz (0.765 of
-11.695 mW at the typical corner) and 6.25% at 1.25 GHz (0.809 of 12.953 mW). The report's own
-excerpt is kept in runs/trunk_release_1_3.rst, and those of the earlier releases in
-runs/trunk_release_1_2.rst, runs/trunk_release_1_1.rst and runs/trunk_release.rst.
+The local and port gates by region and kind, at SS and FF:
+
+================  =====  =====  ===============  ===============  =====================
+Gates             Count  Sinks  SS insertion     FF insertion     Enable setup, hold
+                                                                  (least, SS / FF)
+================  =====  =====  ===============  ===============  =====================
+input, local      12     360    319.5 to 329.4   188.7 to 193.9   144.3 / 422.9, 80.9
+banks, local      48     3,112  284.2 to 335.1   170.8 to 201.4   256.1 / 522.2, 63.3
+banks, port       16     16     283.3 to 301.5   169.0 to 178.7   75.8 / 418.0, 127.5
+================  =====  =====  ===============  ===============  =====================
+
+The enable figures are timed at 800 ps, the tighter grade. The four gates of each bank's
+accumulate loop and write-behind chain arrive within 6.1 ps of one another at SS and 5.8 ps at FF.
+clk_core reaches 98.8% of its flops (9,260 of 9,369) through the four regional gates, which the
+chip does not control. Idle standard-cell power is 11.63% of full load at 1.125 GHz (0.773 of
+6.642 mW at the typical corner) and 11.12% at 1.25 GHz (0.816 of 7.338 mW). The report's own
+excerpt is kept in runs/trunk_release_1_5.rst, and those of the earlier releases in
+runs/trunk_release_1_3.rst, runs/trunk_release_1_2.rst, runs/trunk_release_1_1.rst and
+runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
 own tree against the slice's insertion delay, not against the clock pin.
 
@@ -435,6 +450,43 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
+Release 1.5: clock gates at full load
+=====================================
+
+Release 1.5 gates the clocks of the data registers and the bank SRAM ports that idle at full
+load, with the function, throughput, latency, ports, protocols, port budgets and outlines of
+release 1.4, on both layouts and at both grades. 76 local and port gates stand under the input
+and banks gates (specification, section Local and port gates). Standard-cell power at full load
+fell from 11.695 to 6.642 mW on the base at 1.125 GHz, from 12.953 to 7.338 mW at 1.25 GHz, and
+from 11.670 to 6.631 mW on the square (typical corner, workload window, run record Sign-off of
+release 1.5).
+
+What a chip sees change:
+
+- The netlist, with 80 clock gate cells in place of 4, and the tree around them.
+- The Liberty timing models, whose clock-to-output and setup and hold arcs come from the new
+  tree, and the power that the models and the sign-off command report.
+- The GDS, built again from the RTL.
+- The supply pins. The M9 straps stand at a 9.18 um pitch in place of 10.8 um, so that every
+  macro flush with an edge has a VDD and a VSS strap over it (section Power for the base, section
+  Routing layers and power for the square). The chip's grid must meet the straps where they now
+  stand. IR drop on VDD fell to 0.89% on the base at 1.125 GHz (0.96% at 1.25 GHz) and 0.80% on
+  the square, from 1.81%, 1.87% and 2.15%.
+- The base no longer equals release 1.3. Its routed fix-up takes the square's settings (hold
+  mended to 3 ps after the extraction is read), and ``make base-compare`` stays as a target that
+  compares a base with the build of a named release.
+
+What does not change: every signal pin's name, layer and shape, the obstructions and the outline
+of both abstracts, which ``make lef-compare`` holds to digests of the release 1.4 abstracts
+(1,543 rows on the base and 1,381 on the square), the supply pins' layer, the ten scan chains,
+the clocks and their periods, the resets and the ring. The abstract of either layout can take
+the place of release 1.4's once the chip's grid meets the new straps.
+
+Insertion delay grows at the registers behind the local gates: clk_core now reaches its sinks in
+283.3 to 335.1 ps at SS on the base (skew 51.8 ps) and 277.6 to 340.0 ps on the square (62.4 ps),
+against 291.0 to 323.2 ps and 291.4 to 315.0 ps in release 1.4 (section Clocks). Port delays
+still count from the mean clock arrival at the slice's registers.
+
 Release 1.4: the square derivative
 ==================================
 
@@ -520,7 +572,8 @@ The die width is a whole number of 1.728 um periods, so the reserved M7 tracks l
 x = 0.016 + 0.192k um from the slice's west edge, in the same phase as the base's, and the
 floorplan check finds no shape on any of the 720 reserved tracks and a blockage over each. Signals
 use M1 to M7 and M8 and M9 carry power alone. The supply pins are 1.6 um M9 straps over the height
-of the core: VSS centred at x = 2.81 + 10.8k um (k = 0 to 12) and VDD at x = 8.21 + 10.8k um
+of the core: from release 1.5, VSS centred at x = 2.56 + 9.18k um and VDD at x = 7.15 + 9.18k um
+(k = 0 to 14), in release 1.4 VSS at 2.81 + 10.8k um (k = 0 to 12) and VDD at 8.21 + 10.8k um
 (k = 0 to 11). The chip's grid connects to these straps, and the limit of 3% static IR drop per
 rail applies from them, as for the base.
 
@@ -608,9 +661,14 @@ Changes in metal
 ----------------
 
 A later change in metal uses the spares as release 1.1 did (run record Metal-only change of the
-saturated label). ``make metal-change ECO_EDIT=file`` runs it on ``build/flow/6_final.odb`` into
-``build/eco/flow/``, and ``make metal-change-gds metal-change-checks`` merge its GDS and run the
-project's checks and reports on it:
+saturated label). ``make metal-change ECO_EDIT=file`` runs it on the layout's own
+``6_final.odb`` into ``eco/flow/`` under the layout's build folder (``build/eco`` for pacc_slice,
+``build/square/eco`` for pacc_slice_square), and
+``make metal-change-gds metal-change-readback metal-change-checks metal-change-signoff`` merge
+and read back its GDS, run the project's checks and reports on it and run the sign-off command's
+frozen, equivalence, routing and timing checks under ``signoff/<layout>_eco.toml``.
+``make metal-change-trial`` takes the hold-delay pair of ``flow/eco_edits/hold_delay.tcl``, two
+spare inverters in series ahead of the register with the least hold slack, through all of these:
 
 1. The edit session named by ECO_EDIT picks the cluster nearest the logic to change that still
    holds the functions needed, clears dont_touch on exactly the spares that it uses, takes their
@@ -622,16 +680,17 @@ project's checks and reports on it:
    and held as fixed shapes, and a splice session joins their wires to the edited database. A
    changed net with wire above M4 keeps that wire and is tapped where it comes down to M4. The
    router's wiring and rule checks stop the stage on any fault.
-3. The change signs off under a configuration of its own whose [frozen] table names the base's
-   routed database, keeps base_layers, ports, pins, pin_order, outline and the clock tree, and
-   holds V4 to M9 to the base (``signoff/pacc_slice_eco.toml`` at commit fd7f786 is the example).
+3. The change signs off under a configuration of its own whose [frozen] table starts from the
+   layout's routed database, keeps logic, base_layers, ports, pins, pin_order, outline and the
+   clock tree, and holds V4 to M9 to the start (``signoff/pacc_slice_eco.toml`` and
+   ``signoff/pacc_slice_square_eco.toml``). A change of function drops logic from the list and
+   points the configuration's synthesized netlist at the patched RTL's synthesis.
 
 A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
 flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
 clock pin must be balanced against the tree by hand, since the tree is not rebuilt. The stage was
-last run in release 1.1, on that release's base, and has not been run on the layouts of releases
-1.2 and 1.3. The spares of release 1.3 lie as in release 1.2 (845 cells, 1.96% of the placed
-cells, largest distance 14.5 um).
+last run on the release 1.5 layouts of both outlines, with the trial pair (run record Sign-off of
+release 1.5, section Metal change on both layouts).
 
 Release 1.1
 ===========

@@ -1181,8 +1181,12 @@ take 37 to 89 ps after the trunk's 80.5 ps on the square. The latest branch is t
 tree, which takes 15.4 ps more than its 150 ps on the square (24.7 ps on the base). The trunk's
 unused share covers both, and the insertion stays under 350 ps.
 
-The grid keeps its layers and widths and the base's pitches, 5.4 um for M6 and M8 and 10.8 um for
-M9, and its offsets from the core's south-west corner (1.206 um for M6 and M8, 2.0 um for M9).
+The grid keeps its layers and widths and the base's pitch, 5.4 um for M6 and M8, and its offset
+from the core's south-west corner (1.206 um). In release 1.4 M9 had the base's 10.8 um pitch and
+2.0 um offset; from release 1.5 both layouts take a 9.18 um pitch, with offsets of 1.24 um on the
+base and 1.75 um on the square, which put a VDD and a VSS strap wholly over every macro flush
+with a core edge, at least 0.37 um inside it on the base and 0.26 um on the square (no offset at
+10.8 um does this at both side edges of the base).
 The west and south macros stand flush with those edges in both plans, so a VDD strap on M9 lies
 over each west bank. A first layout with the offsets moved by the square's shift of the centre
 line put the first VDD strap 5 um east of the west banks, and sign-off read 3.01% of drop at the
