@@ -24,6 +24,13 @@ are not applicable, since ``--record`` renewed all three configurations' rows of
 runs/signoff.csv. Both layouts came out byte-identical to those built in the working checkout at
 the same commit.
 
+A second fresh clone, of e46fc76 (9d034d4 with this release's records), ran ``make signoff``
+from an empty build with ``SIGNOFF_FLAGS="--record -j 4"``. It ended with exit 0 after 4,238 s:
+SIGNOFF PASS under all three configurations with 28 checks each, and every layout check and bench
+test passing, the base's trunk report on a faulty copy included. Both final DEFs were
+byte-identical to the first run's, and the rows that its record wrote to runs/signoff.csv equal
+those of the first run. CI and that run shared the machine for half of it.
+
 Wall time
 ---------
 
@@ -324,5 +331,5 @@ Not run or limited
 - The square's latest register behind a local gate is at 340.0 ps, the budget itself.
 - The metal-change trial keeps the function and fixes no violation; no trial used a spare at the
   14.5 um worst case. The stage builds no timing views for a change.
-- The base's trunk report on a faulty copy was run again at 9d034d4 on the release build after the
-  Makefile fix, not in the run's own order.
+- In the first run the base's trunk report on a faulty copy was run again at 9d034d4 after the
+  Makefile fix; the second run, at e46fc76, ran every step in its own order.

@@ -59,7 +59,11 @@ floorplan check, the trunk and risk reports, the read-back of the views (10 of 1
 equivalence of the synthesized, placed and routed netlists of both layouts, the census on their
 netlists, the abstracts against release 1.4's and the M9 strap check, and the bench tests outside
 the command. `make metal-change-trial` then ran on both release layouts (N2). The run took 3,627 s
-(runs/signoff_release_1_5.rst, with the compare table of release 1.4 and release 1.5).
+(runs/signoff_release_1_5.rst, with the compare table of release 1.4 and release 1.5). A second
+fresh clone, of e46fc76 (9d034d4 with the release's records), ran `make signoff` once more from an
+empty build with `SIGNOFF_FLAGS="--record -j 4"`: exit 0 after 4,238 s, SIGNOFF PASS under all three
+configurations and every step passing, with both layouts byte-identical to the first run's and the
+same rows written to runs/signoff.csv.
 
 Release 1.4 builds with `git checkout 5782f2c` followed by `make signoff`, release 1.3 at d654aa4,
 release 1.2 at b976d98, release 1.1 at fd7f786 and release 1.0 at c242676 (runs/signoff_release_1_4.rst
