@@ -255,7 +255,7 @@ ci:
 SIGNOFF_FLAGS ?= -j $(THREADS)
 LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
-  census-netlists lef-compare strap-check trunk-report-fault
+  census-netlists lef-compare lef-compare-cases strap-check trunk-report-fault
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
   census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs
 RUN_LOGS := build/logs
