@@ -15,6 +15,7 @@ include activity.mk
 include views.mk
 include flow/back.mk
 include trunk.mk
+include arrivals.mk
 include flow/eco.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)

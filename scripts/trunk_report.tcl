@@ -481,6 +481,40 @@ foreach row $local_rows {
     $clock $low $mean $high [expr $high - $low] $setup $hold]
 }
 
+# arrivals by bank and SRAM lead
+set arrival_in_report 1
+set arrival_source "[file tail $::env(TRUNK_DEF)], parasitics [expr {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne "" ? [file tail $::env(TRUNK_SPEF)] : "placement"}]"
+puts ""
+source [file join [file dirname [info script]] bank_arrivals.tcl]
+foreach message $arrival_failures { fail $message }
+
+# release targets
+# These are the aims of the balanced tree and are reported only, so they leave PASS and FAIL
+# to the limits above.
+proc target {figure limit text {note ""}} {
+  set verdict [expr {$figure <= $limit ? "target met" : "target missed"}]
+  puts [string trimright [format "%-44s %8.1f ps, at most %5.1f ps: %-13s %s" $text $figure $limit $verdict $note]]
+}
+set skew_targets {ss 40.0 ff 30.0}
+set latest_target 330.0
+set loop_target 10.0
+puts "\nRelease targets, corner $corner\n"
+if {[info exists core_skew]} {
+  target $core_skew [dict get $skew_targets $corner] "clk_core skew, SRAM lead included"
+  if {$corner eq "ss"} {
+    target $core_high $latest_target "clk_core latest sink" "([plain $core_last])"
+  }
+} else {
+  puts "clk_core skew and latest sink: not measured"
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+  if {[dict exists $bank_figures $bank]} {
+    target [lindex [dict get $bank_figures $bank] 3] $loop_target "bank $bank loop and write-behind gates apart"
+  } else {
+    puts "bank $bank loop and write-behind gates: not measured"
+  }
+}
+
 if {[llength $failures]} {
   puts "\nFAIL"
   foreach message $failures { puts "  $message" }
