@@ -16,6 +16,7 @@ include views.mk
 include flow/back.mk
 include trunk.mk
 include arrivals.mk
+include holds.mk
 include flow/eco.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
