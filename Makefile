@@ -9,6 +9,7 @@ include tools/tools.mk
 LAYOUT_PLANS := $(sort $(LAYOUT_PLAN) flow/$(LAYOUT)/plan.tcl)
 include flow/config.mk
 include checks.mk
+include scan.mk
 include power.mk
 include bench.mk
 include activity.mk
@@ -257,7 +258,7 @@ ci:
 SIGNOFF_FLAGS ?= -j $(THREADS)
 LAYOUTS := pacc_slice pacc_slice_square
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
-  census-netlists lef-compare lef-compare-cases strap-check trunk-report-fault
+  census-netlists lef-compare lef-compare-cases strap-check trunk-report-fault scan-chain-list scan-chain-check scan-chain-check-cases
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
   census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs
 RUN_LOGS := build/logs

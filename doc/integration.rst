@@ -95,10 +95,11 @@ prefix 7_eco, and those of release 1.0 are those of ``make gds views`` at commit
      - every corner
      - routed and filled design, spare cells included
    * - scan chains
-     - ``scan_chains.tsv``
-     - place
+     - ``6_final_scan_chains.tsv``
+     - views
      - shift
-     - each chain's clock, length, inverting stages and flops in shift order
+     - each chain's clock, length, inverting stages and flops in shift order, written from the
+       final netlist and checked against its scan inputs
    * - clock report
      - ``reports/trunk_6_final.rpt``
      - trunk-report
@@ -393,8 +394,8 @@ Chain  Clock     Flops  Output inverted
 =====  ========  =====  ==================
 
 The chains hold all 10,178 scan flops. The 65 spare flops are in no chain. Lengths and order change with each placement, so the test
-program must take ``build/flow/scan_chains.tsv`` together with the netlist that it was written
-for. The scan shift simulation through every chain passed on the final layout (run record Project
+program must take ``build/flow/6_final_scan_chains.tsv`` together with the netlist that it was
+written for. The scan shift simulation through every chain passed on the final layout (run record Project
 checks). Shift changes the contents of the microtime tables, so the slice is reset and brought up
 again after a test.
 

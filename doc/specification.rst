@@ -848,6 +848,17 @@ every gate is transparent in shift. Shift runs all three clocks at 10 ns with sc
 by case analysis. Capture is not a timed mode. scan_out is tied low in the RTL until the chains
 are stitched.
 
+A chain takes the flops of one clock group after another, a group being the flops on one net
+when the chains are stitched: those behind one local or port gate, those on one regional gate's
+own tree, or the ungated ones. Each group is walked serpentine in bands of ten rows, and the groups
+follow in the order of their middle flop on that walk. A shift path then joins two groups only
+where a chain passes from one to the next, 64 times on clk_core against about 2,300 for a walk
+that ignores the groups. Shift paths inside a group share the clock up to its local buffer, so
+they take no hold buffer for the spread between groups. The chain list that the hand-off carries
+is written from the final netlist once the stitching order has been traced in it, because the
+repairs add inverter pairs on chain nets up to the routed fix-up, and it is checked against the
+scan inputs of the final netlist with its inversion counts.
+
 Floorplan
 =========
 

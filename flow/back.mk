@@ -24,7 +24,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
-views: $(FLOW_DIR)/6_final.lef
+views: $(FLOW_DIR)/6_final.lef $(SCAN_HANDOFF)
 
 # stage stamps
 # As for the floorplan and placement, each stage goes by a hash of its inputs' content and of

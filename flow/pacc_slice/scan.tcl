@@ -87,8 +87,60 @@ proc synchronizer_first_stage {inst source} {
   return 0
 }
 
-# Chains are cut from one serpentine walk over each clock's flops, in bands of ten rows, so each
-# chain covers a compact strip. clk_core takes scan_in and scan_out 0 to 7, clk_fab 8 and
+# Splits one clock's walk into chains of equal length. A chain never ends on a synchronizer's
+# first stage, whose output would then reach a port. Such a last flop swaps places with the
+# nearest ordinary one before it, which lies in its own group wherever that group has one.
+proc cut_chains {walk chains} {
+  set count [llength $walk]
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [lrange $walk $first $last]
+
+    set end [expr {[llength $members] - 1}]
+    if {[lindex $members $end 3]} {
+      for {set index [expr {$end - 1}]} {$index >= 0 && [lindex $members $index 3]} {incr index -1} {}
+      if {$index < 0} {
+        error "scan: a chain holds only synchronizer first stages"
+      }
+      set swap [lindex $members $index]
+      lset members $index [lindex $members $end]
+      lset members $end $swap
+    }
+    lappend result $members
+  }
+  return $result
+}
+
+# shift paths between flops of different clock groups, per chain
+proc group_boundaries {members} {
+  set boundaries 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    if {[lindex $members $index 4] ne [lindex $members [expr {$index - 1}] 4]} {
+      incr boundaries
+    }
+  }
+  return $boundaries
+}
+
+# scan wire from flop to flop, in microns
+proc chain_length {members} {
+  set length 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    lassign [lrange [lindex $members [expr {$index - 1}]] 5 6] last_x last_y
+    lassign [lrange [lindex $members $index] 5 6] x y
+    incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# Each clock's flops are walked serpentine in bands of ten rows. A chain takes the flops of one
+# clock group after another, where the group is the net on the flop's clock pin at stitching
+# (a local, port or regional gate's output, or the free clock), so that a shift path joins two
+# groups only where the walk passes from one to the next. Groups follow in the order of their
+# median flop on the plain walk, and each group's own walk is reversed where that starts it
+# nearer the end of the group before. clk_core takes scan_in and scan_out 0 to 7, clk_fab 8 and
 # clk_ring 9, and no chain mixes clocks. The chain list goes to a file for the shift test.
 proc stitch_scan_chains {list_file} {
   set block [ord::get_db_block]
@@ -108,7 +160,8 @@ proc stitch_scan_chains {list_file} {
     if {[string match spare_* [$inst getName]]} {
       continue
     }
-    set source [clock_source [$inst findITerm CLK]]
+    set clock_pin [$inst findITerm CLK]
+    set source [clock_source $clock_pin]
     if {![info exists flops($source)]} {
       error "scan: [$inst getName] is clocked from '$source', which has no chain"
     }
@@ -117,36 +170,49 @@ proc stitch_scan_chains {list_file} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops($source) [list $row $key $inst [synchronizer_first_stage $inst $source]]
+    set group [[$clock_pin getNet] getName]
+    lappend flops($source) [list $row $key $inst [synchronizer_first_stage $inst $source] $group $x $y]
   }
 
   set scan_enable [[$block findBTerm scan_en] getNet]
   set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
   set list [open $list_file w]
   puts $list "# port\tclock\tflops\tinversions\tflops from scan_in to scan_out"
+  set total_boundaries 0
+  set total_plain 0
   foreach {clock ports} $chain_ports {
-    set walk [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
-    set count [llength $walk]
-    set chains [llength $ports]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-      set first [expr {$chain * $count / $chains}]
-      set last [expr {($chain + 1) * $count / $chains - 1}]
-      set members [lrange $walk $first $last]
+    set plain_walk [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]]
 
-      # A chain never ends on a synchronizer's first stage, whose output would then reach a
-      # port. Such a last flop swaps places with the nearest ordinary one before it.
-      set end [expr {[llength $members] - 1}]
-      if {[lindex $members $end 3]} {
-        for {set index [expr {$end - 1}]} {$index >= 0 && [lindex $members $index 3]} {incr index -1} {}
-        if {$index < 0} {
-          error "scan: chain on $clock holds only synchronizer first stages"
+    # groups in the order of the plain walk
+    set groups {}
+    set position 0
+    foreach flop $plain_walk {
+      set group [lindex $flop 4]
+      dict lappend groups $group [list $position $flop]
+      incr position
+    }
+    set order {}
+    dict for {group entries} $groups {
+      lappend order [list [lindex $entries [expr {[llength $entries] / 2}] 0] $group]
+    }
+
+    set walk {}
+    foreach entry [lsort -integer -index 0 $order] {
+      set group_walk [lmap item [dict get $groups [lindex $entry 1]] {lindex $item 1}]
+      if {[llength $walk] > 0} {
+        lassign [lrange [lindex $walk end] 5 6] end_x end_y
+        lassign [lrange [lindex $group_walk 0] 5 6] first_x first_y
+        lassign [lrange [lindex $group_walk end] 5 6] last_x last_y
+        if {abs($last_x - $end_x) + abs($last_y - $end_y) < abs($first_x - $end_x) + abs($first_y - $end_y)} {
+          set group_walk [lreverse $group_walk]
         }
-        set swap [lindex $members $index]
-        lset members $index [lindex $members $end]
-        lset members $end $swap
       }
+      lappend walk {*}$group_walk
+    }
 
-      set port [lindex $ports $chain]
+    set chains [cut_chains $walk [llength $ports]]
+    set plain_chains [cut_chains $plain_walk [llength $ports]]
+    foreach port $ports members $chains plain_members $plain_chains {
       set input [$block findBTerm "scan_in\[$port\]"]
       set previous [$input getNet]
       if {$previous eq "NULL"} {
@@ -184,9 +250,16 @@ proc stitch_scan_chains {list_file} {
 
       set names [lmap member $members {string map {\\ ""} [[lindex $member 2] getName]}]
       puts $list [join [list $port $clock [llength $members] [llength $members] [join $names " "]] "\t"]
-      puts [format "scan: chain %d on %s, %d flops" $port $clock [llength $members]]
+      set boundaries [group_boundaries $members]
+      set plain [group_boundaries $plain_members]
+      incr total_boundaries $boundaries
+      incr total_plain $plain
+      puts [format "scan: chain %d on %s, %d flops, %d group boundaries and %.0f um of scan wire, against %d and %.0f um on the plain walk" \
+        $port $clock [llength $members] $boundaries [chain_length $members] $plain [chain_length $plain_members]]
     }
+    puts [format "scan: %s has %d clock groups" $clock [dict size $groups]]
   }
   close $list
+  puts "scan: $total_boundaries group boundaries in the chains, $total_plain on the plain walk"
   global_connect
 }
