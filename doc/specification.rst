@@ -673,12 +673,28 @@ the input and banks gates take the trunk's end directly, since their local gates
 below them. No gate is cloned below its tap. The tree under each gate is built on that gate's net
 alone, with the table SRAM clock pins on the register tree.
 
-Each local gate stands at the centre of its registers and drives one buffer, which drives them
-all. The local trees are built before the input and banks trees, so the tree builder balances
-each gated branch against the ungated registers beside it. Each port gate stands beside its
-SRAM pin with a driver of its own. Insertion is at most 340 ps at SS at every sink behind a local
-or port gate, and the four gates of a bank's accumulate loop and write-behind chain
-(read_data, result, behind1, behind2) arrive within 10 ps of one another at SS and FF.
+Each local gate stands at the centre of its registers and drives one buffer, or two for a group
+of more than 64 registers, which drive them all. The local trees are built before the input and
+banks trees. Each port gate stands beside its SRAM pin with a driver of its own.
+
+The input and banks regions are then aimed at one latency at SS, the target. It is the latest
+mean of a local gate's registers as the tree builder left them, or of the drain or classifier
+region if that is later, and at least 300 ps on the placement estimate. Each region's root takes
+pads below its gate until its latest local gate lands on the target, so the pads do not switch
+while the region is closed. Every leaf of ungated registers and every local gate is then tuned to
+the target by up to two pads in front of its clock pin and by the size and threshold voltage of
+its buffer, aiming at FF at the classifier region's mean there. Each SRAM clock pin is aimed
+10 ps ahead of the mean arrival of the registers that launch the inputs it samples (the read
+address and enable for rclk, the write address, data, mask and enable for wclk, every input for
+a table's clk). This lead is the one planned offset between clk_core sinks, and the skew and
+latest-sink figures include it. The same tuning runs again on the global routes, aimed at the
+mean arrival of all clk_core registers, where each point keeps, loses or gains one pad. After
+routing, each point's pads and buffers take the threshold voltage that brings it nearest, which
+leaves every wire as routed because the flavours of a cell share its footprint and pins.
+
+Insertion is at most 340 ps at SS at every sink behind a local or port gate, and the four gates
+of a bank's accumulate loop and write-behind chain (read_data, result, behind1, behind2) arrive
+within 10 ps of one another at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +715,8 @@ or port gate, and the four gates of a bank's accumulate loop and write-behind ch
 
 Skew within each domain is at most 80 ps with gated and ungated sinks together, so every clk_core
 sink must arrive between 270 and 350 ps at SS, and within a window of the same width at FF. Once
-the regional trees are built, each branch's mean latency is measured at each corner and the
-shorter taps, the ungated one first, are padded. The port registers lie within 5% of the period
+the regional trees are built, the drain and classifier regions are padded below their gates up to
+the target, and the ungated registers at their tap. The port registers lie within 5% of the period
 (44 ps) of the mean arrival. clk_fab and clk_ring are small ungated trees, clk_fab near the south
 edge and clk_ring near the west edge with the ring output register at the east edge, each with its
 own skew limit of 80 ps.

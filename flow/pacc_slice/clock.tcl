@@ -95,13 +95,11 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 # from the trunk end itself, since its local gates add a stage to its tree. New nets and cells never share a name, which the
 # SPEF name map cannot tell apart.
 set tap_nets {}
-set untapped {}
 foreach gate $gates {
   set icg [$block findInst u_gate_$gate.u_icg]
   if {$gate in $untapped_gates} {
     [$icg findITerm CLK] disconnect
     [$icg findITerm CLK] connect $previous
-    dict set untapped $gate [[[$icg findITerm GCLK] getNet] getName]
     continue
   }
   lassign [$icg getLocation] x y
@@ -326,10 +324,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# SRAM driver sizes
-# Each driver takes the feed and size whose arrival comes nearest to 10 ps before its leaf. The
-# SRAM inputs need 50 ps of hold and have over 100 ps of setup to spare, so an early SRAM clock
-# saves hold buffers.
+# SRAM driver feeds
+# Each table driver takes the feed and size whose arrival comes nearest to 10 ps before its leaf.
+# The tuning below aims it again at the registers that launch the table's inputs. The SRAM inputs
+# need 50 ps of hold and have over 100 ps of setup to spare, so an early SRAM clock saves hold
+# buffers.
 set sram_lead 10.0
 dict for {name entry} $sram_drivers {
   lassign $entry driver leaf feeds
@@ -356,28 +355,6 @@ dict for {name entry} $sram_drivers {
 }
 estimate_parasitics -placement
 
-# port gate driver sizes
-# Each port gate's driver takes the size whose arrival at the SRAM pin comes nearest the SRAM
-# lead ahead of the registers of the gate's own leaf net.
-foreach entry $port_drivers {
-  lassign $entry driver sram_pin gate
-  set leaf_net [[[$gate findITerm CLK] getNet] getName]
-  set best ""
-  set best_error 1e12
-  foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
-    $driver swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set error [expr {[pins_mean [list [pin_name $sram_pin]]] + $sram_lead - [mean_arrival $leaf_net]}]
-    if {abs($error) < abs($best_error)} {
-      set best $master
-      set best_error $error
-    }
-  }
-  $driver swapMaster [$db findMaster $best]
-  puts [format "clock tree: %s, %s, %+.1f ps from its aim" [$driver getName] $best $best_error]
-}
-estimate_parasitics -placement
-
 # survey
 foreach gate $local_gates {
   set clock_pin [$gate findITerm CLK]
@@ -398,86 +375,40 @@ foreach gate $gates {
   puts [format "region survey: %s gate at %.1f, %d ungated registers at %.1f" $gate [get_property [get_pins u_gate_$gate.u_icg/CLK] arrival_max_rise] [llength $pins] [expr {[llength $pins] ? [pins_mean $pins] : 0}]]
 }
 
-# loop padding
-# A bank's gates on its accumulate loop and write-behind chain are padded up to the latest of
-# them, so the loop's launch and capture stay within a few picoseconds.
-proc pad_pin {pin cell} {
-  set block [ord::get_db_block]
-  set name [string map {/ _ . _ \\ {} [ _ ] _} $pin]
-  insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name ${name}_pad -net_name ${name}_pad
-  return [pin_name [[[[[$block findITerm $pin] getNet] getFirstOutput] getInst] findITerm A]]
+# common target
+# The input and banks regions are aimed at one latency at SS: that of the latest local gate as the
+# tree builder left it, or of the drain or classifier region if later, and at least 300 ps.
+set natural {}
+foreach gate $local_gates {
+  lappend natural [mean_arrival [[[$gate findITerm GCLK] getNet] getName]]
 }
-
-set pad_cell BUFx4f_ASAP7_75t_L
-foreach bank {0 1 2 3 4 5 6 7} {
-  set loop {}
-  foreach stage {read_data result behind1 behind2} {
-    set gate [$block findInst u_bank$bank.u_local_$stage.u_icg]
-    dict set loop [pin_name [$gate findITerm CLK]] [[[$gate findITerm GCLK] getNet] getName]
-  }
-  for {set round 0} {$round < 3} {incr round} {
-    set means {}
-    dict for {pin net} $loop {
-      dict set means $pin [mean_arrival $net]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set padded 0
-    dict for {pin net} $loop {
-      if {$latest - [dict get $means $pin] > 5.0} {
-        set cell [expr {$latest - [dict get $means $pin] > 12.0 ? $pad_cell : "BUFx2_ASAP7_75t_L"}]
-        dict unset loop $pin
-        dict set loop [pad_pin $pin $cell] $net
-        incr padded
-      }
-    }
-    if {!$padded} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  set means [lmap net [dict values $loop] {mean_arrival $net}]
-  puts [format "clock tree: bank %d loop gates %.1f to %.1f ps" $bank [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+foreach gate {drain classifier} {
+  lappend natural [mean_arrival [[[[$block findInst u_gate_$gate.u_icg] findITerm GCLK] getNet] getName]]
 }
+set target [tcl::mathfunc::max 300.0 {*}$natural]
+tune_tree $target placement cts
 detailed_placement
 estimate_parasitics -placement
 
-# tap padding
-# Every branch is padded at its tap with clock buffers until its mean arrival at SS is within half
-# a pad of the latest branch, and at least of the middle of the 270 to 350 ps window.
-set means {}
-dict for {name net} [dict merge $tap_nets $untapped] {
-  dict set means $name [mean_arrival $net]
+# free tap
+# The ungated registers have no gate to stand below, so their pads stand at their tap.
+set net clk_core_free
+set tap [$block findInst clk_core_tap_buffer_free]
+lassign [$tap getLocation] x y
+set mean [mean_arrival $net]
+set natural_mean $mean
+set pad_delay 15.0
+set pads 0
+while {$target - $mean > $pad_delay / 2 && $pads < 16} {
+  insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${net}_pad_buffer \
+    -net_name ${net}_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
+  estimate_parasitics -placement
+  set padded [mean_arrival $net]
+  set pad_delay [expr {$padded - $mean}]
+  set mean $padded
+  incr pads
 }
-set target [tcl::mathfunc::max 310.0 {*}[dict values $means]]
-dict for {name net} $untapped {
-  set pin u_gate_$name.u_icg/CLK
-  set mean [dict get $means $name]
-  set pads 0
-  while {$target - $mean > 7.5 && $pads < 8} {
-    set pin [pad_pin $pin BUFx4f_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set mean [mean_arrival $net]
-    incr pads
-  }
-  puts [format "clock tree: branch %s %.1f ps, %d pads, %.1f ps" $name [dict get $means $name] $pads $mean]
-}
-dict for {name net} $tap_nets {
-  set tap [$block findInst clk_core_tap_buffer_$name]
-  lassign [$tap getLocation] x y
-  set mean [dict get $means $name]
-  set pad_delay 15.0
-  set pads 0
-  while {$target - $mean > $pad_delay / 2 && $pads < 16} {
-    insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name ${net}_pad_buffer \
-      -net_name ${net}_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.54}]]
-    estimate_parasitics -placement
-    set padded [mean_arrival $net]
-    set pad_delay [expr {$padded - $mean}]
-    set mean $padded
-    incr pads
-  }
-  puts [format "clock tree: branch %s %.1f ps, %d pads, %.1f ps" $name [dict get $means $name] $pads $mean]
-}
+puts [format "clock tree: branch free %.1f ps, %d pads, %.1f ps" $natural_mean $pads $mean]
 detailed_placement
 set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_tap_* clk_core_free_pad_* clk_core_sram_driver_* u_gate_*.u_icg}]
 foreach gate [concat $local_gates $port_gates] {

@@ -24,15 +24,29 @@ if {!$spef_before_sdc} {
 }
 
 set block [ord::get_db_block]
+
+# tree trim
+source [file join [file dirname [info script]] clock_nets.tcl]
+set registers [register_sinks [$block findNet clk_core_free]]
+foreach gate {input banks drain classifier} {
+  set registers [concat $registers [register_sinks [[[$block findInst u_gate_$gate.u_icg] findITerm GCLK] getNet]]]
+}
+set trimmed [trim_tree [pins_mean $registers]]
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 if {$setup < 0 || $hold < $hold_floor} {
   # cells as routed
+  # A cell that changed flavour only keeps its wires, since every flavour of a cell has the same
+  # footprint and pins.
+  proc footprint {inst} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  }
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [footprint $inst]]
   }
 
   # repair on extracted wires
@@ -49,7 +63,7 @@ if {$setup < 0 || $hold < $hold_floor} {
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint $inst]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -76,6 +90,8 @@ if {$setup < 0 || $hold < $hold_floor} {
     read_spef -corner $corner $results/5_3_eco.spef
   }
   puts [format "eco: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} elseif {$trimmed} {
+  write_db $results/5_3_eco.odb
 } else {
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb
 }
