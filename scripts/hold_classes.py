@@ -66,13 +66,21 @@ def candidates(args):
     print(f"{args.after}: {len(added)} new instances, {len(kept)} new buffers off the clock names")
 
 
+# A repair that the layout tool takes back (RSZ-9930) removes the hold buffers that it inserted
+# since the end of the repair before it, so those do not count.
 def inserted(log):
     total = 0
+    pending = 0
     for line in read_lines(log):
         match = re.search(r"Inserted (\d+) hold buffers", line)
         if match:
-            total += int(match.group(1))
-    return total
+            pending += int(match.group(1))
+        elif "RSZ-9930" in line:
+            pending = 0
+        elif re.search(r"LPN-0001\] repair_(timing|design):", line):
+            total += pending
+            pending = 0
+    return total + pending
 
 
 def unit(pin):
