@@ -38,6 +38,8 @@ gates_release_1_5     GDS               +24.9     0         +35.6     --        
 gates_release_1_5     GDS               +22.1     0         +25.7     --        --     18,739 (--)
 signoff_release_1_5   sign-off          +23.8     0         +33.8     0         0      18,739 (53.8%)
 signoff_release_1_5   sign-off          +37.5     0         +34.0     0         0      18,658 (54.1%)
+signoff_release_1_6   sign-off          +38.4     0         +29.0     0         0      18,739 (53.4%)
+signoff_release_1_6   sign-off          +30.5     0         +31.4     0         0      18,658 (53.7%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -48,7 +50,9 @@ of both. drain_release_1_2 is the layout of release 1.2 with the 20-word result 
 saturated label in the RTL, from the flow's final reports, and signoff_release_1_2 its empty-build
 run. The two gates_release_1_5 rows are the trial layouts of the gated RTL, base and square, from
 the flow's final reports, the base's setup at 800 ps, and the two signoff_release_1_5 rows the
-release run of release 1.5, square and base.
+release run of release 1.5, square and base. The two signoff_release_1_6 rows are the release run
+of release 1.6, square and base, the base's setup at 800 ps; the layouts that chose its clock tree
+and scan order are described in that run record, section Choosing the fixes.
 
 The rows of release 1.3 are timed at a clk_core period of 800 ps. The first closure_release_1_3
 row is the release 1.2 layout timed at 800 ps without any change, which opens the run record; the
