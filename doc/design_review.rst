@@ -588,3 +588,66 @@ the release (run record Sign-off of release 1.5) that cover them.
      - the power check on the release layouts reads 6.642, 7.338 and 6.631 mW against the
        estimate's 6.594, 7.287 and 6.645 mW; the compare table of the run record gives it by group
        with the causes of the differences
+
+Release 1.6
+===========
+
+U1 came from the review of release 1.5 as delivered, and T1 to T4 from the review of the plan's
+section on release 1.6 (clock balance and hold recovery) before any change. The rows name the runs
+of the release (run record Sign-off of release 1.6) that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The clock trees paid for the gates: banks skew at SS rose to 51.8 ps on the base and
+       62.4 ps on the square, hold buffers to 2,239 and 2,103, and the square's latest register
+       behind a local gate sits at its budget of 340 ps.
+     - minor
+     - One latency target for the input and banks regions, the loop padding up to the latest
+       gate removed, and scan chains ordered by clock group.
+     - the trunk reports and compare table of the release run: clk_core skew 26.3 and 21.5 ps at
+       SS, latest sink 316.8 and 297.9 ps, 1,147 and 1,412 hold buffers
+   * - T1
+     - A common target removes the SRAM lead that the hold counts of release 1.4 rely on.
+     - serious
+     - Every SRAM clock pin aims 10 ps at SS ahead of the mean arrival of the registers that
+       launch the inputs it samples (read address and enable for rclk, write address, data,
+       mask and enable for wclk), at the tree, on the global routes and, by threshold voltage
+       alone, after routing. It is the one planned offset, and the skew and latest-sink figures
+       include it.
+     - the SRAM lead table of make bank-arrivals and of the trunk report on both release layouts
+       (7.2 to 11.6 ps on the base, 7.2 to 14.6 ps on the square at SS); the compare table's
+       macro data input class
+   * - T2
+     - The skew lies inside banks, between early input and read groups, padded loop groups and
+       the SRAM pins, not between branches.
+     - serious
+     - Every local gate, every leaf of ungated registers and every SRAM pin of a bank is tuned to
+       the common target, and the loop gates are no longer padded up to the latest of them.
+     - the per-bank table of make bank-arrivals with all six groups, both port pins and the
+       regional registers, at SS and FF on both layouts; the release targets of the trunk report
+   * - T3
+     - The classification of the hold buffers cannot be read from the routed databases.
+     - serious
+     - Each buffer is classed at the stage that inserted it and on that stage's parasitics, by
+       endpoint pin and least-slack corner, with its routed slack beside.
+     - make hold-classes on the release 1.4 and 1.5 layouts, committed before the first layout
+       change (run record Hold buffers by cause in releases 1.4 and 1.5), and on the release 1.6
+       layouts in the compare table
+   * - T4
+     - A reordered scan chain is not checked in the hand-off.
+     - serious
+     - Chains are ordered by clock group when they are stitched. The hand-off's list is written
+       from the final netlist, after the last stage that adds inverters on chain nets, and is held
+       to the final netlist's scan inputs with its inversion counts.
+     - make scan-chain-check on both release layouts; make scan-chain-check-cases (two swapped
+       flops in the list, two swapped SI connections, an unreadable line and a spare flop on a
+       chain each fail); the shift simulation through every chain and the equivalence of the
+       synthesized, placed and routed netlists in the release run

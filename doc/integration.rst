@@ -10,14 +10,14 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.5 of the slice. It gates the clocks of the data registers and bank SRAM ports
-that idle at full load, with the function, ports, pins, outlines and grades of release 1.4
-(section Release 1.5: clock gates at full load). The 1.5:1 layout serves two grades of clk_core,
-1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and the square layout serves 1.125 GHz (section
-Release 1.4: the square derivative). The views and figures come from one ``make signoff`` from an
-empty build folder at commit b5eed97, which gave SIGNOFF PASS under all three sign-off
-configurations (run record Sign-off of release 1.5). Figures below name the run or report that
-they come from.
+This is release 1.6 of the slice. It balances the clock trees of both layouts around one latency
+target and orders the scan chains by clock group, with the function, ports, pins, supplies,
+outlines, grades and power of release 1.5 (section Release 1.6: clock balance and hold recovery).
+The 1.5:1 layout serves two grades of clk_core, 1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and
+the square layout serves 1.125 GHz (section Release 1.4: the square derivative). The views and
+figures come from one ``make signoff`` from an empty build folder at commit e307491, which gave
+SIGNOFF PASS under all three sign-off configurations (run record Sign-off of release 1.6). Figures
+below name the run or report that they come from.
 
 Hand-off views
 ==============
@@ -236,14 +236,14 @@ chip's clocks must fit within these. The clock pins have no port buffer, and eac
 buffer of its own tree.
 
 Insertion delay from the clock pin to every flop and SRAM clock pin, from the trunk report of the
-release 1.5 run (run record Sign-off of release 1.5), in ps, on the 1.5:1 layout:
+release 1.6 run (run record Sign-off of release 1.6), in ps, on the 1.5:1 layout:
 
 ==========  ======  ===============  =======  ===============  =======
 Clock       Sinks   SS               SS skew  FF               FF skew
 ==========  ======  ===============  =======  ===============  =======
-clk_core    9,387   283.3 to 335.1   51.8     169.0 to 201.4   32.4
-clk_fab     100     120.0 to 123.6   3.6      69.3 to 71.8     2.5
-clk_ring    845     134.0 to 140.9   6.9      73.7 to 79.8     6.1
+clk_core    9,387   290.4 to 316.8   26.3     171.0 to 189.1   18.1
+clk_fab     100     115.4 to 117.3   2.0      66.6 to 69.7     3.1
+clk_ring    845     131.9 to 136.9   5.0      76.6 to 81.3     4.6
 ==========  ======  ===============  =======  ===============  =======
 
 The trunk report gives the same figures for each region, with the sinks behind the local and port
@@ -252,21 +252,21 @@ gates counted in their region:
 ===========  =====  ======  ===================  ========  ===================  ========
 Region       Flops  Macros  SS insertion         SS skew   FF insertion         FF skew
 ===========  =====  ======  ===================  ========  ===================  ========
-input        558    2       309.5 to 329.4       19.9      183.7 to 193.9       10.2
-banks        3,240  16      283.3 to 335.1       51.8      169.0 to 201.4       32.4
-drain        1,474  0       315.4 to 321.8       6.4       184.9 to 189.9       5.0
-classifier   3,988  0       301.4 to 312.4       11.1      174.5 to 185.7       11.3
-ungated      109    0       315.7 to 317.8       2.0       185.0 to 187.2       2.2
+input        558    2       296.1 to 309.3       13.2      175.4 to 184.1       8.7
+banks        3,240  16      290.4 to 310.3       19.9      171.0 to 189.1       18.1
+drain        1,474  0       301.3 to 307.5       6.2       178.3 to 185.9       7.6
+classifier   3,988  0       299.9 to 308.6       8.7       173.4 to 182.5       9.1
+ungated      109    0       314.0 to 316.8       2.8       184.4 to 186.7       2.3
 ===========  =====  ======  ===================  ========  ===================  ========
 
 ===========  =============  =============  ================  ===============
 Gate         Clock at gate  Gate delay     Enable setup      Enable hold
              SS / FF        SS / FF        SS / FF           SS / FF
 ===========  =============  =============  ================  ===============
-input        175.6 / 105.2  31.8 / 15.5    456.4 / 614.3     216.5 / 108.7
-banks        102.4 / 63.6   29.2 / 15.0    391.8 / 577.0     291.8 / 151.6
-drain        139.4 / 84.6   28.1 / 14.2    418.7 / 593.8     259.6 / 131.9
-classifier   121.4 / 74.4   32.9 / 15.8    408.1 / 587.0     271.2 / 139.7
+input        102.2 / 63.3   23.4 / 12.0    392.2 / 576.9     291.5 / 151.8
+banks        102.1 / 63.3   31.2 / 15.8    381.7 / 572.3     302.1 / 156.3
+drain        121.7 / 74.5   22.4 / 11.3    393.1 / 580.5     285.5 / 145.7
+classifier   122.0 / 74.9   31.1 / 15.2    405.0 / 585.4     275.0 / 141.1
 ===========  =============  =============  ================  ===============
 
 The local and port gates by region and kind, at SS and FF:
@@ -275,17 +275,19 @@ The local and port gates by region and kind, at SS and FF:
 Gates             Count  Sinks  SS insertion     FF insertion     Enable setup, hold
                                                                   (least, SS / FF)
 ================  =====  =====  ===============  ===============  =====================
-input, local      12     360    319.5 to 329.4   188.7 to 193.9   144.3 / 422.9, 80.9
-banks, local      48     3,112  284.2 to 335.1   170.8 to 201.4   256.1 / 522.2, 63.3
-banks, port       16     16     283.3 to 301.5   169.0 to 178.7   75.8 / 418.0, 127.5
+input, local      12     360    301.1 to 309.3   177.3 to 184.1   93.9 / 400.6, 89.0
+banks, local      48     3,112  297.4 to 310.3   175.9 to 189.1   188.8 / 485.1, 86.4
+banks, port       16     16     290.4 to 295.9   171.0 to 176.4   64.6 / 400.7, 119.3
 ================  =====  =====  ===============  ===============  =====================
 
 The enable figures are timed at 800 ps, the tighter grade. The four gates of each bank's
-accumulate loop and write-behind chain arrive within 6.1 ps of one another at SS and 5.8 ps at FF.
-clk_core reaches 98.8% of its flops (9,260 of 9,369) through the four regional gates, which the
-chip does not control. Idle standard-cell power is 11.63% of full load at 1.125 GHz (0.773 of
-6.642 mW at the typical corner) and 11.12% at 1.25 GHz (0.816 of 7.338 mW). The report's own
-excerpt is kept in runs/trunk_release_1_5.rst, and those of the earlier releases in
+accumulate loop and write-behind chain arrive within 5.8 ps of one another at SS and 6.8 ps at FF,
+and each bank SRAM clock pin arrives 7.2 to 11.6 ps at SS before the mean of the registers that
+launch the inputs it samples, the one planned offset between clk_core sinks. clk_core reaches
+98.8% of its flops (9,260 of 9,369) through the four regional gates, which the chip does not
+control. Idle standard-cell power is 11.72% of full load at 1.125 GHz (0.749 of 6.390 mW at the
+typical corner) and 11.19% at 1.25 GHz (0.790 of 7.058 mW). The report's own excerpt is kept in
+runs/trunk_release_1_6.rst, and those of the earlier releases in runs/trunk_release_1_5.rst,
 runs/trunk_release_1_3.rst, runs/trunk_release_1_2.rst, runs/trunk_release_1_1.rst and
 runs/trunk_release.rst.
 Port delays count from the mean clock arrival at the slice's registers, so the chip balances its
@@ -375,29 +377,32 @@ with all three clocks at 10 ns. It also opens every clock gate. In functional op
 scan_en is 0 and each scan_out is held at 0 by an AND of its chain's last flop with scan_en.
 Capture is not a timed mode.
 
-Every scan flop has only an inverting output and the scan-out gate does not invert, so a chain of
-odd length returns its data inverted. The chain list of the current layout gives:
+Every scan flop has only an inverting output, the repairs add inverter pairs on some chain nets
+and the scan-out gate does not invert, so a chain returns its data inverted when its count of
+inversions is odd. The hand-off's chain list of the 1.5:1 layout gives:
 
-=====  ========  =====  ==================
-Chain  Clock     Flops  Output inverted
-=====  ========  =====  ==================
-0      clk_core  1,154  no
-1      clk_core  1,154  no
-2      clk_core  1,154  no
-3      clk_core  1,154  no
-4      clk_core  1,154  no
-5      clk_core  1,154  no
-6      clk_core  1,154  no
-7      clk_core  1,155  yes
-8      clk_fab   100    no
-9      clk_ring  845    yes
-=====  ========  =====  ==================
+=====  ========  =====  ==========  ===============
+Chain  Clock     Flops  Inversions  Output inverted
+=====  ========  =====  ==========  ===============
+0      clk_core  1,171  1,183       yes
+1      clk_core  1,171  1,173       yes
+2      clk_core  1,171  1,173       yes
+3      clk_core  1,171  1,233       yes
+4      clk_core  1,171  1,227       yes
+5      clk_core  1,171  1,231       yes
+6      clk_core  1,171  1,201       yes
+7      clk_core  1,172  1,228       no
+8      clk_fab   100    106         no
+9      clk_ring  845    851         yes
+=====  ========  =====  ==========  ===============
 
-The chains hold all 10,178 scan flops. The 65 spare flops are in no chain. Lengths and order change with each placement, so the test
-program must take ``build/flow/6_final_scan_chains.tsv`` together with the netlist that it was
-written for. The scan shift simulation through every chain passed on the final layout (run record Project
-checks). Shift changes the contents of the microtime tables, so the slice is reset and brought up
-again after a test.
+The chains hold all 10,314 scan flops. Each chain takes the flops of one clock group after
+another (specification, section Scan), so the order differs from release 1.5. The 65 spare flops
+are in no chain. Lengths and order change with each placement, so the test program must take
+``build/flow/6_final_scan_chains.tsv`` (``build/square/flow/`` for the square) together with the
+netlist that it was written for. The scan shift simulation through every chain passed on both
+release layouts (run record Sign-off of release 1.6). Shift changes the contents of the
+microtime tables, so the slice is reset and brought up again after a test.
 
 Ring master
 ===========
@@ -450,6 +455,36 @@ Software starts a slice, or all 16 by broadcast, in this order:
 
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
+
+Release 1.6: clock balance and hold recovery
+============================================
+
+Release 1.6 aims the input and banks regions' clock trees at one latency and orders the scan
+chains by clock group, with the RTL, function, ports, pins, supplies, outlines, grades and power of
+release 1.5 (specification, sections Clock tree and Scan). clk_core now reaches its sinks in 290.4
+to 316.8 ps at SS on the base (skew 26.3 ps, 18.1 ps at FF) and in 276.4 to 297.9 ps on the square
+(21.5 and 16.9 ps), against 283.3 to 335.1 ps (51.8 and 32.4 ps) and 277.6 to 340.0 ps (62.4 and
+38.8 ps) in release 1.5. Hold buffers fell from 2,239 to 1,147 on the base and from 2,103 to 1,412
+on the square (run record Sign-off of release 1.6).
+
+What a chip sees change:
+
+- The netlist: the tuning pads and buffers of the clock trees, fewer hold buffers, and the scan
+  order.
+- The Liberty timing models, whose clock-to-output and setup and hold arcs come from the new
+  trees. The mean clk_core arrival at the registers, from which the port delays count, moved from
+  310.6 to 304.0 ps at SS on the base and from 303.6 to 293.0 ps on the square (mean of the
+  regions' figures in the trunk reports, weighted by their flops).
+- The GDS, built again from the RTL.
+- The scan order. Each chain holds other flops in another order, and its inversion count changes.
+  A test program must take the new chain list, ``6_final_scan_chains.tsv``, which is now written
+  from the final netlist (section Scan).
+
+What does not change: the abstract of each layout, with every signal and supply pin's name, layer
+and shape, the obstructions and the outline, which ``make lef-compare`` holds to digests of the
+release 1.5 abstracts (1,580 rows on the base and 1,411 on the square, supply straps included).
+The ten chains keep their ports and clocks, and the clocks, periods, resets and ring are those of
+release 1.5. The abstract of either layout can take the place of release 1.5's as it stands.
 
 Release 1.5: clock gates at full load
 =====================================
