@@ -767,10 +767,10 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 37,685
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,989
   standard cells against about 50,000 (run record Region count against the size target, and the
-  release run), and the final layout holds 43,965 placed standard cells, 845 spares among them,
-  with fill, decap and taps left out.
+  release run), and the final layout holds 42,306 placed standard cells on the base and 42,941 on
+  the square, 845 and 871 spares among them, with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
@@ -785,11 +785,15 @@ The following are open or limit the slice as delivered:
 - The locked testbench saturates pixels only through the result register and puts no pixel near
   a circle far from its centre. The other forwarding sources and those labels are covered by unit
   runs of the bank engine and the classifier alone (run record Mutants, section Release 1.3).
-- Mutants 14, 24, 101 and 102 survive the sign-off command's draw (run record Mutants). Mutant 19
-  is caught by the gate checker only, which the command does not count at a release.
-- The spares' largest distance to a standard cell, 14.5 um, equals the planning reach, 0.5 um
-  inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
+- Mutants 15, 28 and 101 survive the sign-off command's draw of the RTL of releases 1.5 and 1.6
+  (run record Mutants, section Release 1.5). The project's tests kill 15 and 101 and prove 28
+  unobservable.
+- The spares' largest distance to a standard cell, 14.50 um on the base and 14.47 um on the
+  square, lies 0.5 um inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
   take that prefix.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
-  (section Changes in metal). The stage has not been run on the layouts of releases 1.2 and 1.3.
+  (section Changes in metal). The stage has not been run on the layouts of releases 1.2, 1.3 and
+  1.6.
+- Each SRAM clock pin arrives 7.2 to 14.6 ps at SS before the registers that launch its inputs,
+  not the planned 10 ps exactly, since the tuning after routing changes threshold voltages only.
