@@ -101,8 +101,8 @@ Throughput (2000 updates per 1,000 cycles), drain (1,036 cycles), port-to-bank l
 cycles) and credit margin are RTL figures and are the same for both layouts. Coverage is 99.6% of
 lines and 98.1% of branches, and the mutant draw gives 28 of 30 and 19 of 20 under all three
 configurations. The sign-off command's power figure, which averages the whole workload run and
-adds the requirements' fixed macro powers, is 43.554, 46.327 and 43.433 mW (67.322, 69.340 and
-67.240 mW in release 1.4).
+adds the requirements' fixed macro powers, is 43.415, 46.190 and 43.340 mW for the base at 1.125
+and 1.25 GHz and the square (43.554, 46.327 and 43.433 mW in release 1.5).
 
 What stays open or limited:
 
