@@ -2,10 +2,14 @@
 include = ["signoff/pacc_slice_square.limits.toml", "signoff/pacc_slice.common.toml"]
 design = "designs/pacc_slice.json"
 
+# build names the square's build folder; -D build=... judges another square layout.
+[vars]
+build = "build/square"
+
 [files]
-synth = "build/square/synth/pacc_slice.v"
-def = "build/square/flow/6_final.def"
-gds = "build/square/flow/6_final.gds"
+synth = "$build/synth/pacc_slice.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
 
 # The functional mode comes first, as the main mode of the configuration.
 [[mode]]
