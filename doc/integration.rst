@@ -456,6 +456,105 @@ Software starts a slice, or all 16 by broadcast, in this order:
 Each frame then leaves as one packet of 512 beats, and STATUS counts completed, lost and
 mismatched frames.
 
+Make targets
+============
+
+Every result goes into ``build/``. Every layout target takes ``LAYOUT=pacc_slice_square`` for the
+square, whose results go into ``build/square/`` (``build/square/flow/`` for the layout), and
+``LAYOUT=pacc_slice_square_1250`` for the square built against 800 ps, into ``build/square_1250/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - target
+     - what it makes or checks
+   * - ``make ci``
+     - the test command of CI (``.ci/run`` calls it): the sign-off command's lock, design, bench,
+       coverage and mutants checks (lock, design and bench of the 1.25 GHz grade and of the
+       square), the focused runs and census cases, both layouts' flow to placement with the
+       floorplan check, equivalence of the placed netlists, and the early sign-off of both
+   * - ``make signoff``
+     - both layouts from the RTL to GDS, the sign-off command under all three configurations, each
+       layout's checks, trunk and risk reports, views read back, equivalence and the census on its
+       netlists, the view checks, and the bench tests that the sign-off command does not run
+   * - ``make gds views``
+     - the 1.5:1 layout's GDS and hand-off views (section Hand-off views)
+   * - ``make gds views LAYOUT=pacc_slice_square``
+     - the square's, under ``build/square/flow``
+   * - ``make gds LAYOUT=pacc_slice_square_1250``
+     - the square built against 800 ps, under ``build/square_1250/flow``, which is not yet signed
+       off and stays out of ``make signoff`` until it passes at both grades
+   * - ``make base-compare``
+     - the base built here against the build of a named release (release 1.3)
+   * - ``make plan-candidates``
+     - the square's three macro plans to global route, with figures
+   * - ``make regions-throughput``
+     - the workload's figures at REGIONS = 4, 8 and 12, which must be equal
+   * - ``make drain-fast``
+     - the workload at a clk_core period of 0.752 ns
+   * - ``make credit-margin``
+     - the slots the drain holds at an issue, at 0.8888, 0.8 and 0.752 ns
+   * - ``make slow-core``
+     - backpressure with clk_core slower than clk_fab
+   * - ``make latency-figure``
+     - the largest port-to-bank latency over the bench runs at 0.8 ns
+   * - ``make bank-saturation``
+     - saturation from every forwarding source of a bank
+   * - ``make region-edges``
+     - pixels on and next to every region's circle
+   * - ``make census-cases``
+     - the clock-gate census and the bank port checker on patched copies of the RTL
+   * - ``make gate-mutants``
+     - the P1 and P2 gate mutants over every run of the bench
+   * - ``make gate-activity``
+     - each local and port gate's open edges against its loads
+   * - ``make gate-activity-cases``
+     - the activity run on an enable tied open and on a wrong enable
+   * - ``make lef-compare``
+     - a layout's abstract against its release 1.5 abstract (after ``make views``)
+   * - ``make lef-compare-cases``
+     - the abstract check on copies with a moved supply strap and a moved pin
+   * - ``make scan-chain-check``
+     - the hand-off's chain list against the final netlist's scan inputs
+   * - ``make scan-chain-check-cases``
+     - the chain check on a swapped list, a swapped netlist and two more faults
+   * - ``make bank-arrivals [ARRIVAL_STAGE=stage]``
+     - arrivals of every bank group, port pin and SRAM lead at SS and FF
+   * - ``make sink-picture``
+     - the clk_core sinks coloured by arrival at SS (after ``make bank-arrivals``)
+   * - ``make hold-classes HOLD_BUILD=dir HOLD_COMMIT=rev``
+     - hold buffers by stage, endpoint class and corner
+   * - ``make strap-check``
+     - the M9 supply straps over every macro flush with an edge
+   * - ``make trunk-report-fault``
+     - the trunk report on a copy with four gates fed from the wrong clock
+   * - ``make gates-picture``
+     - the routed picture with the regional, local and port gates marked
+   * - ``make metal-change-trial``
+     - a metal-only change on the spares through every check of the stage (section Changes in
+       metal)
+   * - ``make bridge-handshake``
+     - the config bridge with a slow core half
+   * - ``make drain-pairs``
+     - the drain with a pair's two results apart
+   * - ``make survivor-mutants``
+     - the two focused runs on the survivors they kill
+   * - ``make mutant-proofs``
+     - the proofs that three survivors cannot be seen
+   * - ``make census-netlists``
+     - the bench with the gate checkers on the synthesized and final netlists
+   * - ``make power-breakdown``
+     - the workload window's power by group, unit, register and local gate
+   * - ``make endpoint-classes CLASS_SLACK_MAX=ps``
+     - setup endpoints under a slack by unit and class
+   * - ``make pin-file PIN_SOURCE=def PIN_SOURCE_NAME=text``
+     - the pin file from a routed layout
+   * - ``make metal-change ECO_EDIT=file``
+     - a change in metal on the routed layout, with every other net held
+
+The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+
 Release 1.6: clock balance and hold recovery
 ============================================
 
@@ -466,6 +565,27 @@ to 316.8 ps at SS on the base (skew 26.3 ps, 18.1 ps at FF) and in 276.4 to 297.
 (21.5 and 16.9 ps), against 283.3 to 335.1 ps (51.8 and 32.4 ps) and 277.6 to 340.0 ps (62.4 and
 38.8 ps) in release 1.5. Hold buffers fell from 2,239 to 1,147 on the base and from 2,103 to 1,412
 on the square (run record Sign-off of release 1.6).
+
+Before any layout change, the hold buffers of both release 1.5 and both release 1.4 layouts were
+classed at the stage that inserted them, on that stage's parasitics (run record Hold buffers by
+cause in releases 1.4 and 1.5, ``make hold-classes``). Of the base's rise of 634 over release 1.4,
+460 were scan links joining registers of two gates and 253 were read and write-behind registers
+feeding later loop groups. The fixes followed those classes:
+
+- The scan chains take the flops of one clock group after another, so the clk_core chains join
+  two groups 64 times instead of about 2,300. The hand-off's chain list is written from the final
+  netlist and checked against its scan inputs (``make scan-chain-check``, with its failing cases).
+- The input and banks regions are aimed at one latency at SS. Each region's root is padded below
+  its gate, and every leaf of ungated registers and every local gate is tuned by pads and by the
+  size and threshold voltage of its buffer, again on the global routes and, by threshold voltage
+  alone, after routing. Each SRAM clock pin aims 10 ps ahead of the registers that launch its
+  inputs, the one planned offset. The padding of a bank's loop gates up to the latest of them is
+  gone (specification, section Clock tree).
+
+The latest clk_core sink moved from 335.1 to 316.8 ps on the base and from 340.0 to 297.9 ps on
+the square, and standard-cell power at full load and idle fell a little on both layouts. The run,
+its compare table of release 1.5 and release 1.6 and the way the fixes were chosen are in the run
+record Sign-off of release 1.6, and the trunk report's excerpts in runs/trunk_release_1_6.rst.
 
 What a chip sees change:
 
@@ -485,6 +605,33 @@ and shape, the obstructions and the outline, which ``make lef-compare`` holds to
 release 1.5 abstracts (1,580 rows on the base and 1,411 on the square, supply straps included).
 The ten chains keep their ports and clocks, and the clocks, periods, resets and ring are those of
 release 1.5. The abstract of either layout can take the place of release 1.5's as it stands.
+``make lef-compare-cases`` sees the comparison fail on a moved supply strap and on a moved pin.
+
+Pictures
+--------
+
+The routed layouts of release 1.6 mark the four regional clock gates (white rings), the 60 local
+gates (yellow rings) and the 16 port gates (magenta squares), the 1.5:1 layout first
+(``make gates-picture``):
+
+.. image:: ../runs/final.png
+   :width: 360px
+   :alt: routed pacc_slice, 1.5:1, with its clock gates marked
+
+.. image:: ../runs/final_square.png
+   :width: 300px
+   :alt: routed pacc_slice_square, with its clock gates marked
+
+The clk_core sinks of each layout, coloured by their arrival at SS, release 1.5 beside release 1.6
+(``make sink-picture``), the 1.5:1 layout first:
+
+.. image:: ../runs/sinks_pacc_slice_1_6.png
+   :width: 640px
+   :alt: clk_core sinks of pacc_slice by arrival at SS, release 1.5 beside release 1.6
+
+.. image:: ../runs/sinks_pacc_slice_square_1_6.png
+   :width: 640px
+   :alt: clk_core sinks of pacc_slice_square by arrival at SS, release 1.5 beside release 1.6
 
 Release 1.5: clock gates at full load
 =====================================
@@ -780,20 +927,46 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- The layout is timed at clk_core periods of 888.8 and 800 ps. The drain's rate at 752 ps rests
-  on simulation of the RTL, which takes no setup time at the synchronizers.
+- The DRC deck runs on 41 of the base's 204 windows and 40 of the square's 196, and markers in
+  rules that stock blocks also break are not judged.
+- The base is timed at clk_core periods of 888.8 and 800 ps, and the square at 888.8 ps alone,
+  where its setup at SS is +38.4 ps against +116.6 ps for the base, which is built against 800 ps.
+  The drain's rate at 752 ps rests on simulation of the RTL, which takes no setup time at the
+  synchronizers.
+- The worst setup path of the base at 800 ps is now a bank's accumulate loop, at +30.5 ps (an input
+  port path at +37.5 ps in release 1.5), since the loop's capture gates are no longer padded late.
 - The locked testbench saturates pixels only through the result register and puts no pixel near
   a circle far from its centre. The other forwarding sources and those labels are covered by unit
   runs of the bank engine and the classifier alone (run record Mutants, section Release 1.3).
 - Mutants 15, 28 and 101 survive the sign-off command's draw of the RTL of releases 1.5 and 1.6
-  (run record Mutants, section Release 1.5). The project's tests kill 15 and 101 and prove 28
-  unobservable.
+  (run record Mutants, section Release 1.5). The project's tests kill 15 at the bridge and 101 at
+  the drain unit, and prove 28 unobservable. Mutant 101 rests at the slice's ports on an argument
+  and on simulation.
+- The gate activity run checks the RTL only, its idle window is empty by construction, and a port
+  gate's rule is its own enable pin. The testbench's census attributes a gate by the unit that
+  holds it, and the trunk report traces the gates' clocks in the routed netlists.
 - The spares' largest distance to a standard cell, 14.50 um on the base and 14.47 um on the
   square, lies 0.5 um inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
-  take that prefix.
+  take that prefix. The 845 and 871 spares make 2.04% and 2.07% of the other cells with logic,
+  just over the plan's 2%, since the layouts lost 1,135 and 777 hold buffers and cells. Their
+  clusters and reach did not change.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
   (section Changes in metal). The stage has not been run on the layouts of releases 1.2, 1.3 and
   1.6.
 - Each SRAM clock pin arrives 7.2 to 14.6 ps at SS before the registers that launch its inputs,
   not the planned 10 ps exactly, since the tuning after routing changes threshold voltages only.
+  The tuning aims at FF through the early arrival, so the FF figures are measured but not aimed at
+  exactly. The local gates are sized and padded against the target but still stand at the centre
+  of their registers.
+- Hold buffers on the SRAM inputs rose to 819 on the base and 1,009 on the square (585 and 525 in
+  release 1.5), because every SRAM clock pin now leads the registers that launch its inputs by
+  about 10 ps and no more, and the write data's 50 ps of hold takes buffers.
+- The hold classes take arrival differences before the reconvergence credit, and time the global
+  route stage on routes made again by OpenROAD (run record Hold buffers by cause in releases 1.4
+  and 1.5).
+- The sign-off command's frozen check cannot show two equal layouts equal, since it refuses a start
+  file that equals the final one.
+- The square at 800 ps is not signed off. Timed at 800 ps, the release 1.6 square has 196 failing
+  endpoints, all in classes of the base, since it was sized against 888.8 ps (run record The square
+  at the 1.25 GHz grade).

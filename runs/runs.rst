@@ -68,3 +68,68 @@ end with the layout tool's final reports. square_release_1_4 is the chosen plan'
 which failed on IR drop (3.01%) before the grid took the base's offsets.
 The first signoff_release_1_4 row is the square in the empty-build release run and the second the
 1.5:1 base in the same run, at 800 ps.
+
+Records
+-------
+
+Each record below is named in the other documents by its title. The release records hold the
+empty-build ``make signoff`` of each release with its check lines, project steps and what was not
+run, and the README's targets table takes its figures from Sign-off of release 1.6.
+
+=============================  ====================================================================
+File                           Record
+=============================  ====================================================================
+synthesis.rst                  Synthesis of the whole top
+size.rst                       Synthesized size
+regions_study.rst              Region count against the size target
+equivalence.rst                Equivalence and early constraint checks
+floorplan_check.rst            Floorplan and constraint checks on bad inputs
+place_first.rst                First placement of the full netlist
+place_seeded.rst               Placement seeded by the plan's regions
+place_second.rst               Placement after the scan-output exception
+place_ports.rst                Macro pin edges and port buffers
+route_bank_pins.rst            Detailed routing at the west inner banks
+trunk_first.rst                First routed trial of the clock trunk
+sram_clock_lead.rst            SRAM clocks ahead of their leaves
+outline_freeze.rst             Outline freeze
+signoff_first.rst              First whole sign-off
+project_checks.rst             Project checks
+views_readback.rst             Hand-off views read back
+signoff_clean.rst              Sign-off from an empty build (release 1.0)
+trunk_release.rst              Trunk report of release 1.0
+spares.rst                     Spare cells in the base of release 1.1
+eco_label_test.rst             Saturated label test
+eco_stage.rst                  Metal-only change of the saturated label
+signoff_release_1_1.rst        Sign-off of release 1.1
+trunk_release_1_1.rst          Clock trunk report of release 1.1
+drain_release_1_2.rst          The drain at one pixel a cycle
+signoff_release_1_2.rst        Sign-off of release 1.2
+trunk_release_1_2.rst          Clock trunk report of release 1.2
+closure_release_1_3.rst        Closing the 1.25 GHz grade
+hold_margin.rst                Hold margin of the routed fix-up
+signoff_release_1_3.rst        Sign-off of release 1.3
+trunk_release_1_3.rst          Clock trunk report of release 1.3
+square_plan.rst                Macro plan of the square derivative
+square_release_1_4.rst         Closing the square derivative
+base_compare.rst               The base against release 1.3
+signoff_release_1_4.rst        Sign-off of release 1.4
+power_release_1_4.rst          Power of release 1.4 at full load
+gate_census.rst                Clock gate census for local and port gates
+gates_release_1_5.rst          Local and port gates, second step of release 1.5
+signoff_release_1_5.rst        Sign-off of release 1.5
+trunk_release_1_5.rst          Trunk report of release 1.5
+hold_classes.rst               Hold buffers by cause in releases 1.4 and 1.5
+signoff_release_1_6.rst        Sign-off of release 1.6
+trunk_release_1_6.rst          Trunk report of release 1.6
+square_1250.rst                The square at the 1.25 GHz grade
+mutants.rst                    Mutants
+requirements.rst               Requirements against figures
+=============================  ====================================================================
+
+The other files are the sign-off command's rows of every configuration (``signoff.csv``), the
+figures of the square's plan candidates (``plan_candidates.tsv``), the endpoint reports of the
+release 1.6 square and base at 800 ps (``square_1250/``) and the pictures that the records show.
+The routed layouts of release 1.6 with their clock gates marked (``final.png`` and
+``final_square.png``) and the clk_core sinks by arrival beside release 1.5
+(``sinks_pacc_slice_1_6.png`` and ``sinks_pacc_slice_square_1_6.png``) are shown in the
+integration notes, section Release 1.6.
