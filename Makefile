@@ -19,6 +19,7 @@ include trunk.mk
 include arrivals.mk
 include holds.mk
 include flow/eco.mk
+include base.mk
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 OPENROAD ?= openroad
@@ -196,39 +197,6 @@ plan-candidates:
 	done
 	cp $(PLAN_TABLE) runs/plan_candidates.tsv
 	column -t -s "$$(printf '\t')" runs/plan_candidates.tsv
-
-# base layout against a release
-# A base built here can be compared with the base built from a release's commit: the same cells
-# in the same places, the same wires and the same pins. The release is built in a folder of its
-# own at the same thread count, since the flow repeats exactly only at a fixed count. Identical
-# DEF and netlist files pass; otherwise the sign-off command's frozen check lists the
-# differences and the target fails. Release 1.5 moves the base, so make signoff no longer runs
-# this comparison.
-BASE_RELEASE := d654aa4
-BASE_RELEASE_NAME := release 1.3
-BASE_RELEASE_DIR := build/base_release_1_3
-
-.PHONY: base-release base-compare
-base-release:
-	rm -rf $(BASE_RELEASE_DIR)
-	mkdir -p $(BASE_RELEASE_DIR)
-	git archive $(BASE_RELEASE) | tar -x -C $(BASE_RELEASE_DIR)
-	$(MAKE) -C $(BASE_RELEASE_DIR) THREADS=$(THREADS) build/flow/6_final.def build/flow/6_final.v
-
-base-compare: $(FLOW_DIR)/6_final.def
-	test -f $(BASE_RELEASE_DIR)/build/flow/6_final.def || $(MAKE) base-release
-	status=0; \
-	for file in 6_final.def 6_final.v; do \
-	  if cmp -s $(BASE_RELEASE_DIR)/build/flow/$$file $(FLOW_DIR)/$$file; then \
-	    echo "base-compare: $$file equal to $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; \
-	  else \
-	    echo "base-compare: $$file differs from $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; status=1; \
-	  fi; \
-	done; \
-	if test $$status != 0; then \
-	  $(SIGNOFF) run signoff/$(TOP)_base.toml --only frozen -j $(THREADS) --out build/signoff_base_compare; \
-	fi; \
-	exit $$status
 
 # continuous integration
 # Both layouts run through global placement with the floorplan check, and the last netlist of each
