@@ -72,16 +72,24 @@ metal-change-checks:
 # The inverter pair of flow/eco_edits/hold_delay.tcl goes through every step of a change in
 # metal: edit, route, splice, GDS and its read-back, the project's checks, and the sign-off
 # command's frozen, equivalence, routing and timing checks against the layout's own routed
-# database.
+# database, at every grade that the layout is signed off at.
 ECO_TRIAL_EDIT := flow/eco_edits/hold_delay.tcl
 # The goals also read the bench's and the placement's figures, so they are judged in a whole run.
 ECO_SIGNOFF_CHECKS ?= lock,frozen,equiv,routing,slack
 ECO_SIGNOFF_DIR ?= $(ECO_DIR)/signoff
 
+# Each sign-off configuration of the layout has a change configuration beside it, with _eco
+# ahead of the grade: pacc_slice_1250 gives pacc_slice_eco_1250.
+ECO_CONFIGS ?= $(foreach config,$(SIGNOFF_CONFIGS),$(if $(filter %_1250,$(config)),$(config:_1250=_eco_1250),$(config)_eco))
+
 .PHONY: metal-change-signoff metal-change-trial
 metal-change-signoff: $(ECO_FINAL).def $(ECO_FINAL).gds
-	$(SIGNOFF) run signoff/$(LAYOUT)_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_CHECKS) -j $(THREADS) \
-	  --out $(ECO_SIGNOFF_DIR)
+	status=0; \
+	for config in $(ECO_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_CHECKS) -j $(THREADS) \
+	    --out $(ECO_SIGNOFF_DIR)/$$config || status=1; \
+	done; \
+	exit $$status
 
 metal-change-trial:
 	status=0; \
