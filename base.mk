@@ -10,22 +10,24 @@ BASE_DIGESTS := tests/base/base_release_1_6.sha256
 BASE_FLOW_DIR ?= $(FLOW_DIR)
 BASE_DIGEST_CASES := build/base_digest_cases
 
+# the files of folder $(1) against the digests, a line each
+base_digest_check = status=0; \
+	for file in $$(grep -v "^\#" $(BASE_DIGESTS) | awk '{ print $$2 }'); do \
+	  expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(BASE_DIGESTS)); \
+	  if test ! -f $(1)/$$file; then \
+	    echo "base-digests: $(1)/$$file missing"; status=1; \
+	  elif test "$$(sha256sum < $(1)/$$file | cut -d' ' -f1)" = "$$expected"; then \
+	    echo "base-digests: $(1)/$$file equal to $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; \
+	  else \
+	    echo "base-digests: $(1)/$$file differs from $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; status=1; \
+	  fi; \
+	done; \
+	test $$status = 0
+
 .PHONY: base-digests base-digests-cases base-digests-write base-release base-compare
 base-digests:
 	@test "$(LAYOUT)" = pacc_slice || { echo "base-digests: the base is LAYOUT=pacc_slice"; exit 1; }
-	@status=0; \
-	for file in $$(grep -v "^#" $(BASE_DIGESTS) | awk '{ print $$2 }'); do \
-	  expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(BASE_DIGESTS)); \
-	  if test ! -f $(BASE_FLOW_DIR)/$$file; then \
-	    echo "base-digests: $(BASE_FLOW_DIR)/$$file missing"; status=1; \
-	  elif test "$$(sha256sum < $(BASE_FLOW_DIR)/$$file | cut -d' ' -f1)" = "$$expected"; then \
-	    echo "base-digests: $(BASE_FLOW_DIR)/$$file equal to $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; \
-	  else \
-	    echo "base-digests: $(BASE_FLOW_DIR)/$$file differs from $(BASE_RELEASE_NAME) ($(BASE_RELEASE))"; status=1; \
-	  fi; \
-	done; \
-	test $$status = 0 || echo "base-digests: make base-compare lists what moved"; \
-	exit $$status
+	@$(call base_digest_check,$(BASE_FLOW_DIR)) || { echo "base-digests: make base-compare lists what moved"; exit 1; }
 
 # One coordinate of the first placed cell moves by one digit, and the netlist goes missing.
 base-digests-cases:
@@ -40,7 +42,7 @@ base-digests-cases:
 	ln -s $(abspath $(BASE_FLOW_DIR))/6_final.def $(BASE_DIGEST_CASES)/missing/6_final.def
 	status=0; \
 	for case in moved missing; do \
-	  if $(MAKE) -s --no-print-directory BASE_FLOW_DIR=$(BASE_DIGEST_CASES)/$$case base-digests; then \
+	  if ( $(call base_digest_check,$(BASE_DIGEST_CASES)/$$case) ); then \
 	    echo "base-digests-cases: $$case passes, and must fail"; status=1; \
 	  else \
 	    echo "base-digests-cases: $$case fails as it must"; \
