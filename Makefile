@@ -216,56 +216,100 @@ ci:
 	$(MAKE) LAYOUT=pacc_slice_square equiv-placed
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --early build/square/flow/3_place.def --out build/signoff_early_square
 
-# Sign-off of both layouts, the 1.5:1 one at both grades and the square at 1.125 GHz. The two
-# layouts are made side by side, and then the three configurations run side by side. Each layout
-# then gets the project's own checks and reports, the read-back of its hand-off views and the
-# equivalence of its synthesized, placed and routed netlists with the RTL. Last, the bench runs
-# that the sign-off command does not make follow. Every step runs, and any that fails fails the
-# target. SIGNOFF_FLAGS can add --record for every configuration, SIGNOFF_FLAGS_<layout> for one
-# layout's alone.
-SIGNOFF_FLAGS ?= -j $(THREADS)
-LAYOUTS := pacc_slice pacc_slice_square
+# Sign-off of the base and of the released square, each under every configuration of its layout.
+# The square built against 888.8 ps stays released until the one built against 800 ps passes under
+# both of its configurations. Free space is checked first, since a full disk once cost a whole
+# run. The layouts are made side by side, and the base is held to release 1.6. Then every
+# configuration runs, all side by side, each on an equal share of the cores. Each layout then
+# gets the project's own checks and reports, the read-back of its hand-off views, the equivalence
+# of its netlists with the RTL and the trial change in metal. Last, the bench runs that the
+# sign-off command does not make follow. Every step after the space check runs, and any that
+# fails fails the target. SIGNOFF_FLAGS can add --record for every configuration,
+# SIGNOFF_FLAGS_<layout> for one layout's alone, and SIGNOFF_JOBS sets the cores of each run.
+SQUARE_LAYOUT ?= pacc_slice_square
+LAYOUTS := pacc_slice $(SQUARE_LAYOUT)
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?=
+SIGNOFF_FREE_GB ?= 30
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
   census-netlists lef-compare lef-compare-cases strap-check trunk-report-fault scan-chain-list scan-chain-check scan-chain-check-cases
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
   census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs
 RUN_LOGS := build/logs
-SIGNOFF_RUNS := pacc_slice pacc_slice_1250 pacc_slice_square
 
-.PHONY: layouts signoff-runs layout-signoff layout-checks project-tests equiv-routed
+# a setting of another layout, from its own layout.mk
+layout_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory LAYOUT=$(1) print-$(2))
+RELEASE_CONFIGS = $(foreach layout,$(LAYOUTS),$(call layout_setting,$(layout),SIGNOFF_CONFIGS))
+
+print-%:
+	@echo $($*)
+
+# cores of each run, from the shell variable configs
+signoff_share = runs=$$(echo $$configs | wc -w); cores=$$(nproc); \
+	jobs=$(or $(SIGNOFF_JOBS),$$(( cores / runs > 0 ? cores / runs : 1 )))
+
+# The command refuses -D for a variable that a configuration does not declare, so only a
+# configuration with a build variable is pointed at the layout's folder.
+signoff_command = $(SIGNOFF) run signoff/$(1).toml $(if $(shell grep -s '^build *=' signoff/$(1).toml),-D build=$(BUILD) )-j $(2) \
+  $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(LAYOUT))
+
+.PHONY: signoff-resources layouts signoff-runs layout-signoff-runs layout-signoff layout-checks project-tests equiv-routed
 signoff:
+	$(MAKE) signoff-resources
 	status=0; \
 	$(MAKE) layouts || status=1; \
+	$(MAKE) LAYOUT=pacc_slice base-digests || status=1; \
+	$(MAKE) LAYOUT=pacc_slice base-digests-cases || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout layout-checks || status=1; done; \
+	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout metal-change-trial || status=1; done; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status
 
+signoff-resources:
+	mkdir -p build
+	free=$$(df -P -k build/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	echo "signoff: $$free GB free for build/, at least $(SIGNOFF_FREE_GB) GB needed"; \
+	test $$free -ge $(SIGNOFF_FREE_GB)
+	test -z "$(filter -j%,$(SIGNOFF_FLAGS) $(foreach layout,$(LAYOUTS),$(SIGNOFF_FLAGS_$(layout))))" \
+	  || { echo "signoff: the cores of each run go in SIGNOFF_JOBS, not in the flags"; exit 1; }
+	configs="$(RELEASE_CONFIGS)"; $(signoff_share); \
+	echo "signoff: $$runs runs ($$configs) at -j $$jobs on $$cores cores"; \
+	test $$((runs * jobs)) -le $$cores
+
 layouts:
 	mkdir -p $(RUN_LOGS)
-	$(MAKE) gds > $(RUN_LOGS)/layout_pacc_slice.log 2>&1 & base=$$!; \
-	$(MAKE) LAYOUT=pacc_slice_square gds > $(RUN_LOGS)/layout_pacc_slice_square.log 2>&1 & square=$$!; \
-	status=0; for pid in $$base $$square; do wait $$pid || status=1; done; \
-	for log in layout_pacc_slice layout_pacc_slice_square; do echo "== $$log"; tail -4 $(RUN_LOGS)/$$log.log; done; \
+	pids=""; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) LAYOUT=$$layout gds > $(RUN_LOGS)/layout_$$layout.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in $(LAYOUTS); do echo "== layout_$$layout"; tail -4 $(RUN_LOGS)/layout_$$layout.log; done; \
 	exit $$status
 
 signoff-runs:
-	mkdir -p $(RUN_LOGS)
+	configs="$(RELEASE_CONFIGS)"; $(signoff_share); \
 	pids=""; \
-	for config in $(SIGNOFF_RUNS); do \
-	  extra=$$(test $$config = pacc_slice_square && echo "$(SIGNOFF_FLAGS_pacc_slice_square)" || echo "$(SIGNOFF_FLAGS_pacc_slice)"); \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) $$extra > $(RUN_LOGS)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) LAYOUT=$$layout SIGNOFF_JOBS=$$jobs layout-signoff-runs & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_RUNS); do grep -v "^        note" $(RUN_LOGS)/signoff_$$config.log; done; \
+	exit $$status
+
+# this layout's configurations side by side, each with its verdict when all are done
+layout-signoff-runs:
+	mkdir -p $(RUN_LOGS)
+	pids=""; \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_command,$(config),$(or $(SIGNOFF_JOBS),$(THREADS))) \
+	  > $(RUN_LOGS)/signoff_$(config).log 2>&1 & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do grep -v "^        note" $(RUN_LOGS)/signoff_$$config.log; done; \
 	exit $$status
 
 # one layout's sign-off and checks, while working on it
 layout-signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(LAYOUT)) || status=1; \
-	done; \
+	$(MAKE) layout-signoff-runs || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	exit $$status
 
