@@ -207,6 +207,7 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(SIGNOFF) run signoff/$(TOP)_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_1250
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --only lock,design,bench -j 8 --out build/signoff_ci_square
+	$(SIGNOFF) run signoff/$(TOP)_square_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_square_1250
 	$(MAKE) bank-saturation region-edges census-cases gate-mutants gate-activity gate-activity-cases \
 	  bridge-handshake drain-pairs survivor-mutants mutant-proofs
 	$(MAKE) ci-flow
