@@ -213,13 +213,14 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
-	$(MAKE) LAYOUT=pacc_slice_square ci-flow
-	$(MAKE) LAYOUT=pacc_slice_square equiv-placed
-	$(SIGNOFF) run signoff/$(TOP)_square.toml --early build/square/flow/3_place.def --out build/signoff_early_square
+	$(MAKE) LAYOUT=$(SQUARE_LAYOUT) ci-flow
+	$(MAKE) LAYOUT=$(SQUARE_LAYOUT) equiv-placed
+	$(SIGNOFF) run signoff/$(TOP)_square.toml --early $(SQUARE_BUILD)/flow/3_place.def --out build/signoff_early_square
 
 # Sign-off of the base and of the released square, each under every configuration of its layout.
-# The square built against 888.8 ps stays released until the one built against 800 ps passes under
-# both of its configurations. Free space is checked first, since a full disk once cost a whole
+# The released square is the one built against 800 ps, which passed under both of its
+# configurations; SQUARE_LAYOUT=pacc_slice_square signs off the square built against 888.8 ps of
+# release 1.6 under its one configuration instead. Free space is checked first, since a full disk once cost a whole
 # run. The layouts are made side by side, and the base is held to release 1.6. Then every
 # configuration runs, all side by side, each on an equal share of the cores. Each layout then
 # gets the project's own checks and reports, the read-back of its hand-off views, the equivalence
@@ -227,7 +228,8 @@ ci:
 # sign-off command does not make follow. Every step after the space check runs, and any that
 # fails fails the target. SIGNOFF_FLAGS can add --record for every configuration,
 # SIGNOFF_FLAGS_<layout> for one layout's alone, and SIGNOFF_JOBS sets the cores of each run.
-SQUARE_LAYOUT ?= pacc_slice_square
+SQUARE_LAYOUT ?= pacc_slice_square_1250
+SQUARE_BUILD = $(call layout_setting,$(SQUARE_LAYOUT),BUILD)
 LAYOUTS := pacc_slice $(SQUARE_LAYOUT)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?=
@@ -263,7 +265,7 @@ signoff:
 	$(MAKE) LAYOUT=pacc_slice base-digests-cases || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout layout-checks || status=1; done; \
-	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout metal-change-trial || status=1; done; \
+	$(MAKE) metal-change-trials || status=1; \
 	$(MAKE) project-tests || status=1; \
 	exit $$status
 
@@ -277,6 +279,18 @@ signoff-resources:
 	configs="$(RELEASE_CONFIGS)"; $(signoff_share); \
 	echo "signoff: $$runs runs ($$configs) at -j $$jobs on $$cores cores"; \
 	test $$((runs * jobs)) -le $$cores
+
+# the trial change in metal on each released layout, side by side in their own folders
+.PHONY: metal-change-trials
+metal-change-trials:
+	mkdir -p $(RUN_LOGS)
+	pids=""; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) LAYOUT=$$layout metal-change-trial > $(RUN_LOGS)/metal_change_$$layout.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in $(LAYOUTS); do echo "== metal_change_$$layout"; grep -E "^(eco|gds merge|readback|check_floorplan|PASS|FAIL|SIGNOFF)" $(RUN_LOGS)/metal_change_$$layout.log; done; \
+	exit $$status
 
 layouts:
 	mkdir -p $(RUN_LOGS)

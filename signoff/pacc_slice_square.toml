@@ -2,9 +2,10 @@
 include = ["signoff/pacc_slice_square.limits.toml", "signoff/pacc_slice.common.toml"]
 design = "designs/pacc_slice.json"
 
-# build names the square's build folder; -D build=... judges another square layout.
+# build names the released square's build folder, that of the square built against 800 ps;
+# -D build=build/square judges the square built against 888.8 ps.
 [vars]
-build = "build/square"
+build = "build/square_1250"
 
 [files]
 synth = "$build/synth/pacc_slice.v"
