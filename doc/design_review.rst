@@ -651,3 +651,112 @@ of the release (run record Sign-off of release 1.6) that cover them.
        flops in the list, two swapped SI connections, an unreadable line and a spare flop on a
        chain each fail); the shift simulation through every chain and the equivalence of the
        synthesized, placed and routed netlists in the release run
+
+Release 1.7
+===========
+
+W1 and W2 came from the review of release 1.6 as released, and X1 to X9 from the review of the
+plan's section on release 1.7 (the square at 1.25 GHz, the short README) before any change. The
+square's figures are those of attempt 1 (run record The square at the 1.25 GHz grade), and
+``make signoff`` of the release commit is the run that covers each row under the four sign-off
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The README is no longer the short form that the requirements ask for. It has 197 lines,
+       four pictures and a page of status and history ahead of the targets table.
+     - minor
+     - The README is written again in the short form, about 90 lines: the design in one
+       paragraph, one small picture of the base, the targets table of both layouts at both
+       grades with the run behind each figure, what is open, a few build commands, the pointer to
+       tools/ and one line per release with its commit. The make targets, the sink pictures and
+       the release narrative moved to the integration notes and runs/.
+     - README.md of release 1.7
+   * - W2
+     - The released layouts' readiness for a change in metal was last shown on release 1.5,
+       before release 1.6 rebuilt both trees and reordered the chains.
+     - minor
+     - The trial change in metal runs on both released layouts in every release run, as for X5.
+     - ``make metal-change-trials`` in ``make signoff`` of the release commit
+   * - X1
+     - Nothing in the release run shows that the base has not moved. A setting written for the
+       square into a shared script would move it, and ``make signoff`` would still pass, while
+       ``make base-compare`` was outside the run and named release 1.3.
+     - serious
+     - The digests of release 1.6's final DEF and netlist of the base (e307491, THREADS=4) are
+       committed and checked in the release run. ``make base-compare`` now names release 1.6 and
+       lists what moved where they differ. The square's settings are its own, and no shared
+       script or setting changed.
+     - ``make base-digests`` and ``make base-digests-cases`` (a DEF with one digit changed and a
+       missing netlist each fail) in ``make signoff`` of the release commit
+   * - X2
+     - One square build folder cannot keep the square of release 1.6 released, since after three
+       misses the head would build and sign off only the square built against 800 ps.
+     - serious
+     - The square built against 800 ps is a layout of its own, pacc_slice_square_1250, with its
+       own settings and build folder (``build/square_1250``). SQUARE_LAYOUT names the released
+       square. Attempt 1 met both grades, so it replaced the square built against 888.8 ps in
+       ``make signoff``. That square (pacc_slice_square, ``build/square``) stays buildable.
+     - ``make signoff`` of the release commit, and ``make signoff SQUARE_LAYOUT=pacc_slice_square``
+       for the square of release 1.6 under its one configuration
+   * - X3
+     - The power limits disagreed with each other: 6.66 mW scaled by 1.1045 is 7.356 mW, above
+       the plan's 7.35 mW.
+     - minor
+     - The square's standard-cell power at full load is at most 6.66 mW at 1.125 GHz and 7.36 mW
+       at 1.25 GHz, in place of release 1.6's bound of no higher than release 1.5.
+     - the power check at both grades: 6.479 and 7.158 mW in attempt 1 (6.470 mW for the release
+       1.6 square), idle 11.26% and 10.74% of full load
+   * - X4
+     - A fourth configuration gives 16 sign-off jobs on 15 cores, release 1.6 lost a first run to
+       a full disk, and the configurations' flags were picked by name.
+     - minor
+     - ``make signoff`` first checks the free space of ``build/`` (SIGNOFF_FREE_GB, 30 GB) and
+       that the runs' jobs fit the cores. Flags are picked by layout (SIGNOFF_FLAGS_<layout>),
+       and each configuration's build folder comes from its layout.
+     - ``make signoff-resources`` at the start of ``make signoff`` (4 runs at -j 3 on 15 cores)
+   * - X5
+     - The trial change in metal never times the square at 800 ps, and the base's trial has had
+       the same gap since release 1.3.
+     - minor
+     - Each sign-off configuration of a layout has a change configuration beside it:
+       pacc_slice_eco and pacc_slice_eco_1250 for the base, pacc_slice_square_eco and
+       pacc_slice_square_eco_1250 for the square. The trial runs under every one of the layout's.
+     - ``make metal-change-trials`` in ``make signoff`` of the release commit, on both layouts
+       side by side at both grades
+   * - X6
+     - Timing models at both grades would collide with the rule of the shared views.
+     - minor
+     - One model per corner (SS, TT and FF), written from the functional constraints at 800 ps
+       as the base's, since the arcs do not depend on the period.
+     - ``make readback`` on the released square's views in ``make signoff`` of the release commit
+   * - X7
+     - The supply straps may not move. The abstract holds them shape by shape, and a macro flush
+       with an edge needs a VDD and a VSS strap of the fixed grid wholly over it.
+     - minor
+     - No macro moved. The square keeps its macro plan, supply grid, pins and outline.
+     - ``make strap-check`` and ``make lef-compare`` (the release 1.5 digest of the square, supply
+       straps included) on the square built against 800 ps
+   * - X8
+     - The tree cannot close the worst loop. Bank 0's loop gates already sit within 2.9 ps, and
+       the loop misses by 47.7 ps at 800 ps.
+     - minor
+     - The release 1.6 square was timed at 800 ps and its 196 failing endpoints classed before any
+       change, all in classes of the base. Attempt 1 closed them by synthesis and sizing against
+       800 ps. No attempt was made on the tree alone.
+     - ``make endpoint-classes`` (run record The square at the 1.25 GHz grade, runs/square_1250/):
+       the bank loop class, whose worst was bank 0's loop, from -53.2 to +29.5 ps by the router's
+       timing
+   * - X9
+     - The short README would lose its pointer to tools/.
+     - minor
+     - The README points to tools/README.rst for the tools that run each step and their versions.
+     - README.md of release 1.7

@@ -10,14 +10,15 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.6 of the slice. It balances the clock trees of both layouts around one latency
-target and orders the scan chains by clock group, with the function, ports, pins, supplies,
-outlines, grades and power of release 1.5 (section Release 1.6: clock balance and hold recovery).
-The 1.5:1 layout serves two grades of clk_core, 1.125 GHz (888.8 ps) and 1.25 GHz (800 ps), and
-the square layout serves 1.125 GHz (section Release 1.4: the square derivative). The views and
-figures come from one ``make signoff`` from an empty build folder at commit e307491, which gave
-SIGNOFF PASS under all three sign-off configurations (run record Sign-off of release 1.6). Figures
-below name the run or report that they come from.
+This is release 1.7 of the slice. It releases the square derivative at both grades of clk_core,
+built against 800 ps, with the base, function, ports, pins, supplies and outlines of release 1.6
+(section Release 1.7: the square at both grades). Both layouts now serve 1.125 GHz (888.8 ps)
+and 1.25 GHz (800 ps). The release run is one ``make signoff`` from an empty build folder at the
+release commit, under all four sign-off configurations. The base is held byte for byte to release
+1.6, so its figures below come from the ``make signoff`` of commit e307491, which gave SIGNOFF
+PASS under the three configurations of that release (run record Sign-off of release 1.6). The
+figures of the square built against 800 ps come from attempt 1 (run record The square at the 1.25
+GHz grade). Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
@@ -26,9 +27,12 @@ Every view is built by make from the checkout into ``build/flow/``. ``make gds v
 synthesis, floorplan, placement with the spare cells and scan stitching, the clock trunk and trees,
 routing, the routed fix-up and fill, and then writes the views. ``make signoff`` builds them and
 reads each back with a tool other than the one that wrote it (run record Sign-off of release 1.3).
-The views of release 1.2 are those of ``make gds views`` at commit b976d98. The views of release
-1.1 are those of ``make eco-gds eco-views`` at commit fd7f786, under ``build/eco/flow/`` with the
-prefix 7_eco, and those of release 1.0 are those of ``make gds views`` at commit c242676.
+The released square's views have the same names under ``build/square_1250/flow/``
+(``make gds views LAYOUT=pacc_slice_square_1250``), and ``build/square/flow/`` keeps the square
+of release 1.6, built against 888.8 ps. The views of release 1.2 are those of ``make gds views``
+at commit b976d98. The views of release 1.1 are those of ``make eco-gds eco-views`` at commit
+fd7f786, under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are those of
+``make gds views`` at commit c242676.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +230,7 @@ Clocks
 
 The chip supplies clk_core (888.8 ps for the 1.125 GHz grade or 800 ps for the 1.25 GHz grade),
 clk_fab (1250 ps) and clk_ring (10 ns) in functional operation and all three at 10 ns in shift.
-The one layout is timed at both clk_core periods. The drain keeps one pixel a cycle at clk_core
+Each layout is timed at both clk_core periods. The drain keeps one pixel a cycle at clk_core
 periods from 888.8 ps down to 752 ps in simulation, and the slice also works with clk_core slower
 than clk_fab (section Release 1.2). They are asynchronous to each other, and the chip
 needs no phase or frequency relation between them, since every crossing inside the slice is
@@ -399,10 +403,10 @@ Chain  Clock     Flops  Inversions  Output inverted
 The chains hold all 10,314 scan flops. Each chain takes the flops of one clock group after
 another (specification, section Scan), so the order differs from release 1.5. The 65 spare flops
 are in no chain. Lengths and order change with each placement, so the test program must take
-``build/flow/6_final_scan_chains.tsv`` (``build/square/flow/`` for the square) together with the
-netlist that it was written for. The scan shift simulation through every chain passed on both
-release layouts (run record Sign-off of release 1.6). Shift changes the contents of the
-microtime tables, so the slice is reset and brought up again after a test.
+``build/flow/6_final_scan_chains.tsv`` (``build/square_1250/flow/`` for the released square)
+together with the netlist that it was written for. The scan shift simulation through every chain
+passed on both layouts of release 1.6 (run record Sign-off of release 1.6). Shift changes the
+contents of the microtime tables, so the slice is reset and brought up again after a test.
 
 Ring master
 ===========
@@ -459,9 +463,10 @@ mismatched frames.
 Make targets
 ============
 
-Every result goes into ``build/``. Every layout target takes ``LAYOUT=pacc_slice_square`` for the
-square, whose results go into ``build/square/`` (``build/square/flow/`` for the layout), and
-``LAYOUT=pacc_slice_square_1250`` for the square built against 800 ps, into ``build/square_1250/``.
+Every result goes into ``build/``. Every layout target takes ``LAYOUT=pacc_slice_square_1250`` for
+the released square, whose results go into ``build/square_1250/`` (``build/square_1250/flow/`` for
+the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, built against
+888.8 ps, into ``build/square/``.
 
 .. list-table::
    :header-rows: 1
@@ -471,22 +476,42 @@ square, whose results go into ``build/square/`` (``build/square/flow/`` for the 
      - what it makes or checks
    * - ``make ci``
      - the test command of CI (``.ci/run`` calls it): the sign-off command's lock, design, bench,
-       coverage and mutants checks (lock, design and bench of the 1.25 GHz grade and of the
-       square), the focused runs and census cases, both layouts' flow to placement with the
-       floorplan check, equivalence of the placed netlists, and the early sign-off of both
+       coverage and mutants checks of the base at 1.125 GHz, its lock, design and bench checks
+       under the other three configurations, the focused runs and census cases, the flow to
+       placement of the base and of the released square with the floorplan check, equivalence of
+       the placed netlists, and the early sign-off of both
    * - ``make signoff``
-     - both layouts from the RTL to GDS, the sign-off command under all three configurations, each
-       layout's checks, trunk and risk reports, views read back, equivalence and the census on its
-       netlists, the view checks, and the bench tests that the sign-off command does not run
+     - the space and core check (``make signoff-resources``), the base and the released square
+       from the RTL to GDS side by side, the base held to release 1.6 (``make base-digests`` and
+       ``make base-digests-cases``), the sign-off command under all four configurations side by
+       side (pacc_slice and pacc_slice_1250 on the base, pacc_slice_square and
+       pacc_slice_square_1250 on the square), each layout's checks, trunk and risk reports, views
+       read back, equivalence and the census on its netlists, the view checks, the trial change in
+       metal on both layouts (``make metal-change-trials``), and the bench tests that the sign-off
+       command does not run
+   * - ``make signoff SQUARE_LAYOUT=pacc_slice_square``
+     - the same with the square of release 1.6 in place of the released one, signed off under its
+       one configuration, pacc_slice_square at 888.8 ps
+   * - ``make signoff-resources``
+     - free space for ``build/`` of at least SIGNOFF_FREE_GB (30 GB by default), and the sign-off
+       runs' jobs within the cores (SIGNOFF_JOBS, by default the cores shared equally, 4 runs at
+       -j 3 on 15 cores). SIGNOFF_FLAGS adds flags to every run and SIGNOFF_FLAGS_<layout> to one
+       layout's runs
    * - ``make gds views``
      - the 1.5:1 layout's GDS and hand-off views (section Hand-off views)
+   * - ``make gds views LAYOUT=pacc_slice_square_1250``
+     - the released square's, built against 800 ps, under ``build/square_1250/flow``
    * - ``make gds views LAYOUT=pacc_slice_square``
-     - the square's, under ``build/square/flow``
-   * - ``make gds LAYOUT=pacc_slice_square_1250``
-     - the square built against 800 ps, under ``build/square_1250/flow``, which is not yet signed
-       off and stays out of ``make signoff`` until it passes at both grades
+     - the square of release 1.6, built against 888.8 ps, under ``build/square/flow``
+   * - ``make base-digests``
+     - the base's final DEF and netlist against the digests of release 1.6
+       (``tests/base/base_release_1_6.sha256``, built at THREADS=4)
+   * - ``make base-digests-cases``
+     - the digest check on a DEF with one digit changed and on a missing netlist, each of which
+       must fail
    * - ``make base-compare``
-     - the base built here against the build of a named release (release 1.3)
+     - the base built here against release 1.6 (e307491) built in ``build/base_release_1_6``, with
+       the frozen check's list of what moved where they differ
    * - ``make plan-candidates``
      - the square's three macro plans to global route, with figures
    * - ``make regions-throughput``
@@ -532,8 +557,10 @@ square, whose results go into ``build/square/`` (``build/square/flow/`` for the 
    * - ``make gates-picture``
      - the routed picture with the regional, local and port gates marked
    * - ``make metal-change-trial``
-     - a metal-only change on the spares through every check of the stage (section Changes in
-       metal)
+     - a metal-only change on the spares through every check of the stage, under the change
+       configuration of each grade of the layout (section Changes in metal)
+   * - ``make metal-change-trials``
+     - ``make metal-change-trial`` on the base and the released square side by side
    * - ``make bridge-handshake``
      - the config bridge with a slow core half
    * - ``make drain-pairs``
@@ -554,6 +581,144 @@ square, whose results go into ``build/square/`` (``build/square/flow/`` for the 
      - a change in metal on the routed layout, with every other net held
 
 The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+
+Release 1.7: the square at both grades
+======================================
+
+Release 1.7 signs off the square derivative at 1.25 GHz as well as at 1.125 GHz. The released
+square is now built against 800 ps as layout pacc_slice_square_1250
+(``flow/pacc_slice_square_1250/layout.mk``), into ``build/square_1250/`` with its views under
+``build/square_1250/flow/``. The same GDS is signed off at 888.8 ps under
+``signoff/pacc_slice_square.toml``, whose build variable now defaults to ``build/square_1250``,
+and at 800 ps under ``signoff/pacc_slice_square_1250.toml``, which holds the locked limits of the
+1.25 GHz grade with the square's die goal of 19,111 um2. The release run is ``make signoff`` of
+the release commit.
+
+The square built against 888.8 ps (layout pacc_slice_square, ``build/square/``) is the square of
+release 1.6 and stays buildable. ``make signoff SQUARE_LAYOUT=pacc_slice_square`` signs it off
+under its one configuration, and release 1.6 also builds from commit e307491.
+
+Closing 800 ps
+--------------
+
+Timed at 800 ps before any change, the release 1.6 square had 196 failing endpoints, the worst at
+-53.2 ps in bank 0's accumulate loop by the router's timing (run record The square at the 1.25 GHz
+grade, ``make endpoint-classes``). Every failing class was one of the base's, which meets 800 ps
+with the same RTL, because the square had been synthesized and sized against 888.8 ps.
+
+One attempt closed it. The square was built against 800 ps, with the synthesis and layout
+constraints of the 1.25 GHz grade and the base's layout constraints
+(``constraints/pacc_slice.flow.sdc``), while its outline, pins, supply grid, macro plan, trunk and
+hold floor stayed as they were. The synthesized netlist is byte-identical to the base's, and the
+layout meets both grades. No macro moved, no shared script or setting changed, and no attempt was
+made on the clock tree alone. The bank loop class rose from -53.2 to +29.5 ps by the router's
+timing.
+
+The figures of attempt 1 (run record The square at the 1.25 GHz grade) beside those of the release
+1.6 square, timing at SS from the sign-off command unless named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - limit
+     - release 1.6 square, built against 888.8 ps
+     - attempt 1, built against 800 ps
+   * - setup at 888.8 ps
+     - >= 0
+     - +38.4 ps
+     - +114.6 ps
+   * - setup at 800 ps
+     - >= 0
+     - -53.2 ps (router)
+     - +28.5 ps
+   * - hold at SS, TT, FF
+     - >= 0
+     - +29.0, +17.7, +9.6 ps
+     - +23.2, +12.5, +5.4 ps
+   * - hold buffers
+     - at most 1,750
+     - 1,412
+     - 1,474
+   * - clk_core skew at SS and FF
+     - at most 40 and 30 ps
+     - 21.5, 16.9 ps
+     - 21.4, 16.4 ps
+   * - latest clk_core sink at SS
+     - at most 330 ps
+     - 297.9 ps
+     - 301.1 ps
+   * - loop and write-behind gates of a bank, SS and FF
+     - within 10 ps
+     - 9.3, 7.4 ps
+     - 7.8, 7.6 ps
+   * - standard-cell power at full load, 1.125 and 1.25 GHz
+     - 6.66 and 7.36 mW
+     - 6.470 mW, not measured
+     - 6.479, 7.158 mW
+   * - idle share of full load, 1.125 and 1.25 GHz
+     - at most 15%
+     - 11.09%, not measured
+     - 11.26%, 10.74%
+   * - SLVT share
+     - at most 35%
+     - 4.41%
+     - 5.47%
+   * - utilization
+     - 51 to 55%
+     - 53.4%
+     - 53.6%
+
+The worst hold at every corner is the scan_in[9] port to the first flop of its chain. No logic lies
+on that path, so the sizing for 800 ps does not spend it, and it is mended to the hold floor of
+3 ps like every other path.
+
+What a chip sees change
+-----------------------
+
+- The grade. The square serves 1.125 GHz and 1.25 GHz, as the base has since release 1.3.
+- The netlist, sized for 800 ps, with new clock trees and hold buffers.
+- The Liberty timing models, one per corner (SS, TT and FF), written from the functional
+  constraints at 800 ps as the base's are, since the arcs do not depend on the period. The mean
+  clk_core arrival at the registers, from which the port delays count, moved from 293.0 to
+  295.2 ps at SS (mean of the regions' figures in the trunk report, weighted by their flops).
+- The constraints written after the tree, now for func_1250, func and shift
+  (``6_final_func_1250.sdc``, ``6_final_func.sdc`` and ``6_final_shift.sdc``).
+- The GDS.
+- The scan order. The chains keep their ports and clocks, while the flops' order and the
+  inversion counts change. A test program must take
+  ``build/square_1250/flow/6_final_scan_chains.tsv`` with the netlist that it was written for.
+
+What does not change:
+
+- The abstract, which ``make lef-compare`` holds to the release 1.5 digest of the square, supply
+  straps included.
+- The pins and the pin file (``flow/pacc_slice_square/pins_release_1_4.tsv``).
+- The supplies and the M9 straps, which ``make strap-check`` keeps over every macro flush with an
+  edge.
+- The outline, the ports, the clocks, the resets and the ring.
+
+The abstract can take the place of release 1.6's as it stands.
+
+The base
+--------
+
+The base does not move. ``make base-digests`` holds its final DEF and netlist to the digests of
+release 1.6 (``tests/base/base_release_1_6.sha256``), and ``make base-digests-cases`` sees that
+check fail on a DEF with one digit changed and on a missing netlist. Both run in ``make signoff``.
+Where the digests differ, ``make base-compare`` builds release 1.6 (e307491) in a folder of its own
+and the sign-off command's frozen check lists what moved.
+
+Picture
+-------
+
+The routed square built against 800 ps, with the four regional clock gates (white rings), the
+local gates (yellow rings) and the port gates (magenta squares) marked (``make gates-picture``):
+
+.. image:: ../runs/final_square.png
+   :width: 300px
+   :alt: routed pacc_slice_square_1250 of release 1.7, with its clock gates marked
 
 Release 1.6: clock balance and hold recovery
 ============================================
@@ -612,15 +777,16 @@ Pictures
 
 The routed layouts of release 1.6 mark the four regional clock gates (white rings), the 60 local
 gates (yellow rings) and the 16 port gates (magenta squares), the 1.5:1 layout first
-(``make gates-picture``):
+(``make gates-picture``). The base is also that of release 1.7, and the square is the one built
+against 888.8 ps:
 
 .. image:: ../runs/final.png
    :width: 360px
    :alt: routed pacc_slice, 1.5:1, with its clock gates marked
 
-.. image:: ../runs/final_square.png
+.. image:: ../runs/final_square_1_6.png
    :width: 300px
-   :alt: routed pacc_slice_square, with its clock gates marked
+   :alt: routed pacc_slice_square of release 1.6, with its clock gates marked
 
 The clk_core sinks of each layout, coloured by their arrival at SS, release 1.5 beside release 1.6
 (``make sink-picture``), the 1.5:1 layout first:
@@ -675,13 +841,16 @@ Release 1.4: the square derivative
 
 Release 1.4 adds pacc_slice_square, the same slice in a square outline for a camera that places
 the 16 slices in a 4 x 4 grid. It has the RTL, ports, scan chains, ring and protocols of release
-1.3 and serves the 1.125 GHz grade alone. Its views are built into ``build/square/flow/`` by
-``make gds views LAYOUT=pacc_slice_square``, under the same file names as the base's (section
-Hand-off views), with the functional constraints of the 1.125 GHz grade (``6_final_func.sdc``)
-and of shift (``6_final_shift.sdc``), and its trunk report in
-``build/square/flow/reports/trunk_6_final.rpt``. The timing models are written from the 888.8 ps
-constraints. The 1.5:1 layout of release 1.3 is unchanged and stays the one for a chip that
-abuts the slices in a 1.5:1 grid (run record The base against release 1.3).
+1.3. Up to release 1.6 it served the 1.125 GHz grade alone, built against 888.8 ps into
+``build/square/flow/`` by ``make gds views LAYOUT=pacc_slice_square``, with the functional
+constraints of that grade (``6_final_func.sdc``) and of shift (``6_final_shift.sdc``) and timing
+models written from the 888.8 ps constraints. From release 1.7 the released square is built
+against 800 ps and serves both grades (section Release 1.7: the square at both grades). Its views
+are built into ``build/square_1250/flow/`` by ``make gds views LAYOUT=pacc_slice_square_1250``,
+under the same file names as the base's (section Hand-off views), and its trunk report is
+``build/square_1250/flow/reports/trunk_6_final.rpt``. The 1.5:1 layout of release 1.3 is unchanged
+and stays the one for a chip that abuts the slices in a 1.5:1 grid (run record The base against
+release 1.3).
 
 Outline
 -------
@@ -763,10 +932,10 @@ rail applies from them, as for the base.
 Timing and hold
 ---------------
 
-The port budgets, clocks, resets and scan are those of the base at 1.125 GHz (sections Clocks,
-Port timing and Scan). The square's routed fix-up mends hold to 3 ps in place of the base's
-9 ps, where the causes of the gap between the router's timing and sign-off's act (run record
-Hold margin of the routed fix-up).
+The port budgets, clocks, resets and scan are those of the base (sections Clocks, Port timing and
+Scan), at 1.125 GHz and, from release 1.7, at 1.25 GHz as well. The square's routed fix-up mends
+hold to 3 ps in place of the base's 9 ps, where the causes of the gap between the router's timing
+and sign-off's act (run record Hold margin of the routed fix-up).
 
 Release 1.3
 ===========
@@ -846,10 +1015,12 @@ Changes in metal
 A later change in metal uses the spares as release 1.1 did (run record Metal-only change of the
 saturated label). ``make metal-change ECO_EDIT=file`` runs it on the layout's own
 ``6_final.odb`` into ``eco/flow/`` under the layout's build folder (``build/eco`` for pacc_slice,
-``build/square/eco`` for pacc_slice_square), and
+``build/square_1250/eco`` for pacc_slice_square_1250 and ``build/square/eco`` for
+pacc_slice_square), and
 ``make metal-change-gds metal-change-readback metal-change-checks metal-change-signoff`` merge
 and read back its GDS, run the project's checks and reports on it and run the sign-off command's
-frozen, equivalence, routing and timing checks under ``signoff/<layout>_eco.toml``.
+frozen, equivalence, routing and timing checks under the change configuration of each grade at
+which the layout is signed off.
 ``make metal-change-trial`` takes the hold-delay pair of ``flow/eco_edits/hold_delay.tcl``, two
 spare inverters in series ahead of the register with the least hold slack, through all of these:
 
@@ -863,17 +1034,23 @@ spare inverters in series ahead of the register with the least hold slack, throu
    and held as fixed shapes, and a splice session joins their wires to the edited database. A
    changed net with wire above M4 keeps that wire and is tapped where it comes down to M4. The
    router's wiring and rule checks stop the stage on any fault.
-3. The change signs off under a configuration of its own whose [frozen] table starts from the
-   layout's routed database, keeps logic, base_layers, ports, pins, pin_order, outline and the
-   clock tree, and holds V4 to M9 to the start (``signoff/pacc_slice_eco.toml`` and
-   ``signoff/pacc_slice_square_eco.toml``). A change of function drops logic from the list and
-   points the configuration's synthesized netlist at the patched RTL's synthesis.
+3. The change signs off under configurations of its own, one beside each sign-off configuration
+   of the layout, whose [frozen] table starts from the layout's routed database, keeps logic,
+   base_layers, ports, pins, pin_order, outline and the clock tree, and holds V4 to M9 to the
+   start. They are ``signoff/pacc_slice_eco.toml`` and ``signoff/pacc_slice_eco_1250.toml`` for
+   the base and ``signoff/pacc_slice_square_eco.toml`` and
+   ``signoff/pacc_slice_square_eco_1250.toml`` for the released square, so that a change is timed
+   at 800 ps as well as at 888.8 ps. The square of release 1.6 takes the first of these alone. A
+   change of function drops logic from the list and points the configuration's synthesized
+   netlist at the patched RTL's synthesis.
 
 A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
 flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
-clock pin must be balanced against the tree by hand, since the tree is not rebuilt. The stage was
-last run on the release 1.5 layouts of both outlines, with the trial pair (run record Sign-off of
-release 1.5, section Metal change on both layouts).
+clock pin must be balanced against the tree by hand, since the tree is not rebuilt.
+``make signoff`` runs the trial pair on both released layouts side by side, each under the change
+configurations of both grades (``make metal-change-trials``). Before release 1.7 the stage was
+last run on the release 1.5 layouts of both outlines (run record Sign-off of release 1.5, section
+Metal change on both layouts).
 
 Release 1.1
 ===========
@@ -917,7 +1094,7 @@ The following are open or limit the slice as delivered:
 - The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,989
   standard cells against about 50,000 (run record Region count against the size target, and the
   release run), and the final layout holds 42,306 placed standard cells on the base and 42,941 on
-  the square, 845 and 871 spares among them, with fill, decap and taps left out.
+  the square of release 1.6, 845 and 871 spares among them, with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
@@ -927,12 +1104,12 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- The DRC deck runs on 41 of the base's 204 windows and 40 of the square's 196, and markers in
-  rules that stock blocks also break are not judged.
-- The base is timed at clk_core periods of 888.8 and 800 ps, and the square at 888.8 ps alone,
-  where its setup at SS is +38.4 ps against +116.6 ps for the base, which is built against 800 ps.
-  The drain's rate at 752 ps rests on simulation of the RTL, which takes no setup time at the
-  synchronizers.
+- The DRC deck runs on 41 of the base's 204 windows and 40 of the square's 196 (release 1.6
+  run), and markers in rules that stock blocks also break are not judged.
+- Both layouts are timed at clk_core periods of 888.8 and 800 ps and at no other. Built against
+  800 ps, the square has +114.6 ps of setup at SS at 888.8 ps in attempt 1, near the base's
+  +116.6 ps, where the square of release 1.6 had +38.4 ps. The drain's rate at 752 ps rests on
+  simulation of the RTL, which takes no setup time at the synchronizers.
 - The worst setup path of the base at 800 ps is now a bank's accumulate loop, at +30.5 ps (an input
   port path at +37.5 ps in release 1.5), since the loop's capture gates are no longer padded late.
 - The locked testbench saturates pixels only through the result register and puts no pixel near
@@ -946,27 +1123,26 @@ The following are open or limit the slice as delivered:
   gate's rule is its own enable pin. The testbench's census attributes a gate by the unit that
   holds it, and the trunk report traces the gates' clocks in the routed netlists.
 - The spares' largest distance to a standard cell, 14.50 um on the base and 14.47 um on the
-  square, lies 0.5 um inside the limit. Checks exclude the spares by the prefix ``spare_`` alone, so no other cell may
-  take that prefix. The 845 and 871 spares make 2.04% and 2.07% of the other cells with logic,
-  just over the plan's 2%, since the layouts lost 1,135 and 777 hold buffers and cells. Their
-  clusters and reach did not change.
+  square of release 1.6, lies 0.5 um inside the limit. Checks exclude the spares by the prefix
+  ``spare_`` alone, so no other cell may take that prefix. The 845 and 871 spares make 2.04% and
+  2.07% of the other cells with logic, just over the plan's 2%, since the layouts lost 1,135 and
+  777 hold buffers and cells. Their clusters and reach did not change.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
-  (section Changes in metal). The stage has not been run on the layouts of releases 1.2, 1.3 and
-  1.6.
-- Each SRAM clock pin arrives 7.2 to 14.6 ps at SS before the registers that launch its inputs,
-  not the planned 10 ps exactly, since the tuning after routing changes threshold voltages only.
-  The tuning aims at FF through the early arrival, so the FF figures are measured but not aimed at
-  exactly. The local gates are sized and padded against the target but still stand at the centre
-  of their registers.
-- Hold buffers on the SRAM inputs rose to 819 on the base and 1,009 on the square (585 and 525 in
-  release 1.5), because every SRAM clock pin now leads the registers that launch its inputs by
-  about 10 ps and no more, and the write data's 50 ps of hold takes buffers.
+  (section Changes in metal). The stage was not run on the layouts of releases 1.2 and 1.3, nor
+  on the square of release 1.6. ``make signoff`` now runs the trial on both released layouts at
+  both grades.
+- Each SRAM clock pin arrives 7.2 to 14.6 ps at SS before the registers that launch its inputs in
+  the release 1.6 run, not the planned 10 ps exactly, since the tuning after routing changes
+  threshold voltages only. The tuning aims at FF through the early arrival, so the FF figures are
+  measured but not aimed at exactly. The local gates are sized and padded against the target but
+  still stand at the centre of their registers.
+- Hold buffers on the SRAM inputs rose to 819 on the base and 1,009 on the square in release 1.6
+  (585 and 525 in release 1.5), because every SRAM clock pin now leads the registers that launch
+  its inputs by about 10 ps and no more, and the write data's 50 ps of hold takes buffers.
 - The hold classes take arrival differences before the reconvergence credit, and time the global
   route stage on routes made again by OpenROAD (run record Hold buffers by cause in releases 1.4
   and 1.5).
 - The sign-off command's frozen check cannot show two equal layouts equal, since it refuses a start
-  file that equals the final one.
-- The square at 800 ps is not signed off. Timed at 800 ps, the release 1.6 square has 196 failing
-  endpoints, all in classes of the base, since it was sized against 888.8 ps (run record The square
-  at the 1.25 GHz grade).
+  file that equals the final one, so the base is held to release 1.6 by the digests of its files
+  (``make base-digests``).
