@@ -43,16 +43,35 @@ pacc_slice_square,bench_idle_start_ns,8852
 pacc_slice_square,bench_photon_updates_per_kcycle,2000
 pacc_slice_square,bench_workload_end_ns,12217
 pacc_slice_square,bench_workload_start_ns,10439
-pacc_slice_square,cell_area_um2,6969.04
+pacc_slice_square,cell_area_um2,7001.11
 pacc_slice_square,core_area_um2,18738.8
 pacc_slice_square,die_area_um2,19110.3
 pacc_slice_square,excepted_endpoints,3216
 pacc_slice_square,exceptions,12
-pacc_slice_square,hold_slack_ns,0.009573
+pacc_slice_square,hold_slack_ns,0.005385
 pacc_slice_square,max_delays_ns,0.8888
 pacc_slice_square,period_ns,0.8888
-pacc_slice_square,power_mw,43.3405
-pacc_slice_square,setup_slack_ns,0.038382
-pacc_slice_square,synth_cells,36966
+pacc_slice_square,power_mw,43.38
+pacc_slice_square,setup_slack_ns,0.114558
+pacc_slice_square,synth_cells,36989
 pacc_slice_square,timed_endpoints,42884
-pacc_slice_square,wire_length_um,250845
+pacc_slice_square,wire_length_um,252305
+pacc_slice_square_1250,bench_drain_cycles,1036
+pacc_slice_square_1250,bench_idle_end_ns,12732
+pacc_slice_square_1250,bench_idle_start_ns,8732
+pacc_slice_square_1250,bench_photon_updates_per_kcycle,2000
+pacc_slice_square_1250,bench_workload_end_ns,13496
+pacc_slice_square_1250,bench_workload_start_ns,11896
+pacc_slice_square_1250,cell_area_um2,7001.11
+pacc_slice_square_1250,core_area_um2,18738.8
+pacc_slice_square_1250,die_area_um2,19110.3
+pacc_slice_square_1250,excepted_endpoints,3216
+pacc_slice_square_1250,exceptions,12
+pacc_slice_square_1250,hold_slack_ns,0.005385
+pacc_slice_square_1250,max_delays_ns,1.6888
+pacc_slice_square_1250,period_ns,0.8
+pacc_slice_square_1250,power_mw,46.1516
+pacc_slice_square_1250,setup_slack_ns,0.028458
+pacc_slice_square_1250,synth_cells,36989
+pacc_slice_square_1250,timed_endpoints,42884
+pacc_slice_square_1250,wire_length_um,252305
