@@ -657,9 +657,11 @@ Release 1.7
 
 W1 and W2 came from the review of release 1.6 as released, and X1 to X9 from the review of the
 plan's section on release 1.7 (the square at 1.25 GHz, the short README) before any change. The
-square's figures are those of attempt 1 (run record The square at the 1.25 GHz grade), and
-``make signoff`` of the release commit is the run that covers each row under the four sign-off
-configurations.
+square's figures are those of attempt 1 (run record The square at the 1.25 GHz grade), whose
+layout the release run rebuilt byte for byte. The release run, ``make signoff`` of commit 384b429
+(the release commit below), covers each row under the four sign-off configurations. It gave
+SIGNOFF PASS under all four, and every step named below passed (run record Sign-off of release
+1.7).
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +707,9 @@ configurations.
        own settings and build folder (``build/square_1250``). SQUARE_LAYOUT names the released
        square. Attempt 1 met both grades, so it replaced the square built against 888.8 ps in
        ``make signoff``. That square (pacc_slice_square, ``build/square``) stays buildable.
-     - ``make signoff`` of the release commit, and ``make signoff SQUARE_LAYOUT=pacc_slice_square``
-       for the square of release 1.6 under its one configuration
+     - ``make signoff`` of the release commit. ``make signoff SQUARE_LAYOUT=pacc_slice_square``,
+       for the square of release 1.6 under its one configuration, was read with ``make -n`` only
+       and not run in this release
    * - X3
      - The power limits disagreed with each other: 6.66 mW scaled by 1.1045 is 7.356 mW, above
        the plan's 7.35 mW.

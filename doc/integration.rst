@@ -13,12 +13,12 @@ start the slice.
 This is release 1.7 of the slice. It releases the square derivative at both grades of clk_core,
 built against 800 ps, with the base, function, ports, pins, supplies and outlines of release 1.6
 (section Release 1.7: the square at both grades). Both layouts now serve 1.125 GHz (888.8 ps)
-and 1.25 GHz (800 ps). The release run is one ``make signoff`` from an empty build folder at the
-release commit, under all four sign-off configurations. The base is held byte for byte to release
-1.6, so its figures below come from the ``make signoff`` of commit e307491, which gave SIGNOFF
-PASS under the three configurations of that release (run record Sign-off of release 1.6). The
-figures of the square built against 800 ps come from attempt 1 (run record The square at the 1.25
-GHz grade). Figures below name the run or report that they come from.
+and 1.25 GHz (800 ps). The views and figures come from one ``make signoff`` from an empty build
+folder at commit 384b429, which gave SIGNOFF PASS under all four sign-off configurations (run
+record Sign-off of release 1.7). Its base is byte-identical to that of release 1.6 (commit
+e307491, run record Sign-off of release 1.6), and its square to attempt 1 of the square built
+against 800 ps (run record The square at the 1.25 GHz grade), so the figures of either run stand
+for the release. Figures below name the run or report that they come from.
 
 Hand-off views
 ==============
@@ -592,7 +592,7 @@ square is now built against 800 ps as layout pacc_slice_square_1250
 ``signoff/pacc_slice_square.toml``, whose build variable now defaults to ``build/square_1250``,
 and at 800 ps under ``signoff/pacc_slice_square_1250.toml``, which holds the locked limits of the
 1.25 GHz grade with the square's die goal of 19,111 um2. The release run is ``make signoff`` of
-the release commit.
+commit 384b429 (run record Sign-off of release 1.7), whose square is byte-identical to attempt 1's.
 
 The square built against 888.8 ps (layout pacc_slice_square, ``build/square/``) is the square of
 release 1.6 and stays buildable. ``make signoff SQUARE_LAYOUT=pacc_slice_square`` signs it off
