@@ -676,7 +676,7 @@ SIGNOFF PASS under all four, and every step named below passed (run record Sign-
      - The README is no longer the short form that the requirements ask for. It has 197 lines,
        four pictures and a page of status and history ahead of the targets table.
      - minor
-     - The README is written again in the short form, about 90 lines: the design in one
+     - The README is written again in the short form, 99 lines: the design in one
        paragraph, one small picture of the base, the targets table of both layouts at both
        grades with the run behind each figure, what is open, a few build commands, the pointer to
        tools/ and one line per release with its commit. The make targets, the sink pictures and
