@@ -220,17 +220,22 @@ ci:
 # Sign-off of the base and of the released square, each under every configuration of its layout.
 # The released square is the one built against 800 ps, which passed under both of its
 # configurations; SQUARE_LAYOUT=pacc_slice_square signs off the square built against 888.8 ps of
-# release 1.6 under its one configuration instead. Free space is checked first, since a full disk once cost a whole
-# run. The layouts are made side by side, and the base is held to release 1.6. Then every
-# configuration runs, all side by side, each on an equal share of the cores. Each layout then
-# gets the project's own checks and reports, the read-back of its hand-off views, the equivalence
-# of its netlists with the RTL and the trial change in metal. Last, the bench runs that the
-# sign-off command does not make follow. Every step after the space check runs, and any that
-# fails fails the target. SIGNOFF_FLAGS can add --record for every configuration,
-# SIGNOFF_FLAGS_<layout> for one layout's alone, and SIGNOFF_JOBS sets the cores of each run.
+# release 1.6 under its one configuration instead. Free space and cores are checked first, since
+# a full disk once cost a whole run. Every released layout is made side by side, each in its own
+# folder: the two signed off here and the other square, which is not signed off again, since
+# equal digests carry its release run over. Each of the three is held to its release by its
+# digests. Then every configuration runs, all side by side, each on an equal share of the cores.
+# Each signed-off layout then gets the project's own checks and reports, the read-back of its
+# hand-off views, the equivalence of its netlists with the RTL and the trial change in metal.
+# Last, the bench runs that the sign-off command does not make follow. Every step after the
+# space check runs, and any that fails fails the target. SIGNOFF_FLAGS can add --record for
+# every configuration, SIGNOFF_FLAGS_<layout> for one layout's alone, and SIGNOFF_JOBS sets the
+# cores of each run.
 SQUARE_LAYOUT ?= pacc_slice_square_1250
 SQUARE_BUILD = $(call layout_setting,$(SQUARE_LAYOUT),BUILD)
 LAYOUTS := pacc_slice $(SQUARE_LAYOUT)
+HELD_LAYOUTS = $(filter-out $(LAYOUTS),$(DIGEST_LAYOUTS))
+BUILT_LAYOUTS = $(LAYOUTS) $(HELD_LAYOUTS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?=
 SIGNOFF_FREE_GB ?= 30
@@ -261,8 +266,7 @@ signoff:
 	$(MAKE) signoff-resources
 	status=0; \
 	$(MAKE) layouts || status=1; \
-	$(MAKE) LAYOUT=pacc_slice base-digests || status=1; \
-	$(MAKE) LAYOUT=pacc_slice base-digests-cases || status=1; \
+	$(MAKE) release-digests || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	for layout in $(LAYOUTS); do $(MAKE) LAYOUT=$$layout layout-checks || status=1; done; \
 	$(MAKE) metal-change-trials || status=1; \
@@ -279,6 +283,9 @@ signoff-resources:
 	configs="$(RELEASE_CONFIGS)"; $(signoff_share); \
 	echo "signoff: $$runs runs ($$configs) at -j $$jobs on $$cores cores"; \
 	test $$((runs * jobs)) -le $$cores
+	layouts="$(BUILT_LAYOUTS)"; count=$$(echo $$layouts | wc -w); cores=$$(nproc); \
+	echo "signoff: $$count layouts ($$layouts) at $(THREADS) threads on $$cores cores"; \
+	test $$((count * $(THREADS))) -le $$cores
 
 # the trial change in metal on each released layout, side by side in their own folders
 .PHONY: metal-change-trials
@@ -295,11 +302,11 @@ metal-change-trials:
 layouts:
 	mkdir -p $(RUN_LOGS)
 	pids=""; \
-	for layout in $(LAYOUTS); do \
+	for layout in $(BUILT_LAYOUTS); do \
 	  $(MAKE) LAYOUT=$$layout gds > $(RUN_LOGS)/layout_$$layout.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for layout in $(LAYOUTS); do echo "== layout_$$layout"; tail -4 $(RUN_LOGS)/layout_$$layout.log; done; \
+	for layout in $(BUILT_LAYOUTS); do echo "== layout_$$layout"; tail -4 $(RUN_LOGS)/layout_$$layout.log; done; \
 	exit $$status
 
 signoff-runs:

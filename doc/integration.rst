@@ -481,9 +481,10 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
        placement of the base and of the released square with the floorplan check, equivalence of
        the placed netlists, and the early sign-off of both
    * - ``make signoff``
-     - the space and core check (``make signoff-resources``), the base and the released square
-       from the RTL to GDS side by side, the base held to release 1.6 (``make base-digests`` and
-       ``make base-digests-cases``), the sign-off command under all four configurations side by
+     - the space and core check (``make signoff-resources``), the base, the released square and
+       the square of release 1.6 from the RTL to GDS side by side, each in its own folder, all
+       three held to their releases (``make release-digests``), the sign-off command under all
+       four configurations side by
        side (pacc_slice and pacc_slice_1250 on the base, pacc_slice_square and
        pacc_slice_square_1250 on the square), each layout's checks, trunk and risk reports, views
        read back, equivalence and the census on its netlists, the view checks, the trial change in
@@ -491,11 +492,13 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
        command does not run
    * - ``make signoff SQUARE_LAYOUT=pacc_slice_square``
      - the same with the square of release 1.6 in place of the released one, signed off under its
-       one configuration, pacc_slice_square at 888.8 ps
+       one configuration, pacc_slice_square at 888.8 ps, and the released square built and held
+       to its digests only
    * - ``make signoff-resources``
-     - free space for ``build/`` of at least SIGNOFF_FREE_GB (30 GB by default), and the sign-off
+     - free space for ``build/`` of at least SIGNOFF_FREE_GB (30 GB by default), the sign-off
        runs' jobs within the cores (SIGNOFF_JOBS, by default the cores shared equally, 4 runs at
-       -j 3 on 15 cores). SIGNOFF_FLAGS adds flags to every run and SIGNOFF_FLAGS_<layout> to one
+       -j 3 on 15 cores), and the three layouts at THREADS each within the cores (12 of 15 at
+       THREADS=4). SIGNOFF_FLAGS adds flags to every run and SIGNOFF_FLAGS_<layout> to one
        layout's runs
    * - ``make gds views``
      - the 1.5:1 layout's GDS and hand-off views (section Hand-off views)
@@ -503,12 +506,17 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
      - the released square's, built against 800 ps, under ``build/square_1250/flow``
    * - ``make gds views LAYOUT=pacc_slice_square``
      - the square of release 1.6, built against 888.8 ps, under ``build/square/flow``
-   * - ``make base-digests``
-     - the base's final DEF and netlist against the digests of release 1.6
-       (``tests/base/base_release_1_6.sha256``, built at THREADS=4)
-   * - ``make base-digests-cases``
-     - the digest check on a DEF with one digit changed and on a missing netlist, each of which
-       must fail
+   * - ``make layout-digests LAYOUT=<layout>``
+     - the layout's final DEF and netlist against the digests of its release: pacc_slice against
+       release 1.6 (``tests/base/base_release_1_6.sha256``), pacc_slice_square against release
+       1.6 (``tests/base/square_release_1_6.sha256``) and pacc_slice_square_1250 against release
+       1.7 (``tests/base/square_1250_release_1_7.sha256``), each taken from its release run at
+       THREADS=4; ``make base-digests`` is the base's
+   * - ``make layout-digests-cases LAYOUT=<layout>``
+     - the same check on a DEF of that layout with one digit changed and on a missing netlist,
+       each of which must fail; ``make base-digests-cases`` is the base's
+   * - ``make release-digests``
+     - the check and its cases for all three layouts
    * - ``make base-compare``
      - the base built here against release 1.6 (e307491) built in ``build/base_release_1_6``, with
        the frozen check's list of what moved where they differ
@@ -709,6 +717,14 @@ release 1.6 (``tests/base/base_release_1_6.sha256``), and ``make base-digests-ca
 check fail on a DEF with one digit changed and on a missing netlist. Both run in ``make signoff``.
 Where the digests differ, ``make base-compare`` builds release 1.6 (e307491) in a folder of its own
 and the sign-off command's frozen check lists what moved.
+
+Both squares are held the same way, by the same comparison step (``make layout-digests`` and
+``make layout-digests-cases``): the released square (layout pacc_slice_square_1250) to its files
+of release 1.7 (384b429), and the square of release 1.6 (layout pacc_slice_square) to its files of
+release 1.6 (e307491), each from its release run at THREADS=4 from an empty build folder.
+``make signoff`` builds the square of release 1.6 in ``build/square`` beside the two signed-off
+layouts and holds all three to their digests. That square is not signed off again: its release run
+is release 1.6's, and equal digests carry it over.
 
 Picture
 -------
