@@ -43,6 +43,8 @@ signoff_release_1_6   sign-off          +30.5     0         +31.4     0         
 square_1250           sign-off          +28.5     0         +23.2     0         0      18,739 (53.6%)
 signoff_release_1_7   sign-off          +28.5     0         +23.2     0         0      18,739 (53.6%)
 signoff_release_1_7   sign-off          +30.5     0         +31.4     0         0      18,658 (53.7%)
+signoff_held_layouts  sign-off          +28.5     0         +23.2     0         0      18,739 (53.6%)
+signoff_held_layouts  sign-off          +30.5     0         +31.4     0         0      18,658 (53.7%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -58,7 +60,9 @@ of release 1.6, square and base, the base's setup at 800 ps; the layouts that ch
 and scan order are described in that run record, section Choosing the fixes. square_1250 is
 attempt 1 of the square built against 800 ps (run record The square at the 1.25 GHz grade), and
 the two signoff_release_1_7 rows the release run of release 1.7, square and base, both with their
-setup at 800 ps.
+setup at 800 ps. The two signoff_held_layouts rows are the empty-build run of commit 88915a6,
+square and base, which also built the square of release 1.6 and held all three layouts to their
+releases; both signed-off layouts equal release 1.7's, and so do their figures.
 
 The rows of release 1.3 are timed at a clk_core period of 800 ps. The first closure_release_1_3
 row is the release 1.2 layout timed at 800 ps without any change, which opens the run record; the
@@ -127,6 +131,7 @@ trunk_release_1_5.rst          Trunk report of release 1.5
 hold_classes.rst               Hold buffers by cause in releases 1.4 and 1.5
 signoff_release_1_6.rst        Sign-off of release 1.6
 signoff_release_1_7.rst        Sign-off of release 1.7
+signoff_held_layouts.rst       Sign-off at the head with three layouts held to their releases
 trunk_release_1_6.rst          Trunk report of release 1.6
 square_1250.rst                The square at the 1.25 GHz grade
 mutants.rst                    Mutants
