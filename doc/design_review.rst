@@ -763,3 +763,47 @@ SIGNOFF PASS under all four, and every step named below passed (run record Sign-
      - minor
      - The README points to tools/README.rst for the tools that run each step and their versions.
      - README.md of release 1.7
+
+After release 1.7
+=================
+
+Y1 and Y2 came from the review of release 1.7 as released. Release 1.7 stays declared at 384b429.
+The run that covers both rows is ``make signoff`` of commit 88915a6 from an empty build folder
+(run record Sign-off at the head with three layouts held to their releases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - No run shows that the square of release 1.6 still builds as released, since release 1.7
+       changed the Makefile and the square's first sign-off configuration; ``make signoff
+       SQUARE_LAYOUT=pacc_slice_square`` was read with ``make -n`` only (X2). The released square
+       of release 1.7 is held to nothing but its sign-off figures, while the base is held to its
+       release byte for byte.
+     - serious
+     - The digests of the final DEF and netlist of both squares are committed: the square of
+       release 1.6 (pacc_slice_square, e307491) and of release 1.7 (pacc_slice_square_1250,
+       384b429), each from its release run at THREADS=4 from an empty build folder. ``make
+       layout-digests`` and ``make layout-digests-cases`` hold any released layout to its digests
+       through the base's comparison step. ``make signoff`` builds the square of release 1.6 in
+       ``build/square`` beside the two signed-off layouts, within the space and cores check, and
+       holds all three to their releases. That square is not signed off again; equal digests
+       carry its release run over.
+     - ``make release-digests`` in ``make signoff`` of 88915a6: all three layouts equal to their
+       releases, and for each, a DEF with one digit changed and a missing netlist fail
+   * - Y2
+     - The square's worst hold at FF is +5.4 ps, on the scan input scan_in[9] to the first flop of
+       its chain (u_ring.staged_region_radius[270]), a port path without logic that the flow mends
+       to its 3 ps hold floor.
+     - minor
+     - No layout change. The path meets the requirements (hold at or above 0 at every corner) and
+       stays listed among the open items (README, section Status, and the integration notes,
+       section Open items).
+     - the sign-off command's slack check under pacc_slice_square and pacc_slice_square_1250 in
+       ``make signoff`` of 88915a6

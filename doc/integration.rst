@@ -603,8 +603,10 @@ and at 800 ps under ``signoff/pacc_slice_square_1250.toml``, which holds the loc
 commit 384b429 (run record Sign-off of release 1.7), whose square is byte-identical to attempt 1's.
 
 The square built against 888.8 ps (layout pacc_slice_square, ``build/square/``) is the square of
-release 1.6 and stays buildable. ``make signoff SQUARE_LAYOUT=pacc_slice_square`` signs it off
-under its one configuration, and release 1.6 also builds from commit e307491.
+release 1.6 and stays buildable. ``make signoff`` builds it beside the two released layouts and
+holds it to its files of release 1.6 (section The base).
+``make signoff SQUARE_LAYOUT=pacc_slice_square`` signs it off under its one configuration, and
+release 1.6 also builds from commit e307491.
 
 Closing 800 ps
 --------------
@@ -725,6 +727,11 @@ release 1.6 (e307491), each from its release run at THREADS=4 from an empty buil
 ``make signoff`` builds the square of release 1.6 in ``build/square`` beside the two signed-off
 layouts and holds all three to their digests. That square is not signed off again: its release run
 is release 1.6's, and equal digests carry it over.
+
+``make signoff`` of commit 88915a6, from an empty build folder at four threads for the layouts,
+gave SIGNOFF PASS under all four configurations in 7,577 s, with every project step passing and all
+three layouts equal to their releases (run record Sign-off at the head with three layouts held to
+their releases). Its figures equal release 1.7's. Release 1.7 stays declared at 384b429.
 
 Picture
 -------
@@ -1160,5 +1167,10 @@ The following are open or limit the slice as delivered:
   route stage on routes made again by OpenROAD (run record Hold buffers by cause in releases 1.4
   and 1.5).
 - The sign-off command's frozen check cannot show two equal layouts equal, since it refuses a start
-  file that equals the final one, so the base is held to release 1.6 by the digests of its files
-  (``make base-digests``).
+  file that equals the final one, so the base and the square of release 1.6 are held to release
+  1.6, and the released square to release 1.7, by the digests of their files (``make
+  release-digests``).
+- The square's worst hold at FF is +5.4 ps (release 1.7), 4.2 ps below release 1.6's, on the scan
+  input scan_in[9] to the first flop of its chain (u_ring.staged_region_radius[270]), a port path
+  without logic that the flow mends to its 3 ps hold floor. It meets the requirements and is left
+  without a layout change.
