@@ -52,14 +52,18 @@ and 46.152 mW for the square (43.340 mW for the square of release 1.6 at 1.125 G
 
 ## Status
 
-Release 1.7 (384b429) is the current release. Its `make signoff` from an empty build gave **SIGNOFF
-PASS** under signoff/pacc_slice.toml, signoff/pacc_slice_1250.toml, signoff/pacc_slice_square.toml
-and signoff/pacc_slice_square_1250.toml in 8,009 s, with every project step passing, the base
-equal to release 1.6 byte for byte, and the trial change in metal passing on both layouts at both
-grades (runs/signoff_release_1_7.rst). CI passed on the same commit in 21 min 19 s. The released
-square is now the one built against 800 ps (layout pacc_slice_square_1250, closed at the first
-attempt, runs/square_1250.rst), and the square of release 1.6, built against 888.8 ps, stays
-buildable as layout pacc_slice_square. What stays open:
+Release 1.7 (384b429) is the current release: its `make signoff` from an empty build gave
+**SIGNOFF PASS** under all four configurations in 8,009 s (runs/signoff_release_1_7.rst). Its
+square is built against 800 ps (layout pacc_slice_square_1250, runs/square_1250.rst); release
+1.6's square, built against 888.8 ps, stays buildable as layout pacc_slice_square.
+
+The latest run is `make signoff` of 88915a6 from an empty build: **SIGNOFF PASS** under
+signoff/pacc_slice.toml, pacc_slice_1250.toml, pacc_slice_square.toml and
+pacc_slice_square_1250.toml in 7,577 s, every project step passing, the base and release 1.6's
+square equal to release 1.6 and the released square to release 1.7 by the digests of their final
+DEF and netlist, and figures equal to release 1.7's (runs/signoff_held_layouts.rst). .ci/run
+with an empty HOME passed on a clean clone of 88915a6 in 18 min 12 s.
+What stays open:
 
 - The square's worst hold at FF is +5.4 ps, 4.2 ps below release 1.6's, on a scan input to the
   first flop of its chain, a path without logic.
@@ -73,14 +77,15 @@ buildable as layout pacc_slice_square. What stays open:
 ## Building
 
     make ci                                       # the test command, which .ci/run calls
-    make signoff                                  # both layouts to GDS, the sign-off command, every check
+    make signoff                                  # three layouts to GDS, held to their releases, sign-off, every check
     make gds views                                # the 1.5:1 layout's views, in build/flow
     make LAYOUT=pacc_slice_square_1250 gds views  # the square's, in build/square_1250/flow
     make LAYOUT=pacc_slice_square gds             # release 1.6's square, in build/square/flow
+    make release-digests                          # each built layout against its release's digests
 
-Every make target is described in doc/integration.rst, section Make targets, the square's pictures
-in its sections Release 1.7 and Release 1.6, the clock sinks by arrival in section Release 1.6, and
-the runs in runs/runs.rst.
+Release 1.6's square is built and held, not signed off again. Every make target is described in
+doc/integration.rst, section Make targets, the square's pictures in its sections Release 1.7 and
+Release 1.6, the clock sinks by arrival in section Release 1.6, and the runs in runs/runs.rst.
 [tools/README.rst](tools/README.rst) lists the tools that run each step and their versions. The
 project needs the sign-off command `signoff` and the open tools OpenROAD, OpenSTA, Verilator,
 KLayout, SymbiYosys and ImageMagick.
