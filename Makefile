@@ -209,7 +209,7 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --only lock,design,bench -j 8 --out build/signoff_ci_square
 	$(SIGNOFF) run signoff/$(TOP)_square_1250.toml --only lock,design,bench -j 8 --out build/signoff_ci_square_1250
 	$(MAKE) bank-saturation region-edges census-cases gate-mutants gate-activity gate-activity-cases \
-	  bridge-handshake drain-pairs survivor-mutants mutant-proofs
+	  bridge-handshake drain-pairs survivor-mutants mutant-proofs lane-enable
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/3_place.def --out build/signoff_early
@@ -242,7 +242,8 @@ SIGNOFF_FREE_GB ?= 30
 LAYOUT_CHECKS := checks check-final-floorplan trunk-report risk-report readback equiv equiv-placed equiv-routed \
   census-netlists lef-compare lef-compare-cases strap-check trunk-report-fault scan-chain-list scan-chain-check scan-chain-check-cases
 PROJECT_TESTS := regions-throughput drain-fast credit-margin slow-core latency-figure bank-saturation region-edges \
-  census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs
+  census-cases gate-mutants gate-activity gate-activity-cases bridge-handshake drain-pairs survivor-mutants mutant-proofs \
+  lane-enable
 RUN_LOGS := build/logs
 
 # a setting of another layout, from its own layout.mk

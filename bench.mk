@@ -302,3 +302,39 @@ mutant-proofs:
 	  echo "$$proof: $$(tail -n 1 $(MUTANT_PROOF_DIR)/$$proof.log | sed 's/.*DONE/DONE/')"; \
 	done; \
 	exit $$status
+
+# lane_enable written during a drain and in the last cycles of a bank clear
+# LANE_ENABLE_RTL names the folder that the slice's RTL is read from. The drain cases run at
+# 888.8 ps, with axis_tready high and held low in long stretches. The clear cases move the
+# enable across the end of the clear, after a core reset by the pin's rise and after a lane
+# disable by the clk_core period around LANE_ENABLE_CLEAR_PERIOD_NS, and fail unless the
+# points reach every offset around the clear's last cycle.
+LANE_ENABLE_DIR := $(BENCH_DIR)/lane_enable
+LANE_ENABLE_RTL ?= rtl
+LANE_ENABLE_CLEAR_PERIOD_NS ?= 2.0
+LANE_ENABLE_CASES := drain drain_stalled clear_reset clear_disable
+LANE_ENABLE_PERIOD_drain := 0.8888
+LANE_ENABLE_PERIOD_drain_stalled := 0.8888
+LANE_ENABLE_PERIOD_clear_reset = $(LANE_ENABLE_CLEAR_PERIOD_NS)
+LANE_ENABLE_PERIOD_clear_disable = $(LANE_ENABLE_CLEAR_PERIOD_NS)
+
+lane_enable_run = $(call check_sim,$(BENCH_TOP)) $(patsubst rtl/%,$(LANE_ENABLE_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) \
+  +test=lane_enable_$(1) +seed=1 +period_ns=$(LANE_ENABLE_PERIOD_$(1)) \
+  > $(LANE_ENABLE_DIR)/$(1).log 2>&1 || echo "simulator exit $$?" >> $(LANE_ENABLE_DIR)/$(1).log;
+
+.PHONY: lane-enable
+lane-enable:
+	rm -rf $(LANE_ENABLE_DIR)
+	mkdir -p $(LANE_ENABLE_DIR)
+	$(foreach case,$(LANE_ENABLE_CASES),$(call lane_enable_run,$(case)))
+	status=0; \
+	for case in $(LANE_ENABLE_CASES); do \
+	  log=$(LANE_ENABLE_DIR)/$$case.log; \
+	  grep -s -E "^lane_enable_[a-z_]+: |^lane_enable_[a-z_]+ point .*FAIL$$|^simulator exit" $$log; \
+	  if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] && ! grep -q -e " ns ERROR " -e "^simulator exit" $$log; then \
+	    echo "lane-enable $$case: PASS"; \
+	  else \
+	    grep -s -m 3 ERROR $$log; echo "lane-enable $$case: FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
