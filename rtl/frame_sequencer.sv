@@ -63,10 +63,12 @@ module frame_sequencer (
   logic markers_in;
   logic pipeline_empty;
   logic clearing;
+  logic draining;
   logic clearing_next;
   logic draining_next;
-  logic early_sync;
-  logic early_sync_next;
+  logic lanes_synced;
+  logic enable_sync;
+  logic disabled_in_drain;
   logic frame_done_seen;
 
   assign tags_equal = (lane_tag0 == lane_tag1);
@@ -78,10 +80,14 @@ module frame_sequencer (
   assign clearing = (frame_state == FRAME_CLEAR_START)
                   | (frame_state == FRAME_CLEAR_SETTLE)
                   | (frame_state == FRAME_CLEAR);
+  assign draining = (frame_state == FRAME_DRAIN_START)
+                  | (frame_state == FRAME_DRAIN_SETTLE)
+                  | (frame_state == FRAME_DRAIN);
 
-  // lanes enabled during a clear go to SYNC at once and only wait for the clear before they
-  // may enter ACCUMULATE.
-  assign early_sync_next = clearing & lane_enable & ~early_sync;
+  // lane_enable = 1 sends both lanes to SYNC once, in whatever state it lands, so a lane that
+  // has taken its marker is never sent back to SYNC by a second command. Lanes enabled during a
+  // drain, an abort or a clear wait there for the clear before they may enter ACCUMULATE.
+  assign enable_sync = lane_enable & ~lanes_synced;
 
   // frame state
   always_comb begin
@@ -98,13 +104,12 @@ module frame_sequencer (
       end
       FRAME_CLEAR: begin
         if (!clear_busy) begin
-          frame_state_next = early_sync ? FRAME_SYNC : FRAME_CLOSED;
+          frame_state_next = (lanes_synced | enable_sync) ? FRAME_SYNC : FRAME_CLOSED;
         end
       end
       FRAME_CLOSED: begin
         if (lane_enable) begin
           frame_state_next = FRAME_SYNC;
-          lane_sync = 2'b11;
         end
       end
       FRAME_SYNC: begin
@@ -149,7 +154,7 @@ module frame_sequencer (
       end
       FRAME_DRAIN: begin
         if (!drain_busy) begin
-          if (!lane_enable) begin
+          if (!lane_enable || disabled_in_drain) begin
             frame_state_next = FRAME_ABORT;
           end else if (!frame_mismatch) begin
             frame_state_next = FRAME_ACCUMULATE;
@@ -164,7 +169,7 @@ module frame_sequencer (
         frame_state_next = FRAME_ABORT;
       end
     endcase
-    if (early_sync_next) begin
+    if (enable_sync) begin
       lane_sync = 2'b11;
     end
   end
@@ -180,11 +185,23 @@ module frame_sequencer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      early_sync <= 1'b0;
-    end else if (!lane_enable || !clearing) begin
-      early_sync <= 1'b0;
-    end else if (early_sync_next) begin
-      early_sync <= 1'b1;
+      lanes_synced <= 1'b0;
+    end else if (!lane_enable) begin
+      lanes_synced <= 1'b0;
+    end else if (enable_sync) begin
+      lanes_synced <= 1'b1;
+    end
+  end
+
+  // a disable during a drain discards the partial frame behind it even if lane_enable is 1 again when
+  // the sweep ends
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disabled_in_drain <= 1'b0;
+    end else if (!draining) begin
+      disabled_in_drain <= 1'b0;
+    end else if (!lane_enable) begin
+      disabled_in_drain <= 1'b1;
     end
   end
 

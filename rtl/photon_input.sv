@@ -114,6 +114,13 @@ module photon_input (
     end
   end
 
+  // lane commands go only to a lane that takes no beat in that cycle
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      command_during_beat: assert (!(beat_accepted && (lane_sync || lane_accumulate)));
+    end
+  end
+
   assign lane_waiting = (lane_state == LANE_SYNC_WAIT) | (lane_state == LANE_DONE);
 
   // ready is granted only while the skid FIFO could take two more stalls, so a beat accepted
