@@ -218,13 +218,12 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP)_square.toml --early $(SQUARE_BUILD)/flow/3_place.def --out build/signoff_early_square
 
 # Sign-off of the base and of the released square, each under every configuration of its layout.
-# The released square is the one built against 800 ps, which passed under both of its
-# configurations; SQUARE_LAYOUT=pacc_slice_square signs off the square built against 888.8 ps of
-# release 1.6 under its one configuration instead. Free space and cores are checked first, since
-# a full disk once cost a whole run. Every released layout is made side by side, each in its own
-# folder: the two signed off here and the other square, which is not signed off again, since
-# equal digests carry its release run over. Each of the three is held to its release by its
-# digests. Then every configuration runs, all side by side, each on an equal share of the cores.
+# The released square is the one built against 800 ps, which passes under both of its
+# configurations; SQUARE_LAYOUT=pacc_slice_square signs off the square built against 888.8 ps
+# under its one configuration instead. Free space and cores are checked first, since a full disk
+# once cost a whole run. Both layouts are made side by side, each in its own folder, and each is
+# held to its release by its digests. Then every configuration runs, all side by side, each on
+# an equal share of the cores.
 # Each signed-off layout then gets the project's own checks and reports, the read-back of its
 # hand-off views, the equivalence of its netlists with the RTL and the trial change in metal.
 # Last, the bench runs that the sign-off command does not make follow. Every step after the

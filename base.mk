@@ -1,24 +1,20 @@
 # released layouts against their releases
-# Chips integrate the base of release 1.6 and the square of release 1.7 (layout
-# pacc_slice_square_1250), and the square of release 1.6 (layout pacc_slice_square) stays
-# buildable. Each layout built here must equal its release byte for byte. The digests of each
-# release's final DEF and netlist are committed, and make layout-digests holds a layout's files
-# to them. The flow repeats exactly only at a fixed thread count, and every digest was taken
-# from a release run at THREADS=4.
-DIGEST_LAYOUTS := pacc_slice pacc_slice_square pacc_slice_square_1250
-DIGESTS_pacc_slice := tests/base/base_release_1_6.sha256
-DIGEST_RELEASE_pacc_slice := release 1.6
-DIGEST_COMMIT_pacc_slice := e307491
-DIGESTS_pacc_slice_square := tests/base/square_release_1_6.sha256
-DIGEST_RELEASE_pacc_slice_square := release 1.6
-DIGEST_COMMIT_pacc_slice_square := e307491
-DIGESTS_pacc_slice_square_1250 := tests/base/square_1250_release_1_7.sha256
-DIGEST_RELEASE_pacc_slice_square_1250 := release 1.7
-DIGEST_COMMIT_pacc_slice_square_1250 := 384b429
+# Chips integrate the base and the square (layout pacc_slice_square_1250) of release 1.8. Each
+# layout built here must equal its release byte for byte. The digests of each released layout's
+# final DEF and netlist are committed, and make layout-digests holds a layout's files to them.
+# The flow repeats exactly only at a fixed thread count, and every digest was taken from a build
+# at THREADS=4 in an empty build folder.
+DIGEST_LAYOUTS := pacc_slice pacc_slice_square_1250
+DIGESTS_pacc_slice := tests/base/base_release_1_8.sha256
+DIGEST_RELEASE_pacc_slice := release 1.8
+DIGEST_COMMIT_pacc_slice := 44d6c3f
+DIGESTS_pacc_slice_square_1250 := tests/base/square_1250_release_1_8.sha256
+DIGEST_RELEASE_pacc_slice_square_1250 := release 1.8
+DIGEST_COMMIT_pacc_slice_square_1250 := 44d6c3f
 
 BASE_RELEASE := $(DIGEST_COMMIT_pacc_slice)
 BASE_RELEASE_NAME := $(DIGEST_RELEASE_pacc_slice)
-BASE_RELEASE_DIR := build/base_release_1_6
+BASE_RELEASE_DIR := build/base_release
 DIGEST_FLOW_DIR ?= $(FLOW_DIR)
 DIGEST_CASES := build/digest_cases/$(LAYOUT)
 
@@ -78,8 +74,8 @@ release-digests:
 	  $(MAKE) --no-print-directory LAYOUT=$$layout layout-digests-cases || status=1; \
 	done; exit $$status
 
-# written once from the release run's own build: DIGEST_SOURCE is the layout's flow folder there,
-# and DIGEST_SOURCE_TARGET the target of that run which wrote the files
+# written once from a build of the release's layout in an empty folder: DIGEST_SOURCE is the
+# layout's flow folder there, and DIGEST_SOURCE_TARGET the target that wrote the files
 DIGEST_SOURCE ?=
 DIGEST_SOURCE_TARGET ?= make signoff
 layout-digests-write:
