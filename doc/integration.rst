@@ -368,9 +368,7 @@ taking the budget of their chain's clock. The minimum external delay is 0 on eve
 
 The ring hop between neighbours runs from one slice's ring_out to the next slice's ring_in and
 has 5 ns on each side. Since both ends were timed with a minimum delay of 0, the chip must keep
-the hold margin of the hop with its own clk_ring skew between neighbours. In mode func the layout
-of run sram_grt_size met setup at SS with +34.8 ps and hold at FF with +5.5 ps (run record SRAM
-clocks ahead of their leaves).
+the hold margin of the hop with its own clk_ring skew between neighbours.
 
 Scan
 ====
@@ -994,16 +992,17 @@ Drain and result FIFO
 ---------------------
 
 The result FIFO holds 20 words (40 pixels) in place of 16, so that the drain issues one pixel
-every clk_core cycle while axis_tready is high, and a frame drains in 1,036 clk_core cycles from
-its later closing marker to both lanes ready again, flush included (1,170 in release 1.1). The
-slot count covers the credit loop at clk_core periods down to 752 ps with two cycles to spare
-(pacc_slice specification, section Frame flow). The stream, at two pixels each 1.25 ns, is
-faster than the drain over that range, so the chip needs no relation between the two clocks for
-the rate. With clk_core slower than clk_fab the drain rate follows clk_core, and the FIFO counts
-several reads between two clk_core edges (make slow-core). Backpressure and the behaviour of each
-reset at the ports are as before (interface manual, sections Beats and packets and Resets). A
-result stream reset with the stream held loses the frame when the beat held is earlier than
-beat 491, since the FIFO then holds less than the rest of the frame.
+every clk_core cycle while axis_tready is high, and a frame of the conflict-free workload drains
+in 1,036 clk_core cycles from its later closing marker to both lanes ready again, flush included
+(1,170 in release 1.1). A frame whose last photons wait on bank conflicts or table accesses takes
+a few cycles more. The slot count covers the credit loop at clk_core periods down to 752 ps with
+two cycles to spare (pacc_slice specification, section Frame flow). The stream, at two pixels each
+1.25 ns, is faster than the drain over that range, so the chip needs no relation between the two
+clocks for the rate. With clk_core slower than clk_fab the drain rate follows clk_core, and the
+FIFO counts several reads between two clk_core edges (make slow-core). Backpressure and the
+behaviour of each reset at the ports are as before (interface manual, sections Beats and packets
+and Resets). A result stream reset with the stream held loses the frame when the beat held is
+earlier than beat 491, since the FIFO then holds less than the rest of the frame.
 
 Saturated label
 ---------------

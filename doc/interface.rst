@@ -246,17 +246,17 @@ on its own, in any order, except at saturation.
 Saturation
 ----------
 
-A pixel's count is held to 4095. An update whose count (1, or 2 for a merged pair) would take
-the stored count past 4095 is dropped whole and only sets the pixel's saturated flag, so count
-and sums always agree. A merged pair that meets a stored count of 4094 is therefore dropped with
-both photons, leaving 4094, whereas the same two photons arriving apart give 4095. A dropped
-update sets no lane flag. Which photons
-of a pixel are dropped depends on the order in which its updates reach the bank, and that order
-is free between the two lanes. A testbench that checks results bit for bit in saturation uses
-one microtime for every photon of a saturated pixel, which makes g and s independent of the
-final count, and sends photons from both lanes before the count nears 4094, so that the lane
-flags are independent of it too. A saturated pixel is labelled 4'hC at either count, so its result does not
-depend on the final count.
+A pixel's count is held to 4095. An update whose count (1, or 2 for a merged pair) would take the
+stored count past 4095 is dropped whole and only sets the pixel's saturated flag, so count and sums
+always agree. A merged pair that meets a stored count of 4094 is therefore dropped with both
+photons, leaving 4094, whereas the same two photons arriving apart give 4095. A dropped update sets
+no lane flag. Which photons of a pixel are dropped depends on the order in which its updates reach
+the bank. Photons taken 8 or more clk_core cycles apart reach the bank in the order in which they
+were taken, and between the two lanes the order of photons taken closer together is free. A
+testbench that checks results bit for bit in saturation uses one microtime for every photon of a
+saturated pixel, which makes g and s independent of the final count, and sends photons from both
+lanes before the count nears 4094, so that the lane flags are independent of it too. A saturated
+pixel is labelled 4'hC at either count, so its result does not depend on the final count.
 
 Table write against a lookup
 ----------------------------
@@ -339,9 +339,10 @@ any time. No pixel is then lost. The result FIFO fills, the drain pauses, and on
 of the next frame are in, the lanes keep ready at 0 until that frame's drain has swept. Beats
 resume unchanged when axis_tready returns.
 
-While axis_tready stays high, the drain sends one pixel every clk_core cycle, a beat every two,
-at clk_core periods from 0.8888 ns down to 0.752 ns with clk_fab at 1.25 ns, both grades included. The FIFO holds 20
-beats, and a frame leaves within about 1,040 clk_core cycles of its later closing marker.
+While axis_tready stays high, the drain sends one pixel every clk_core cycle, a beat every two, at
+clk_core periods from 0.8888 ns down to 0.752 ns with clk_fab at 1.25 ns, both grades included. The
+FIFO holds 20 beats, and the last beat of a frame is transferred about 1,070 clk_core cycles after
+its later closing marker.
 
 Lost beat
 ---------
@@ -356,13 +357,13 @@ Register ring
 Packets
 -------
 
-Each slice is one node of a daisy chain. A packet is exactly 6 bytes on 6 consecutive cycles
-with ring_in_valid = 1, and ring_in_valid is 0 for at least one cycle between packets. A run of
-valid bytes longer or shorter than 6 is not a packet and has no effect in any node, though it is
-forwarded. The end of a packet is the clk_ring edge that follows the first edge at which
-ring_in_valid is sampled 0 after the sixth byte. Every action that a packet causes in the node (a
-register write, the start of a fetch, the release of a held value, the slice number of an
-enumeration) takes place at that edge.
+Each slice is one node of a daisy chain. A packet is exactly 6 bytes on 6 consecutive cycles with
+ring_in_valid = 1, and ring_in_valid is 0 for at least one cycle between packets. A run of valid
+bytes longer or shorter than 6 is not a packet and has no effect in any node, though it is
+forwarded, and its accept bit and data bytes may come back changed as a packet's would. The end of
+a packet is the clk_ring edge that follows the first edge at which ring_in_valid is sampled 0 after
+the sixth byte. Every action that a packet causes in the node (a register write, the start of a
+fetch, the release of a held value, the slice number of an enumeration) takes place at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -459,17 +460,23 @@ A read is addressed. If the node is enumerated and its slice number matches:
   address returns it with accept = 1 and releases it. While the fetch is in progress, reads of
   that address return accept = 0 and start nothing.
 
-A read of an unassigned address is forwarded unchanged. Unwritten bits read as 0.
+A read of an unassigned address is forwarded unchanged. Bits outside a register's fields are
+ignored when written and read as 0.
 
 Bridge
 ------
 
 CONTROL and TABLE_DATA writes, and every core-side read, pass through a bridge that carries one
-request at a time. The bridge is busy from the end of the packet that started a request until
-the core has applied it and its acknowledge has returned to clk_ring, and a core-side access
-meanwhile is not taken. A read then leaves its value held in the node. A held value does not
-keep the bridge busy, so a core-side write, or a read that does not complete the held one, is
-handled as usual and discards the held value. A core or ring reset discards it too.
+request at a time. The bridge is busy from the end of the packet that started a request until the
+core has applied it and its acknowledge has returned to clk_ring, and a core-side access meanwhile
+is not taken. At the clock periods of section Ports, and outside resets, the core applies a CONTROL
+or TABLE_DATA request before the first clk_ring edge after the end of its packet, so a write of
+lane_enable = 1 has both lanes in SYNC by that edge. The bridge is free again from the third
+clk_ring edge after the end of the packet, so a core-side access whose header the node judges after
+that edge finds it free, and a read holds its fetched value in the node from that edge. A held
+value does not keep the bridge busy, so a core-side write, or a core-side read that does not
+complete the held one, is handled as usual and discards the held value. Ring-side accesses leave it
+held. A core or ring reset discards it too.
 
 A table write or read uses the lane and bin in TABLE_ADDR at the end of its packet, and an
 accepted TABLE_DATA access then increments the bin (mod 256). For a read, the increment comes
@@ -566,7 +573,8 @@ tables are not reset, and their contents are undefined until written.
 
 The STATUS counters wrap. frames_completed counts drains that pushed every pixel of their frame,
 frames_lost counts drains that ran without pushing because of a result stream reset, and
-tag_mismatches counts complete frames whose two tags differed.
+tag_mismatches counts complete frames whose two tags differed. A frame lost to a result stream
+reset is counted, and whether one that a lane disable discards is counted is free.
 
 Staged settings and commit
 --------------------------
@@ -574,10 +582,11 @@ Staged settings and commit
 IRF_A, IRF_B, DIM_THRESHOLD and the region registers are written into the staged copy, and reads
 return the staged values. The drain uses the active copy. Writing COMMIT[0] = 1 sets the pending
 bit. At the next drain start the core copies the whole staged set into the active set and clears
-the pending bit through a handshake back to clk_ring, which takes a few clk_ring cycles. While
-the bit is set, COMMIT reads 1 and staged writes are not taken. In the few cycles in which the
-handshake completes after the bit has cleared, staged writes and COMMIT writes are refused too.
-A set is therefore never torn, and a frame is always processed with one whole set.
+the pending bit through a handshake back to clk_ring. COMMIT reads 0 within 4 clk_ring cycles of
+that drain start. While the bit is set, COMMIT reads 1 and staged writes are not taken. For 2
+clk_ring cycles after the bit has cleared, while the handshake completes, staged writes and COMMIT
+writes are refused too. A set is therefore never torn, and a frame is always processed with one
+whole set.
 
 A drain start before the end of the commit packet does not take the commit. One that comes less
 than 20 ns after the end may or may not take it, and a later drain start always takes it. The frame whose drain takes the commit and
@@ -585,10 +594,14 @@ every later frame use the new set, and every earlier frame the old set. A staged
 meet a drain start that copies, because it is refused while the copy is pending.
 
 A core reset returns the active set to its reset values and keeps the staged set and a pending
-commit, which then applies at the first drain start after the reset. If a core reset meets the
-handshake, the same staged set is copied again at the next drain start. A ring reset returns the
-staged set to its reset values and clears the pending bit. A drain start that meets a ring reset
-copies either the whole staged set as it was before the reset or nothing, never a mix.
+commit, which then applies at the first drain start after the reset. If the core enters a core
+reset after a drain start that copies, and rst_core_n fell before 20 ns had passed from that drain
+start, COMMIT reads either 1 after the reset, and the same staged set is copied again at the next
+drain start, or 0, with the reset values in use. A core reset that the core enters before the drain
+start leaves the commit pending, and one whose pin falls 20 ns or more after the drain start leaves
+it done. A ring reset returns the staged set to its reset values and clears the pending bit. A
+drain start that meets a ring reset copies either the whole staged set as it was before the reset
+or nothing, never a mix.
 
 Resets
 ======
@@ -649,15 +662,16 @@ Result stream reset
 -------------------
 
 rst_fab_n alone clears the FIFO and the output register. axis_tvalid is 0 from the first cycle of
-the reset, and the open packet is abandoned without tlast (the receiver is reset with the same
-pin). When the core sees the reset, both lanes show ready = 0 while it lasts, and a drain that is
-in progress, or that starts while it lasts, sweeps and clears every pixel without pushing, so its
-frame is lost and STATUS.frames_lost increments. A frame whose last pixel was pushed before the
-core saw the reset loses the part still in the FIFO and is not counted as lost. The FIFO holds 20
-beats, so with the stream held at beat b and the drain waiting on it, the frame is lost if b is
-490 or less and counted as completed if b is 491 or more. The next packet starts at pixel 0 of a
-later frame. Photons accepted before the reset and after it belong to the
-same frame, and the frame is drained normally if its drain starts after the reset.
+the reset. The open packet is abandoned without tlast, and a lost beat still due from a core reset
+is dropped with it (the receiver is reset with the same pin). When the core sees the reset, both
+lanes show ready = 0 while it lasts, and a drain that is in progress, or that starts while it
+lasts, sweeps and clears every pixel without pushing, so its frame is lost and STATUS.frames_lost
+increments. A frame whose last pixel was pushed before the core saw the reset loses the part still
+in the FIFO and is not counted as lost. The FIFO holds 20 beats, so with the stream held at beat b
+and the drain waiting on it, the frame is lost if b is 490 or less and counted as completed if b is
+491 or more. The next packet starts at pixel 0 of a later frame. Photons accepted before the reset
+and after it belong to the same frame, and the frame is drained normally if its drain starts after
+the reset.
 
 Ring reset
 ----------

@@ -545,9 +545,11 @@ In cycles, from the ports:
   last pixel of the frame has entered the result FIFO, and every edge while the core sees
   rst_fab_n low. A drain that a result stream reset turns into a sweep without pushing keeps
   the drain, classifier and banks gates open until it has swept all 1,024 pixels, up to about
-  1,050 clk_core cycles after the pin falls. The drain starts once both lanes' end-of-frame markers have passed the
-  pipeline and no pixel of the previous frame is left between the drain and the FIFO: 3 to 10
-  clk_core cycles after the later marker's handshake when the previous frame has left.
+  1,050 clk_core cycles after the pin falls. The drain starts once both lanes' end-of-frame
+  markers have passed the pipeline and no pixel of the previous frame is left between the drain
+  and the FIFO. When the previous frame has left, that is 3 to 9 clk_core cycles after the later
+  marker's handshake, one cycle later for each cycle that the frame's last photons waited on a
+  same-bank pair or a table access, and at most 16 cycles after it.
 - Classifier gate. It passes every edge that the drain gate passes, and also every edge while
   the write half of the result FIFO holds a beat, so it closes after the frame's last beat has
   left the FIFO for the output register and the write half has seen it.
