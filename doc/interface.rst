@@ -213,8 +213,10 @@ Lane disable. Writing lane_enable = 0 closes both lanes at once. A drain already
 finishes and its packet is sent whole. Every other photon of the partial frame, including a
 frame whose markers are both in but whose drain has not started, is discarded. Once the updates
 in flight are written the banks are cleared (128 cycles) as after a core reset, and no packet
-is sent for that frame. Writing lane_enable = 1 again puts both lanes in SYNC. A write of the
-value the bit already holds changes nothing.
+is sent for that frame. The clear also follows a drain during which lane_enable was 0, even if
+the bit is 1 again when the drain ends. Writing lane_enable = 1 again puts both lanes in SYNC at
+once, also while a drain or the clear still runs, and the lanes align there as after lane
+enable. A write of the value the bit already holds changes nothing.
 
 Result stream reset. While the core sees rst_fab_n asserted, both lanes show ready = 0 and keep
 their states. They resume when the reset ends.
