@@ -304,11 +304,13 @@ mutant-proofs:
 	exit $$status
 
 # lane_enable written during a drain and in the last cycles of a bank clear
-# LANE_ENABLE_RTL names the folder that the slice's RTL is read from. The drain cases run at
-# 888.8 ps, with axis_tready high and held low in long stretches. The clear cases move the
-# enable across the end of the clear, after a core reset by the pin's rise and after a lane
-# disable by the clk_core period around LANE_ENABLE_CLEAR_PERIOD_NS, and fail unless the
-# points reach every offset around the clear's last cycle.
+# The cases are tasks of the slice bench kept beside it, so the target builds a copy of the
+# bench with them included (tests/lane_enable/bench.patch, applied with no fuzz). LANE_ENABLE_RTL
+# names the folder that the slice's RTL is read from. The drain cases run at 888.8 ps, with
+# axis_tready high and held low in long stretches. The clear cases move the enable across the
+# end of the clear, after a core reset by the pin's rise and after a lane disable by the clk_core
+# period around LANE_ENABLE_CLEAR_PERIOD_NS, and fail unless the points reach every offset around
+# the clear's last cycle.
 LANE_ENABLE_DIR := $(BENCH_DIR)/lane_enable
 LANE_ENABLE_RTL ?= rtl
 LANE_ENABLE_CLEAR_PERIOD_NS ?= 2.0
@@ -317,15 +319,19 @@ LANE_ENABLE_PERIOD_drain := 0.8888
 LANE_ENABLE_PERIOD_drain_stalled := 0.8888
 LANE_ENABLE_PERIOD_clear_reset = $(LANE_ENABLE_CLEAR_PERIOD_NS)
 LANE_ENABLE_PERIOD_clear_disable = $(LANE_ENABLE_CLEAR_PERIOD_NS)
+LANE_ENABLE_BENCH = $(patsubst tb/pacc_slice_tb.sv,$(LANE_ENABLE_DIR)/tb/pacc_slice_tb.sv,$(BENCH_FILES))
 
-lane_enable_run = $(call check_sim,$(BENCH_TOP)) $(patsubst rtl/%,$(LANE_ENABLE_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) \
+lane_enable_run = $(call check_sim,$(BENCH_TOP)) $(patsubst rtl/%,$(LANE_ENABLE_RTL)/%,$(RTL_FILES)) $(LANE_ENABLE_BENCH) \
   +test=lane_enable_$(1) +seed=1 +period_ns=$(LANE_ENABLE_PERIOD_$(1)) \
   > $(LANE_ENABLE_DIR)/$(1).log 2>&1 || echo "simulator exit $$?" >> $(LANE_ENABLE_DIR)/$(1).log;
 
 .PHONY: lane-enable
 lane-enable:
 	rm -rf $(LANE_ENABLE_DIR)
-	mkdir -p $(LANE_ENABLE_DIR)
+	mkdir -p $(LANE_ENABLE_DIR)/tb
+	cp tb/pacc_slice_tb.sv tests/lane_enable/lane_enable_tasks.svh $(LANE_ENABLE_DIR)/tb/
+	patch -s -p1 --batch --forward --fuzz=0 -d $(LANE_ENABLE_DIR) < tests/lane_enable/bench.patch \
+	  || { echo "lane-enable: tests/lane_enable/bench.patch does not apply to the bench"; exit 1; }
 	$(foreach case,$(LANE_ENABLE_CASES),$(call lane_enable_run,$(case)))
 	status=0; \
 	for case in $(LANE_ENABLE_CASES); do \
