@@ -227,15 +227,15 @@ foreach gate $local_gates {
   }
   $root swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
 
-  # A group of more than 64 registers is split by its west and east halves over two buffers, so
-  # that the clock slew at its registers stays under 60 ps at every corner.
+  # A group of more than local_split_registers is split by its west and east halves over two
+  # buffers, so that the clock slew at its registers stays under 60 ps at every corner.
   set located {}
   foreach pin [branch_sinks $local_net] {
     set iterm [$block findITerm $pin]
     lassign [[$iterm getInst] getLocation] x y
     lappend located [list $iterm $x $y]
   }
-  if {[llength $located] > 64} {
+  if {[llength $located] > $local_split_registers} {
     set half [lrange [lsort -integer -index 1 $located] [expr {[llength $located] / 2}] end]
     set sum_x 0
     set sum_y 0

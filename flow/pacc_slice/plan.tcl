@@ -24,6 +24,11 @@ set m9_offset 1.24
 set trunk_buffer_spacing 40.0
 set untapped_gates {input banks}
 
+# A write-behind group of 63 registers on one buffer meets the 50 ps slew limit of the tuning only
+# in the fastest flavour, and then stands 10 to 13 ps ahead of its bank's loop gates, so the base
+# splits local groups of more than 48 registers over two buffers.
+set local_split_registers 48
+
 # hold
 # Sign-off reads hold up to 3 ps below the routed timing for two causes. The port budgets'
 # reference register, chosen when the constraints are read, moves every port of a clock by about

@@ -25,6 +25,7 @@ set m9_offset 1.75
 # add a stage below them.
 set trunk_buffer_spacing 40.0
 set untapped_gates {input banks}
+set local_split_registers 64
 
 # hold
 # Sign-off reads hold up to 3 ps below the routed timing for two causes. The port budgets'
