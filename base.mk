@@ -7,10 +7,10 @@
 DIGEST_LAYOUTS := pacc_slice pacc_slice_square_1250
 DIGESTS_pacc_slice := tests/base/base_release_1_8.sha256
 DIGEST_RELEASE_pacc_slice := release 1.8
-DIGEST_COMMIT_pacc_slice := 44d6c3f
+DIGEST_COMMIT_pacc_slice := 3690e3c
 DIGESTS_pacc_slice_square_1250 := tests/base/square_1250_release_1_8.sha256
 DIGEST_RELEASE_pacc_slice_square_1250 := release 1.8
-DIGEST_COMMIT_pacc_slice_square_1250 := 44d6c3f
+DIGEST_COMMIT_pacc_slice_square_1250 := 3690e3c
 
 BASE_RELEASE := $(DIGEST_COMMIT_pacc_slice)
 BASE_RELEASE_NAME := $(DIGEST_RELEASE_pacc_slice)

@@ -1,5 +1,5 @@
 # The base layout built at this commit against the layout built from release 1.8 (commit
-# 44d6c3f), which chips integrate. make base-compare builds the release in a folder of its own
+# 3690e3c), which chips integrate. make base-compare builds the release in a folder of its own
 # with the same thread count. Where the two DEFs differ, the frozen check alone runs under this
 # configuration and lists what moved. It refuses two identical files as the same layout.
 include = ["signoff/pacc_slice.limits.toml", "signoff/pacc_slice.common.toml", "signoff/pacc_slice.files.toml"]
