@@ -45,6 +45,9 @@ signoff_release_1_7   sign-off          +28.5     0         +23.2     0         
 signoff_release_1_7   sign-off          +30.5     0         +31.4     0         0      18,658 (53.7%)
 signoff_held_layouts  sign-off          +28.5     0         +23.2     0         0      18,739 (53.6%)
 signoff_held_layouts  sign-off          +30.5     0         +31.4     0         0      18,658 (53.7%)
+trunk_split_1_8       sign-off          +29.5     0         +15.9     0         0      18,658 (54.0%)
+signoff_release_1_8   sign-off          +32.0     0         +25.8     0         0      18,739 (53.5%)
+signoff_release_1_8   sign-off          +31.2     0         +17.4     0         0      18,658 (53.9%)
 ====================  ================  ========  ========  ========  ========  =====  ======================
 
 A dash marks a figure that the run did not reach. The sign-off rows give the slack check's
@@ -62,7 +65,10 @@ attempt 1 of the square built against 800 ps (run record The square at the 1.25 
 the two signoff_release_1_7 rows the release run of release 1.7, square and base, both with their
 setup at 800 ps. The two signoff_held_layouts rows are the empty-build run of commit 88915a6,
 square and base, which also built the square of release 1.6 and held all three layouts to their
-releases; both signed-off layouts equal release 1.7's, and so do their figures.
+releases; both signed-off layouts equal release 1.7's, and so do their figures. trunk_split_1_8
+is the base of the first empty-build run of the mended RTL (commit 486f2a8), which passed the
+sign-off command and failed the trunk report's loop-gate target, and the two signoff_release_1_8
+rows are the release run of release 1.8, square and base, both with their setup at 800 ps.
 
 The rows of release 1.3 are timed at a clk_core period of 800 ps. The first closure_release_1_3
 row is the release 1.2 layout timed at 800 ps without any change, which opens the run record; the
@@ -132,6 +138,7 @@ hold_classes.rst               Hold buffers by cause in releases 1.4 and 1.5
 signoff_release_1_6.rst        Sign-off of release 1.6
 signoff_release_1_7.rst        Sign-off of release 1.7
 signoff_held_layouts.rst       Sign-off at the head with three layouts held to their releases
+signoff_release_1_8.rst        Sign-off of release 1.8
 trunk_release_1_6.rst          Trunk report of release 1.6
 square_1250.rst                The square at the 1.25 GHz grade
 mutants.rst                    Mutants
@@ -141,7 +148,9 @@ requirements.rst               Requirements against figures
 The other files are the sign-off command's rows of every configuration (``signoff.csv``), the
 figures of the square's plan candidates (``plan_candidates.tsv``), the endpoint reports of the
 release 1.6 square and base at 800 ps (``square_1250/``) and the pictures that the records show.
-The routed layouts of release 1.6 with their clock gates marked (``final.png`` and
-``final_square.png``) and the clk_core sinks by arrival beside release 1.5
-(``sinks_pacc_slice_1_6.png`` and ``sinks_pacc_slice_square_1_6.png``) are shown in the
-integration notes, section Release 1.6.
+The routed layouts of release 1.8 with their clock gates marked (``final.png`` and
+``final_square.png``) are shown in the integration notes, section Release 1.8, the square of
+release 1.7 (``final_square_1_7.png``) in its section Release 1.7, and the layouts of release 1.6
+(``final_1_6.png`` and ``final_square_1_6.png``) with the clk_core sinks by arrival beside release
+1.5 (``sinks_pacc_slice_1_6.png`` and ``sinks_pacc_slice_square_1_6.png``) in its section Release
+1.6.
