@@ -807,3 +807,64 @@ The run that covers both rows is ``make signoff`` of commit 88915a6 from an empt
        section Open items).
      - the sign-off command's slack check under pacc_slice_square and pacc_slice_square_1250 in
        ``make signoff`` of 88915a6
+
+Release 1.8
+===========
+
+Z1 to Z3 came from a reading of the lane rules of the interface manual against the frame
+sequencer, with legal input at the photon ports and on the ring, and Z4 from the first layout of
+the mended RTL. The run that covers them is
+``make signoff`` of commit 99efc24 from an empty build folder (run record Sign-off of release
+1.8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - lane_enable is written 0 and then 1 while a drain sweeps. The sequencer looked at
+       lane_enable only when the sweep ended, so both readies stayed 0 until then, no bank clear
+       followed, and the lanes went straight to ACCUMULATE. The photons that SYNC should discard
+       were accumulated, an extra packet left, and every later packet held the frame before the
+       one it should.
+     - serious
+     - lane_enable = 1 sends both lanes to SYNC once, in whatever state of the sequencer it
+       lands, and a disable seen at any point of a drain sends the sequencer to the abort and
+       the bank clear when the sweep ends, even if lane_enable is 1 again by then.
+     - ``make lane-enable``, cases drain and drain_stalled (axis_tready high, and low in long
+       stretches)
+   * - Z2
+     - lane_enable is applied in the last cycle of a bank clear, after a core reset or a lane
+       disable, with a marker waiting at lane 0's port. The clear ended in FRAME_CLOSED, which
+       issued lane_sync a second time one cycle later and overwrote the WAITING of the marker
+       that lane 0 took in that cycle. The lanes aligned one frame late and a whole frame was
+       discarded with no flag or count.
+     - serious
+     - The clear ends in SYNC when the enable lands in its last cycle, and no other state issues
+       the enable's lane_sync. Each photon lane asserts that no lane command meets a beat that
+       it takes in the same cycle.
+     - ``make lane-enable``, cases clear_reset and clear_disable (the enable swept across the
+       clear's last cycle), and the assertion in every bench run
+   * - Z3
+     - The slice's testbench is locked, so cases added to it fail the sign-off command's lock
+       check.
+     - minor
+     - The lane_enable cases are tasks in a file of their own, which ``make lane-enable`` includes
+       into a copy of the bench through a patch applied with no fuzz.
+     - the lock check under all four configurations in ``make signoff`` of 99efc24
+   * - Z4
+     - Laid out from the mended RTL, the base's write-behind gates of banks 0 and 1 stood 10.7 and
+       13.0 ps ahead of their loop gates at SS, over the 10 ps release target. Their group of 63
+       registers hangs on one buffer, which keeps under the tuning's 50 ps slew limit only in the
+       fastest flavour.
+     - serious
+     - The base splits local groups of more than 48 registers over two buffers
+       (``local_split_registers``), and each half takes the flavour that meets the target. The
+       squares keep 64.
+     - the trunk report in ``make signoff`` of 99efc24: every bank within 7.6 ps at SS and 6.8 ps
+       at FF

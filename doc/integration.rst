@@ -10,15 +10,13 @@ and protocols are given in the pacc_slice interface manual and its internal desi
 pacc_slice specification. These notes give what the chip needs to place, connect, time, test and
 start the slice.
 
-This is release 1.7 of the slice. It releases the square derivative at both grades of clk_core,
-built against 800 ps, with the base, function, ports, pins, supplies and outlines of release 1.6
-(section Release 1.7: the square at both grades). Both layouts now serve 1.125 GHz (888.8 ps)
-and 1.25 GHz (800 ps). The views and figures come from one ``make signoff`` from an empty build
-folder at commit 384b429, which gave SIGNOFF PASS under all four sign-off configurations (run
-record Sign-off of release 1.7). Its base is byte-identical to that of release 1.6 (commit
-e307491, run record Sign-off of release 1.6), and its square to attempt 1 of the square built
-against 800 ps (run record The square at the 1.25 GHz grade), so the figures of either run stand
-for the release. Figures below name the run or report that they come from.
+This is release 1.8 of the slice. It mends how the frame sequencer follows CONTROL.lane_enable
+and lays out both layouts again from the mended RTL, with the ports, pins, supplies, outlines and
+grades of release 1.7 (section Release 1.8: lane_enable in every sequencer state). Both layouts
+serve 1.125 GHz (888.8 ps) and 1.25 GHz (800 ps). The views and figures come from one ``make
+signoff`` from an empty build folder at commit 99efc24, which gave SIGNOFF PASS under all four
+sign-off configurations (run record Sign-off of release 1.8). Figures below name the run or
+report that they come from.
 
 Hand-off views
 ==============
@@ -29,8 +27,8 @@ routing, the routed fix-up and fill, and then writes the views. ``make signoff``
 reads each back with a tool other than the one that wrote it (run record Sign-off of release 1.3).
 The released square's views have the same names under ``build/square_1250/flow/``
 (``make gds views LAYOUT=pacc_slice_square_1250``), and ``build/square/flow/`` keeps the square
-of release 1.6, built against 888.8 ps. The views of release 1.2 are those of ``make gds views``
-at commit b976d98. The views of release 1.1 are those of ``make eco-gds eco-views`` at commit
+built against 888.8 ps (layout pacc_slice_square). The views of release 1.2 are those of
+``make gds views`` at commit b976d98. The views of release 1.1 are those of ``make eco-gds eco-views`` at commit
 fd7f786, under ``build/eco/flow/`` with the prefix 7_eco, and those of release 1.0 are those of
 ``make gds views`` at commit c242676.
 
@@ -463,8 +461,8 @@ Make targets
 
 Every result goes into ``build/``. Every layout target takes ``LAYOUT=pacc_slice_square_1250`` for
 the released square, whose results go into ``build/square_1250/`` (``build/square_1250/flow/`` for
-the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, built against
-888.8 ps, into ``build/square/``.
+the layout), and ``LAYOUT=pacc_slice_square`` for the square built against 888.8 ps, into
+``build/square/``.
 
 .. list-table::
    :header-rows: 1
@@ -479,23 +477,21 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
        placement of the base and of the released square with the floorplan check, equivalence of
        the placed netlists, and the early sign-off of both
    * - ``make signoff``
-     - the space and core check (``make signoff-resources``), the base, the released square and
-       the square of release 1.6 from the RTL to GDS side by side, each in its own folder, all
-       three held to their releases (``make release-digests``), the sign-off command under all
-       four configurations side by
+     - the space and core check (``make signoff-resources``), the base and the released square
+       from the RTL to GDS side by side, each in its own folder, both held to their release
+       (``make release-digests``), the sign-off command under all four configurations side by
        side (pacc_slice and pacc_slice_1250 on the base, pacc_slice_square and
        pacc_slice_square_1250 on the square), each layout's checks, trunk and risk reports, views
        read back, equivalence and the census on its netlists, the view checks, the trial change in
        metal on both layouts (``make metal-change-trials``), and the bench tests that the sign-off
        command does not run
    * - ``make signoff SQUARE_LAYOUT=pacc_slice_square``
-     - the same with the square of release 1.6 in place of the released one, signed off under its
-       one configuration, pacc_slice_square at 888.8 ps, and the released square built and held
-       to its digests only
+     - the same with the square built against 888.8 ps in place of the released one, signed off
+       under its one configuration, pacc_slice_square at 888.8 ps
    * - ``make signoff-resources``
      - free space for ``build/`` of at least SIGNOFF_FREE_GB (30 GB by default), the sign-off
        runs' jobs within the cores (SIGNOFF_JOBS, by default the cores shared equally, 4 runs at
-       -j 3 on 15 cores), and the three layouts at THREADS each within the cores (12 of 15 at
+       -j 3 on 15 cores), and the two layouts at THREADS each within the cores (8 of 15 at
        THREADS=4). SIGNOFF_FLAGS adds flags to every run and SIGNOFF_FLAGS_<layout> to one
        layout's runs
    * - ``make gds views``
@@ -503,20 +499,19 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
    * - ``make gds views LAYOUT=pacc_slice_square_1250``
      - the released square's, built against 800 ps, under ``build/square_1250/flow``
    * - ``make gds views LAYOUT=pacc_slice_square``
-     - the square of release 1.6, built against 888.8 ps, under ``build/square/flow``
+     - the square built against 888.8 ps, under ``build/square/flow``
    * - ``make layout-digests LAYOUT=<layout>``
-     - the layout's final DEF and netlist against the digests of its release: pacc_slice against
-       release 1.6 (``tests/base/base_release_1_6.sha256``), pacc_slice_square against release
-       1.6 (``tests/base/square_release_1_6.sha256``) and pacc_slice_square_1250 against release
-       1.7 (``tests/base/square_1250_release_1_7.sha256``), each taken from its release run at
-       THREADS=4; ``make base-digests`` is the base's
+     - the layout's final DEF and netlist against the digests of its release: pacc_slice
+       (``tests/base/base_release_1_8.sha256``) and pacc_slice_square_1250
+       (``tests/base/square_1250_release_1_8.sha256``) against release 1.8, each taken from a
+       build of 3690e3c at THREADS=4 in an empty folder; ``make base-digests`` is the base's
    * - ``make layout-digests-cases LAYOUT=<layout>``
      - the same check on a DEF of that layout with one digit changed and on a missing netlist,
        each of which must fail; ``make base-digests-cases`` is the base's
    * - ``make release-digests``
-     - the check and its cases for all three layouts
+     - the check and its cases for both layouts
    * - ``make base-compare``
-     - the base built here against release 1.6 (e307491) built in ``build/base_release_1_6``, with
+     - the base built here against release 1.8 (3690e3c) built in ``build/base_release``, with
        the frozen check's list of what moved where they differ
    * - ``make plan-candidates``
      - the square's three macro plans to global route, with figures
@@ -571,6 +566,10 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
      - the config bridge with a slow core half
    * - ``make drain-pairs``
      - the drain with a pair's two results apart
+   * - ``make lane-enable``
+     - lane_enable written 0 and 1 again during a drain (axis_tready high and stalling), and
+       applied around the last cycle of the bank clear after a core reset and after a lane
+       disable, with a marker waiting at lane 0's port
    * - ``make survivor-mutants``
      - the two focused runs on the survivors they kill
    * - ``make mutant-proofs``
@@ -588,6 +587,172 @@ the layout), and ``LAYOUT=pacc_slice_square`` for the square of release 1.6, bui
 
 The tools that run each step, and their versions, are listed in ``tools/README.rst``.
 
+Release 1.8: lane_enable in every sequencer state
+=================================================
+
+Release 1.8 mends two cases of the lane rules (interface manual, sections Lane states and Lane
+disable) in which the frame sequencer lost or mixed frame data on legal input, and lays out both
+layouts again from the mended RTL. The release run is ``make signoff`` of commit 99efc24 from an
+empty build folder (run record Sign-off of release 1.8).
+
+The sequencer now sends both lanes to SYNC once for each write of lane_enable = 1, in whatever
+state the write lands, and remembers a disable seen at any point of a drain, so that the drain is
+followed by the abort and the bank clear even if lane_enable is 1 again when the sweep ends.
+Before, a disable and a re-enable that both fell within a drain left both readies at 0 until the
+sweep ended, with no clear after it, and the photons that SYNC should discard were accumulated
+into an extra packet. An enable applied in the last cycle of a bank clear issued lane_sync twice,
+and the second command overwrote the WAITING of a marker that lane 0 took in between, so the lanes
+aligned one frame late and a frame was lost without a flag. Each photon lane now asserts that no
+lane command meets a beat that it takes in the same cycle. ``make lane-enable`` runs both cases,
+with axis_tready high and stalling and with the enable swept across the clear's last cycle after a
+core reset and after a lane disable, and all four of its cases failed on the RTL before the mend.
+
+Both layouts are new runs of the flow from the mended RTL. No change in metal or ECO was made on
+the layouts of release 1.7, and none of release 1.7's scripts became unused. The base splits a
+local clock group of more than 48 registers over two buffers (``local_split_registers`` in
+``flow/pacc_slice/plan.tcl``), since with the new netlist the write-behind group of 63 registers
+could meet the tuning's slew limit only on one buffer of the fastest flavour, where it stood
+10.7 and 13.0 ps ahead of the loop gates of banks 0 and 1 at SS. The squares keep the split at 64
+registers, and the released square's layout is the same with either setting.
+
+The figures of the release run beside those of release 1.7, timing at SS from the sign-off command
+unless named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 13 13 13 13
+
+   * - figure
+     - limit
+     - base, 1.7
+     - base, 1.8
+     - square, 1.7
+     - square, 1.8
+   * - setup at 888.8 and 800 ps
+     - >= 0
+     - +116.6, +30.5 ps
+     - +117.3, +31.2 ps
+     - +114.6, +28.5 ps
+     - +118.1, +32.0 ps
+   * - hold at SS, TT, FF
+     - >= 0
+     - +31.4, +16.0, +8.6 ps
+     - +17.4, +12.7, +8.8 ps
+     - +23.2, +12.5, +5.4 ps
+     - +25.8, +15.2, +10.7 ps
+   * - hold buffers
+     - at most 1,750
+     - 1,147
+     - 1,370
+     - 1,474
+     - 1,235
+   * - clk_core skew at SS and FF
+     - at most 40 and 30 ps
+     - 26.3, 18.1 ps
+     - 24.8, 19.1 ps
+     - 21.4, 16.4 ps
+     - 23.4, 20.6 ps
+   * - latest clk_core sink at SS
+     - at most 330 ps
+     - 316.8 ps
+     - 313.8 ps
+     - 301.1 ps
+     - 302.9 ps
+   * - loop and write-behind gates of a bank, SS and FF
+     - within 10 ps
+     - 5.8, 6.8 ps
+     - 7.6, 6.8 ps
+     - 7.8, 7.6 ps
+     - 7.5, 5.4 ps
+   * - SRAM lead at SS
+     - 10 ps planned
+     - 7.2 to 11.6 ps
+     - 7.4 to 16.5 ps
+     - 8.9 to 12.1 ps
+     - 8.1 to 12.5 ps
+   * - standard-cell power at full load, 1.125 and 1.25 GHz
+     - base 6.642, 7.338 mW; square 6.66, 7.36 mW
+     - 6.390, 7.058 mW
+     - 6.596, 7.288 mW
+     - 6.479, 7.158 mW
+     - 6.293, 6.953 mW
+   * - idle share of full load, 1.125 and 1.25 GHz
+     - at most 15%
+     - 11.72%, 11.19%
+     - 11.27%, 10.76%
+     - 11.26%, 10.74%
+     - 11.72%, 11.20%
+   * - SLVT share
+     - at most 35%
+     - 5.09%
+     - 4.98%
+     - 5.47%
+     - 4.44%
+   * - utilization
+     - 51 to 55%
+     - 53.7%
+     - 53.9%
+     - 53.6%
+     - 53.5%
+   * - synthesized and placed cells
+     - about 50,000
+     - 36,989, 42,306
+     - 37,170, 42,692
+     - 36,989, 42,968
+     - 37,170, 42,914
+
+The worst hold at FF of both layouts is a ring input (ring_in_data) to the first register of the
+ring node, a port path without logic that the flow mends to its 3 ps hold floor. The worst setup
+at 800 ps is a bank's accumulate loop on the base and the divider's output to the rotator on the
+square. The base's hold buffers rose by 223, most of
+them between the router and the banks (341 against 139), and its full-load power by 0.206 mW,
+with the new netlist's clock trees and hold repair. Both stay within the release targets.
+
+
+What a chip sees change
+-----------------------
+
+- The lane behaviour above. Software that writes lane_enable outside drains and outside the last
+  cycles of a bank clear sees no difference.
+- The netlist, with new clock trees and hold buffers, on both layouts.
+- The Liberty timing models, the constraints written after the tree and the GDS.
+- The scan order. The chains keep their ports and clocks, while the flops' order and the
+  inversion counts change. A test program must take the chain list
+  (``6_final_scan_chains.tsv``) with the netlist that it was written for.
+
+What does not change:
+
+- The abstract, which ``make lef-compare`` holds to the release 1.5 digests on both layouts,
+  supply straps included.
+- The pins and the pin files, the supplies and the M9 straps, the outlines, the ports, the clocks,
+  the resets and the ring.
+
+Held layouts
+------------
+
+``make signoff`` builds the base and the released square side by side and holds each to the
+digests of its final DEF and netlist of release 1.8 (``tests/base/base_release_1_8.sha256`` and
+``tests/base/square_1250_release_1_8.sha256``), taken from a build of 3690e3c at THREADS=4 in an
+empty folder (``make release-digests``). A DEF with one digit changed and a missing netlist fail
+that check on each layout. Where the base's digests differ, ``make base-compare`` builds release
+1.8 in a folder of its own and the sign-off command's frozen check lists what moved. The square
+built against 888.8 ps (layout pacc_slice_square) stays buildable and is neither built nor held
+by ``make signoff``.
+
+Pictures
+--------
+
+The routed layouts of release 1.8, with the four regional clock gates (white rings), the local
+gates (yellow rings) and the port gates (magenta squares) marked (``make gates-picture``):
+
+.. image:: ../runs/final.png
+   :width: 360px
+   :alt: routed pacc_slice of release 1.8, with its clock gates marked
+
+.. image:: ../runs/final_square.png
+   :width: 300px
+   :alt: routed pacc_slice_square_1250 of release 1.8, with its clock gates marked
+
 Release 1.7: the square at both grades
 ======================================
 
@@ -600,11 +765,8 @@ and at 800 ps under ``signoff/pacc_slice_square_1250.toml``, which holds the loc
 1.25 GHz grade with the square's die goal of 19,111 um2. The release run is ``make signoff`` of
 commit 384b429 (run record Sign-off of release 1.7), whose square is byte-identical to attempt 1's.
 
-The square built against 888.8 ps (layout pacc_slice_square, ``build/square/``) is the square of
-release 1.6 and stays buildable. ``make signoff`` builds it beside the two released layouts and
-holds it to its files of release 1.6 (section The base).
-``make signoff SQUARE_LAYOUT=pacc_slice_square`` signs it off under its one configuration, and
-release 1.6 also builds from commit e307491.
+At release 1.7 the square built against 888.8 ps (layout pacc_slice_square) was the square of
+release 1.6, which builds from commit e307491.
 
 Closing 800 ps
 --------------
@@ -712,24 +874,10 @@ The abstract can take the place of release 1.6's as it stands.
 The base
 --------
 
-The base does not move. ``make base-digests`` holds its final DEF and netlist to the digests of
-release 1.6 (``tests/base/base_release_1_6.sha256``), and ``make base-digests-cases`` sees that
-check fail on a DEF with one digit changed and on a missing netlist. Both run in ``make signoff``.
-Where the digests differ, ``make base-compare`` builds release 1.6 (e307491) in a folder of its own
-and the sign-off command's frozen check lists what moved.
-
-Both squares are held the same way, by the same comparison step (``make layout-digests`` and
-``make layout-digests-cases``): the released square (layout pacc_slice_square_1250) to its files
-of release 1.7 (384b429), and the square of release 1.6 (layout pacc_slice_square) to its files of
-release 1.6 (e307491), each from its release run at THREADS=4 from an empty build folder.
-``make signoff`` builds the square of release 1.6 in ``build/square`` beside the two signed-off
-layouts and holds all three to their digests. That square is not signed off again: its release run
-is release 1.6's, and equal digests carry it over.
-
-``make signoff`` of commit 88915a6, from an empty build folder at four threads for the layouts,
-gave SIGNOFF PASS under all four configurations in 7,577 s, with every project step passing and all
-three layouts equal to their releases (run record Sign-off at the head with three layouts held to
-their releases). Its figures equal release 1.7's. Release 1.7 stays declared at 384b429.
+The base of release 1.7 is byte-identical to that of release 1.6. ``make signoff`` of commit
+88915a6 held the base and both squares to their releases by the digests of their final DEF and
+netlist and gave SIGNOFF PASS under all four configurations in 7,577 s (run record Sign-off at
+the head with three layouts held to their releases).
 
 Picture
 -------
@@ -737,7 +885,7 @@ Picture
 The routed square built against 800 ps, with the four regional clock gates (white rings), the
 local gates (yellow rings) and the port gates (magenta squares) marked (``make gates-picture``):
 
-.. image:: ../runs/final_square.png
+.. image:: ../runs/final_square_1_7.png
    :width: 300px
    :alt: routed pacc_slice_square_1250 of release 1.7, with its clock gates marked
 
@@ -801,7 +949,7 @@ gates (yellow rings) and the 16 port gates (magenta squares), the 1.5:1 layout f
 (``make gates-picture``). The base is also that of release 1.7, and the square is the one built
 against 888.8 ps:
 
-.. image:: ../runs/final.png
+.. image:: ../runs/final_1_6.png
    :width: 360px
    :alt: routed pacc_slice, 1.5:1, with its clock gates marked
 
@@ -1062,9 +1210,9 @@ spare inverters in series ahead of the register with the least hold slack, throu
    start. They are ``signoff/pacc_slice_eco.toml`` and ``signoff/pacc_slice_eco_1250.toml`` for
    the base and ``signoff/pacc_slice_square_eco.toml`` and
    ``signoff/pacc_slice_square_eco_1250.toml`` for the released square, so that a change is timed
-   at 800 ps as well as at 888.8 ps. The square of release 1.6 takes the first of these alone. A
-   change of function drops logic from the list and points the configuration's synthesized
-   netlist at the patched RTL's synthesis.
+   at 800 ps as well as at 888.8 ps. The square built against 888.8 ps takes the first of these
+   alone. A change of function drops logic from the list and points the configuration's
+   synthesized netlist at the patched RTL's synthesis.
 
 A change that clocks a spare flop connects it to a clock net, which changes the clock tree. That
 flop must then be named under the frozen check's exceptions (``except``), with a reason, and its
@@ -1113,10 +1261,10 @@ Open items
 
 The following are open or limit the slice as delivered:
 
-- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 36,989
+- The size target is out of reach. At REGIONS = 12, the largest allowed, synthesis gives 37,170
   standard cells against about 50,000 (run record Region count against the size target, and the
-  release run), and the final layout holds 42,306 placed standard cells on the base and 42,941 on
-  the square of release 1.6, 845 and 871 spares among them, with fill, decap and taps left out.
+  release run), and the final layout holds 42,692 placed standard cells on the base and 42,914 on
+  the square, 845 and 871 spares among them, with fill, decap and taps left out.
 - An accepted request that the core has not yet applied when a ring reset reaches it is dropped
   (interface manual, section Ring reset), and rule 7 of the ring master covers it.
 - Every figure that rests on the SRAMs' typical-only timing view is an estimate. This includes the
@@ -1126,50 +1274,50 @@ The following are open or limit the slice as delivered:
 - The constraints set no limit on clock-path slew, and none was measured beyond the sign-off
   clock check.
 - Capture is neither timed nor simulated, and idle power was measured at the typical corner only.
-- The DRC deck runs on 41 of the base's 204 windows and 40 of the square's 196 (release 1.6
+- The DRC deck runs on 41 of the base's 204 windows and 40 of the square's 196 (release 1.8
   run), and markers in rules that stock blocks also break are not judged.
-- Both layouts are timed at clk_core periods of 888.8 and 800 ps and at no other. Built against
-  800 ps, the square has +114.6 ps of setup at SS at 888.8 ps in attempt 1, near the base's
-  +116.6 ps, where the square of release 1.6 had +38.4 ps. The drain's rate at 752 ps rests on
-  simulation of the RTL, which takes no setup time at the synchronizers.
-- The worst setup path of the base at 800 ps is now a bank's accumulate loop, at +30.5 ps (an input
-  port path at +37.5 ps in release 1.5), since the loop's capture gates are no longer padded late.
+- Both layouts are timed at clk_core periods of 888.8 and 800 ps and at no other. The drain's rate
+  at 752 ps rests on simulation of the RTL, which takes no setup time at the synchronizers.
+- The worst setup path of the base at 800 ps is a bank's accumulate loop, at +31.2 ps, since the
+  loop's capture gates are not padded late.
 - The locked testbench saturates pixels only through the result register and puts no pixel near
   a circle far from its centre. The other forwarding sources and those labels are covered by unit
   runs of the bank engine and the classifier alone (run record Mutants, section Release 1.3).
-- Mutants 15, 28 and 101 survive the sign-off command's draw of the RTL of releases 1.5 and 1.6
+- Mutants 15, 28 and 101 survive the sign-off command's draw of the RTL of releases 1.5 to 1.8
   (run record Mutants, section Release 1.5). The project's tests kill 15 at the bridge and 101 at
   the drain unit, and prove 28 unobservable. Mutant 101 rests at the slice's ports on an argument
   and on simulation.
 - The gate activity run checks the RTL only, its idle window is empty by construction, and a port
   gate's rule is its own enable pin. The testbench's census attributes a gate by the unit that
   holds it, and the trunk report traces the gates' clocks in the routed netlists.
-- The spares' largest distance to a standard cell, 14.50 um on the base and 14.47 um on the
-  square of release 1.6, lies 0.5 um inside the limit. Checks exclude the spares by the prefix
-  ``spare_`` alone, so no other cell may take that prefix. The 845 and 871 spares make 2.04% and
-  2.07% of the other cells with logic, just over the plan's 2%, since the layouts lost 1,135 and
-  777 hold buffers and cells. Their clusters and reach did not change.
+- The spares' largest distance to a standard cell, 14.47 um on the base and 14.45 um on the
+  square, lies 0.5 um inside the limit. Checks exclude the spares by the prefix ``spare_`` alone,
+  so no other cell may take that prefix. The 845 and 871 spares make 2.02% and 2.07% of the other
+  cells with logic, just over the plan's 2%.
 - A later change in metal must keep to M1 to M4, or the frozen check of its configuration must
   free the layers that it uses, and a change that clocks a spare flop changes the clock tree
   (section Changes in metal). The stage was not run on the layouts of releases 1.2 and 1.3, nor
   on the square of release 1.6. ``make signoff`` now runs the trial on both released layouts at
   both grades.
-- Each SRAM clock pin arrives 7.2 to 14.6 ps at SS before the registers that launch its inputs in
-  the release 1.6 run, not the planned 10 ps exactly, since the tuning after routing changes
+- Each SRAM clock pin arrives 7.4 to 16.5 ps at SS before the registers that launch its inputs in
+  the release 1.8 run, not the planned 10 ps exactly, since the tuning after routing changes
   threshold voltages only. The tuning aims at FF through the early arrival, so the FF figures are
   measured but not aimed at exactly. The local gates are sized and padded against the target but
   still stand at the centre of their registers.
-- Hold buffers on the SRAM inputs rose to 819 on the base and 1,009 on the square in release 1.6
+- Hold buffers on the SRAM inputs number 814 on the base and 839 on the square in release 1.8
   (585 and 525 in release 1.5), because every SRAM clock pin now leads the registers that launch
   its inputs by about 10 ps and no more, and the write data's 50 ps of hold takes buffers.
 - The hold classes take arrival differences before the reconvergence credit, and time the global
   route stage on routes made again by OpenROAD (run record Hold buffers by cause in releases 1.4
   and 1.5).
 - The sign-off command's frozen check cannot show two equal layouts equal, since it refuses a start
-  file that equals the final one, so the base and the square of release 1.6 are held to release
-  1.6, and the released square to release 1.7, by the digests of their files (``make
-  release-digests``).
-- The square's worst hold at FF is +5.4 ps (release 1.7), 4.2 ps below release 1.6's, on the scan
-  input scan_in[9] to the first flop of its chain (u_ring.staged_region_radius[270]), a port path
-  without logic that the flow mends to its 3 ps hold floor. It meets the requirements and is left
-  without a layout change.
+  file that equals the final one, so both layouts are held to release 1.8 by the digests of their
+  files (``make release-digests``).
+- The base's hold buffers rose from 1,147 in release 1.7 to 1,370, most of them between the router
+  and the banks, and its full-load standard-cell power from 6.390 to 6.596 mW at 1.125 GHz and
+  from 7.058 to 7.288 mW at 1.25 GHz, 0.046 and 0.050 mW under its release targets, with the
+  clock trees and hold repair of the new netlist.
+- The lane_enable cases run beside the locked testbench (``make lane-enable``), so the sign-off
+  command's bench, coverage and mutant draw do not include them. The clear cases fail the RTL
+  before the mend only at the sweep points that put the enable in the clear's last cycle, and
+  the drain cases bound the clear after the drain from below only.
